@@ -1,0 +1,444 @@
+..
+   ==========================================================================
+   interface.rst : ports, formats and behaviour of Weathervane-DMX
+   ==========================================================================
+
+==================================
+Weathervane-DMX interface datasheet
+==================================
+
+1. Overview
+===========
+
+Weathervane-DMX receives the byte stream of the LDPC decoder, rebuilds each
+RS frame in nine frame banks, corrects every row with an RS(240,k)
+errors-and-erasures decoder, and parses the corrected multiplex frame into
+video, audio and data units for the selected services. The units leave on the
+transport port, one byte per ``tp_clk`` cycle. Configuration arrives in-band
+on the LDPC port.
+
+Everything that can be seen at the ports is defined here, fully enough to
+build a reference model and a self-checking testbench.
+
+2. Ports
+========
+
+The ports are listed below by interface. Directions are seen from the block.
+
+.. table:: Ports
+
+   ================== ===== ===== ============ ===============================================
+   Port               Dir   Width Clock        Function
+   ================== ===== ===== ============ ===============================================
+   ``clk_core``       in    1     --           108 MHz core clock, 9.259 ns
+   ``rst_n``          in    1     --           reset, active low
+   ``scan_clk``       in    1     --           scan shift clock, 25 MHz
+   ``test_mode``      in    1     static       1 in scan shift; 0 in functional use
+   ``scan_en``        in    1     static       1 in scan shift; 0 in functional use
+   ``scan_in``        in    16    scan_clk     scan chain inputs
+   ``scan_out``       out   16    scan_clk     scan chain outputs
+   ``ldpc_clk``       out   1     --           forwarded 54 MHz clock of the LDPC port
+   ``ldpc_data``      in    8     ldpc_clk     byte
+   ``ldpc_valid``     in    1     ldpc_clk     byte present
+   ``ldpc_erasure``   in    1     ldpc_clk     the byte's LDPC block failed
+   ``ldpc_block_end`` in    1     ldpc_clk     last byte of an LDPC block or packet
+   ``ldpc_ptype``     in    1     ldpc_clk     1 on configuration packet bytes
+   ``ldpc_ready``     out   1     ldpc_clk     block accepts a byte
+   ``tp_clk``         out   1     --           forwarded 27 MHz clock of the transport port
+   ``tp_data``        out   8     tp_clk       unit byte
+   ``tp_valid``       out   1     tp_clk       byte present
+   ``tp_start``       out   1     tp_clk       first byte of a unit
+   ``tp_type``        out   2     tp_clk       unit type: 0 video, 1 audio, 2 data, 3 status
+   ``tp_service``     out   6     tp_clk       service number of the unit
+   ``tp_ready``       in    1     tp_clk       host accepts a byte
+   ================== ===== ===== ============ ===============================================
+
+3. Clocks and reset
+===================
+
+3.1 Clocks
+----------
+
+``clk_core`` runs the frame banks, the RS lanes, the parser and the unit
+FIFOs. Two clocks are divided from it on the block. ``clk_div2`` (54 MHz)
+runs the LDPC port and leaves as ``ldpc_clk``. ``clk_div4`` (27 MHz) runs the
+transport port and leaves as ``tp_clk``. Every rising edge of ``clk_div4``
+is also a rising edge of ``clk_div2``, and every rising edge of ``clk_div2``
+is a rising edge of ``clk_core``. Each divided clock is high for exactly half
+its period, counted in whole ``clk_core`` cycles.
+
+The divider state is a two-bit phase count, advanced on every ``clk_core``
+edge. The phase count and the divided clocks follow the table below.
+
+.. table:: Divider phases
+
+   ===== ============ ============ ======================================
+   Phase ``clk_div2`` ``clk_div4`` Next ``clk_core`` edge raises
+   ===== ============ ============ ======================================
+   0     0            0            ``clk_div2`` and ``clk_div4``
+   1     1            1            neither
+   2     0            1            ``clk_div2``
+   3     1            0            neither
+   ===== ============ ============ ======================================
+
+A ``clk_core`` register whose output is captured by a divided-clock register
+changes only on a ``clk_core`` edge that does not raise that divided clock.
+RTL and zero-delay simulation update the divider and the ``clk_core``
+registers in the same step and only then raise the divided clock, while the
+balanced clock trees of the layout capture the value from before the edge.
+The rule makes both capture the same value. The RTL holds the qualifiers
+``div2_edge`` (phase 0 or 2) and ``div4_edge`` (phase 0), and an assertion
+in each crossing unit checks the rule. Paths from divided-clock registers to
+``clk_core`` registers need no such rule.
+
+3.2 Reset
+---------
+
+``rst_n`` passes through a two-stage ``clk_core`` synchronizer with no
+asynchronous clear, so both its edges take effect on a ``clk_core`` edge.
+The synchronized reset clears every register of all three domains at once.
+``clk_core`` must run while ``rst_n`` is low. The dividers are cleared
+through their D inputs, so ``ldpc_clk`` and ``tp_clk`` stop low on a
+``clk_core`` edge without a short pulse, and restart at phase 0.
+
+The block has one reset. A reset of one clock domain alone cannot occur.
+
+.. table:: Reset timing
+
+   ================================================ ==========================
+   Item                                             Value
+   ================================================ ==========================
+   minimum ``rst_n`` low time                       8 ``clk_core`` cycles
+   ``rst_n`` fall to registers cleared              at most 3 ``clk_core`` edges
+   ``rst_n`` rise to the first ``ldpc_clk`` rise    3 ``clk_core`` edges
+   ================================================ ==========================
+
+The minimum covers the two synchronizer stages, one full ``clk_div4``
+period in which the dividers stop, and a cycle of margin. While the block is
+in reset, ``ldpc_ready``, ``tp_valid`` and ``tp_start`` are low and every
+other output of the two data ports is 0. A transfer offered while
+``ldpc_ready`` is low is not taken. On the first ``ldpc_clk`` edge after
+reset ``ldpc_ready`` may still be low. Once it is high, the first byte
+offered is accepted.
+
+After reset the writer is unaligned: it drops data bytes until a frame-start
+packet (section 5.3) ends. Configuration packets are taken in every state.
+The configuration after reset is 72 rows, k = 240, LDPC rate 1/2 and no
+service selected.
+
+In scan shift (``test_mode`` = 1) the reset is held inactive, and every
+register shifts on ``scan_clk``.
+
+4. LDPC port
+============
+
+4.1 Transfers
+-------------
+
+A byte is transferred on a rising edge of ``ldpc_clk`` at which
+``ldpc_valid`` and ``ldpc_ready`` are both 1. ``ldpc_ready`` is a register
+output and does not depend on ``ldpc_valid`` in the same cycle. The source
+may hold ``ldpc_valid`` low for any number of cycles. The block takes one
+byte per ``ldpc_clk`` cycle when nothing downstream waits.
+
+Each transferred byte carries ``ldpc_ptype``, ``ldpc_erasure`` and
+``ldpc_block_end``. A data byte has ``ldpc_ptype`` = 0. A configuration
+packet is a run of bytes with ``ldpc_ptype`` = 1 whose last byte has
+``ldpc_block_end`` = 1. ``ldpc_erasure`` is ignored on configuration bytes.
+Data and configuration bytes may interleave only at block and packet
+boundaries.
+
+4.2 Frame position
+------------------
+
+The frame position is counted in LDPC blocks. The block size B follows the
+LDPC rate of the frame's descriptor: 576 bytes at rate 1/2 (rate code 0) and
+864 bytes at rate 3/4 (rate code 1). A frame of R rows holds 240 R bytes and
+spans ceil(240 R / B) blocks. The byte at index i of block b has frame
+position p = b B + i.
+
+* A block ends on the byte with ``ldpc_block_end`` = 1.
+* A short block (``ldpc_block_end`` on index i < B - 1) is padded with
+  erased bytes of value 0 up to index B - 1.
+* Bytes of a long block past index B - 1 are dropped, up to and including
+  its ``ldpc_block_end`` byte.
+* Positions at or past 240 R are dropped. Such positions occur only in the
+  last block of a frame.
+* The frame is complete at the end of its last block.
+
+Position p lies at row r = p mod R and column c = floor(p / R), so the frame
+is filled column by column. A byte received with ``ldpc_erasure`` = 1, and
+every padding byte, marks its whole column as erased.
+
+4.3 Frame buffer map
+--------------------
+
+A frame byte at row r and column c lies in word (r, j) with j = floor(c / 4),
+in byte lane c mod 4 (lane 0 is bits 7:0). The word's bank and address are
+given below.
+
+::
+
+    bank    = (r + j) mod 9
+    address = 7 r + floor(j / 9)
+
+5. Configuration packets
+========================
+
+5.1 Commands
+------------
+
+The first byte of a configuration packet is its command. A packet whose
+command is unknown, whose length differs from the table below, or whose
+fields are out of range is ignored as a whole.
+
+.. table:: Configuration commands
+
+   ======= =========== ====== ===========================================
+   Command Name        Length Effect
+   ======= =========== ====== ===========================================
+   0x01    frame setup 12     sets the descriptor for later frames
+   0x02    frame start 1      aligns the writer to the start of a frame
+   ======= =========== ====== ===========================================
+
+5.2 Frame setup
+---------------
+
+The frame setup packet has the fields below.
+
+.. table:: Frame setup packet
+
+   ====== ========================================================
+   Byte   Field
+   ====== ========================================================
+   0      0x01
+   1      rows R, 1 to 72
+   2      k: 240, 224, 192 or 176
+   3      LDPC rate code: 0 (1/2, 576-byte blocks) or 1 (3/4, 864)
+   4..11  service selection; byte 4 + n, bit m selects service 8 n + m
+   ====== ========================================================
+
+The fields form the pending descriptor. The writer latches the pending
+descriptor into the frame's own descriptor when the first data byte of a
+frame arrives, so a packet never changes a frame that has begun. The lanes
+use that frame's rows and k, and the parser its rows, k and selection.
+
+5.3 Frame start
+---------------
+
+A frame start packet abandons any partly received frame and makes the next
+data byte the first byte of block 0 of a new frame. The abandoned frame's
+bytes are overwritten and its erasure flags are cleared.
+
+6. RS frame and code
+====================
+
+6.1 Code
+--------
+
+Each row is one codeword of RS(240, k), shortened from RS(255, k), over
+GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 and primitive
+element alpha = 0x02. The generator polynomial has the roots alpha^0 to
+alpha^(n-k-1). Column c holds the coefficient of degree 239 - c, so columns
+0 to k - 1 carry data and columns k to 239 carry parity. k = 240 means no
+parity: the rows are not decoded.
+
+6.2 Decoding
+------------
+
+Let f be the number of erased columns, n - k the parity count and
+r_i the byte of degree i. Each row is decoded as below.
+
+1. Syndromes S_j = sum of r_i alpha^(i j) over i = 0..239, for
+   j = 0..n-k-1. If every S_j is 0 the row is correct and left as it is.
+2. If f > n - k the row fails.
+3. Erasure locator Gamma(x) = product over erased columns c of
+   (1 + alpha^(239-c) x).
+4. Berlekamp-Massey with erasures: Lambda = B = Gamma, L = f. For
+   r = f .. n-k-1: Delta = sum over i of Lambda_i S_(r-i) (S_j = 0 for
+   j < 0). If Delta = 0, B = x B. Otherwise, if 2 L <= r + f, then
+   (Lambda, B, L) = (Lambda - Delta x B, Lambda / Delta, r + 1 + f - L),
+   else Lambda = Lambda - Delta x B and B = x B. The hardware computes a
+   scalar multiple of this Lambda without inversion, which has the same
+   roots and error values.
+5. Omega(x) = S(x) Lambda(x) mod x^(n-k).
+6. For each column c, with X = alpha^(239-c): the column is a root if
+   Lambda(X^-1) = 0, and its error value is
+   e = Omega(X^-1) / Lambda_odd(X^-1), where Lambda_odd holds the odd terms
+   of Lambda.
+7. The row fails if 2 L - f > n - k, or if the number of roots among the
+   240 columns differs from L.
+8. Otherwise each data column c < k that is a root is written back as
+   r ^ e. Parity columns are never written.
+
+A failed row is left as received and counted. A row is counted as corrected
+when it did not fail and L > 0. The row counts of a frame appear in its
+status unit (section 8.4).
+
+7. Multiplex frame
+==================
+
+7.1 Payload
+-----------
+
+The payload of a frame is its R k data bytes taken in column order: payload
+byte q lies at row q mod R, column floor(q / R). Multi-byte fields are big
+endian. The payload holds a frame header and then the sub-frames, in the
+order of the index. Bytes after the last sub-frame are padding.
+
+7.2 Frame header
+----------------
+
+The frame header has the fields below.
+
+.. table:: Frame header
+
+   =============== ============================================================
+   Bytes           Field
+   =============== ============================================================
+   0               frame sequence number, not interpreted
+   1               sub-frame count M in bits 3:0, 0 to 15; bits 7:4 are ignored
+   2 + 3 m         index entry m: service number in bits 5:0
+   3 + 3 m, +1     index entry m: sub-frame length in bytes (16 bits)
+   2 + 3 M .. +3   CRC-32 of bytes 0 to 1 + 3 M
+   =============== ============================================================
+
+The frame header is valid when its CRC matches and
+(6 + 3 M) + the sum of the sub-frame lengths <= R k. An invalid frame header
+drops the whole frame: no unit leaves, and the status unit reports it.
+
+7.3 Sub-frame
+-------------
+
+A sub-frame starts with its header, shown below, followed by the payloads of
+its units in order. Bytes after the last unit up to the sub-frame's length
+are padding.
+
+.. table:: Sub-frame header
+
+   ============== ==========================================================
+   Bytes          Field
+   ============== ==========================================================
+   0              unit count U in bits 3:0, 0 to 15; bits 7:4 are ignored
+   1 + 3 u        unit entry u: unit type in bits 1:0
+   2 + 3 u, +1    unit entry u: unit length in bytes (16 bits)
+   1 + 3 U .. +3  CRC-32 of bytes 0 to 3 U
+   ============== ==========================================================
+
+A sub-frame is selected when the selection bit of the service number in its
+index entry is set. The parser reads only the headers and units of selected
+sub-frames and skips the others. A selected sub-frame's header is valid when
+its CRC matches and (5 + 3 U) + the sum of its unit lengths <= its length.
+An invalid header skips the sub-frame and is counted. In a valid sub-frame
+each unit of type 0, 1 or 2 with a length above 0 is sent to the unit FIFO
+of its type. Units of type 3 and units of length 0 are skipped.
+
+7.4 CRC-32
+----------
+
+The CRC is CRC-32/MPEG-2: polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
+bits taken most significant first, no reflection and no final inversion.
+The CRC of the ASCII string "123456789" is 0x0376E6E7. The four CRC bytes
+follow the covered bytes, most significant first.
+
+8. Transport port
+=================
+
+8.1 Transfers
+-------------
+
+A byte is transferred on a rising edge of ``tp_clk`` at which ``tp_valid``
+and ``tp_ready`` are both 1. While ``tp_valid`` is 1 and ``tp_ready`` is 0,
+every output holds its value. All outputs are registers. ``tp_valid`` may be
+low between any two bytes, within a unit too.
+
+Each unit leaves as a run of its bytes in order. ``tp_start`` is 1 on the
+first byte only. ``tp_type`` and ``tp_service`` hold the unit's type and
+service number on every byte. A status unit has service number 0.
+
+8.2 Unit order
+--------------
+
+Units of one type leave in the order in which the parser found them. Units of
+different types may interleave at unit boundaries only: once a unit starts,
+the port sends only that unit's bytes until its last byte has left. When the
+port is free it starts the next unit from the FIFOs whose next unit has its
+first word stored, in round robin order of the types 0, 1 and 2, starting
+after the type it served last. A unit starts as soon as its header word is
+stored, so a unit longer than its FIFO streams through it, and the port
+lowers ``tp_valid`` while the FIFO is empty.
+
+Status units travel in the data FIFO (F2), so their order among data units
+is fixed, and free among the other types.
+
+8.3 Unit FIFO words
+-------------------
+
+Each unit FIFO is a 512 x 32 memory, 2,048 bytes. A unit is stored as a
+header word and then its bytes, four to a word, first byte in bits 7:0. The
+last word is filled with zeros. The header word holds the unit length in bits
+15:0, the type in bits 17:16 and the service number in bits 23:18, with bits
+31:24 at 0.
+
+8.4 Status unit
+---------------
+
+At the end of every frame's parse the parser sends one status unit of type 3
+and 8 bytes through F2, also when the frame header was invalid.
+
+.. table:: Status unit
+
+   ====== ===================================================================
+   Byte   Field
+   ====== ===================================================================
+   0      rows failed (left as received)
+   1      rows corrected
+   2      erased columns f, 0 to 240
+   3      bit 0: frame header invalid; bits 7:4: invalid sub-frame headers,
+          saturating at 15; bits 3:1 are 0
+   4, 5   decode cycles: ``clk_core`` cycles from the end of the frame's
+          fill to the end of its decode, saturating at 65,535
+   6, 7   longest interval in ``clk_core`` cycles between two consecutive
+          row completions of one lane in the frame, saturating at 65,535
+   ====== ===================================================================
+
+9. Frame phases and contention
+==============================
+
+9.1 Phases
+----------
+
+The frame buffer holds one frame. Frame N passes through three phases.
+
+1. Fill. The writer writes frame N while the parser reads frame N - 1. The
+   writer may write column c only once the parser has read every byte of
+   column c of frame N - 1 that it will read, or has finished the frame.
+2. Decode. The writer is held, and ``ldpc_ready`` falls once the LDPC port's
+   two-entry buffer is full. The erasure locator is computed, and the rows
+   are decoded by the lanes, row r on lane r mod RS_LANES.
+3. Parse. The parser reads frame N, and the writer starts frame N + 1
+   behind it.
+
+9.2 Bank arbitration
+--------------------
+
+Each frame bank serves one access per ``clk_core`` cycle. Its requests come
+in three classes: writes of the writer, reads of the parser and the RS class
+(each lane's row reads and its write-back reads and writes). Within the RS
+class the lanes' requests are merged in round robin order, and the three
+classes are granted in round robin order, the class granted last having the
+lowest priority. The order of grants between classes never changes a result,
+because the phases and the writer's fence keep the classes on different
+bytes: byte writes use the byte masks, so a write of one column never
+changes the bytes of another column in the same word.
+
+Each requester keeps at most two requests waiting at each bank, by credits,
+and at most four reads outstanding in all. Read data returns with a tag, and
+each requester restores its own order.
+
+9.3 Throughput
+--------------
+
+The decoding throughput and the time ``ldpc_ready`` stays low are derived
+in the design specification. The figures that the testbench measures are
+defined there.
