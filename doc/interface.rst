@@ -3,9 +3,9 @@
    interface.rst : ports, formats and behaviour of Weathervane-DMX
    ==========================================================================
 
-==================================
+===================================
 Weathervane-DMX interface datasheet
-==================================
+===================================
 
 1. Overview
 ===========
@@ -35,8 +35,8 @@ The ports are listed below by interface. Directions are seen from the block.
    ``scan_clk``       in    1     --           scan shift clock, 25 MHz
    ``test_mode``      in    1     static       1 in scan shift; 0 in functional use
    ``scan_en``        in    1     static       1 in scan shift; 0 in functional use
-   ``scan_in``        in    16    scan_clk     scan chain inputs
-   ``scan_out``       out   16    scan_clk     scan chain outputs
+   ``scan_in``        in    16    scan_clk     scan chain inputs (timed on clk_core in func)
+   ``scan_out``       out   16    scan_clk     scan chain outputs (timed on clk_core in func)
    ``ldpc_clk``       out   1     --           forwarded 54 MHz clock of the LDPC port
    ``ldpc_data``      in    8     ldpc_clk     byte
    ``ldpc_valid``     in    1     ldpc_clk     byte present
@@ -105,16 +105,21 @@ The block has one reset. A reset of one clock domain alone cannot occur.
 
 .. table:: Reset timing
 
-   ================================================ ==========================
-   Item                                             Value
-   ================================================ ==========================
-   minimum ``rst_n`` low time                       8 ``clk_core`` cycles
-   ``rst_n`` fall to registers cleared              at most 3 ``clk_core`` edges
-   ``rst_n`` rise to the first ``ldpc_clk`` rise    3 ``clk_core`` edges
-   ================================================ ==========================
+   ======================================================== ============================
+   Item                                                     Value
+   ======================================================== ============================
+   minimum ``rst_n`` low time                               8 ``clk_core`` cycles
+   ``rst_n`` fall to registers cleared                      at most 3 ``clk_core`` edges
+   ``rst_n`` fall to forwarded clocks stopped low           at most 5 ``clk_core`` edges
+   first edge sampling ``rst_n`` high to ``ldpc_clk`` rise  3 ``clk_core`` edges
+   ======================================================== ============================
 
-The minimum covers the two synchronizer stages, one full ``clk_div4``
-period in which the dividers stop, and a cycle of margin. While the block is
+The minimum is the sum of one edge that an asynchronous fall of ``rst_n`` can
+lose in the first synchronizer stage, three edges in which the divide-by-4
+finishes its high time and returns to phase 0, and one ``clk_div4`` period
+(four edges) with both forwarded clocks held low. Every high pulse of
+``ldpc_clk`` and ``tp_clk`` lasts exactly half its period, also around a
+reset. A reset can only lengthen a low time. While the block is
 in reset, ``ldpc_ready``, ``tp_valid`` and ``tp_start`` are low and every
 other output of the two data ports is 0. A transfer offered while
 ``ldpc_ready`` is low is not taken. On the first ``ldpc_clk`` edge after
@@ -396,9 +401,9 @@ and 8 bytes through F2, also when the frame header was invalid.
    2      erased columns f, 0 to 240
    3      bit 0: frame header invalid; bits 7:4: invalid sub-frame headers,
           saturating at 15; bits 3:1 are 0
-   4, 5   decode cycles: ``clk_core`` cycles from the end of the frame's
+   4, 5   decode cycles (byte 4 most significant): ``clk_core`` cycles from the end of the frame's
           fill to the end of its decode, saturating at 65,535
-   6, 7   longest interval in ``clk_core`` cycles between two consecutive
+   6, 7   (byte 6 most significant) longest interval in ``clk_core`` cycles between two consecutive
           row completions of one lane in the frame, saturating at 65,535
    ====== ===================================================================
 

@@ -1,0 +1,231 @@
+..
+   ==========================================================================
+   design_review.rst : review findings of Weathervane-DMX and their cover
+   ==========================================================================
+
+=================================
+Weathervane-DMX design review
+=================================
+
+1. Findings before design work
+==============================
+
+The architecture was reviewed before design work began, from the
+requirements and the architecture alone. Concrete cases were worked through
+it step by step, and only faults that a case could show were kept. Each was
+fixed in the design, and the Weathervane-DMX design specification carries
+the fix. A cover marked planned does not exist yet. The testbench runs named
+below exist, but no result of them is recorded yet. The findings are listed
+below.
+
+.. list-table:: Findings R1 to R13
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A delay on ``clk_core`` to match the divider puts the far sinks,
+       5.7 mm from the pin, at about 5.4 ns at ss (5.7 ns with OCV),
+       against the 4.5 ns insertion limit.
+     - serious
+     - ``clk_core`` carries no added delay. The divided trees and the near
+       ``clk_core`` sinks are padded up to the far latency. The trunk has at
+       least three taps per channel, no tree below a tap spans more than
+       1 mm, and no branch passes more than one clock gate. The stage budget
+       totals 4.0 ns at ss.
+     - planned: the project's clock report (insertion, skew and crossing
+       skew at ss and ff) after the first clock tree, and a trunk estimate
+       at placement
+   * - R2
+     - Frame N has 72 rows at k = 176 and frame N+1 has 36 rows at k = 240.
+       Parse of N runs with Fill of N+1, so settings applied at the start of
+       N+1 make the parser of N skip rows 36 to 71 and read the parity
+       columns 176 to 239 as payload.
+     - serious
+     - Each frame carries its own descriptor (rows, k, LDPC rate, service
+       selection), latched by the writer at the frame's first data byte and
+       taken by the lanes at Decode and by the parser at Parse. The fence
+       uses the parser's frame.
+     - the ``reconfigure`` testbench run, checked against the reference
+       model (no result recorded yet)
+   * - R3
+     - No byte may be written before the Chien root count is known at cycle
+       240, so a row with 32 errors in distinct words at k = 176 needs
+       240 + 7 + 64 = 311 cycles in one stage, against 256.
+     - serious
+     - Write-back is a fourth lane stage, fed by a double-buffered correction
+       buffer of 64 positions and values. Decode then takes at most
+       39 x 256 = 9,984 cycles with two lanes.
+     - ``bench_row_cycles`` from the ``workload`` run, and the
+       ``worst_rows`` run (64 erased columns, 32 errors in distinct words, a
+       row over capacity left as received), no result recorded yet
+   * - R4
+     - At k = 224 with columns 8 to 15 erased, lane 0 writing back row 2
+       word 2 and lane 1 reading row 7 word 6 both need bank 4 in one cycle,
+       and the slice holds one register per class. A lost grant also
+       returns read data out of order.
+     - serious
+     - Each requester keeps at most two requests at each bank by credits.
+       The lanes' requests are merged in rotating order into the RS class
+       before the three-way arbiter. Read data carries a tag, and every
+       requester restores its own order.
+     - planned: the bank-slice Murphi model (two lanes, writer and parser
+       on two banks). The ``lanes_out_of_step`` testbench run (no result
+       recorded yet).
+   * - R5
+     - An asynchronous clear of the dividers by the synchronized reset, 0.1
+       ns after a divider output rises, sends a 0.1 ns pulse on the divided
+       and forwarded clocks (minimum high pulse 0.37 ns at ss) to an LDPC
+       decoder and a host that are not in reset.
+     - serious
+     - The dividers are cleared through D by the synchronized reset, so the
+       clocks stop low on a ``clk_core`` edge and restart at phase 0.
+       ``clk_core`` must run during reset.
+     - the ``reset_phases`` testbench run, with reset asserted in each
+       ``clk_core`` phase of a ``clk_div4`` period and checks on the high
+       and low times of the forwarded clocks (no result recorded yet)
+   * - R6
+     - The shift constraints defined ``scan_clk`` alone, so the 32 data
+       ports of both interfaces and the two forwarded clocks had no clock in
+       shift, and in func ``scan_in`` and ``scan_out`` were timed against a
+       clock that does not reach them. Both modes then have unconstrained
+       endpoints.
+     - serious
+     - In shift, ``ldpc_clk`` and ``tp_clk`` are generated from
+       ``scan_clk`` on their ports. In func, ``scan_in`` and ``scan_out``
+       are timed against ``clk_core``.
+     - planned: the early sign-off check in both modes in CI, and the
+       constrained check of the full sign-off run
+   * - R7
+     - In shift the divider is bypassed, so the divided branches arrive
+       about 0.9 ns ahead of ``clk_core`` at ss, beyond the 0.6 ns domain
+       skew.
+     - minor
+     - In shift the divided-clock muxes take the output of the ``clk_core``
+       mux. A lockup latch sits where a chain changes branch.
+     - planned: the project's clock report in shift mode, and the scan shift
+       simulation through every chain
+   * - R8
+     - The crossing budget left out the capture clock's uncertainty.
+       ``clk_core`` to ``clk_div4`` loses 1.111 ns and keeps about 7.45 ns,
+       and FIFO read data at about 5.2 ns would then leave about 2.2 ns.
+     - minor
+     - Crossing budgets are given per capture clock. FIFO read data is
+       registered on ``clk_core`` before it crosses.
+     - planned: setup and hold slack per ordered clock pair at ss and ff
+   * - R9
+     - With the frame position as a plain byte count, one short LDPC block
+       (575 of 576 bytes) or a reset in mid-traffic shifts every later byte,
+       and every later frame fails its CRC.
+     - minor
+     - The position is counted in blocks by ``ldpc_block_end``. A short
+       block is padded with erased bytes and the excess of a long block is
+       dropped. A frame-start packet realigns the writer after reset.
+     - the ``blocks`` and ``mid_reset`` testbench runs (short and long
+       blocks, reset in mid-frame and realignment), no result recorded yet
+   * - R10
+     - A lane holds 65 processing elements with 195 GF(256) multipliers at
+       about 130 cells each, 2,064 key-equation flops, syndromes, Chien
+       search, Forney and the correction buffer, about 39,500 cells. The
+       block then comes to about 103,000 cells with two lanes.
+     - minor
+     - The lane estimate is 39,000 cells. One lane is synthesized first,
+       multipliers may be shared between the discrepancy and the update, and
+       ``RS_LANES`` is set from the first count.
+     - planned: the cell count per unit of the first synthesis, in the
+       record of runs
+   * - R11
+     - At ff the forwarded clock and the port registers arrive at about
+       1.9 ns. With 5% OCV on both and 50 ps of uncertainty against about
+       0.25 ns of clock to output, ``ldpc_ready`` and the 19 transport
+       outputs have about zero hold slack.
+     - minor
+     - The output paths are padded by at least 0.3 ns at ff.
+     - planned: output hold slack at ff in the full sign-off run
+   * - R12
+     - ``dout0`` has a maximum load of 27.6 fF, while 200 um of wire is
+       30 to 40 fF and the pins span x = 141 to 530 um of the macro.
+     - minor
+     - One buffer is placed at each ``dout0`` pin, and the read data
+       registers lie along the pin field.
+     - planned: the electrical check of the full sign-off run
+   * - R13
+     - Three stages in flight gave 38 x 256 = 9,728 decode cycles, 4.6%
+       above the requirement's estimate of about 9,300.
+     - minor
+     - With four stages the decode takes at most 9,984 cycles, about 10,250
+       with the erasure locator. The specification carries this figure and
+       derives the worst ``ldpc_ready`` low time, about 10,700 cycles,
+       within the limit of 20,000.
+     - ``bench_ready_low_cycles`` from the ``workload`` run (no result
+       recorded yet)
+
+2. Later architecture changes
+=============================
+
+Changes to the architecture after the first review went through the same
+review. The cases they answer are listed below, with the same columns.
+
+.. list-table:: Cases C1 to C5
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - On ``clk_core`` to divided-clock paths, RTL and zero-delay netlist
+       simulation update the divider and the ``clk_core`` registers in one
+       step and raise the divided clock after, so the divided-clock register
+       captures the value launched on the same edge. Balanced silicon
+       captures the old value.
+     - serious
+     - The phase rule: a ``clk_core`` register read by a ``clk_div2`` or
+       ``clk_div4`` register changes only on edges that do not raise that
+       clock. The RTL holds the qualifiers ``div2_edge`` and ``div4_edge``,
+       and the crossing units assert the rule.
+     - the phase-rule assertions in ``deinterleaver`` and
+       ``transport_port``, active in every testbench run (no result
+       recorded yet)
+   * - C2
+     - An asynchronous assertion of reset reaching the divider D inputs can
+       make a runt or metastable divided clock.
+     - serious
+     - ``rst_n`` passes a two-stage ``clk_core`` synchronizer on both edges,
+       without asynchronous clear, and the dividers and all resets are
+       driven from its output. ``clk_core`` runs during reset.
+     - the ``reset_phases`` testbench run with its checks on forwarded
+       clock pulse widths (no result recorded yet)
+   * - C3
+     - A unit larger than its 2,048-byte FIFO could hang the block if the
+       transport port waited for whole units.
+     - serious
+     - The port starts a unit once its header word is stored, stays on that
+       FIFO until the unit ends, and lowers ``tp_valid`` while the FIFO is
+       empty.
+     - the ``stalls`` testbench run with units of 3,000 and 5,000 bytes
+       (no result recorded yet)
+   * - C4
+     - With two equal channels of about 656 um, the north channel would be
+       about 99% full with the logic assigned to it.
+     - serious
+     - The channels are sized by content, about 1,075 um in the north and
+       239 um in the south, within the same outline. The north channel is
+       then about 60% full.
+     - planned: the placement run, with utilization per channel and the
+       congestion map
+   * - C5
+     - Dividers at the southwest corner cannot meet both the ``clk_core``
+       skew limit and the insertion limit of the divided clocks.
+     - serious
+     - Each divider and its mux are placed beside their port as a leaf of
+       the ``clk_core`` tree at about 3.5 ns, which puts the divided
+       registers near 4.6 ns. Both dividers are released on the same edge.
+     - planned: the project's skew and insertion report after the first
+       clock tree

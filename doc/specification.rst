@@ -1,0 +1,955 @@
+..
+   ==========================================================================
+   specification.rst : design specification of Weathervane-DMX
+   ==========================================================================
+
+========================================
+Weathervane-DMX design specification
+========================================
+
+1. Design
+=========
+
+Weathervane-DMX takes the decoded byte stream of the LDPC decoder, rebuilds
+each RS frame in nine SRAM banks, corrects every row with an RS(240,k)
+errors-and-erasures decoder, and parses the corrected multiplex frame into
+video, audio and data units for the selected services. The units leave on the
+transport port. What is seen at the ports is defined in the Weathervane-DMX
+interface datasheet. This document gives the design behind it, its floorplan
+and clocking, and the budgets that verification and sign-off check.
+
+The block is built for sky130hd at 108 MHz as one flat level, whose top
+module and sign-off level are both named ``weathervane_dmx``. One level is
+used because every RS lane reads and writes all nine banks, whose arbiters
+sit beside the banks across the die. A hardened lane would put every bank
+request through a budgeted boundary and would not make the top much smaller.
+
+Data flows as follows. Bytes enter on the west edge at 54 MHz and cross into
+``clk_core`` by a toggle hand-off. The deinterleaver splits configuration
+packets from frame data, keeps the frame position in LDPC blocks, and writes
+each frame column by column into the banks B0 to B8. When a frame is
+complete, the erasure locator is computed once from the column flags and the
+RS lanes correct the rows in place. The parser then reads the frame in column
+order, checks the CRCs, and writes the units of the selected services into
+the unit FIFOs F0 to F2, from which the transport port sends them at 27 MHz
+on the east edge. The writer fills the next frame behind the parser.
+
+The sizing parameter is ``RS_LANES`` on ``weathervane_dmx``, 2 by default,
+with 1 to 3 accepted. The top is built with its default, so the parameter is
+set in the RTL and never overridden. Section 2.2 gives the choice.
+
+2. Units
+========
+
+2.1 Unit list
+-------------
+
+Each unit is one module in one file. The cell counts below are first
+estimates and will be replaced by the counts of the first synthesis. SRAMs,
+clock muxes and synchronizers stand behind the wrappers ``bank_sram``,
+``clock_mux`` and ``reset_sync``.
+
+.. table:: Units
+
+   ================== ===== ======================================================== ========== ============
+   Module             Count Function                                                 Clock      Cells (est.)
+   ================== ===== ======================================================== ========== ============
+   ``clock_reset``    1     clock muxes, reset synchronizer, phase count             clk_core,  100
+                                                                                     scan_clk
+   ``clock_divider``  2     divide by 2 and by 4, each placed beside its port        clk_core   (in above)
+   ``ldpc_port``      1     input registers, two-entry skid buffer, ``ldpc_ready``   clk_div2   300
+   ``config_regs``    1     decodes configuration packets into the pending           clk_core   1,200
+                            descriptor
+   ``deinterleaver``  1     frame position in blocks, column-major write order,      clk_core   2,500
+                            bank map, column erasure flags, frame phase, fence
+   ``bank_slice``     9     request queues with credits, lane merge, three-way       clk_core   900 each
+                            arbiter, port-0 drive, read data register and tag
+   ``rs_erasure``     1     erasure count and locator, once per frame                clk_core   8,000
+   ``rs_scheduler``   1     dispatches rows to lanes, counts, frame completion       clk_core   300
+   ``rs_lane``        2     syndromes, key equation, Chien search and Forney,        clk_core   39,000 each
+                            write-back
+   ``parser``         1     column reads, CRC-32, headers, unit extraction,          clk_core   4,000
+                            service filter, status unit
+   ``unit_fifo``      3     512 x 32 SRAM FIFO per unit type                         clk_core   400 each
+   ``transport_port`` 1     unit selection, byte hand-off, output registers          clk_core,  400
+                                                                                     clk_div4
+   ================== ===== ======================================================== ========== ============
+
+With two lanes the estimates add up to about 104,000 cells, above the
+88,000 of the requirement. Mapping for delay can raise a count by up to 1.8
+times on sky130hd, and the machine fits one sign-off level up to about
+150,000 cells at 130 nm, so the synthesized count is held near the estimate
+and not spent on timing.
+
+2.2 Number of lanes
+-------------------
+
+The lane count sets both the cell count and the decode time of a 72-row
+frame (section 11.2). The figures for each accepted value are given below.
+
+.. table:: Lane count
+
+   ============ ================== ==================== ===========================
+   ``RS_LANES`` Cells (estimate)   Decode cycles        Worst ``ldpc_ready`` low
+   ============ ================== ==================== ===========================
+   1            65,000             240 + 75 x 256 + 20  about 19,900 (no margin)
+   2            104,000            240 + 39 x 256 + 20  about 10,700
+   3            143,000            240 + 27 x 256 + 20  about 7,700
+   ============ ================== ==================== ===========================
+
+Two lanes are planned. One lane leaves no margin against the limit of 20,000
+cycles, and three come close to what one level fits. One lane is synthesized
+first, and its count decides: ``RS_LANES`` stays at 2 unless two lanes
+would exceed what one level fits.
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+All twelve memories are ``sky130_sram_2kbyte_1rw1r_32x512_8``
+(683.1 x 416.54 um, 284,538 um2 in its Liberty view). Only port 0 is used.
+Its pins lie on the macro's south edge (data, masks, two address bits) and on
+the low part of its west edge (address, chip select, write enable, clock).
+Port 1 is held deselected, with ``csb1`` tied high and ``clk1`` and ``addr1``
+tied low, so each bank has one clock pin and its pins at one corner.
+
+The Liberty view is typical only (1.8 V, 25 C), so every SRAM timing figure
+in this document is an estimate. Read data on ``dout0`` is timed from the
+falling edge of ``clk0`` (0.38 to 0.53 ns after it in that view), and each
+``dout0`` pin has a maximum load of 27.6 fF. The memories are listed below.
+
+.. table:: Memories
+
+   ======== ================ =================================== ===========
+   Name     Hierarchy        Contents                            Words used
+   ======== ================ =================================== ===========
+   B0 to B8 ``gen_bank[b]``  frame buffer, one ninth each        480 of 512
+   F0       ``gen_fifo[0]``  video unit FIFO                     512
+   F1       ``gen_fifo[1]``  audio unit FIFO                     512
+   F2       ``gen_fifo[2]``  data and status unit FIFO           512
+   ======== ================ =================================== ===========
+
+3.2 Bank map
+------------
+
+A frame byte at row r and column c lies in word (r, j) with j = c div 4, in
+byte lane c mod 4. The word's bank and address are given below.
+
+::
+
+    bank    = (r + j) mod 9
+    address = 7 r + (j div 9)
+
+Consecutive rows of one column, and consecutive words of one row, lie in
+consecutive banks, so column writes, row reads and column reads each visit
+the nine banks in turn. In one bank, j div 9 is at most 6, so the address is
+unique, and the largest is 7 x 71 + 6 = 503. Each bank holds
+72 x 60 / 9 = 480 words of a full frame. The map does not depend on the row
+count, so a word keeps its place when the rows change between frames.
+
+4. Clocks, reset and modes
+==========================
+
+4.1 Clocks
+----------
+
+The three functional clocks have aligned rising edges and no synchronizers
+between them. The clocks below are used under these names in the
+constraints, the limits and every report.
+
+.. table:: Clocks
+
+   ============ ============================================= =========== ====================================
+   Clock        Source                                        Period (ns) Drives
+   ============ ============================================= =========== ====================================
+   ``clk_core`` port ``clk_core``, southwest corner           9.259       banks, FIFOs, lanes, parser,
+                                                                          deinterleaver, configuration,
+                                                                          dividers
+   ``clk_div2`` generated, divide by 2, on the clock mux      18.518      LDPC port registers
+                after the divider
+   ``clk_div4`` generated, divide by 4, on the clock mux      37.036      transport port output registers
+                after the divider
+   ``ldpc_clk`` generated on output port ``ldpc_clk``         18.518      LDPC decoder
+   ``tp_clk``   generated on output port ``tp_clk``           37.036      host interface
+   ``scan_clk`` port ``scan_clk``                             40.0        every flop in shift mode
+   ============ ============================================= =========== ====================================
+
+The generated clocks are defined on the output of the clock mux after each
+divider, because a generated clock on the divider's own output stops the
+clock tree builder. Every path between ``clk_core``, ``clk_div2`` and
+``clk_div4`` is timed single-cycle on the nearest edge pair (9.259 ns). No
+multicycle path is planned. ``scan_clk`` meets the functional clocks only at
+the clock muxes.
+
+4.2 Dividers and phase count
+----------------------------
+
+Each divider is a ``clock_divider`` instance clocked by the muxed
+``clk_core``, with no asynchronous clear. The divide-by-2 toggles one flop
+(q2). The divide-by-4 holds two flops: a toggles on every edge, and q4
+toggles on edges where a is 0, so q4 rises on the same edge as q2. While
+the internal reset is asserted both are cleared through their D inputs, but
+a high time of q4 that has begun is finished first, and the divider then
+walks through phase 3 to phase 0. A separate two-bit phase count follows the
+same walk. It is data and not a clock.
+It gives the qualifiers ``div2_edge`` and ``div4_edge``, which are 1 when
+the next ``clk_core`` edge raises ``clk_div2`` and ``clk_div4``. The states
+are given below. The phase after reset is 0.
+
+.. table:: Divider phases
+
+   ===== ==== ==== ==== ============= =============
+   Phase q2   a    q4   ``div2_edge`` ``div4_edge``
+   ===== ==== ==== ==== ============= =============
+   0     0    0    0    1             1
+   1     1    1    1    0             0
+   2     0    0    1    1             0
+   3     1    1    0    0             0
+   ===== ==== ==== ==== ============= =============
+
+4.3 Phase rule
+--------------
+
+A ``clk_core`` register that is read by a ``clk_div2`` register changes only
+on edges where ``div2_edge`` is 0. One read by a ``clk_div4`` register
+changes only where ``div4_edge`` is 0.
+
+The rule is needed because simulation and silicon disagree without it. RTL
+and zero-delay netlist simulation update the divider and the ``clk_core``
+registers in one step and raise the divided clock after, so a divided-clock
+register captures the value launched on the same edge. In the balanced
+clock trees of the layout the same register captures the value from before
+the edge. Under the rule both capture the same value. The crossing units
+(``deinterleaver`` and ``transport_port``) hold an assertion that checks it in
+every simulation. Paths from divided-clock registers into ``clk_core``
+registers need no rule, because simulation already gives the ``clk_core``
+register the value from before the edge.
+
+The internal reset obeys the rule too. It rises on an edge at which the
+dividers still see it low, so no divided clock rises on that edge.
+
+4.4 Reset
+---------
+
+The block has one reset, ``rst_n``, active low. It passes through
+``reset_sync``, two ``clk_core`` flops with no asynchronous clear, so both
+its edges take effect on a ``clk_core`` edge. The synchronizer output, forced
+inactive by ``test_mode``, is the internal reset ``reset_n``. It clears every
+functional register of all three domains through its asynchronous clear
+pin, and the dividers and the phase count through D. A reset of one clock
+domain alone cannot occur. ``clk_core`` must run while ``rst_n`` is low,
+because the synchronizer and the dividers need its edges. While the internal
+reset is asserted, ``ldpc_ready`` and ``tp_valid`` are held low, so neither
+port takes or offers a transfer.
+
+Because the dividers are cleared through D, the divided and forwarded clocks
+stop low on a ``clk_core`` edge and restart at phase 0. Every high pulse of
+``ldpc_clk`` and ``tp_clk`` lasts exactly half the clock's period, and a
+reset only lengthens a low time.
+
+The minimum low time of ``rst_n`` is 8 ``clk_core`` cycles. It is derived
+below. A fall of ``rst_n`` that lands in the first stage's setup window can
+resolve one edge late, while the rise is taken on time, so a low time of L
+cycles on ``rst_n`` gives at least L - 1 cycles of internal reset.
+
+.. table:: Minimum reset length
+
+   ===================================================================== =======
+   Item                                                                  Cycles
+   ===================================================================== =======
+   late resolution of the asynchronous fall in the first stage            1
+   dividers finish a ``tp_clk`` high time and walk back to phase 0        3
+   both forwarded clocks held low for one whole ``clk_div4`` period       4
+   total                                                                  8
+   ===================================================================== =======
+
+The ``clk_div4`` period is included so that the LDPC decoder and the host,
+which this block does not reset, see both forwarded clocks stop for at least
+one ``tp_clk`` period. Every other register is cleared asynchronously by the
+first cycle of internal reset, including both halves of each toggle
+hand-off, so no pipeline or handshake needs more. The reset timing that the
+testbench checks is given below.
+
+.. table:: Reset timing
+
+   ================================== ====================================== ==================
+   From                               To                                     ``clk_core`` edges
+   ================================== ====================================== ==================
+   ``rst_n`` fall                     registers cleared                      at most 3
+   ``rst_n`` fall                     forwarded clocks stopped               at most 5
+   first edge sampling ``rst_n`` high internal reset released                2
+   first edge sampling ``rst_n`` high first ``ldpc_clk`` and ``tp_clk`` rise 3
+   ================================== ====================================== ==================
+
+4.5 Modes
+---------
+
+The block has two modes, set by static pins as listed below. Scan capture
+is not a signed-off mode.
+
+.. table:: Modes
+
+   ======== ============= =========== =========================================
+   Mode     ``test_mode`` ``scan_en`` Clocks
+   ======== ============= =========== =========================================
+   func     0             0           ``clk_core`` and the divided clocks
+   shift    1             1           all three muxes select ``scan_clk``
+   ======== ============= =========== =========================================
+
+In shift mode each divided-clock mux takes the output of the ``clk_core``
+mux, so all three trees carry ``scan_clk`` from one point, and the dividers
+shift as scan flops. The shift constraints define ``scan_clk`` and, on the
+ports ``ldpc_clk`` and ``tp_clk``, forwarded clocks generated from it under
+the same names, so that the port delays keep a clock in that mode. In shift
+every port is held to 30% of the 40 ns period. The functional constraints
+time ``scan_in`` and ``scan_out`` against ``clk_core``. ``test_mode`` holds
+the internal reset inactive in shift.
+
+5. Internal buses and protocols
+===============================
+
+Every unit runs on the muxed ``clk_core`` (``clk``) unless stated, with the
+internal reset. The RTL holds no clock gate, no SRAM outside ``bank_sram``
+and no conditional compilation.
+
+5.1 Byte hand-off from the LDPC port
+------------------------------------
+
+``ldpc_port`` takes a byte on a ``clk_div2`` edge where ``ldpc_valid`` and
+``ldpc_ready`` are 1, into a two-entry skid buffer. It presents one byte to
+the core side on registers that stay stable until the byte is taken, and
+marks it by toggling ``byte_offer``. The deinterleaver takes the byte when
+``byte_offer`` differs from its own ``byte_accept`` and toggles
+``byte_accept`` in reply, on an edge where ``div2_edge`` is 0. When the
+divided side sees the two equal, it presents the next byte. A byte is never
+lost or taken twice, and the full rate is one byte per ``clk_div2`` cycle.
+
+5.2 Configuration and the frame descriptor
+------------------------------------------
+
+Bytes with ``ldpc_ptype`` = 1 go to ``config_regs``, with a pulse on each
+byte and a mark on the last one. It decodes the packets of the interface
+datasheet, section 5, into the pending descriptor (rows, k code, LDPC rate
+and the 64 service selection bits) and pulses ``frame_start`` when a valid
+frame-start packet ends. After reset the pending descriptor is 72 rows,
+k = 240, rate code 0 and no service.
+
+The writer copies the pending descriptor into the frame's own descriptor at
+the frame's first data byte. The lanes use that copy during Decode, and the
+parser latches it at the start of Parse together with the frame's counts.
+A configuration change therefore never reaches a frame that has begun.
+
+5.3 Frame phases and the fence
+------------------------------
+
+The frame buffer holds one frame, which passes through Fill, Decode and
+Parse. The signals that pass it from one phase to the next are listed
+below.
+
+.. table:: Frame phase signals
+
+   ================== ================= =================================================
+   Signal             From              Meaning
+   ================== ================= =================================================
+   ``decode_start``   deinterleaver     one-cycle pulse when the frame is complete and
+                                        every writer credit has returned
+   ``decode_done``    ``rs_scheduler``  one-cycle pulse when every row is finished,
+                                        which also starts the parser
+   ``parse_busy``     parser            high from the cycle after its start until the
+                                        status unit is written
+   ``parse_column``   parser            lowest payload column whose reads have not all
+                                        returned
+   ================== ================= =================================================
+
+From ``decode_start`` to ``decode_done`` the writer accepts no byte, and the
+frame descriptor and erasure flags stay stable. After ``decode_done`` the
+writer may begin the next frame. It may write column c only while
+``parse_busy`` is 0 or c is below ``parse_column``. The writer must issue no
+write in the cycle of ``decode_done`` itself, because ``parse_busy`` rises
+only in the cycle after. Parity columns are never read, so columns at or
+above the parser's k wait until the parse ends.
+
+The fence compares columns only. Because the bank map does not depend on the
+row count, column c of the new frame lies in the same words as column c of
+the old one, or in words that the old frame does not use.
+
+5.4 Bank requests and credits
+-----------------------------
+
+Four kinds of requester reach the banks: the writer, the parser, and for
+each lane l a row-read stream and a write-back stream. A request is a set of
+registered outputs held for exactly one cycle and broadcast to all nine
+slices, and the slice whose number matches the request's bank takes it into
+that requester's two-entry queue. A requester holds two credits for each
+bank, spends one per request and gets it back by a one-cycle pulse from the
+slice in the cycle after the grant. A request is issued only with a credit,
+so a queue never overflows, and the slices assert this.
+
+5.5 Merge and arbitration
+-------------------------
+
+Each ``bank_slice`` grants one access per cycle. The heads of the
+2 x ``RS_LANES`` lane queues are merged in rotating order into one RS
+candidate. The arbiter then grants one of three classes, the writer, the
+parser and RS, in rotating order, the class granted last having the lowest
+priority. The granted request drives the SRAM's port 0 directly in the same
+cycle: chip select, write enable, the byte mask (one-hot for a byte write,
+all four for a read), the address and the byte repeated in all four lanes.
+The SRAM registers them at the end of the cycle.
+
+The order of grants between classes never changes a result. The phases and
+the fence keep the classes on different bytes, and a byte write changes no
+other byte of its word.
+
+5.6 Read returns, tags and reorder
+----------------------------------
+
+Each requester numbers its reads in sequence, and the tag of a read is its
+number mod 4. A read with tag t may be issued only after the earlier read
+with tag t has returned, so at most four reads of one requester are
+outstanding. The identifiers of the requesters are given below.
+
+.. table:: Requester identifiers
+
+   ============================ ==========
+   Requester                    ``ret_id``
+   ============================ ==========
+   parser                       0
+   lane l, row reads            1 + 2 l
+   lane l, write-back           2 + 2 l
+   ============================ ==========
+
+A read granted in cycle t reaches the SRAM at the end of cycle t, and its
+data appears after the falling edge in cycle t + 1. The slice registers it,
+with the requester's identifier and tag, at the end of cycle t + 1, so
+``ret_valid`` is high for exactly one cycle. Each requester stores returned
+data in the slot named by the tag and consumes slots in sequence. Several
+banks may return to one requester in one cycle, with different tags.
+
+5.7 RS lanes
+------------
+
+``rs_erasure`` starts on ``decode_start``, takes the 240 column flags and
+computes the erasure count f and the locator Gamma, one column per cycle
+with 64 multipliers, in about 240 cycles. Erasures are whole columns, so
+Gamma is the same for every row of the frame. Where f exceeds 64, Gamma is
+not used.
+
+Each lane holds four rows in flight, one in each of the stages below, and
+every stage takes at most 256 cycles. Each stage is a module of its own
+inside ``rs_lane``. Lane l takes the rows r with
+r mod ``RS_LANES`` = l.
+
+.. table:: Lane stages
+
+   ================== =================== =============================================
+   Stage              Module              Work
+   ================== =================== =============================================
+   1 syndromes        ``rs_syndrome``     reads the row's 60 words in bank order and
+                                          forms the n - k syndromes
+   2 key equation     ``rs_key_equation`` inversionless Berlekamp-Massey from Gamma and
+                                          the syndromes, then the evaluator polynomial
+   3 Chien and Forney ``rs_chien_forney`` tests the 240 columns, writes data-column
+                                          roots and error values into the correction
+                                          buffer, and compares the root count with the
+                                          locator degree
+   4 write-back       ``rs_writeback``    corrects each buffered byte by a read of its
+                                          word and a single-byte write
+   ================== =================== =============================================
+
+In stage 2 the discrepancy is computed and registered in a cycle of its own,
+and the locator update (a GF(256) multiply and add) uses the next cycle, so
+neither shares a cycle with the other. The correction buffer holds 64
+positions and values and is double-buffered, so stage 3 fills one half for
+the next row while stage 4 empties the other. A row whose errata exceed the
+code's capacity, or whose root count differs from the locator degree, is
+left as received and counted, and stage 4 then writes nothing. Parity
+columns are never written.
+
+Write-back is a read-modify-write of single bytes. The lane reads the word,
+takes the received byte r from it, and writes r ^ e to byte lane c mod 4 with
+a one-hot mask. Both go through the write-back queue, so they reach a bank in
+order. A row is finished when every write-back has been granted (all its
+write-back credits are back), or at once when it needs none.
+
+5.8 Row scheduling and counts
+-----------------------------
+
+``rs_scheduler`` starts its cycle count on ``decode_start`` and begins
+dispatching when the locator is ready. For k = 240 it pulses ``decode_done``
+at once with zero counts. Otherwise it hands row r to lane r mod
+``RS_LANES`` by a valid and ready pair, one row at a time, and counts the
+failed and the corrected rows as lanes report them. With ``decode_done`` it
+holds, until the next ``decode_start``, the counts, the decode cycles
+(``decode_start`` to ``decode_done``) and the row interval (the longest gap
+between two consecutive row completions of one lane), each saturating at
+16 bits. These reach the status unit.
+
+5.9 Parser and unit FIFOs
+-------------------------
+
+The parser reads one payload byte per read in column order, and skips
+unselected sub-frames and padding without reading, at one position per
+cycle or faster. It writes each unit as a header word followed by its data
+words into the FIFO of its type, and the status unit into F2 at the end of
+the parse. A FIFO takes a word in any cycle where the parser's valid and its
+ready are both 1.
+
+Each ``unit_fifo`` is a circular buffer on one ``bank_sram``, which serves
+one access per cycle shared between the parser's writes and the read
+prefetch. Its head word is held in a ``clk_core`` register, so FIFO read
+data never crosses into ``clk_div4`` straight from the SRAM.
+
+5.10 Transport hand-off
+-----------------------
+
+The core side of ``transport_port`` selects units from the FIFO heads in
+the order of the interface datasheet, section 8.2, unpacks the words into
+bytes, and offers each byte with its start, type and service on registers,
+marked by a toggle as in section 5.1. These registers change only on edges
+where ``div4_edge`` is 0. The ``clk_div4`` side loads a new byte when
+``tp_valid`` is 0 or ``tp_ready`` is 1 and a byte is offered, and holds
+every output while ``tp_valid`` is 1 and ``tp_ready`` is 0.
+
+6. Floorplan
+============
+
+6.1 Outline and macro rows
+--------------------------
+
+The outline is 1.4:1. The trial die is 3,640 x 2,600 um (9.46 mm2), with
+the core inset by about 19 um on each side (3,601 x 2,562 um). At about 55%
+utilization it holds 5.2 mm2 as placed. The twelve SRAMs take
+12 x 0.2845 = 3.41 mm2, and 88,000 cells at about 20 um2 each take
+1.76 mm2. At RTL freeze the outline is recomputed from the measured placed
+area at 55%.
+
+The macros stand in three rows of four, flush with the east core edge, with
+60 um between the macros of a row. Four macros and three gaps take
+4 x 683.1 + 3 x 60 = 2,912 um, which leaves a west strip of about 690 um in
+the core.
+The rows are listed below from north to south.
+
+.. table:: Macro rows
+
+   ====== ===================================== =========== =============== ===========================
+   Row    Macros, west to east                  Orientation Pins face       Placed against
+   ====== ===================================== =========== =============== ===========================
+   north  B0, B1, B2, B3                        R0          south           north core edge
+   middle B4, B5, B6, B7                        MX          north           north channel
+   south  B8, F0, F1, F2                        MX          north           south core edge
+   ====== ===================================== =========== =============== ===========================
+
+Each bank slice is placed at its bank's pin corner (southwest for R0,
+northwest for MX), with its read data registers along the ``dout0`` pin
+field. The 60 um gaps reach the west-edge pins of the macros and carry soft
+placement blockages. The floorplan, macro and pin placement scripts find the
+SRAMs by master name and the ports by name prefix.
+
+6.2 Channels
+------------
+
+The channels are sized by what they hold, not split evenly. The core height
+left between the rows is 2,562 - 3 x 416.54 = 1,313 um. The south channel
+takes 239 um and the north channel the rest, about 1,075 um, with the middle
+row moved by up to a few placement rows so that its top edge suits the
+router's grid. The contents of each region are given below, with the
+estimates of section 2.1.
+
+.. table:: Regions
+
+   ============= ============= =============================================== ============ =========
+   Region        Size (um)     Contents                                        Cells (est.) Fill
+   ============= ============= =============================================== ============ =========
+   north channel 2,912 x 1,075 slices of B0 to B7, both lanes, ``rs_erasure``, 93,500       about 60%
+                               ``rs_scheduler``
+   south channel 2,912 x 239   slice of B8, parser, FIFO control, transport    6,500        about 20%
+                               port
+   west strip    690 x 2,562   LDPC port, deinterleaver, configuration, clock  4,100        about 5%
+                               and reset, dividers beside their ports
+   ============= ============= =============================================== ============ =========
+
+The north channel holds 93,500 cells at about 20.2 um2 each, 1.89 mm2, in
+2,912 x 1,075 um = 3.13 mm2, so it is about 60% full. Two equal channels of
+about 656 um would have left it 1.89 / 1.91 = 99% full. The south channel
+also carries the pin escape of four macros. The lanes sit toward the west end of the north
+channel, where the placer can spill them into the nearly empty west strip.
+
+Data therefore flows from the west edge into the banks, through the lanes
+in the north channel, out to the parser and FIFOs in the south channel, and
+off the east edge.
+
+6.3 Pins
+--------
+
+The LDPC port lies on the west edge, the transport port on the east edge
+within the span of the south channel, and the clock, reset and scan pins at
+the southwest corner. The ``clk_div2`` divider and its mux are placed
+beside the LDPC port, and the ``clk_div4`` divider and its mux beside the
+transport port. The written pin order is in the Weathervane-DMX integration
+notes. Signals route on met1 to met5.
+
+7. Clock tree
+=============
+
+7.1 Targets
+-----------
+
+The clock targets, at the slow and the fast corner, are the specification's
+limits below.
+
+.. table:: Clock targets
+
+   ========================================================= ==========
+   Target                                                    Limit (ns)
+   ========================================================= ==========
+   insertion delay from the ``clk_core`` pin, ``clk_core``   4.5
+   insertion delay from the ``clk_core`` pin, divided clocks 5.0
+   skew within each domain                                   0.6
+   skew between launch and capture on crossing paths         0.7
+   ========================================================= ==========
+
+7.2 Trunk and taps
+------------------
+
+The far ``clk_core`` sinks, at the east end of the north channel, lie about
+5.7 mm (Manhattan) from the pin. A buffered trunk on met4 and met5, with a
+double-width rule, runs from the southwest corner to at least three taps
+along each channel and one in the west strip, so that no tree below a tap
+spans more than about 1 mm. The tree builder builds below the taps. No
+branch passes more than one clock gate, and ``clk_core`` carries no added
+delay. The stage budget to the far sinks at ss is given below. It is an
+estimate until the first clock tree is built.
+
+.. table:: Far clk_core sink budget at ss
+
+   ==================================================== =====
+   Stage                                                ns
+   ==================================================== =====
+   clock mux                                            0.4
+   trunk, 5.7 mm of repeated wire at about 0.37 ns/mm   2.1
+   tree below a tap, at most 1 mm across                1.0
+   one clock gate                                       0.5
+   total (design target)                                4.0
+   ==================================================== =====
+
+The target leaves 0.5 ns of the 4.5 ns limit. The near ``clk_core`` sinks
+are padded up to the far latency, and SRAM clock pins are balanced with the
+flops of their slice.
+
+7.3 Dividers and divided trees
+------------------------------
+
+Each divider and its mux are placed beside their port and are fed as a leaf
+of the ``clk_core`` tree at about 3.5 ns. The divided trees then have few
+sinks and stay local. The estimated budget of a divided clock is given below.
+
+.. table:: Divided clock budget at ss
+
+   ================================================= =====
+   Stage                                             ns
+   ================================================= =====
+   ``clk_core`` tree to the divider's clock pin      3.5
+   divider flop, clock to output                     0.4
+   clock mux                                         0.4
+   local tree to the port registers                  0.3
+   total                                             4.6
+   ================================================= =====
+
+The divided registers are then near 4.6 ns, within the 5.0 ns limit, and
+their ``clk_core`` partners on crossing paths near 4.0 ns, so the crossing
+skew is about 0.6 ns against 0.7 ns. The divider leaves at 3.5 ns stay
+within 0.6 ns of the other ``clk_core`` sinks. Both dividers take the
+internal reset on a single-cycle ``clk_core`` path, so they are released on
+the same edge although they sit at opposite edges of the block.
+``ldpc_clk`` and ``tp_clk`` are driven from leaves of their trees at the
+latency of their port registers, so the port budgets hold at the pins. In
+shift mode the divided trees miss the divider stage and arrive at about
+4.2 ns, within 0.6 ns of ``clk_core``.
+
+8. Power grid
+=============
+
+The supply nets are ``VDD`` and ``VSS``. The cells use met1 rails, with
+met4 straps running north-south and met5 straps running east-west, and the
+met5 straps are the block's power pins. The straps are 1.6 um wide, at a
+pitch of 27.14 um on met4 and 27.2 um on met5. Over each SRAM a grid of met5
+straps at the same pitch joins the SRAM's met4 ``vccd1`` and ``vssd1``
+pins. For IR analysis each
+SRAM counts 8 mW, 96 mW for the twelve. The static drop on each rail is held
+to 3% of the supply. The block is one level, so the whole 3% is its own,
+counted from its met5 pins. The cells' power comes from the sign-off run on
+the workload's activity and is not estimated here.
+
+9. Timing budgets
+=================
+
+The budgets are at ss_100C_1v60 with 5% OCV on cells and nets, 10% on the
+SRAMs (typical view only), setup uncertainty of 3% of each clock's period,
+and scan flops in place. Hold is met at ss and at ff_n40C_1v95 with 50 ps of
+uncertainty. The budget for each kind of path is given below.
+
+.. table:: Path budgets
+
+   ================================= ==============================================
+   Path                              Budget
+   ================================= ==============================================
+   ``clk_core`` register to register about 7.9 ns of logic and wire after
+                                     clock-to-output, setup, uncertainty, OCV and
+                                     local skew
+   Berlekamp-Massey update           one cycle for the scale factor broadcast,
+                                     GF(256) multiply, add and select into the
+                                     locator, with the processing elements placed
+                                     as one cluster
+   Berlekamp-Massey discrepancy      registered in a cycle of its own
+   SRAM read to the slice register   about 3.4 ns of wire and setup (below), with
+                                     one buffer at each ``dout0`` pin and the
+                                     registers along the pin field
+   slice queue to SRAM pins          one cycle through the arbiter and the port-0
+                                     mux, local to the slice
+   requester to a slice queue        one cycle of repeated wire, up to about 3.5 mm
+   ``clk_core`` to ``clk_div2``      9.259 - 0.556 - 0.7 = about 8.0 ns
+   ``clk_core`` to ``clk_div4``      9.259 - 1.111 - 0.7 = about 7.45 ns
+   divided clocks to ``clk_core``    9.259 - 0.278 - 0.7 = about 8.3 ns
+   port outputs, hold at ff          padded by at least 0.3 ns against ``ldpc_clk``
+                                     and ``tp_clk``
+   ================================= ==============================================
+
+The SRAM read has half a cycle. The falling edge comes 4.63 ns after the
+rising edge, and read data follows 0.53 ns later, or 0.58 ns with the 10%
+derate. What remains for the wire and the register's setup is
+9.259 - 4.63 - 0.58 - 0.278 - 0.4 (5% OCV on both branches of a 4 ns clock)
+= about 3.4 ns. The figure rests on the typical-only SRAM view and is an
+estimate. Each ``dout0`` pin drives one buffer, since about 200 um of wire
+alone would be 30 to 40 fF against its 27.6 fF limit.
+
+A crossing budget subtracts the capture clock's own setup uncertainty and the
+crossing skew limit from the 9.259 ns edge pair. The FIFO read data is
+registered on ``clk_core`` before it crosses, because its 5.2 ns arrival
+would leave about 2.2 ns of the 7.45 ns budget. With the divided registers
+about 0.6 ns later than their ``clk_core`` partners (section 7.3), a
+same-edge hold check into a divided clock needs that much delay on the data
+path, which hold repair adds. At ff the forwarded clock and the port
+registers arrive at about 1.9 ns and the registers switch about 0.25 ns
+later, which leaves about zero output hold slack before padding.
+
+10. Scan and clock gating
+=========================
+
+Every flop is a scan flop, the dividers, port registers and reset
+synchronizer included. The SRAMs are not in the chains. There are 16 chains,
+stitched by location after global placement and grouped by clock branch,
+with a lockup latch where a chain passes from one branch to another. No
+chain ends on a synchronizer's first stage. Each chain holds about one
+sixteenth of the flops, counted after synthesis.
+
+Clock gates are inferred by synthesis on register enables, as
+``sky130_fd_sc_hd__sdlclkp`` cells with ``scan_en`` on the test enable. The
+RTL instantiates none. A gated clock formed in the RTL would rise a step
+after ``clk`` in simulation, so its registers would capture the new value of
+registers clocked on the same edge, which is the race of section 4.3. The
+lanes, ``rs_erasure`` and the parser hold their registers still outside
+their phase, so their enables give the largest gates. Whether the sign-off
+command's zero-delay netlist simulation orders the inferred gates as the
+layout does is shown by its first gate-level run, which has not been made.
+
+11. Throughput
+==============
+
+11.1 Frame rate
+---------------
+
+A 72-row frame holds 72 x 240 = 17,280 bytes, which is 30 blocks at rate 1/2
+and 20 at rate 3/4. The writer takes at most one byte per two ``clk_core``
+cycles, so a frame needs at least 34,560 cycles of input. The parser reads
+at most one byte per cycle, and the transport port sends one byte per four
+``clk_core`` cycles.
+
+11.2 Decode time
+----------------
+
+With two lanes each lane takes 36 rows. The four stages hold four rows, so
+the last row leaves after 36 + 3 = 39 stage times of at most 256 cycles,
+9,984 cycles. The locator takes about 240 cycles before the first row is
+dispatched, and the hand-offs between the units about 20 more (an
+estimate). The decode time is therefore D = about 10,250 cycles. This is the
+design's own figure, against the requirement's estimate of about 9,300.
+
+11.3 Time with ldpc_ready low
+-----------------------------
+
+``ldpc_ready`` is low while the writer is held and the skid buffer is full.
+The writer is held for the decode time D and while it waits at the fence.
+It loses nothing to bank grants, because with 72 rows it returns to a bank
+only every 18 cycles and holds two credits there. The derivation below assumes a source
+that offers a byte in every ``ldpc_clk`` cycle, ``tp_ready`` held at 1, a
+transport port that sends a byte in every ``tp_clk`` cycle across unit
+boundaries, and selected sub-frames under a quarter of the frame,
+S < 4,320 bytes.
+
+In steady state the FIFOs are empty when a parse starts. A frame's units need at most
+4 S < 17,280 cycles of the port, and the port is busy whenever the parser is
+held. If the parser is held for H cycles in all, at most 4 S - H cycles of
+port work remain when the parse ends, at about cycle 72 k + H. The writer of
+the next frame began with that parse and needs two cycles a byte, so the next
+parse starts at least 34,560 - 72 k - H + D cycles after the end. H appears
+on both sides, and 4 S < 17,280 <= 34,560 - 72 k for every k, so the FIFOs
+drain first.
+
+During Fill the parser is twice as fast as the writer, so the writer can
+reach the parser's column only while the parser is held by a full FIFO. Let
+C be the unit bytes that one FIFO holds: 2,048 less the header word, 2,044
+for one long unit. The writer waits longest when every selected byte comes
+first in the payload and goes to one FIFO, because later data or more FIFOs
+only give the port more time. The port then runs from the start, and the
+parser passes position S at cycle max(S, 4 (S - C)). The writer reaches that
+position at cycle 2 S, so the fence holds it for at most
+
+::
+
+    W = 4 (S - C) - 2 S = 2 S - 4 C = 2 x 4,320 - 4 x 2,044 = about 460 cycles
+
+Shorter units waste FIFO space on header words and zero fill, but each costs
+the parser three bytes of index. Taking both into account, the worst unit
+length is about 70 bytes and gives about 480 cycles. Lost grants, about one
+cycle whenever the writer meets the parser at a bank, slow the parser by
+about 6% and do not move it past the port's limit, so they add nothing. The
+first column of each frame makes the writer wait about 76 cycles for the
+parser to finish its column 0, which is covered by W, because the writer's
+waits do not add.
+
+The largest ``ldpc_ready`` low time in a frame interval is therefore about
+D + W = 10,250 + 480 = about 10,700 cycles, against the limit of 20,000.
+
+11.4 Measured figures
+---------------------
+
+The testbench prints the two figures below, which the sign-off command
+reads from the ``workload`` run as ``bench_ready_low_cycles`` and
+``bench_row_cycles``.
+
+.. table:: Measured figures
+
+   ============================= ========================================================= ======
+   Line                          How the testbench obtains it                              Limit
+   ============================= ========================================================= ======
+   ``FIGURE ready_low_cycles N`` counts the ``clk_core`` cycles with ``ldpc_ready`` low in 20,000
+                                 each frame interval (from one frame's first data byte to
+                                 the next), and prints the largest over the run
+   ``FIGURE row_cycles N``       reads bytes 6 and 7 of each status unit (the longest gap  256
+                                 between two row completions of one lane), and prints the
+                                 largest over the run
+   ============================= ========================================================= ======
+
+The workload's selected sub-frames come to about 2,900 bytes a frame, below
+2 C, so its ``ready_low_cycles`` measures the decode time D and not the
+fence's worst case, which rests on the derivation of section 11.3. The
+``worst_rows`` run holds its row interval to 256 cycles as well, on the rows
+that load stage 4 most, without printing the figure. Neither figure has been measured yet. Each will name the run that made it in
+the project's record of runs.
+
+12. Verification
+================
+
+12.1 Model and testbench
+------------------------
+
+A reference model in Python, written from the interface datasheet, turns
+each case's input stream into the expected transport bytes. The cases are
+made by a generator and kept in ``tests/cases/``. The self-checking
+top-level testbench is written from the specification, independently of the
+RTL. It compares each unit type's byte stream separately,
+because types may interleave, and checks the status units' counts. Each run
+keeps the RTL's assertions on (phase rule, queue overflow). The runs are
+listed below. They must stay within 12 runs and 40 seconds together. No run
+result is recorded yet.
+
+.. table:: Testbench runs
+
+   ====================== ===========================================================================
+   Run                    Content
+   ====================== ===========================================================================
+   ``workload``           three 72-row frames at k = 176 at full rate, rows with up to 32 errors,
+                          two erased blocks in one frame, the figures of section 11.4, power activity
+   ``worst_rows``         rows with 64 erased columns, rows with 32 errors in distinct words, and a
+                          row over capacity left as received
+   ``reconfigure``        rows, k and service selection changed on consecutive frames
+   ``lanes_out_of_step``  k = 224 with columns 8 to 15 erased and rows of mixed kinds, so the lanes
+                          run out of step
+   ``blocks``             short and long blocks, a frame start in mid-frame, rate 3/4 blocks
+   ``mid_reset``          a reset in mid-frame, then realignment by a frame-start packet
+   ``stalls``             random stalls on ``tp_ready`` and gaps on ``ldpc_valid``, units of
+                          3,000 and 5,000 bytes
+   ``headers``            CRC errors, invalid frame and sub-frame headers, ignored configuration
+                          packets, empty and full indexes
+   ``reset_phases``       resets of minimum length in each ``clk_core`` phase of a ``clk_div4``
+                          period, with a transfer in the first cycle after, and checks on the
+                          forwarded clocks
+   ``no_parity_and_rate`` k = 240 with rate 3/4 and changing rows, padding bytes at the output
+   ====================== ===========================================================================
+
+12.2 Protocol models
+--------------------
+
+Two small Murphi models check the protocols before their RTL is written.
+The first holds the frame buffer's ownership across the writer, the lanes
+and the parser, with the phases and the fence, and treats a message that a
+state does not expect as an error. The second follows a bank slice's request
+pipeline cycle by cycle, with its queues, credits, merge, arbiter and tags,
+for two lanes, the writer and the parser on two banks. Both check ownership,
+data, order and deadlock at the smallest size at which requests collide.
+``make model`` runs them outside CI. No result of either model is recorded
+yet. What they find, what they leave out and each counterexample (which
+becomes a testbench case) will be added here.
+
+12.3 Sign-off command
+---------------------
+
+The sign-off configuration includes the locked limits and defines the modes
+``func`` and ``shift``. The sign-off command checks the testbench on the RTL
+and on the netlists, coverage (90% of lines and branches) and mutants,
+equivalence, clock-domain crossings, setup and hold in every mode at the
+slow and fast corners with extracted parasitics and 5% OCV, port budgets and
+the arrival of port registers, slew, capacitance and fanout, placement,
+routing, antennas, the power grid and static IR drop, DRC and LVS, and the
+goals of section 11.4. A surviving mutant is answered with a better test.
+
+CI runs the lock, design and testbench checks on every landing, the mutants
+from the first landing whose testbench passes, and coverage from RTL freeze.
+It also runs the flow at full size through detailed routing, the early
+sign-off check on the placed design, and equivalence checking of the flow's
+last netlist against the RTL. The full sign-off run rebuilds every level
+from a clean checkout and runs outside CI.
+
+12.4 Project scripts
+--------------------
+
+The project's own scripts cover what the command does not measure. They are
+listed below. No result of any of them is recorded yet.
+
+.. table:: Project checks
+
+   ================================== =======================================================
+   Check                              What it does
+   ================================== =======================================================
+   scan shift                         shifts a pattern through each of the 16 chains in the
+                                      simulator and compares it at ``scan_out``
+   four-state reset                   a short four-state simulation in which no control
+                                      output is unknown after reset
+   clock report                       insertion delay per clock, skew within each domain
+                                      and on crossing flop pairs per clock pair, at ss and
+                                      ff, against section 7.1
+   clock pair slack                   setup and hold slack for each ordered pair of clocks
+                                      at both corners
+   floorplan and scan                 in CI, holds the placed design to its utilization,
+                                      keep-outs, pin sides, macro orientations, chains and
+                                      routing layers
+   ================================== =======================================================
+
+Flat timing across a hierarchy does not apply, since the block is one level.
+The constraints set no slew limit on clock paths. If one is added, a script
+must read the slew at every pin of the clock tree on the final layout.
+Each miss of a target stands in the pending list with its figure until it is
+met.
