@@ -173,7 +173,8 @@ position p = b B + i.
 
 Position p lies at row r = p mod R and column c = floor(p / R), so the frame
 is filled column by column. A byte received with ``ldpc_erasure`` = 1, and
-every padding byte, marks its whole column as erased.
+every padding byte, marks its whole column as erased. A dropped byte marks
+nothing, whatever its erasure flag.
 
 4.3 Frame buffer map
 --------------------
@@ -232,7 +233,9 @@ use that frame's rows and k, and the parser its rows, k and selection.
 ---------------
 
 A frame start packet abandons any partly received frame and makes the next
-data byte the first byte of block 0 of a new frame. The abandoned frame's
+data byte the first byte of block 0 of a new frame. A frame whose last block
+has arrived is complete, so a frame start after it changes nothing and the
+frame is decoded. The abandoned frame's
 bytes are overwritten and its erasure flags are cleared.
 
 6. RS frame and code
@@ -255,7 +258,9 @@ Let f be the number of erased columns, n - k the parity count and
 r_i the byte of degree i. Each row is decoded as below.
 
 1. Syndromes S_j = sum of r_i alpha^(i j) over i = 0..239, for
-   j = 0..n-k-1. If every S_j is 0 the row is correct and left as it is.
+   j = 0..n-k-1. If every S_j is 0 the row is correct and left as it is,
+   and it counts as neither failed nor corrected, even with erased
+   columns.
 2. If f > n - k the row fails.
 3. Erasure locator Gamma(x) = product over erased columns c of
    (1 + alpha^(239-c) x).
@@ -303,7 +308,7 @@ The frame header has the fields below.
    =============== ============================================================
    0               frame sequence number, not interpreted
    1               sub-frame count M in bits 3:0, 0 to 15; bits 7:4 are ignored
-   2 + 3 m         index entry m: service number in bits 5:0
+   2 + 3 m         index entry m: service number in bits 5:0; bits 7:6 are ignored
    3 + 3 m, +1     index entry m: sub-frame length in bytes (16 bits)
    2 + 3 M .. +3   CRC-32 of bytes 0 to 1 + 3 M
    =============== ============================================================
@@ -325,7 +330,7 @@ are padding.
    Bytes          Field
    ============== ==========================================================
    0              unit count U in bits 3:0, 0 to 15; bits 7:4 are ignored
-   1 + 3 u        unit entry u: unit type in bits 1:0
+   1 + 3 u        unit entry u: unit type in bits 1:0; bits 7:2 are ignored
    2 + 3 u, +1    unit entry u: unit length in bytes (16 bits)
    1 + 3 U .. +3  CRC-32 of bytes 0 to 3 U
    ============== ==========================================================
@@ -334,7 +339,9 @@ A sub-frame is selected when the selection bit of the service number in its
 index entry is set. The parser reads only the headers and units of selected
 sub-frames and skips the others. A selected sub-frame's header is valid when
 its CRC matches and (5 + 3 U) + the sum of its unit lengths <= its length.
-An invalid header skips the sub-frame and is counted. In a valid sub-frame
+A selected sub-frame shorter than 5 + 3 U bytes, or than 5 bytes, is
+invalid too, and nothing past its end is read. An invalid header skips the
+sub-frame and is counted. In a valid sub-frame
 each unit of type 0, 1 or 2 with a length above 0 is sent to the unit FIFO
 of its type. Units of type 3 and units of length 0 are skipped.
 

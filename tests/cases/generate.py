@@ -1,0 +1,669 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# generate.py : seeded generator of the testbench case files
+# ---------------------------------------------------------------------------
+
+import os
+import random
+import sys
+from dataclasses import dataclass
+
+sys.dont_write_bytecode = True
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+from case_files import write_expect, write_input                      # noqa: E402
+from multiplex import (AUDIO, DATA, STATUS, VIDEO, FrameContent,       # noqa: E402
+                       SubFrame, Unit, build_payload)
+from rs_codec import N, decode_row, encode                             # noqa: E402
+from weathervane_dmx import (BLOCK_END, ERASURE, IDLE, PTYPE,          # noqa: E402
+                             Descriptor, WeathervaneDmx)
+
+GENERATOR = "tests/cases/generate.py"
+
+
+def selection(*services):
+    mask = 0
+    for service in services:
+        mask |= 1 << service
+    return mask
+
+
+# ---------------------------------------------------------------------------
+# Frame contents
+# ---------------------------------------------------------------------------
+
+def random_bytes(rng, count):
+    return [rng.randrange(256) for _ in range(count)]
+
+
+def split_sizes(rng, total, count):
+    cuts = sorted(rng.sample(range(1, total), count - 1)) if count > 1 else []
+    edges = [0] + cuts + [total]
+    return [edges[i + 1] - edges[i] for i in range(count)]
+
+
+def random_subframe(rng, service, data_bytes, unit_count, types=None, padding=0):
+    sizes = split_sizes(rng, data_bytes, unit_count)
+    if types is None:
+        types = [rng.choice((VIDEO, AUDIO, DATA)) for _ in sizes]
+    units = [Unit(kind, random_bytes(rng, size)) for kind, size in zip(types, sizes)]
+    return SubFrame(service, units, padding=padding)
+
+
+def intended_units(content, services):
+    """Units that a well-formed frame must deliver, taken from its plan."""
+    units = []
+    for sub in content.subframes:
+        if not (services >> sub.service) & 1:
+            continue
+        for unit in sub.units:
+            if unit.type != STATUS and len(unit.data) > 0:
+                units.append((unit.type, sub.service, list(unit.data)))
+    return units
+
+
+# ---------------------------------------------------------------------------
+# RS frames and their faults
+# ---------------------------------------------------------------------------
+
+@dataclass
+class Frame:
+    descriptor: Descriptor
+    content: FrameContent
+    data: list                        # frame positions in column order
+    erasure: list
+    check: bool = True                # plan must match the model's output
+
+    @property
+    def rows(self):
+        return self.descriptor.rows
+
+    def position(self, row, column):
+        return column * self.rows + row
+
+    def corrupt(self, row, column, rng):
+        self.data[self.position(row, column)] ^= rng.randrange(1, 256)
+
+
+def make_frame(rng, descriptor, content, check=True):
+    rows = descriptor.rows
+    k = descriptor.k
+    payload = build_payload(content, rows * k, rng)
+    matrix = [encode([payload[c * rows + r] for c in range(k)], k) for r in range(rows)]
+    data = [matrix[p % rows][p // rows] for p in range(N * rows)]
+    return Frame(descriptor, content, data, [False] * (N * rows), check)
+
+
+def add_row_errors(frame, rng, row, count, words_distinct=False, avoid=()):
+    columns = [c for c in range(N) if c not in avoid]
+    if words_distinct:
+        words = rng.sample(sorted({c // 4 for c in columns}), count)
+        picked = [rng.choice([c for c in columns if c // 4 == word]) for word in words]
+    else:
+        picked = rng.sample(columns, count)
+    for column in picked:
+        frame.corrupt(row, column, rng)
+    return picked
+
+
+def erase_columns(frame, rng, columns, whole=True, garbage=0.5):
+    """Flag erased columns, on every byte or on one byte, and spoil some rows."""
+    for column in columns:
+        flagged = range(frame.rows) if whole else [rng.randrange(frame.rows)]
+        for row in flagged:
+            frame.erasure[frame.position(row, column)] = True
+        for row in range(frame.rows):
+            if rng.random() < garbage:
+                frame.corrupt(row, column, rng)
+
+
+def erase_block(frame, rng, block, garbage=0.5):
+    size = frame.descriptor.block_size
+    for position in range(block * size, min((block + 1) * size, len(frame.data))):
+        frame.erasure[position] = True
+        if rng.random() < garbage:
+            frame.data[position] ^= rng.randrange(1, 256)
+
+
+def row_outcomes(frame):
+    """Decode every row as the block will, to pick fault patterns."""
+    rows = frame.rows
+    erased = {p // rows for p, flag in enumerate(frame.erasure) if flag}
+    outcomes = []
+    for r in range(rows):
+        row = [frame.data[c * rows + r] for c in range(N)]
+        outcomes.append(decode_row(row, frame.descriptor.k, erased).outcome)
+    return outcomes
+
+
+# ---------------------------------------------------------------------------
+# LDPC port stream
+# ---------------------------------------------------------------------------
+
+class Stream:
+
+    def __init__(self, rng, idle_rate=0.0):
+        self.rng = rng
+        self.idle_rate = idle_rate
+        self.words = []
+        self.frames = []
+
+    def _beat(self, word):
+        while self.idle_rate and self.rng.random() < self.idle_rate:
+            self.words.append(IDLE)
+        self.words.append(word)
+
+    def packet(self, data):
+        for index, byte in enumerate(data):
+            last = BLOCK_END if index == len(data) - 1 else 0
+            self._beat(PTYPE | last | (byte & 0xFF))
+
+    def frame_setup(self, rows, k, rate, services):
+        fields = [0x01, rows, k, rate] + [(services >> (8 * n)) & 0xFF for n in range(8)]
+        self.packet(fields)
+
+    def frame_start(self):
+        self.packet([0x02])
+
+    def idle(self, count):
+        self.words += [IDLE] * count
+
+    def block(self, data, erasure):
+        for index, (byte, erased) in enumerate(zip(data, erasure)):
+            word = byte | (ERASURE if erased else 0)
+            if index == len(data) - 1:
+                word |= BLOCK_END
+            self._beat(word)
+
+    def frame(self, frame, tail="short", changes=None, between=None, stop_after=None,
+              end_block=True):
+        """Send a frame block by block.
+
+        changes maps a block number to its sent length (short or long block).
+        between maps a block number to a callable that runs before that block.
+        tail is "short" (last block ends at the frame's last position) or
+        "full" (the last block is sent whole, its tail dropped by the block).
+        stop_after cuts the frame off inside that block, which is closed as a
+        short block when end_block is set.
+        """
+        changes = changes or {}
+        between = between or {}
+        size = frame.descriptor.block_size
+        total = len(frame.data)
+        for block in range(frame.descriptor.blocks):
+            if block in between:
+                between[block]()
+            if stop_after is not None and block == stop_after:
+                cut = self.rng.randrange(1, size // 2)
+                start = block * size
+                if end_block:
+                    self.block(frame.data[start:start + cut], frame.erasure[start:start + cut])
+                else:
+                    for byte in frame.data[start:start + cut]:
+                        self._beat(byte)
+                return
+            start = block * size
+            data = frame.data[start:start + size]
+            erasure = frame.erasure[start:start + size]
+            if len(data) < size and tail == "full":
+                extra = size - len(data)
+                data = data + random_bytes(self.rng, extra)
+                erasure = erasure + [self.rng.random() < 0.5 for _ in range(extra)]
+            length = changes.get(block, len(data))
+            if length < len(data):
+                data, erasure = data[:length], erasure[:length]
+            elif length > len(data):
+                extra = length - len(data)
+                data = data + random_bytes(self.rng, extra)
+                erasure = erasure + [self.rng.random() < 0.3 for _ in range(extra)]
+            self.block(data, erasure)
+        self.frames.append(frame)
+
+
+# ---------------------------------------------------------------------------
+# Model run and file output
+# ---------------------------------------------------------------------------
+
+def run_model(stream, checked_frames=None):
+    model = WeathervaneDmx()
+    units = model.run(stream.words)
+    frames = stream.frames if checked_frames is None else checked_frames
+    if len(model.frames) != len(frames):
+        raise AssertionError("model finished %d frames, stream sent %d"
+                             % (len(model.frames), len(frames)))
+    for frame, record in zip(frames, model.frames):
+        if not frame.check:
+            continue
+        plan = intended_units(frame.content, frame.descriptor.services)
+        found = [(unit.type, unit.service, unit.data) for unit in record.units]
+        if plan != found:
+            raise AssertionError("frame output differs from its plan")
+    return model, units
+
+
+def write_case(name, segments):
+    folder = os.path.join(HERE, name)
+    os.makedirs(folder, exist_ok=True)
+    summary = []
+    for number, stream in enumerate(segments):
+        suffix = "" if number == 0 else str(number + 1)
+        model, units = run_model(stream)
+        write_input(os.path.join(folder, "input%s.hex" % suffix), stream.words, GENERATOR)
+        count = write_expect(os.path.join(folder, "expect%s.hex" % suffix), units, GENERATOR)
+        statuses = [record.status[:4] for record in model.frames]
+        summary.append("%s%s: %d beats, %d output bytes, %d units, status %s"
+                       % (name, suffix, len(stream.words), count, len(units), statuses))
+    return summary
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+def case_workload():
+    rng = random.Random(1001)
+    services = selection(7, 33, 50)
+    descriptor = Descriptor(72, 176, 0, services)
+    stream = Stream(rng)
+    stream.frame_setup(72, 176, 0, services)
+    stream.frame_start()
+
+    for number in range(3):
+        subframes = []
+        for service, size, units in ((3, 2400, 5), (7, 1000, 4), (12, 1800, 3), (20, 1500, 6),
+                                     (33, 900, 5), (41, 2000, 2), (50, 1000, 6), (63, 1200, 4)):
+            subframes.append(random_subframe(rng, service, size - 5 - 3 * units, units,
+                                             padding=rng.randrange(0, 8)))
+        content = FrameContent(subframes, sequence=number)
+        frame = make_frame(rng, descriptor, content)
+
+        avoid = set()
+        if number == 1:
+            erase_block(frame, rng, 5)
+            erase_block(frame, rng, 17)
+            avoid = set(range(40, 48)) | set(range(136, 144))
+        capacity = (64 - len(avoid)) // 2
+        for row in range(72):
+            if rng.random() < 0.7:
+                count = capacity if rng.random() < 0.2 else rng.randrange(1, capacity + 1)
+                add_row_errors(frame, rng, row, count, avoid=avoid)
+        assert "failed" not in row_outcomes(frame)
+        stream.frame(frame)
+    return [stream]
+
+
+def case_worst_rows():
+    rng = random.Random(1002)
+    services = selection(1, 2, 9)
+    descriptor = Descriptor(12, 176, 0, services)
+    stream = Stream(rng)
+    stream.frame_setup(12, 176, 0, services)
+    stream.frame_start()
+
+    def content(sequence):
+        return FrameContent([
+            random_subframe(rng, 1, 400, 3),
+            random_subframe(rng, 4, 500, 2),
+            random_subframe(rng, 2, 350, 4, padding=3),
+            random_subframe(rng, 9, 300, 3),
+        ], sequence=sequence)
+
+    # Sixty-four erased columns, most of them in distinct data words
+    frame = make_frame(rng, descriptor, content(0))
+    data_columns = rng.sample(range(176), 56)
+    parity_columns = rng.sample(range(176, 240), 8)
+    erased = sorted(data_columns + parity_columns)
+    erase_columns(frame, rng, erased[:40], whole=True, garbage=0.9)
+    erase_columns(frame, rng, erased[40:], whole=False, garbage=0.9)
+    assert row_outcomes(frame).count("failed") == 0
+    stream.frame(frame)
+
+    # Thirty-two errors in distinct words of every row
+    frame = make_frame(rng, descriptor, content(1))
+    for row in range(12):
+        add_row_errors(frame, rng, row, 32, words_distinct=True)
+    assert row_outcomes(frame) == ["corrected"] * 12
+    stream.frame(frame)
+
+    # One row over capacity among correctable rows
+    frame = make_frame(rng, descriptor, content(2))
+    for row in range(12):
+        if row == 5:
+            add_row_errors(frame, rng, row, 40)
+        else:
+            add_row_errors(frame, rng, row, rng.randrange(1, 33))
+    outcomes = row_outcomes(frame)
+    assert outcomes[5] == "failed" and outcomes.count("failed") == 1
+    frame.check = False
+    stream.frame(frame)
+    return [stream]
+
+
+def case_reconfigure():
+    rng = random.Random(1003)
+    plans = [
+        (Descriptor(72, 176, 0, selection(10, 11)), 16),
+        (Descriptor(36, 240, 0, selection(11, 40)), 0),
+        (Descriptor(18, 224, 1, selection(2, 10, 40)), 8),
+        (Descriptor(24, 192, 0, selection(2)), 24),
+    ]
+    services_in_use = (2, 10, 11, 40, 5)
+
+    frames = []
+    for number, (descriptor, capacity) in enumerate(plans):
+        size = descriptor.rows * descriptor.k
+        subframes = []
+        remaining = size - 6 - 3 * 5 - 40
+        for service in services_in_use:
+            share = remaining // 5 - rng.randrange(0, 30)
+            units = rng.randrange(2, 6)
+            subframes.append(random_subframe(rng, service, share - 5 - 3 * units, units))
+        frame = make_frame(rng, descriptor, FrameContent(subframes, sequence=number))
+        for row in range(descriptor.rows):
+            if capacity and rng.random() < 0.5:
+                add_row_errors(frame, rng, row, rng.randrange(1, capacity + 1))
+        frames.append(frame)
+
+    stream = Stream(rng)
+    first = plans[0][0]
+    stream.frame_setup(first.rows, first.k, first.rate, first.services)
+    stream.frame_start()
+    for number, frame in enumerate(frames):
+        between = {}
+        if number + 1 < len(frames):
+            upcoming = frames[number + 1].descriptor
+            decoy = Descriptor(rng.randrange(1, 73), 176, 1 - upcoming.rate, selection(5))
+
+            def send(upcoming=upcoming, decoy=decoy):
+                stream.frame_setup(decoy.rows, decoy.k, decoy.rate, decoy.services)
+                stream.idle(3)
+                stream.frame_setup(upcoming.rows, upcoming.k, upcoming.rate, upcoming.services)
+            between[min(3, frame.descriptor.blocks - 1)] = send
+        stream.frame(frame, between=between)
+    return [stream]
+
+
+def case_lanes_out_of_step():
+    rng = random.Random(1004)
+    descriptor = Descriptor(24, 224, 0, selection(6, 21, 22))
+    stream = Stream(rng)
+    stream.frame_setup(24, 224, 0, descriptor.services)
+    stream.frame_start()
+
+    for number in range(2):
+        content = FrameContent([
+            random_subframe(rng, 6, 1200, 4),
+            random_subframe(rng, 21, 900, 3),
+            random_subframe(rng, 30, 1500, 5),
+            random_subframe(rng, 22, 1000, 6),
+        ], sequence=number)
+        frame = make_frame(rng, descriptor, content)
+        erased = range(8, 16)
+        for column in erased:
+            for row in range(24):
+                frame.erasure[frame.position(row, column)] = True
+        for row in range(24):
+            path = rng.choice(("clean", "erased", "errors", "both"))
+            if path in ("erased", "both"):
+                for column in rng.sample(list(erased), rng.randrange(1, 9)):
+                    frame.corrupt(row, column, rng)
+            if path in ("errors", "both"):
+                add_row_errors(frame, rng, row, rng.randrange(1, 5), avoid=set(erased))
+        assert "failed" not in row_outcomes(frame)
+        stream.frame(frame)
+    return [stream]
+
+
+def case_blocks():
+    rng = random.Random(1005)
+    stream = Stream(rng, idle_rate=0.3)
+
+    # Short and long blocks, decoded
+    first = Descriptor(8, 176, 0, selection(3, 4))
+    stream.frame_setup(8, 176, 0, first.services)
+    stream.frame_start()
+    content = FrameContent([
+        random_subframe(rng, 3, 500, 3),
+        random_subframe(rng, 4, 400, 4),
+        random_subframe(rng, 8, 300, 2),
+    ])
+    frame = make_frame(rng, first, content)
+    for row in range(8):
+        add_row_errors(frame, rng, row, rng.randrange(0, 20))
+    stream.frame(frame, changes={1: 575, 2: 580})
+
+    # Short blocks without parity, so padding zeros reach the output
+    second = Descriptor(6, 240, 0, selection(3))
+    content = FrameContent([
+        random_subframe(rng, 3, 1100, 2, types=[VIDEO, DATA]),
+        random_subframe(rng, 9, 200, 2),
+    ], sequence=1)
+    frame = make_frame(rng, second, content, check=False)
+    stream.frame_setup(6, 240, 0, second.services)
+    stream.frame(frame, changes={0: 570, 1: 300})
+
+    # Frame start in mid-frame abandons the frame
+    third = Descriptor(6, 176, 1, selection(3, 9))
+    stream.frame_setup(6, 176, 1, third.services)
+    content = FrameContent([random_subframe(rng, 3, 600, 3), random_subframe(rng, 9, 300, 2)],
+                           sequence=2)
+    abandoned = make_frame(rng, Descriptor(8, 176, 1, third.services), content)
+    stream.frame_setup(8, 176, 1, third.services)
+    stream.frame(abandoned, stop_after=1)
+    stream.frame_setup(6, 176, 1, third.services)
+    stream.frame_start()
+
+    # Rate 3/4 with a long block and a short last block
+    content = FrameContent([random_subframe(rng, 9, 500, 3), random_subframe(rng, 3, 400, 2)],
+                           sequence=3)
+    frame = make_frame(rng, third, content)
+    for row in range(6):
+        add_row_errors(frame, rng, row, rng.randrange(0, 33))
+    stream.frame(frame, changes={0: 870})
+    return [stream]
+
+
+def small_content(rng, size, services, sequence):
+    subframes = []
+    budget = size - 6 - 3 * len(services) - 30
+    for service in services:
+        units = rng.randrange(2, 5)
+        subframes.append(random_subframe(rng, service, budget // len(services) - 5 - 3 * units,
+                                         units))
+    return FrameContent(subframes, sequence=sequence)
+
+
+def case_mid_reset():
+    rng = random.Random(1006)
+    before = Descriptor(8, 192, 0, selection(12, 13))
+    stream = Stream(rng, idle_rate=0.05)
+    stream.frame_setup(8, 192, 0, before.services)
+    stream.frame_start()
+    frame = make_frame(rng, before, small_content(rng, 8 * 192, (12, 13, 14), 0))
+    for row in range(8):
+        add_row_errors(frame, rng, row, rng.randrange(0, 25))
+    stream.frame(frame)
+    cut = make_frame(rng, before, small_content(rng, 8 * 192, (12, 13, 14), 1))
+    stream.frame(cut, stop_after=2, end_block=False)
+
+    after = Descriptor(6, 176, 0, selection(13, 14))
+    resumed = Stream(rng, idle_rate=0.05)
+    resumed.frame_start()
+    resumed.frame_setup(6, 176, 0, after.services)
+    for number in range(2):
+        frame = make_frame(rng, after, small_content(rng, 6 * 176, (12, 13, 14), 2 + number))
+        for row in range(6):
+            add_row_errors(frame, rng, row, rng.randrange(0, 33))
+        resumed.frame(frame)
+    return [stream, resumed]
+
+
+def case_stalls():
+    rng = random.Random(1007)
+    stream = Stream(rng)
+    first = Descriptor(72, 176, 0, selection(5, 9, 17))
+    stream.frame_setup(72, 176, 0, first.services)
+    stream.frame_start()
+    content = FrameContent([
+        SubFrame(5, [Unit(VIDEO, random_bytes(rng, 5000)), Unit(DATA, random_bytes(rng, 50))]),
+        SubFrame(9, [Unit(AUDIO, random_bytes(rng, 3000)), Unit(DATA, random_bytes(rng, 3000))]),
+        random_subframe(rng, 17, 300, 3),
+        random_subframe(rng, 30, 1000, 2),
+    ])
+    frame = make_frame(rng, first, content)
+    for row in range(72):
+        if rng.random() < 0.3:
+            add_row_errors(frame, rng, row, rng.randrange(1, 33))
+    stream.frame(frame)
+
+    second = Descriptor(72, 240, 0, selection(5, 9))
+    stream.frame_setup(72, 240, 0, second.services)
+    content = FrameContent([
+        SubFrame(5, [Unit(VIDEO, random_bytes(rng, 3000)), Unit(AUDIO, random_bytes(rng, 5000))]),
+        SubFrame(9, [Unit(DATA, random_bytes(rng, 5000)), Unit(VIDEO, random_bytes(rng, 200))]),
+        random_subframe(rng, 40, 1500, 3),
+    ], sequence=1)
+    stream.frame(make_frame(rng, second, content))
+    return [stream]
+
+
+def case_headers():
+    rng = random.Random(1008)
+    stream = Stream(rng, idle_rate=0.02)
+    services = selection(1, 2, 3, 4, 5, 6)
+    descriptor = Descriptor(6, 176, 0, services)
+    size = 6 * 176
+    stream.frame_setup(6, 176, 0, services)
+    stream.frame_start()
+
+    # Sub-frame faults in a valid frame
+    units_kept = SubFrame(1, [Unit(VIDEO, random_bytes(rng, 40)), Unit(DATA, []),
+                              Unit(STATUS, random_bytes(rng, 25)), Unit(AUDIO, random_bytes(rng, 33)),
+                              Unit(DATA, random_bytes(rng, 17))], count_high_bits=0x9)
+    exact = SubFrame(2, [Unit(AUDIO, random_bytes(rng, 60)), Unit(VIDEO, random_bytes(rng, 1))])
+    bad_crc = random_subframe(rng, 3, 80, 2)
+    bad_crc.bad_crc = True
+    too_long = random_subframe(rng, 4, 90, 3)
+    too_long.units[1].declared_length = len(too_long.units[1].data) + 2
+    unselected_bad = random_subframe(rng, 40, 70, 2)
+    unselected_bad.bad_crc = True
+    empty = SubFrame(5, raw=[])
+    short = SubFrame(6, raw=[0x00, 0x11, 0x22])
+    tail = random_subframe(rng, 2, 120, 3, padding=9)
+    content = FrameContent([units_kept, exact, bad_crc, unselected_bad, too_long, empty, short, tail],
+                           count_high_bits=0xC)
+    frame = make_frame(rng, descriptor, content, check=False)
+    stream.frame(frame)
+
+    # Configuration packets to be ignored, between and within frames
+    stream.packet([0x03] + [4, 176, 0] + [0xFF] * 8)
+    stream.packet([0x00])
+    stream.packet([0x01, 4, 176, 0, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF])
+    stream.packet([0x01, 4, 176, 0, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0x00])
+    for rows, k, rate in ((0, 176, 0), (73, 176, 0), (4, 200, 0), (4, 176, 2), (4, 0, 0)):
+        stream.frame_setup(rows, k, rate, selection(40))
+
+    # Frame header with a bad CRC
+    content = small_content(rng, size, (1, 2, 3), 1)
+    content.bad_crc = True
+    frame = make_frame(rng, descriptor, content, check=False)
+    stream.frame(frame, between={1: lambda: stream.packet([0x02, 0x00])})
+
+    # Index lengths one byte over the payload
+    content = small_content(rng, size, (1, 2), 2)
+    used = 6 + 3 * 2 + sum(len(sub.content()) for sub in content.subframes)
+    content.subframes[-1].declared_length = len(content.subframes[-1].content()) + size - used + 1
+    frame = make_frame(rng, descriptor, content, check=False)
+    stream.frame(frame)
+
+    # Index lengths that fill the payload exactly
+    content = small_content(rng, size, (1, 2), 3)
+    used = 6 + 3 * 2 + sum(len(sub.content()) for sub in content.subframes)
+    content.subframes[-1].padding = size - used
+    stream.frame(make_frame(rng, descriptor, content))
+
+    # No sub-frames
+    stream.frame(make_frame(rng, descriptor, FrameContent([], sequence=4)))
+
+    # Fifteen selected sub-frames, every header invalid
+    subframes = []
+    for number in range(15):
+        sub = random_subframe(rng, 1 + number % 6, 30, 2)
+        sub.bad_crc = True
+        subframes.append(sub)
+    frame = make_frame(rng, descriptor, FrameContent(subframes, sequence=5), check=False)
+    stream.frame(frame)
+    return [stream]
+
+
+def case_reset_phases():
+    rng = random.Random(1009)
+    descriptor = Descriptor(4, 176, 0, selection(0, 63))
+    size = 4 * 176
+
+    stream = Stream(rng)
+    stream.frame_setup(4, 176, 0, descriptor.services)
+    stream.frame_start()
+    for number in range(6):
+        frame = make_frame(rng, descriptor, small_content(rng, size, (0, 63, 20), number))
+        for row in range(4):
+            add_row_errors(frame, rng, row, rng.randrange(0, 33))
+        stream.frame(frame, tail="full" if number % 2 else "short")
+
+    replay = Stream(rng)
+    replay.frame_start()
+    replay.frame_setup(4, 176, 0, descriptor.services)
+    frame = make_frame(rng, descriptor, small_content(rng, size, (0, 63, 20), 9))
+    for row in range(4):
+        add_row_errors(frame, rng, row, rng.randrange(1, 33))
+    replay.frame(frame)
+    return [stream, replay]
+
+
+def case_no_parity_and_rate():
+    rng = random.Random(1010)
+    stream = Stream(rng, idle_rate=0.05)
+    stream.frame_start()
+
+    plans = [
+        (Descriptor(10, 240, 1, selection(7, 8)), "full", {}),
+        (Descriptor(7, 240, 0, selection(8)), "full", {2: 600}),
+        (Descriptor(5, 240, 1, 0), "short", {}),
+        (Descriptor(13, 240, 0, selection(7, 8, 9)), "full", {}),
+    ]
+    for number, (descriptor, tail, changes) in enumerate(plans):
+        stream.frame_setup(descriptor.rows, 240, descriptor.rate, descriptor.services)
+        content = small_content(rng, descriptor.rows * 240, (7, 8, 9), number)
+        frame = make_frame(rng, descriptor, content)
+        if number == 3:
+            for column in (0, 100, 239):
+                frame.erasure[frame.position(rng.randrange(13), column)] = True
+        stream.frame(frame, tail=tail, changes=changes)
+    return [stream]
+
+
+CASES = {
+    "workload": case_workload,
+    "worst_rows": case_worst_rows,
+    "reconfigure": case_reconfigure,
+    "lanes_out_of_step": case_lanes_out_of_step,
+    "blocks": case_blocks,
+    "mid_reset": case_mid_reset,
+    "stalls": case_stalls,
+    "headers": case_headers,
+    "reset_phases": case_reset_phases,
+    "no_parity_and_rate": case_no_parity_and_rate,
+}
+
+
+def main(argv):
+    names = argv[1:] or list(CASES)
+    for name in names:
+        for line in write_case(name, CASES[name]()):
+            print(line)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
