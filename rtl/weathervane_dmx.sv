@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module weathervane_dmx #(
-  parameter int RS_LANES = 2
+  parameter int RS_LANES = 1
 ) (
   // Clock, reset and scan
   input  logic        clk_core,

@@ -1,0 +1,68 @@
+# ---------------------------------------------------------------------------
+# Makefile : unit testbenches of the parser, unit FIFO and transport port
+# ---------------------------------------------------------------------------
+
+ROOT      := $(abspath ../../..)
+BUILD     ?= $(ROOT)/build/unit_output
+JOBS      ?= 4
+VERILATOR ?= verilator
+
+VFLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+          --build-jobs $(JOBS) -I$(ROOT)/rtl -Imodels
+
+PKG  := $(ROOT)/rtl/dmx_pkg.sv
+SRAM := models/bank_sram.sv
+
+parser_SOURCES         := $(PKG) frame_model.sv models/frame_buffer_model.sv $(ROOT)/rtl/parser.sv tb_parser.sv
+unit_fifo_SOURCES      := $(SRAM) $(ROOT)/rtl/unit_fifo.sv tb_unit_fifo.sv
+transport_port_SOURCES := $(ROOT)/rtl/transport_port.sv tb_transport_port.sv
+output_path_SOURCES    := $(PKG) frame_model.sv models/frame_buffer_model.sv $(SRAM) \
+                          $(ROOT)/rtl/parser.sv $(ROOT)/rtl/unit_fifo.sv $(ROOT)/rtl/transport_port.sv \
+                          tb_output_path.sv
+
+BENCHES := parser unit_fifo transport_port output_path
+SEEDS   ?= 1 2 3
+
+# Each broken run must fail; BENCH:INJECT pairs
+BROKEN := parser:word parser:crc parser:fence parser:stray parser:start parser:reads parser:credit \
+          unit_fifo:data unit_fifo:capacity unit_fifo:pop unit_fifo:latency \
+          transport_port:order transport_port:hold transport_port:rate transport_port:robin transport_port:edge \
+          output_path:byte output_path:start
+
+.PHONY: all broken clean $(BENCHES)
+
+all: $(BENCHES)
+	@echo "unit tests passed"
+
+define bench_rules
+$(BUILD)/$(1)/V$(1): $$($(1)_SOURCES)
+	@mkdir -p $(BUILD)/$(1)
+	$(VERILATOR) $(VFLAGS) --top-module tb_$(1) -Mdir $(BUILD)/$(1) -o V$(1) $$^ > $(BUILD)/$(1)/build.log
+
+$(1): $(BUILD)/$(1)/V$(1)
+	@for seed in $(SEEDS); do \
+	  timeout 300 $(BUILD)/$(1)/V$(1) +seed=$$$$seed > $(BUILD)/$(1)/seed$$$$seed.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(BUILD)/$(1)/seed$$$$seed.log && ! grep -q "BENCH FAIL" $(BUILD)/$(1)/seed$$$$seed.log; then \
+	    echo "$(1) seed $$$$seed: pass"; \
+	  else \
+	    echo "$(1) seed $$$$seed: FAIL (see $(BUILD)/$(1)/seed$$$$seed.log)"; exit 1; \
+	  fi; \
+	done
+endef
+
+$(foreach bench,$(BENCHES),$(eval $(call bench_rules,$(bench))))
+
+broken: $(foreach bench,$(BENCHES),$(BUILD)/$(bench)/V$(bench))
+	@for pair in $(BROKEN); do \
+	  bench=$${pair%%:*}; inject=$${pair##*:}; \
+	  log=$(BUILD)/$$bench/broken_$$inject.log; \
+	  timeout 300 $(BUILD)/$$bench/V$$bench +seed=1 +inject=$$inject > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "$$bench +inject=$$inject: not caught"; exit 1; \
+	  else \
+	    echo "$$bench +inject=$$inject: caught: $$(grep -m1 -E 'BENCH FAIL|Assertion failed|%Error' $$log)"; \
+	  fi; \
+	done
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,43 @@
+// ---------------------------------------------------------------------------
+// bank_sram.sv : behavioural 512x32 bank for unit testbenches
+// ---------------------------------------------------------------------------
+
+module bank_sram (
+  input  logic        clk,
+  input  logic        select,
+  input  logic        write,
+  input  logic [3:0]  mask,
+  input  logic [8:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic [31:0] memory [512];
+  logic        select_q;
+  logic        write_q;
+  logic [3:0]  mask_q;
+  logic [8:0]  addr_q;
+  logic [31:0] wdata_q;
+
+  // Pins are sampled on the rising edge
+  always @(posedge clk) begin
+    select_q <= select;
+    write_q  <= write;
+    mask_q   <= mask;
+    addr_q   <= addr;
+    wdata_q  <= wdata;
+  end
+
+  // Access at the falling edge, with rdata undefined after a write
+  always @(negedge clk) begin
+    if (select_q && write_q) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (mask_q[lane])
+          memory[addr_q][8 * lane +: 8] <= wdata_q[8 * lane +: 8];
+      rdata <= 32'hDEADBEEF;
+    end else if (select_q) begin
+      rdata <= memory[addr_q];
+    end
+  end
+
+endmodule

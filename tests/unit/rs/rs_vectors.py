@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# rs_vectors.py : RS decoder golden and unit test vectors
+# ---------------------------------------------------------------------------
+
+import argparse
+import random
+
+COLUMNS = 240
+MAX_PARITY = 64
+PARITY = {0: 0, 1: 16, 2: 48, 3: 64}
+
+# ---------------------------------------------------------------------------
+# GF(256), field polynomial 0x11D
+# ---------------------------------------------------------------------------
+
+EXP = [0] * 510
+LOG = [0] * 256
+value = 1
+for power in range(255):
+    EXP[power] = EXP[power + 255] = value
+    LOG[value] = power
+    value <<= 1
+    if value & 0x100:
+        value ^= 0x11D
+
+
+def mul(a, b):
+    if a == 0 or b == 0:
+        return 0
+    return EXP[LOG[a] + LOG[b]]
+
+
+def inverse(a):
+    return EXP[255 - LOG[a]]
+
+
+def alpha(power):
+    return EXP[power % 255]
+
+
+def evaluate(poly, x):
+    result = 0
+    for coefficient in reversed(poly):
+        result = mul(result, x) ^ coefficient
+    return result
+
+
+def poly_mul(a, b):
+    product = [0] * (len(a) + len(b) - 1)
+    for i, ca in enumerate(a):
+        for j, cb in enumerate(b):
+            product[i + j] ^= mul(ca, cb)
+    return product
+
+
+# ---------------------------------------------------------------------------
+# Code: column c holds the coefficient of degree 239 - c
+# ---------------------------------------------------------------------------
+
+def encode(data, parity):
+    generator = [1]
+    for j in range(parity):
+        generator = poly_mul(generator, [alpha(j), 1])
+    message = [0] * parity + list(reversed(data))
+    remainder = message[:]
+    for degree in range(len(remainder) - 1, parity - 1, -1):
+        factor = remainder[degree]
+        if factor:
+            for i in range(parity + 1):
+                remainder[degree - parity + i] ^= mul(factor, generator[i])
+    codeword = remainder[:parity] + message[parity:]
+    return list(reversed(codeword))
+
+
+def erasure_locator(erased):
+    gamma = [1]
+    for column in erased:
+        gamma = poly_mul(gamma, [1, alpha(COLUMNS - 1 - column)])
+    return gamma
+
+
+def decode(row, erased, kcode):
+    """Returns the row after write-back, failed and corrected."""
+    parity = PARITY[kcode]
+    k = COLUMNS - parity
+    degree_coefficients = list(reversed(row))
+    syndromes = [evaluate(degree_coefficients, alpha(j)) for j in range(parity)]
+    if not any(syndromes):
+        return list(row), False, False
+    f = len(erased)
+    if f > parity:
+        return list(row), True, False
+    locator = erasure_locator(erased)
+    auxiliary = locator[:]
+    length = f
+    for r in range(f, parity):
+        delta = 0
+        for i, coefficient in enumerate(locator):
+            if r - i >= 0:
+                delta ^= mul(coefficient, syndromes[r - i])
+        shifted = [0] + auxiliary
+        if delta == 0:
+            auxiliary = shifted
+        else:
+            size = max(len(locator), len(shifted))
+            update = [(locator[i] if i < len(locator) else 0)
+                      ^ (mul(delta, shifted[i]) if i < len(shifted) else 0)
+                      for i in range(size)]
+            if 2 * length <= r + f:
+                auxiliary = [mul(c, inverse(delta)) for c in locator]
+                length = r + 1 + f - length
+            else:
+                auxiliary = shifted
+            locator = update
+    evaluator = poly_mul(syndromes, locator)[:parity]
+    odd = [c if i % 2 else 0 for i, c in enumerate(locator)]
+    roots = [c for c in range(COLUMNS)
+             if evaluate(locator, inverse(alpha(COLUMNS - 1 - c))) == 0]
+    if 2 * length - f > parity or len(roots) != length:
+        return list(row), True, False
+    corrected = list(row)
+    for column in roots:
+        if column < k:
+            x = inverse(alpha(COLUMNS - 1 - column))
+            corrected[column] ^= mul(evaluate(evaluator, x), inverse(evaluate(odd, x)))
+    return corrected, False, length > 0
+
+
+# ---------------------------------------------------------------------------
+# Frames
+# ---------------------------------------------------------------------------
+
+def make_row(rng, kcode, erased, errors, erase_corrupt=True):
+    parity = PARITY[kcode]
+    data = [rng.randrange(256) for _ in range(COLUMNS - parity)]
+    codeword = encode(data, parity)
+    received = codeword[:]
+    if erase_corrupt:
+        for column in erased:
+            received[column] = rng.randrange(256)
+    free = [c for c in range(COLUMNS) if c not in erased]
+    for column in rng.sample(free, errors):
+        received[column] ^= rng.randrange(1, 256)
+    return codeword, received
+
+
+def make_frame(rng, kcode, rows, erasures, error_rule, erase_corrupt=True, erased=None):
+    parity = PARITY[kcode]
+    if erased is None:
+        erased = sorted(rng.sample(range(COLUMNS), erasures))
+    frame = {"kcode": kcode, "erased": erased, "received": [], "expected": [],
+             "flags": []}
+    for row in range(rows):
+        errors = error_rule(row)
+        if errors == "random":
+            received = [rng.randrange(256) for _ in range(COLUMNS)]
+            codeword = None
+        else:
+            codeword, received = make_row(rng, kcode, erased, errors, erase_corrupt)
+        output, failed, corrected = decode(received, erased, kcode)
+        if codeword is not None and 2 * errors + len(erased) <= parity:
+            k = COLUMNS - parity
+            assert not failed and output[:k] == codeword[:k], "golden did not correct"
+        frame["received"].append(received)
+        frame["expected"].append(output)
+        frame["flags"].append(int(failed) | int(corrected) << 1)
+    return frame
+
+
+def lane_frames(rng, quick):
+    frames = []
+    for kcode in (1, 2, 3):
+        parity = PARITY[kcode]
+        rows = 12 if quick else 24
+        frames.append(make_frame(rng, kcode, rows, 0,
+                                 lambda r: rng.randint(0, parity // 2)))
+        for _ in range(1 if quick else 3):
+            f = rng.randint(1, parity)
+            frames.append(make_frame(rng, kcode, rows, f,
+                                     lambda r, f=f: rng.randint(0, (parity - f) // 2)))
+        frames.append(make_frame(rng, kcode, rows, parity, lambda r: 0))
+        frames.append(make_frame(rng, kcode, rows, parity - 1,
+                                 lambda r: rng.choice([0, 1])))
+        f = rng.randint(0, parity // 2)
+        frames.append(make_frame(rng, kcode, rows, f,
+                                 lambda r, f=f: (parity - f) // 2 + rng.randint(1, 4)))
+        frames.append(make_frame(rng, kcode, rows, parity + rng.randint(1, 8),
+                                 lambda r: rng.choice([0, 1, 2])))
+        frames.append(make_frame(rng, kcode, rows, parity + rng.randint(1, 8),
+                                 lambda r: 0, erase_corrupt=False))
+        frames.append(make_frame(rng, kcode, rows, rng.randint(0, 80),
+                                 lambda r: "random"))
+    frames.append(make_frame(rng, 3, 8, 100, lambda r: rng.choice([0, 1])))
+    # Worst write-back load: 64 corrupted erasures in the data columns
+    data_erasures = sorted(rng.sample(range(176), 64))
+    frames.append(make_frame(rng, 3, 72, 64, lambda r: 0, erased=data_erasures))
+    frames.append(make_frame(rng, 3, 72, 0, lambda r: 32))
+    return frames
+
+
+def write_lane(path, frames):
+    lines = ["%02x" % len(frames)]
+    for frame in frames:
+        rows = len(frame["received"])
+        lines.append("%02x" % frame["kcode"])
+        lines.append("%02x" % rows)
+        flags = [0] * COLUMNS
+        for column in frame["erased"]:
+            flags[column] = 1
+        lines += ["%02x" % v for v in flags]
+        for row in frame["received"]:
+            lines += ["%02x" % v for v in row]
+        for row in frame["expected"]:
+            lines += ["%02x" % v for v in row]
+        lines += ["%02x" % v for v in frame["flags"]]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_erasure(path, rng, cases):
+    counts = [0, 1, 2, 16, 47, 63, 64, 65, 100, 240]
+    counts += [rng.randint(0, 240) for _ in range(cases - len(counts))]
+    lines = ["%02x" % len(counts)]
+    for count in counts:
+        erased = sorted(rng.sample(range(COLUMNS), count))
+        flags = [0] * COLUMNS
+        for column in erased:
+            flags[column] = 1
+        gamma = (erasure_locator(erased) + [0] * (MAX_PARITY + 1))[:MAX_PARITY + 1]
+        lines += ["%02x" % v for v in flags]
+        lines.append("%02x" % count)
+        lines += ["%02x" % v for v in gamma]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--quick", action="store_true")
+    parser.add_argument("--lane", required=True)
+    parser.add_argument("--erasure", required=True)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    write_erasure(args.erasure, rng, 40)
+    frames = lane_frames(rng, args.quick)
+    write_lane(args.lane, frames)
+    flags = [flag for frame in frames for flag in frame["flags"]]
+    print("vectors: %d frames, %d rows, %d failed, %d corrected"
+          % (len(frames), len(flags), sum(f & 1 for f in flags), sum(f >> 1 for f in flags)))
+
+
+if __name__ == "__main__":
+    main()
