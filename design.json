@@ -7,6 +7,8 @@
     "rtl/reset_sync.sv",
     "rtl/clock_divider.sv",
     "rtl/clock_reset.sv",
+    "rtl/phase_clock_gates.sv",
+    "rtl/clock_gate.sv",
     "rtl/ldpc_port.sv",
     "rtl/config_regs.sv",
     "rtl/deinterleaver.sv",

@@ -176,15 +176,38 @@ module weathervane_dmx #(
   );
 
   // -------------------------------------------------------------------------
+  // Clock gates of the decode and parse phases
+  // -------------------------------------------------------------------------
+
+  logic erasure_clk;
+  logic lane_clk;
+  logic parser_clk;
+  logic gamma_done;
+
+  phase_clock_gates #(
+    .LANES (LANES)
+  ) u_phase_clock_gates (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .decode_start (decode_start),
+    .gamma_done   (gamma_done),
+    .decode_done  (decode_done),
+    .parse_busy   (parse_busy),
+    .erasure_clk  (erasure_clk),
+    .lane_clk     (lane_clk),
+    .parser_clk   (parser_clk)
+  );
+
+  // -------------------------------------------------------------------------
   // Erasure locator
   // -------------------------------------------------------------------------
 
-  logic                        gamma_done;
   logic [7:0]                  erase_count;
   logic [MAX_PARITY:0][7:0]    gamma;
 
   rs_erasure u_rs_erasure (
-    .clk            (clk),
+    .clk            (erasure_clk),
     .reset_n        (reset_n),
     .start          (decode_start),
     .erased_columns (erased_columns),
@@ -269,7 +292,7 @@ module weathervane_dmx #(
       .READ_ID      (id_lane_read(lane)),
       .WRITEBACK_ID (id_lane_writeback(lane))
     ) u_rs_lane (
-      .clk           (clk),
+      .clk           (lane_clk),
       .reset_n       (reset_n),
       .kcode         (frame_kcode),
       .erase_count   (erase_count),
@@ -381,7 +404,7 @@ module weathervane_dmx #(
   logic [2:0]  fifo_wr_ready;
 
   parser u_parser (
-    .clk            (clk),
+    .clk            (parser_clk),
     .reset_n        (reset_n),
     .start          (decode_done),
     .rows           (frame_rows),

@@ -14,7 +14,8 @@ BENCH_TESTS    := workload worst_rows reconfigure lanes_out_of_step blocks \
 BENCH_RTL      ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES    := tb/weathervane_dmx_tb.sv
 BENCH_MODELS   := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
-                  tb/models/sky130_fd_sc_hd__mux2_4.sv
+                  tb/models/sky130_fd_sc_hd__mux2_4.sv \
+                  tb/models/sky130_fd_sc_hd__sdlclkp_4.sv
 BENCH_ARGS     ?=
 
 VERILATOR_DIR  := $(BENCH_DIR)/verilator
