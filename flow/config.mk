@@ -1,0 +1,85 @@
+# ===========================================================================
+# config.mk : layout flow settings for weathervane_dmx
+# ===========================================================================
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+VIEWS_DIR   := $(PROJECT_DIR)/build/flow/views
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM        := sky130_sram_2kbyte_1rw1r_32x512_8
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+export DESIGN_NAME     = weathervane_dmx
+export DESIGN_NICKNAME = weathervane_dmx
+export PLATFORM        = sky130hd
+export FLOW_DIR        = $(PROJECT_DIR)/flow
+export SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC        = $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+# The SRAM views are run-time copies: the Liberty without its 0.04 ns pin
+# slew limit, which no cell meets, and the LEF with antenna gate areas.
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM).lib
+export ADDITIONAL_GDS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_DIR)/$(SRAM).lib
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM).lib
+export RCX_RULES      = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Outline 1.4:1. Core rows start at 7 rows (19.04 um) and end at 949 rows
+# (2581.28 um), so that the top edges of the north and south SRAM rows lie
+# 0.8 um above a multiple of 6.9 um. The core x edges are whole sites.
+export DIE_AREA  = 0 0 3640 2600
+export CORE_AREA = 19.32 19.04 3620.66 2581.28
+
+# South channel between the south and middle SRAM rows, in um. It holds the
+# slice of B8, the parser, the FIFO control and the transport port (under
+# 0.1 mm2 of cells, 15% of the channel), and the pins of four SRAMs face it.
+# The north channel takes the other 1,073.64 um for the lanes, eight slices
+# and the erasure locator (1.2 mm2 with two lanes, 39%).
+export SOUTH_CHANNEL = 238.98
+
+# Keep-outs around the SRAMs come from the tap step, which stops rows 10 um
+# short of them, so the macro placer adds no blockage of its own.
+export MACRO_PLACE_HALO = 0 0
+
+export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.55
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/release_fences.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/padding.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.15
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export MIN_ROUTING_LAYER    = met1
+export MAX_ROUTING_LAYER    = met5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -1,0 +1,14 @@
+# ===========================================================================
+# post_cts.tcl : constraints on the built tree, then timing repair
+# ===========================================================================
+
+# Port budgets count from the mean clock arrival, which only the built tree
+# gives, so the constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,10 @@
+run,rtl_cells,registers,stage,wns_ns,tns_ns,hold_violations,overflow,drc,cell_area_um2,placed_cells,utilization_pct,record
+stub_01,24775,4408,place,n/a,n/a,n/a,n/a,n/a,286440,n/a,41.3,place_01_first.rst
+place_01,146780,18671,place,-0.27,-1.52,0,n/a,n/a,1407686,159424,53.3,place_01_first.rst
+place_02,127775,18678,place,-2.25,-42.64,0,n/a,n/a,n/a,n/a,52.3,place_02_fences.rst
+place_03,127775,18678,place,-2.20,-56.09,0,n/a,n/a,n/a,n/a,n/a,place_02_fences.rst
+place_03r,127775,18678,place repair,-1.83,-29.62,0,n/a,n/a,n/a,n/a,n/a,place_02_fences.rst
+place_04,127775,18678,place,-1.92,-18.30,0,n/a,n/a,n/a,n/a,n/a,place_02_fences.rst
+place_05,73129,11360,place,-1.36,-10.67,0,n/a,n/a,761209,80236,46.3,place_03_wire_rc.rst
+place_06,73129,11360,place,-0.13,-0.13,0,n/a,n/a,762056,80460,46.3,place_03_wire_rc.rst
+place_06n,73129,11360,place,0.00,0.00,0,n/a,n/a,756842,79407,46.0,place_03_wire_rc.rst
