@@ -1,0 +1,14 @@
+// ---------------------------------------------------------------------------
+// sky130_fd_sc_hd__mux2_4.sv : behavioural mux2 for unit tests
+// ---------------------------------------------------------------------------
+
+module sky130_fd_sc_hd__mux2_4 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
