@@ -98,8 +98,10 @@ in each crossing unit checks the rule. Paths from divided-clock registers to
 asynchronous clear, so both its edges take effect on a ``clk_core`` edge.
 The synchronized reset clears every register of all three domains at once.
 ``clk_core`` must run while ``rst_n`` is low. The dividers are cleared
-through their D inputs, so ``ldpc_clk`` and ``tp_clk`` stop low on a
-``clk_core`` edge without a short pulse, and restart at phase 0.
+through their D inputs, never asynchronously. A divided clock that is high
+when the reset arrives finishes its high time and then stays low, so
+``ldpc_clk`` and ``tp_clk`` stop low on a ``clk_core`` edge without a short
+pulse. They never rise in reset, and restart at phase 0.
 
 The block has one reset. A reset of one clock domain alone cannot occur.
 

@@ -15,7 +15,8 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 from case_files import write_expect, write_input                      # noqa: E402
 from multiplex import (AUDIO, DATA, STATUS, VIDEO, FrameContent,       # noqa: E402
                        SubFrame, Unit, build_payload)
-from rs_codec import N, decode_row, encode                             # noqa: E402
+from gf256 import mul                                                  # noqa: E402
+from rs_codec import N, decode_row, encode, generator                  # noqa: E402
 from weathervane_dmx import (BLOCK_END, ERASURE, IDLE, PTYPE,          # noqa: E402
                              Descriptor, WeathervaneDmx)
 
@@ -124,6 +125,26 @@ def erase_block(frame, rng, block, garbage=0.5):
         frame.erasure[position] = True
         if rng.random() < garbage:
             frame.data[position] ^= rng.randrange(1, 256)
+
+
+def add_virtual_error(frame, row, value):
+    """Spoil the parity columns by value x^240 mod g(x).
+
+    The row then has the syndromes of one error past its 240 columns, so it
+    fails on the root count and its data columns stay intact.
+    """
+    parity = N - frame.descriptor.k
+    gen = generator(parity)
+    remainder = [0] * parity
+    remainder[0] = 1
+    for _ in range(N):
+        top = remainder[parity - 1]
+        remainder = [0] + remainder[:-1]
+        for degree in range(parity):
+            remainder[degree] ^= mul(top, gen[degree])
+    for degree in range(parity):
+        column = N - 1 - degree
+        frame.data[frame.position(row, column)] ^= mul(value, remainder[degree])
 
 
 def row_outcomes(frame):
@@ -337,6 +358,28 @@ def case_worst_rows():
     assert outcomes[5] == "failed" and outcomes.count("failed") == 1
     frame.check = False
     stream.frame(frame)
+
+    # More erased columns than parity, so spoiled rows fail and clean rows
+    # pass, with their data columns intact
+    frame = make_frame(rng, descriptor, content(3))
+    erased = sorted(rng.sample(range(176), 6)) + list(range(176, 240))
+    erase_columns(frame, rng, erased, whole=False, garbage=0.0)
+    for row in range(0, 12, 3):
+        for column in rng.sample(range(176, 240), 10):
+            frame.corrupt(row, column, rng)
+    assert row_outcomes(frame) == ["failed", "clean", "clean"] * 4
+    stream.frame(frame)
+
+    # Rows that fail on a root past the 240 columns, each followed by a
+    # correctable row on the same lane
+    frame = make_frame(rng, descriptor, content(4))
+    for row in range(12):
+        if row % 2 == 0:
+            add_virtual_error(frame, row, rng.randrange(1, 256))
+        else:
+            add_row_errors(frame, rng, row, rng.randrange(1, 33))
+    assert row_outcomes(frame) == ["failed", "corrected"] * 6
+    stream.frame(frame)
     return [stream]
 
 
@@ -419,7 +462,11 @@ def case_blocks():
     rng = random.Random(1005)
     stream = Stream(rng, idle_rate=0.3)
 
-    # Short and long blocks, decoded
+    # A one-row frame ahead of the first frame start is dropped
+    stream.frame_setup(1, 240, 0, selection(3))
+    stream.block(random_bytes(rng, 240), [False] * 240)
+
+    # Short and long blocks, decoded, with the first byte erased
     first = Descriptor(8, 176, 0, selection(3, 4))
     stream.frame_setup(8, 176, 0, first.services)
     stream.frame_start()
@@ -431,7 +478,16 @@ def case_blocks():
     frame = make_frame(rng, first, content)
     for row in range(8):
         add_row_errors(frame, rng, row, rng.randrange(0, 20))
+    frame.erasure[0] = True
     stream.frame(frame, changes={1: 575, 2: 580})
+
+    # Three rows, so parity padding revisits a bank every third cycle
+    narrow = Descriptor(3, 192, 0, selection(3))
+    stream.frame_setup(3, 192, 0, narrow.services)
+    content = FrameContent([random_subframe(rng, 3, 400, 2)], sequence=4)
+    frame = make_frame(rng, narrow, content)
+    frame.erasure[frame.position(1, 86)] = True
+    stream.frame(frame, changes={1: 50})
 
     # Short blocks without parity, so padding zeros reach the output
     second = Descriptor(6, 240, 0, selection(3))
@@ -488,7 +544,11 @@ def case_mid_reset():
     stream.frame(cut, stop_after=2, end_block=False)
 
     after = Descriptor(6, 176, 0, selection(13, 14))
+    # The writer is unaligned after the reset, so a whole one-row frame sent
+    # ahead of the frame start is dropped
     resumed = Stream(rng, idle_rate=0.05)
+    resumed.frame_setup(1, 240, 0, after.services)
+    resumed.block(random_bytes(rng, 240), [False] * 240)
     resumed.frame_start()
     resumed.frame_setup(6, 176, 0, after.services)
     for number in range(2):
@@ -505,9 +565,12 @@ def case_stalls():
     first = Descriptor(72, 176, 0, selection(5, 9, 17))
     stream.frame_setup(72, 176, 0, first.services)
     stream.frame_start()
+    # A lone unit in the first of four sub-frames starts the video reads on
+    # tag 2, so the full FIFO stalls the parser on bytes of tag 1
     content = FrameContent([
-        SubFrame(5, [Unit(VIDEO, random_bytes(rng, 5000)), Unit(DATA, random_bytes(rng, 50))]),
-        SubFrame(9, [Unit(AUDIO, random_bytes(rng, 3000)), Unit(DATA, random_bytes(rng, 3000))]),
+        SubFrame(5, [Unit(VIDEO, random_bytes(rng, 5000))]),
+        SubFrame(9, [Unit(AUDIO, random_bytes(rng, 3000)), Unit(DATA, random_bytes(rng, 3000)),
+                     Unit(DATA, random_bytes(rng, 50))]),
         random_subframe(rng, 17, 300, 3),
         random_subframe(rng, 30, 1000, 2),
     ])
@@ -550,9 +613,10 @@ def case_headers():
     unselected_bad.bad_crc = True
     empty = SubFrame(5, raw=[])
     short = SubFrame(6, raw=[0x00, 0x11, 0x22])
+    cramped = SubFrame(6, raw=[0x03, 0x00, 0x00, 0x10, 0x02, 0x00, 0x20])
     tail = random_subframe(rng, 2, 120, 3, padding=9)
-    content = FrameContent([units_kept, exact, bad_crc, unselected_bad, too_long, empty, short, tail],
-                           count_high_bits=0xC)
+    content = FrameContent([units_kept, exact, bad_crc, unselected_bad, too_long, empty, short,
+                            cramped, tail], count_high_bits=0xC)
     frame = make_frame(rng, descriptor, content, check=False)
     stream.frame(frame)
 
@@ -561,6 +625,7 @@ def case_headers():
     stream.packet([0x00])
     stream.packet([0x01, 4, 176, 0, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF])
     stream.packet([0x01, 4, 176, 0, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0xFF, 0x00])
+    stream.packet([0x01, 4, 176, 0] + [0xFF] * 8 + [0x00] * 4)
     for rows, k, rate in ((0, 176, 0), (73, 176, 0), (4, 200, 0), (4, 176, 2), (4, 0, 0)):
         stream.frame_setup(rows, k, rate, selection(40))
 

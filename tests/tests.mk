@@ -1,0 +1,24 @@
+# ---------------------------------------------------------------------------
+# tests.mk : model, unit and function checks
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG   := signoff/weathervane_dmx.toml
+FUNCTION_CHECKS  ?= lock,design,bench,coverage,mutants
+
+.PHONY: model-test unit-test function-check
+
+# Reference model
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+
+# Unit testbenches
+unit-test:
+	bash tests/unit/core/run.sh
+	$(MAKE) -C tests/unit/rs
+	$(MAKE) -C tests/unit/output
+
+# Sign-off function checks on the RTL
+function-check:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function
+
+CI_TARGETS += model-test unit-test function-check
