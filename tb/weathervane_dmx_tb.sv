@@ -592,6 +592,7 @@ module weathervane_dmx_tb;
     // Reset has acted three edges after rst_n falls
     if (!rst_n && edges_in_reset >= 3 && !reset_done) begin
       reset_done = 1'b1;
+      $asserton;
       $display("reset has acted at %s", now_text());
     end
     if (!rst_n && edges_in_reset >= 5 && !clocks_armed) begin
@@ -930,6 +931,10 @@ module weathervane_dmx_tb;
 
   initial begin
     int unsigned plus_seed;
+
+    // The design's own assertions judge nothing before reset has acted,
+    // since a random or unknown start state means nothing there
+    $assertoff;
 
     // Plusargs
     void'($value$plusargs("test=%s", test_name));
