@@ -14,9 +14,10 @@ The architecture was reviewed before design work began, from the
 requirements and the architecture alone. Concrete cases were worked through
 it step by step, and only faults that a case could show were kept. Each was
 fixed in the design, and the Weathervane-DMX design specification carries
-the fix. A cover marked planned does not exist yet. The testbench runs named
-below exist, but no result of them is recorded yet. The findings are listed
-below.
+the fix. A cover marked planned does not exist yet. The ten testbench runs
+named below pass on the current RTL, which has one RS lane. Layout figures
+come from the flow's own extraction and not yet from the sign-off run. The
+findings are listed below.
 
 .. list-table:: Findings R1 to R13
    :header-rows: 1
@@ -36,10 +37,13 @@ below.
        ``clk_core`` sinks are padded up to the far latency. The trunk has at
        least three taps per channel, no tree below a tap spans more than
        1 mm, and no branch passes more than one clock gate. The stage budget
-       totals 4.0 ns at ss.
-     - planned: the project's clock report (insertion, skew and crossing
-       skew at ss and ff) after the first clock tree, and a trunk estimate
-       at placement
+       totals 4.0 ns at ss. As built, a ``clkbuf_16`` trunk has three taps
+       per channel and one in the west strip, each phase clock gate is
+       copied beside the spine cell of each tap, and early trees are padded
+       with delay cells at their roots.
+     - run route_03: latest ``clk_core`` register at 4.37 ns at ss, against
+       5.78 ns with the stock tree (run route_01). Planned: the project's
+       clock report (skew and crossing skew at ss and ff)
    * - R2
      - Frame N has 72 rows at k = 176 and frame N+1 has 36 rows at k = 240.
        Parse of N runs with Fill of N+1, so settings applied at the start of
@@ -51,18 +55,18 @@ below.
        taken by the lanes at Decode and by the parser at Parse. The fence
        uses the parser's frame.
      - the ``reconfigure`` testbench run, checked against the reference
-       model (no result recorded yet)
+       model, passes
    * - R3
      - No byte may be written before the Chien root count is known at cycle
        240, so a row with 32 errors in distinct words at k = 176 needs
        240 + 7 + 64 = 311 cycles in one stage, against 256.
      - serious
      - Write-back is a fourth lane stage, fed by a double-buffered correction
-       buffer of 64 positions and values. Decode then takes at most
-       39 x 256 = 9,984 cycles with two lanes.
-     - ``bench_row_cycles`` from the ``workload`` run, and the
+       buffer of 64 positions and values. Each stage then takes at most 256
+       cycles, and a row finishes every 244 cycles in steady state.
+     - ``bench_row_cycles`` of 244 from the ``workload`` run, and the
        ``worst_rows`` run (64 erased columns, 32 errors in distinct words, a
-       row over capacity left as received), no result recorded yet
+       row over capacity left as received), which passes
    * - R4
      - At k = 224 with columns 8 to 15 erased, lane 0 writing back row 2
        word 2 and lane 1 reading row 7 word 6 both need bank 4 in one cycle,
@@ -73,9 +77,11 @@ below.
        The lanes' requests are merged in rotating order into the RS class
        before the three-way arbiter. Read data carries a tag, and every
        requester restores its own order.
-     - planned: the bank-slice Murphi model (two lanes, writer and parser
-       on two banks). The ``lanes_out_of_step`` testbench run (no result
-       recorded yet).
+     - the slice's unit testbench with two and three lanes, which passes.
+       The ``lanes_out_of_step`` run passes but has one lane, so it no
+       longer meets two lanes at a bank. Planned: the bank-slice Murphi
+       model (two lanes, writer and parser on two banks), with no result
+       recorded
    * - R5
      - An asynchronous clear of the dividers by the synchronized reset, 0.1
        ns after a divider output rises, sends a 0.1 ns pulse on the divided
@@ -83,11 +89,13 @@ below.
        decoder and a host that are not in reset.
      - serious
      - The dividers are cleared through D by the synchronized reset, so the
-       clocks stop low on a ``clk_core`` edge and restart at phase 0.
+       clocks stop low on a ``clk_core`` edge and restart at phase 0. A
+       divided clock that is high when reset arrives finishes its high
+       time, none rises in reset, and a hard clear follows one edge later.
        ``clk_core`` must run during reset.
      - the ``reset_phases`` testbench run, with reset asserted in each
        ``clk_core`` phase of a ``clk_div4`` period and checks on the high
-       and low times of the forwarded clocks (no result recorded yet)
+       and low times of the forwarded clocks, which passes
    * - R6
      - The shift constraints defined ``scan_clk`` alone, so the 32 data
        ports of both interfaces and the two forwarded clocks had no clock in
@@ -98,8 +106,9 @@ below.
      - In shift, ``ldpc_clk`` and ``tp_clk`` are generated from
        ``scan_clk`` on their ports. In func, ``scan_in`` and ``scan_out``
        are timed against ``clk_core``.
-     - planned: the early sign-off check in both modes in CI, and the
-       constrained check of the full sign-off run
+     - the early sign-off run in both modes on run place_08, in which the
+       constrained and sdc checks pass. Planned: the constrained check of
+       the full sign-off run
    * - R7
      - In shift the divider is bypassed, so the divided branches arrive
        about 0.9 ns ahead of ``clk_core`` at ss, beyond the 0.6 ns domain
@@ -116,7 +125,9 @@ below.
      - minor
      - Crossing budgets are given per capture clock. FIFO read data is
        registered on ``clk_core`` before it crosses.
-     - planned: setup and hold slack per ordered clock pair at ss and ff
+     - run route_03 meets setup at ss (0.45 ns) and hold at ff (0.087 ns)
+       by the flow's extraction. Planned: setup and hold slack per ordered
+       clock pair at ss and ff
    * - R9
      - With the frame position as a plain byte count, one short LDPC block
        (575 of 576 bytes) or a reset in mid-traffic shifts every later byte,
@@ -126,7 +137,7 @@ below.
        block is padded with erased bytes and the excess of a long block is
        dropped. A frame-start packet realigns the writer after reset.
      - the ``blocks`` and ``mid_reset`` testbench runs (short and long
-       blocks, reset in mid-frame and realignment), no result recorded yet
+       blocks, reset in mid-frame and realignment), which pass
    * - R10
      - A lane holds 65 processing elements with 195 GF(256) multipliers at
        about 130 cells each, 2,064 key-equation flops, syndromes, Chien
@@ -135,9 +146,9 @@ below.
      - minor
      - The lane estimate is 39,000 cells. One lane is synthesized first,
        multipliers may be shared between the discrepancy and the update, and
-       ``RS_LANES`` is set from the first count.
-     - planned: the cell count per unit of the first synthesis, in the
-       record of runs
+       ``RS_LANES`` is set from the first count. A lane came to 52,824
+       cells, and ``RS_LANES`` is 1, at 71,808 cells for the block.
+     - the first synthesis with one and two lanes (run record rs_lanes)
    * - R11
      - At ff the forwarded clock and the port registers arrive at about
        1.9 ns. With 5% OCV on both and 50 ps of uncertainty against about
@@ -157,12 +168,11 @@ below.
      - Three stages in flight gave 38 x 256 = 9,728 decode cycles, 4.6%
        above the requirement's estimate of about 9,300.
      - minor
-     - With four stages the decode takes at most 9,984 cycles, about 10,250
-       with the erasure locator. The specification carries this figure and
-       derives the worst ``ldpc_ready`` low time, about 10,700 cycles,
-       within the limit of 20,000.
-     - ``bench_ready_low_cycles`` from the ``workload`` run (no result
-       recorded yet)
+     - The specification carries the design's own figure. With one lane the
+       decode takes 242 + 75 x 244 = 18,542 cycles, and the worst
+       ``ldpc_ready`` low time is about 19,020 cycles, within the limit of
+       20,000.
+     - ``bench_ready_low_cycles`` of 18,432 from the ``workload`` run
 
 2. Later architecture changes
 =============================
@@ -191,8 +201,7 @@ review. The cases they answer are listed below, with the same columns.
        clock. The RTL holds the qualifiers ``div2_edge`` and ``div4_edge``,
        and the crossing units assert the rule.
      - the phase-rule assertions in ``deinterleaver`` and
-       ``transport_port``, active in every testbench run (no result
-       recorded yet)
+       ``transport_port``, active in the ten testbench runs, which pass
    * - C2
      - An asynchronous assertion of reset reaching the divider D inputs can
        make a runt or metastable divided clock.
@@ -201,7 +210,7 @@ review. The cases they answer are listed below, with the same columns.
        without asynchronous clear, and the dividers and all resets are
        driven from its output. ``clk_core`` runs during reset.
      - the ``reset_phases`` testbench run with its checks on forwarded
-       clock pulse widths (no result recorded yet)
+       clock pulse widths, which passes
    * - C3
      - A unit larger than its 2,048-byte FIFO could hang the block if the
        transport port waited for whole units.
@@ -209,23 +218,46 @@ review. The cases they answer are listed below, with the same columns.
      - The port starts a unit once its header word is stored, stays on that
        FIFO until the unit ends, and lowers ``tp_valid`` while the FIFO is
        empty.
-     - the ``stalls`` testbench run with units of 3,000 and 5,000 bytes
-       (no result recorded yet)
+     - the ``stalls`` testbench run with units of 3,000 and 5,000 bytes,
+       which passes
    * - C4
      - With two equal channels of about 656 um, the north channel would be
        about 99% full with the logic assigned to it.
      - serious
-     - The channels are sized by content, about 1,075 um in the north and
-       239 um in the south, within the same outline. The north channel is
-       then about 60% full.
-     - planned: the placement run, with utilization per channel and the
-       congestion map
+     - The channels are sized by content. On the final outline the south
+       channel keeps 238.98 um for the pins that face it and the north
+       channel takes 866.9 um, which one lane fills to about 24%.
+     - run place_06 (cell area per channel) and run place_08 (54.4%
+       utilization). Run route_03 has no routing overflow, and its
+       tightest place is the gap between B4 and B5 at 117% of the adjusted
+       capacity
    * - C5
      - Dividers at the southwest corner cannot meet both the ``clk_core``
        skew limit and the insertion limit of the divided clocks.
      - serious
-     - Each divider and its mux are placed beside their port as a leaf of
-       the ``clk_core`` tree at about 3.5 ns, which puts the divided
-       registers near 4.6 ns. Both dividers are released on the same edge.
-     - planned: the project's skew and insertion report after the first
-       clock tree
+     - Each divider and its mux are placed beside their port, on a tap of
+       their own that is balanced about 0.95 ns earlier than the other
+       ``clk_core`` sinks. Both dividers are released on the same edge.
+     - run route_03: divider flops at 3.03 to 3.29 ns, ``clk_div2``
+       registers at 4.78 ns and ``clk_div4`` registers at 4.34 ns at ss.
+       The dividers lead by 1.0 to 1.2 ns, not the planned 0.5 ns. Planned:
+       the project's skew report, for domain and crossing skew
+
+3. Changes without a review
+===========================
+
+The changes below were made after the reviews above, from the results of
+runs, and no review of them is recorded here. Each is described in the
+Weathervane-DMX design specification with the runs that led to it.
+
+* ``RS_LANES`` is 1, the count nearest the planned size (71,808 cells).
+  Two lanes also missed the row interval limit in 72-row frames, for a
+  cause not yet found.
+* The three phase clock gates are instantiated in the RTL, because synthesis
+  infers no gate behind the clock mux.
+* The unit fences are released before timing repair, the reset
+  synchronizer stands in the middle of the north channel, and the wire
+  estimate before routing prices signal wires as met2 and met3.
+* The ``clk_core`` trunk, its taps and the delay cells that balance the
+  trees, and the delay cells before the divider flops' scan hops.
+* The outline recomputed at RTL freeze, 3,351.0 x 2,393.6 um.

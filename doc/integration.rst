@@ -15,22 +15,27 @@ a single flat level named ``weathervane_dmx``. It takes the byte stream of
 the LDPC decoder on its west edge and sends transport units to the host
 interface on its east edge. Its behaviour at the ports is defined in the
 Weathervane-DMX interface datasheet, and its design in the Weathervane-DMX
-design specification. The main figures are given below. Until the first
-layout they are the design's planned values.
+design specification. The main figures are given below. Layout figures come
+from the routed run route_03, measured by the flow's own extraction, and not
+yet from the sign-off run.
 
 .. table:: Block figures
 
    ======================== ===========================================
    Item                     Value
    ======================== ===========================================
-   outline                  3,640 x 2,600 um (1.4:1), trial
-   placed area              about 5.2 mm2 at 55% utilization
-   cells                    about 88,000, and twelve 512 x 32 SRAMs
+   die                      3,351.0 x 2,393.6 um (1.4:1), 8.02 mm2
+   core                     3,312.00 x 2,355.52 um, 7.80 mm2
+   utilization              54.9% of the core after routing
+   cells                    73,072 after synthesis, 82,714 after
+                            routing, and twelve 512 x 32 SRAMs
+   RS lanes                 1
    routing layers           met1 to met5, power on met4 and met5
    corners                  ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
    ======================== ===========================================
 
-The outline is recomputed at RTL freeze from the measured placed area.
+The outline was recomputed at RTL freeze from the placed area of run
+place_07, at 55% utilization.
 
 2. Pins
 =======
@@ -51,8 +56,8 @@ are given below, with distances along the edge from the southwest corner
    clock and reset    west   20 to 80 um                              5     ``clk_core``
    scan               south  30 to 400 um                             32    ``clk_core``
    LDPC port          west   600 to 800 um                            14    ``ldpc_clk``
-   transport port     east   the south channel, 20 um in from each    20    ``tp_clk``
-                             SRAM row
+   transport port     east   456 to 655 um, the south channel less    20    ``tp_clk``
+                             20 um at each SRAM row
    ================== ====== ======================================== ===== ============
 
 Pins on the west and east edges are on met3, and pins on the south edge on
@@ -144,8 +149,24 @@ launch its data from ``ldpc_clk`` and the host must capture from ``tp_clk``.
 The chip needs no synchronizer on either interface.
 
 Inside the block ``clk_core`` reaches its registers within 4.5 ns of the
-pin and the divided clocks within 5.0 ns. The planned latencies are about
-4.0 ns and 4.6 ns at ss. The Liberty view will carry the built figures.
+pin and the divided clocks within 5.0 ns. The latencies of run route_03
+from the ``clk_core`` pin are given below. The Liberty view will carry the
+signed-off figures.
+
+.. table:: Clock latency, run route_03
+
+   ============================ ============== ==============
+   Point                        ss (ns)        ff (ns)
+   ============================ ============== ==============
+   ``clk_core`` registers       3.97 to 4.37   1.58 to 1.73
+   ``clk_div2`` registers       4.78           1.75
+   ``clk_div4`` registers       4.34           1.63
+   ``ldpc_clk`` pin             5.08           n/a
+   ``tp_clk`` pin               4.69           n/a
+   ============================ ============== ==============
+
+The ``clk_core`` range at ss runs from the first percentile of registers to
+the latest one.
 
 4.2 Reset
 ---------
@@ -170,8 +191,10 @@ block has no other reset. The timing at the pins is given below.
                                                         that edge
    ==================================================== =================================
 
-Every high pulse of a forwarded clock lasts exactly half its period, and a
-reset only lengthens a low time. After reset the block drops frame data until a frame-start packet
+A forwarded clock that is high when the reset arrives finishes its high
+time, and neither rises in reset. Every high pulse of a forwarded clock
+therefore lasts exactly half its period, and a reset only lengthens a low
+time. After reset the block drops frame data until a frame-start packet
 has been received.
 
 5. Modes and scan
@@ -210,8 +233,10 @@ to it and must be budgeted by the chip.
 7. Hand-off views
 =================
 
-The Makefile builds the views below from a clean checkout. None has been
-built yet.
+The Makefile is to build the views below from a clean checkout. Every
+routed run so far has left the GDS, the final netlist, one SPEF and the
+final constraints in the flow's results. The LEF and Liberty views have no
+build target yet, and no target collects the views for hand-off.
 
 .. table:: Hand-off views
 
@@ -233,9 +258,12 @@ handed over with them.
 8. Status
 =========
 
-The block is not signed off. The unit RTL is being written, and no synthesis,
-layout or sign-off run has been made, so every figure in this document is
-planned or derived. The SRAMs have a typical-only timing view, so their
-timing stays an estimate after sign-off as well. Each item that misses its
-target will stand in the project's pending list, with its figure, until it
-is met.
+The block is not signed off. The RTL holds one RS lane, and the ten
+testbench runs pass on it. The layout has been placed, clock-tree built and
+routed (run route_03) with no router DRC violation, no routing overflow, a
+setup slack of 0.45 ns at ss and a hold slack of 0.087 ns at ff, all by the
+flow's own extraction. No full sign-off run has been recorded, and no IR
+drop figure. The SRAMs have a typical-only timing view, so their timing
+stays an estimate after sign-off as well. Each item that misses its target
+will stand in the project's pending list, with its figure, until it is
+met.

@@ -116,13 +116,17 @@ The block has one reset. A reset of one clock domain alone cannot occur.
    first edge sampling ``rst_n`` high to ``ldpc_clk`` rise  3 ``clk_core`` edges
    ======================================================== ============================
 
-The minimum is the sum of one edge that an asynchronous fall of ``rst_n`` can
-lose in the first synchronizer stage, three edges in which the divide-by-4
-finishes its high time and returns to phase 0, and one ``clk_div4`` period
-(four edges) with both forwarded clocks held low. Every high pulse of
-``ldpc_clk`` and ``tp_clk`` lasts exactly half its period, also around a
-reset. A reset can only lengthen a low time. While the block is
-in reset, ``ldpc_ready``, ``tp_valid`` and ``tp_start`` are low and every
+The minimum is 8 cycles, of which 6 are needed: one edge that an
+asynchronous fall of ``rst_n`` can lose in the first synchronizer stage,
+one edge in which a divided clock that is high finishes its high time, and
+one ``clk_div4`` period (four edges) with both forwarded clocks held low.
+Two cycles are margin.
+
+Every high pulse of ``ldpc_clk`` and ``tp_clk`` lasts exactly half its
+period, also around a reset. A reset can only lengthen a low time.
+
+While the block is in reset, ``ldpc_ready``, ``tp_valid`` and ``tp_start``
+are low and every
 other output of the two data ports is 0. A transfer offered while
 ``ldpc_ready`` is low is not taken. On the first ``ldpc_clk`` edge after
 reset ``ldpc_ready`` may still be low. Once it is high, the first byte

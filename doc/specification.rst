@@ -7,6 +7,7 @@
 Weathervane-DMX design specification
 ========================================
 
+
 1. Design
 =========
 
@@ -29,12 +30,12 @@ Data flows as follows. Bytes enter on the west edge at 54 MHz and cross into
 packets from frame data, keeps the frame position in LDPC blocks, and writes
 each frame column by column into the banks B0 to B8. When a frame is
 complete, the erasure locator is computed once from the column flags and the
-RS lanes correct the rows in place. The parser then reads the frame in column
+RS lane corrects the rows in place. The parser then reads the frame in column
 order, checks the CRCs, and writes the units of the selected services into
 the unit FIFOs F0 to F2, from which the transport port sends them at 27 MHz
 on the east edge. The writer fills the next frame behind the parser.
 
-The sizing parameter is ``RS_LANES`` on ``weathervane_dmx``, 2 by default,
+The sizing parameter is ``RS_LANES`` on ``weathervane_dmx``, 1 by default,
 with 1 to 3 accepted. The top is built with its default, so the parameter is
 set in the RTL and never overridden. Section 2.2 gives the choice.
 
@@ -44,63 +45,79 @@ set in the RTL and never overridden. Section 2.2 gives the choice.
 2.1 Unit list
 -------------
 
-Each unit is one module in one file. The cell counts below are first
-estimates and will be replaced by the counts of the first synthesis. SRAMs,
-clock muxes and synchronizers stand behind the wrappers ``bank_sram``,
-``clock_mux`` and ``reset_sync``.
+Each unit is one module in one file. SRAMs, clock gates, clock muxes and
+synchronizers stand behind the wrappers ``bank_sram``, ``clock_gate``,
+``clock_mux`` and ``reset_sync``. The units are listed below with their cell
+counts from the synthesis of the netlist that runs place_07 to route_03
+placed (73,072 cells, 11,388 registers), and with the estimates made before
+the first synthesis.
 
 .. table:: Units
 
-   ================== ===== ======================================================== ========== ============
-   Module             Count Function                                                 Clock      Cells (est.)
-   ================== ===== ======================================================== ========== ============
-   ``clock_reset``    1     clock muxes, reset synchronizer, phase count             clk_core,  100
+   ===================== ===== ===================================================== ============ ======= ==========
+   Module                Count Function                                              Clock        Cells   Estimate
+   ===================== ===== ===================================================== ============ ======= ==========
+   ``clock_reset``       1     clock muxes, reset synchronizer, phase count          clk_core,    20      100
                                                                                      scan_clk
-   ``clock_divider``  2     divide by 2 and by 4, each placed beside its port        clk_core   (in above)
-   ``ldpc_port``      1     input registers, two-entry skid buffer, ``ldpc_ready``   clk_div2   300
-   ``config_regs``    1     decodes configuration packets into the pending           clk_core   1,200
-                            descriptor
-   ``deinterleaver``  1     frame position in blocks, column-major write order,      clk_core   2,500
-                            bank map, column erasure flags, frame phase, fence
-   ``bank_slice``     9     request queues with credits, lane merge, three-way       clk_core   900 each
-                            arbiter, port-0 drive, read data register and tag
-   ``rs_erasure``     1     erasure count and locator, once per frame                clk_core   8,000
-   ``rs_scheduler``   1     dispatches rows to lanes, counts, frame completion       clk_core   300
-   ``rs_lane``        2     syndromes, key equation, Chien search and Forney,        clk_core   39,000 each
-                            write-back
-   ``parser``         1     column reads, CRC-32, headers, unit extraction,          clk_core   4,000
-                            service filter, status unit
-   ``unit_fifo``      3     512 x 32 SRAM FIFO per unit type                         clk_core   400 each
-   ``transport_port`` 1     unit selection, byte hand-off, output registers          clk_core,  400
+   ``clock_divider``     2     divide by 2 and by 4, each placed beside its port     clk_core     (above) (above)
+   ``phase_clock_gates`` 1     the three clock gates of the decode and parse phases  clk_core     18      none
+   ``ldpc_port``         1     input registers, two-entry skid buffer,               clk_div2     74      300
+                               ``ldpc_ready``
+   ``config_regs``       1     decodes configuration packets into the pending        clk_core     399     1,200
+                               descriptor
+   ``deinterleaver``     1     frame position in blocks, column-major write order,   clk_core     1,460   2,500
+                               bank map, column erasure flags, frame phase, fence
+   ``bank_slice``        9     request queues with credits, lane merge, three-way    clk_core     6,760   8,100
+                               arbiter, port-0 drive, read data register and tag
+   ``rs_erasure``        1     erasure count and locator, once per frame             erasure_clk  5,830   8,000
+   ``rs_scheduler``      1     dispatches rows to lanes, counts, frame completion    clk_core     386     300
+   ``rs_lane``           1     syndromes, key equation, Chien search and Forney,     lane_clk     50,737  39,000
+                               write-back
+   ``parser``            1     column reads, CRC-32, headers, unit extraction,       parser_clk   6,007   4,000
+                               service filter, status unit
+   ``unit_fifo``         3     512 x 32 SRAM FIFO per unit type                      clk_core     876     1,200
+   ``transport_port``    1     unit selection, byte hand-off, output registers       clk_core,    376     400
                                                                                      clk_div4
-   ================== ===== ======================================================== ========== ============
+   top level and SRAMs   n/a   ties and the SRAM port inverters                      n/a          129     n/a
+   total                                                                                          73,072  65,100
+   ===================== ===== ===================================================== ============ ======= ==========
 
-With two lanes the estimates add up to about 104,000 cells, above the
-88,000 of the requirement. Mapping for delay can raise a count by up to 1.8
-times on sky130hd, and the machine fits one sign-off level up to about
-150,000 cells at 130 nm, so the synthesized count is held near the estimate
-and not spent on timing.
+Counts of units with several instances are totals. The lane is 30% above
+its estimate and the parser 50%, while the erasure locator, which needs only
+constant multipliers, and the slices came in below theirs. The block is 17%
+below the planned 88,000 cells. It is held near that size and not grown for
+timing, because mapping for delay can raise a count by up to 1.8 times on
+sky130hd.
 
 2.2 Number of lanes
 -------------------
 
 The lane count sets both the cell count and the decode time of a 72-row
-frame (section 11.2). The figures for each accepted value are given below.
+frame (section 11.2). The first synthesis was made for one and two lanes,
+and the testbench's ``workload`` run was made with each, as recorded in run
+record rs_lanes. The figures are given below.
 
 .. table:: Lane count
 
-   ============ ================== ==================== ===========================
-   ``RS_LANES`` Cells (estimate)   Decode cycles        Worst ``ldpc_ready`` low
-   ============ ================== ==================== ===========================
-   1            65,000             240 + 75 x 256 + 20  about 19,900 (no margin)
-   2            104,000            240 + 39 x 256 + 20  about 10,700
-   3            143,000            240 + 27 x 256 + 20  about 7,700
-   ============ ================== ==================== ===========================
+   ============ =================== ======================== ==========================
+   ``RS_LANES`` Cells               ``bench_row_cycles``     ``bench_ready_low_cycles``
+   ============ =================== ======================== ==========================
+   1            71,808              244                      18,430
+   2            124,632             276                      9,646
+   3            177,456 (estimate)  not run                  not run
+   ============ =================== ======================== ==========================
 
-Two lanes are planned. One lane leaves no margin against the limit of 20,000
-cycles, and three come close to what one level fits. One lane is synthesized
-first, and its count decides: ``RS_LANES`` stays at 2 unless two lanes
-would exceed what one level fits.
+One lane is used. It is the count nearest the planned 88,000 cells, and it
+meets both throughput limits, with 8% of margin on the ``ldpc_ready`` low
+time of 20,000 cycles. A lane costs 52,824 cells, against an estimate of
+39,000, and the rest of the block about 19,000. Three lanes would pass the
+cell ceiling of 176,000 in the specification's limits. The three-lane row
+adds one lane to the two-lane count, so it is an estimate.
+
+Two lanes are within the accepted range but miss the row interval limit of
+256 cycles in 72-row frames (276 cycles in the ``workload`` run). The cause
+has not been found. This stays a known weakness of the two-lane build, which
+is not built or signed off.
 
 3. Memories
 ===========
@@ -179,9 +196,9 @@ constraints, the limits and every report.
 The generated clocks are defined on the output of the clock mux after each
 divider, because a generated clock on the divider's own output stops the
 clock tree builder. Every path between ``clk_core``, ``clk_div2`` and
-``clk_div4`` is timed single-cycle on the nearest edge pair (9.259 ns). No
-multicycle path is planned. ``scan_clk`` meets the functional clocks only at
-the clock muxes.
+``clk_div4`` is timed single-cycle on the nearest edge pair (9.259 ns). The
+constraints hold no multicycle path. ``scan_clk`` meets the functional
+clocks only at the clock muxes.
 
 4.2 Dividers and phase count
 ----------------------------
@@ -189,14 +206,11 @@ the clock muxes.
 Each divider is a ``clock_divider`` instance clocked by the muxed
 ``clk_core``, with no asynchronous clear. The divide-by-2 toggles one flop
 (q2). The divide-by-4 holds two flops: a toggles on every edge, and q4
-toggles on edges where a is 0, so q4 rises on the same edge as q2. While
-the internal reset is asserted both are cleared through their D inputs, but
-a high time of q4 that has begun is finished first, and the divider then
-walks through phase 3 to phase 0. A separate two-bit phase count follows the
-same walk. It is data and not a clock.
-It gives the qualifiers ``div2_edge`` and ``div4_edge``, which are 1 when
-the next ``clk_core`` edge raises ``clk_div2`` and ``clk_div4``. The states
-are given below. The phase after reset is 0.
+toggles on edges where a is 0, so q4 rises on the same edge as q2. A
+separate two-bit phase count follows the same states. It is data and not a
+clock, and it gives the qualifiers ``div2_edge`` and ``div4_edge``, which
+are 1 when the next ``clk_core`` edge raises ``clk_div2`` and ``clk_div4``.
+The states are given below. The phase after reset is 0.
 
 .. table:: Divider phases
 
@@ -208,6 +222,14 @@ are given below. The phase after reset is 0.
    2     0    0    1    1             0
    3     1    1    0    0             0
    ===== ==== ==== ==== ============= =============
+
+Both dividers and the phase count are cleared through D, in two steps. On
+the first edge at which the internal reset is low, no divided clock may
+rise. A q4 that rose on the edge before keeps its second high cycle, and
+every other output falls or stays low on its usual edge. From the next edge
+on, a hard clear (``clock_clear``, the internal reset delayed by one edge)
+holds the dividers and the phase count at phase 0. The hard clear also
+settles a divider that starts in an unknown state.
 
 4.3 Phase rule
 --------------
@@ -227,6 +249,12 @@ every simulation. Paths from divided-clock registers into ``clk_core``
 registers need no rule, because simulation already gives the ``clk_core``
 register the value from before the edge.
 
+Registers on the gated clocks of section 10 count as ``clk_core``
+registers here. Each gate is combinational after its latch, so its clock
+rises in the same simulation step as ``clk``, ahead of the non-blocking
+updates of that edge, and its registers capture the values from before the
+edge, as in the layout.
+
 The internal reset obeys the rule too. It rises on an edge at which the
 dividers still see it low, so no divided clock rises on that edge.
 
@@ -245,14 +273,18 @@ reset is asserted, ``ldpc_ready`` and ``tp_valid`` are held low, so neither
 port takes or offers a transfer.
 
 Because the dividers are cleared through D, the divided and forwarded clocks
-stop low on a ``clk_core`` edge and restart at phase 0. Every high pulse of
-``ldpc_clk`` and ``tp_clk`` lasts exactly half the clock's period, and a
-reset only lengthens a low time.
+stop low on a ``clk_core`` edge and restart at phase 0. A divided clock that
+is high when the reset arrives finishes its high time, and no divided clock
+rises in reset. Every high pulse of ``ldpc_clk`` and ``tp_clk`` therefore
+lasts exactly half the clock's period, and a reset only lengthens a low
+time.
 
-The minimum low time of ``rst_n`` is 8 ``clk_core`` cycles. It is derived
-below. A fall of ``rst_n`` that lands in the first stage's setup window can
-resolve one edge late, while the rise is taken on time, so a low time of L
-cycles on ``rst_n`` gives at least L - 1 cycles of internal reset.
+The minimum low time of ``rst_n`` is 8 ``clk_core`` cycles. A fall of
+``rst_n`` that lands in the first stage's setup window can resolve one edge
+late, while the rise is taken on time, so a low time of L cycles on
+``rst_n`` gives at least L - 1 cycles of internal reset. The cycles that a
+reset must cover in the worst case, a late fall just after ``tp_clk`` has
+risen, are given below.
 
 .. table:: Minimum reset length
 
@@ -260,17 +292,22 @@ cycles on ``rst_n`` gives at least L - 1 cycles of internal reset.
    Item                                                                  Cycles
    ===================================================================== =======
    late resolution of the asynchronous fall in the first stage            1
-   dividers finish a ``tp_clk`` high time and walk back to phase 0        3
+   ``tp_clk`` finishes the high time that began before the reset          1
    both forwarded clocks held low for one whole ``clk_div4`` period       4
-   total                                                                  8
+   needed                                                                 6
+   margin                                                                 2
+   minimum                                                                8
    ===================================================================== =======
 
-The ``clk_div4`` period is included so that the LDPC decoder and the host,
-which this block does not reset, see both forwarded clocks stop for at least
-one ``tp_clk`` period. Every other register is cleared asynchronously by the
-first cycle of internal reset, including both halves of each toggle
-hand-off, so no pipeline or handshake needs more. The reset timing that the
-testbench checks is given below.
+At the minimum the forwarded clocks therefore stay low for at least 6
+cycles. The ``clk_div4`` period is included so that the LDPC decoder and the
+host, which this block does not reset, see both forwarded clocks stop for at
+least one ``tp_clk`` period. Every other register with a reset is cleared
+asynchronously by the first cycle of internal reset, including both halves
+of each toggle hand-off, so no pipeline or handshake needs more. The column
+erasure flags have no reset, because every frame after a reset follows a
+frame-start packet, which clears them (section 5.3). The reset timing that
+the testbench checks is given below.
 
 .. table:: Reset timing
 
@@ -311,8 +348,10 @@ the internal reset inactive in shift.
 ===============================
 
 Every unit runs on the muxed ``clk_core`` (``clk``) unless stated, with the
-internal reset. The RTL holds no clock gate, no SRAM outside ``bank_sram``
-and no conditional compilation.
+internal reset. The erasure locator, the lane and the parser run on the
+gated clocks ``erasure_clk``, ``lane_clk`` and ``parser_clk`` of section 10.
+The RTL holds no clock gate outside ``phase_clock_gates``, no SRAM outside
+``bank_sram`` and no conditional compilation.
 
 5.1 Byte hand-off from the LDPC port
 ------------------------------------
@@ -370,6 +409,13 @@ writer may begin the next frame. It may write column c only while
 write in the cycle of ``decode_done`` itself, because ``parse_busy`` rises
 only in the cycle after. Parity columns are never read, so columns at or
 above the parser's k wait until the parse ends.
+
+The 240 column erasure flags are cleared by a frame-start packet and by
+``decode_done``, so they are clear before the next frame's first byte. Each
+flag is set one cycle after the write that marks it, from a registered copy
+of the column, to keep the flags off the writer's accept logic. The last
+flag of a frame is therefore set before ``decode_start``, which waits for
+every writer credit to return.
 
 The fence compares columns only. Because the bank map does not depend on the
 row count, column c of the new frame lies in the same words as column c of
@@ -432,14 +478,16 @@ banks may return to one requester in one cycle, with different tags.
 ------------
 
 ``rs_erasure`` starts on ``decode_start``, takes the 240 column flags and
-computes the erasure count f and the locator Gamma, one column per cycle
-with 64 multipliers, in about 240 cycles. Erasures are whole columns, so
+computes the erasure count f and the locator Gamma, one column per cycle,
+in 242 cycles. The register holds each coefficient scaled by a power of
+alpha, so every product is by a constant. Erasures are whole columns, so
 Gamma is the same for every row of the frame. Where f exceeds 64, Gamma is
 not used.
 
 Each lane holds four rows in flight, one in each of the stages below, and
-every stage takes at most 256 cycles. Each stage is a module of its own
-inside ``rs_lane``. Lane l takes the rows r with
+every stage takes at most 256 cycles. In steady state a lane finishes a
+row every 244 cycles, the row interval of the ``workload`` run. Each stage
+is a module of its own inside ``rs_lane``. Lane l takes the rows r with
 r mod ``RS_LANES`` = l.
 
 .. table:: Lane stages
@@ -448,13 +496,14 @@ r mod ``RS_LANES`` = l.
    Stage              Module              Work
    ================== =================== =============================================
    1 syndromes        ``rs_syndrome``     reads the row's 60 words in bank order and
-                                          forms the n - k syndromes
+                                          forms the n - k syndromes, two columns a
+                                          cycle
    2 key equation     ``rs_key_equation`` inversionless Berlekamp-Massey from Gamma and
                                           the syndromes, then the evaluator polynomial
-   3 Chien and Forney ``rs_chien_forney`` tests the 240 columns, writes data-column
-                                          roots and error values into the correction
-                                          buffer, and compares the root count with the
-                                          locator degree
+   3 Chien and Forney ``rs_chien_forney`` tests all 240 columns of every row, writes
+                                          data-column roots and error values into the
+                                          correction buffer, and compares the root
+                                          count with the locator degree
    4 write-back       ``rs_writeback``    corrects each buffered byte by a read of its
                                           word and a single-byte write
    ================== =================== =============================================
@@ -472,7 +521,10 @@ Write-back is a read-modify-write of single bytes. The lane reads the word,
 takes the received byte r from it, and writes r ^ e to byte lane c mod 4 with
 a one-hot mask. Both go through the write-back queue, so they reach a bank in
 order. A row is finished when every write-back has been granted (all its
-write-back credits are back), or at once when it needs none.
+write-back credits are back), but never before cycle 232 of its write-back
+stage. The fixed slot keeps row completions at the pace of stage 3 whatever
+the number of corrections, and stage 3 takes all 240 steps on every row, so
+a row that needs no search opens no gap either.
 
 5.8 Row scheduling and counts
 -----------------------------
@@ -513,24 +565,48 @@ where ``div4_edge`` is 0. The ``clk_div4`` side loads a new byte when
 ``tp_valid`` is 0 or ``tp_ready`` is 1 and a byte is offered, and holds
 every output while ``tp_valid`` is 1 and ``tp_ready`` is 0.
 
+
 6. Floorplan
 ============
 
 6.1 Outline and macro rows
 --------------------------
 
-The outline is 1.4:1. The trial die is 3,640 x 2,600 um (9.46 mm2), with
-the core inset by about 19 um on each side (3,601 x 2,562 um). At about 55%
-utilization it holds 5.2 mm2 as placed. The twelve SRAMs take
-12 x 0.2845 = 3.41 mm2, and 88,000 cells at about 20 um2 each take
-1.76 mm2. At RTL freeze the outline is recomputed from the measured placed
-area at 55%.
+The outline is 1.4:1. It was recomputed at RTL freeze from the placed area
+of run place_07, which placed the one-lane netlist on the trial outline of
+3,640 x 2,600 um at 46% utilization. Its placed area is given below (run
+record outline).
+
+.. table:: Placed area of run place_07
+
+   ==================================== ============ ===========
+   Item                                 Count        Area (um2)
+   ==================================== ============ ===========
+   standard cells after placement       80,536       763,308
+   well taps                            74,350       93,027
+   SRAMs                                12           3,414,462
+   ==================================== ============ ===========
+
+The taps cover 1.66% of the row area. The SRAMs with their 10 um keep-outs
+block 3,621,786 um2 whatever the outline. At 55% utilization a core of area
+A must then satisfy
+
+::
+
+   763,308 + 3,414,462 + 0.0166 (A - 3,621,786) = 0.55 A
+
+which gives A = 7.72 mm2. The die is 3,351.0 x 2,393.6 um at 1.4:1, and the
+core, inset by about 19 um, is 3,312.00 x 2,355.52 um (7.80 mm2). The core's
+top edge is the whole row at which the north SRAM row's top edge lies within
+0.2 um of 0.8 um above a multiple of 6.9 um, where sky130hd SRAM pins route
+cleanly. Run place_08 placed the same netlist on this outline at 54.4%, and
+after the clock tree and routing (run route_03) the cells take 796,241 um2,
+54.9% of the core.
 
 The macros stand in three rows of four, flush with the east core edge, with
 60 um between the macros of a row. Four macros and three gaps take
-4 x 683.1 + 3 x 60 = 2,912 um, which leaves a west strip of about 690 um in
-the core.
-The rows are listed below from north to south.
+4 x 683.1 + 3 x 60 = 2,912 um, which leaves a west strip of 398.8 um up to
+the western SRAM column. The rows are listed below from north to south.
 
 .. table:: Macro rows
 
@@ -542,54 +618,100 @@ The rows are listed below from north to south.
    south  B8, F0, F1, F2                        MX          north           south core edge
    ====== ===================================== =========== =============== ===========================
 
-Each bank slice is placed at its bank's pin corner (southwest for R0,
-northwest for MX), with its read data registers along the ``dout0`` pin
-field. The 60 um gaps reach the west-edge pins of the macros and carry soft
-placement blockages. The floorplan, macro and pin placement scripts find the
+The 60 um gaps reach the west-edge pins of the macros and carry soft
+placement blockages, so that they are left to buffers and do not overflow
+at their mouths. The floorplan, macro and pin placement scripts find the
 SRAMs by master name and the ports by name prefix.
 
 6.2 Channels
 ------------
 
 The channels are sized by what they hold, not split evenly. The core height
-left between the rows is 2,562 - 3 x 416.54 = 1,313 um. The south channel
-takes 239 um and the north channel the rest, about 1,075 um, with the middle
-row moved by up to a few placement rows so that its top edge suits the
-router's grid. The contents of each region are given below, with the
-estimates of section 2.1.
+left between the rows is 2,355.52 - 3 x 416.54 = 1,105.9 um. The south
+channel keeps 238.98 um, a whole number of rows that puts the middle row's
+top edge 0.8 um above the 6.9 um grid, and the north channel takes the other
+866.9 um. Each channel loses 10 um of rows to the keep-out at either SRAM
+edge. The contents of each region are given below, with the cell area of
+each channel from the placed layout of run place_06 (run record
+place_03_wire_rc).
 
 .. table:: Regions
 
-   ============= ============= =============================================== ============ =========
-   Region        Size (um)     Contents                                        Cells (est.) Fill
-   ============= ============= =============================================== ============ =========
-   north channel 2,912 x 1,075 slices of B0 to B7, both lanes, ``rs_erasure``, 93,500       about 60%
-                               ``rs_scheduler``
-   south channel 2,912 x 239   slice of B8, parser, FIFO control, transport    6,500        about 20%
-                               port
-   west strip    690 x 2,562   LDPC port, deinterleaver, configuration, clock  4,100        about 5%
-                               and reset, dividers beside their ports
-   ============= ============= =============================================== ============ =========
+   ============= ============= =============================================== ========== =========
+   Region        Size (um)     Contents                                        Cells      Fill
+                                                                               (mm2)
+   ============= ============= =============================================== ========== =========
+   north channel 2,913 x 867   slices of B0 to B7, the lane, ``rs_erasure``,   0.597      about 24%
+                               ``rs_scheduler``, reset synchronizer
+   south channel 2,913 x 239   slice of B8, parser, FIFO control, transport    0.093      about 15%
+                               port and the ``clk_div4`` divider
+   west strip    399 x 2,356   LDPC port and the ``clk_div2`` divider,         n/a        n/a
+                               deinterleaver, configuration, ``clk_core`` mux
+   ============= ============= =============================================== ========== =========
 
-The north channel holds 93,500 cells at about 20.2 um2 each, 1.89 mm2, in
-2,912 x 1,075 um = 3.13 mm2, so it is about 60% full. Two equal channels of
-about 656 um would have left it 1.89 / 1.91 = 99% full. The south channel
-also carries the pin escape of four macros. The lanes sit toward the west end of the north
-channel, where the placer can spill them into the nearly empty west strip.
+The fill counts the rows inside the keep-outs, for example
+0.597 / (2.913 x 0.847) = 24% for the north channel. The south channel is
+not sized to its cells alone, because the pins of B8 and the three FIFOs
+face it and the slice of B8 reaches the lane through it. Data therefore
+flows from the west edge into the banks, through the lane in the north
+channel, out to the parser and FIFOs in the south channel, and off the east
+edge.
 
-Data therefore flows from the west edge into the banks, through the lanes
-in the north channel, out to the parser and FIFOs in the south channel, and
-off the east edge.
+6.3 Fences and placement
+------------------------
 
-6.3 Pins
+Without fences the placer broke the floorplan (run place_01). Every bank
+slice sat between the two lanes of that build, up to 1.2 mm from its SRAM's
+pins, and the LDPC port registers stood 2 mm from their pins. Each unit
+below is therefore placed in a fence at half density, which is sized from
+its cells' area.
+
+.. table:: Fences
+
+   ================== ================================================ ==================================
+   Fence              Cells                                            Place
+   ================== ================================================ ==================================
+   ``slice_0`` to     the bank's ``bank_slice``                        along the bank's data pins
+   ``slice_8``
+   ``ldpc_port``      ``ldpc_port``, ``clk_div2`` divider and its mux  west edge, at the LDPC pins
+   ``writer``         ``deinterleaver``, ``config_regs``               west strip, beside the LDPC port
+   ``transport_port`` ``transport_port``, ``clk_div4`` divider and     east edge, mouth of the south
+                      its mux                                          channel
+   ``clock_core``     ``clk_core`` mux                                 at the clock pin
+   ``reset``          reset synchronizer and the gate that holds the   middle of the north channel
+                      reset off in test mode
+   ================== ================================================ ==================================
+
+The fences guide global placement only and are removed before timing
+repair. Repair buffers join no group, so a fence kept through repair pushed
+them away from the cells they serve, and slack fell to -2.25 ns (run
+place_02). The reset synchronizer stands in the middle of the north channel,
+the centre of the registers that it clears, because from the southwest
+corner its release crossed the die through 30 buffers and missed by 2.20 ns
+(run place_03). Its test-mode gate goes with it, or the ``test_mode`` pin
+pulls the release back to the corner (run place_04, -1.92 ns).
+
+Before routing, the wire estimate prices signal wires as the mean of met2
+and met3. The kit's own estimate prices every wire as met1, which made the
+resizer string slew buffers along the long nets and left -1.36 ns (run
+place_05) where the new estimate gives -0.13 ns (run place_06). This is a
+choice made before routing, and only extraction after routing confirms it.
+The fences cost 21% of wire length and 0.13 ns against a run without them
+(place_06n). They are kept, because they hold each slice beside its data
+pins for the half-cycle read path and the 27.6 fF load limit of ``dout0``,
+and each port beside its pins and its divider.
+
+Global routing leaves no edge above its capacity (run route_03). The
+tightest place is the gap between B4 and B5, at 117% of the adjusted
+capacity.
+
+6.4 Pins
 --------
 
 The LDPC port lies on the west edge, the transport port on the east edge
 within the span of the south channel, and the clock, reset and scan pins at
-the southwest corner. The ``clk_div2`` divider and its mux are placed
-beside the LDPC port, and the ``clk_div4`` divider and its mux beside the
-transport port. The written pin order is in the Weathervane-DMX integration
-notes. Signals route on met1 to met5.
+the southwest corner. The written pin order is in the Weathervane-DMX
+integration notes. Signals route on met1 to met5.
 
 7. Clock tree
 =============
@@ -615,13 +737,28 @@ limits below.
 ------------------
 
 The far ``clk_core`` sinks, at the east end of the north channel, lie about
-5.7 mm (Manhattan) from the pin. A buffered trunk on met4 and met5, with a
-double-width rule, runs from the southwest corner to at least three taps
-along each channel and one in the west strip, so that no tree below a tap
-spans more than about 1 mm. The tree builder builds below the taps. No
-branch passes more than one clock gate, and ``clk_core`` carries no added
-delay. The stage budget to the far sinks at ss is given below. It is an
-estimate until the first clock tree is built.
+3.3 mm east and 1.5 mm north of the pin on the final outline, 4.8 mm
+(Manhattan). The tree builder's own tree balanced all
+11,404 sinks within 106 ps, but at 5.37 to 5.48 ns at ss, because it spent
+3.6 ns in lightly loaded buffers on the way across the die (run cts_01).
+The ``clk_core`` tree is therefore built in two parts (run record
+clock_01_trunk).
+
+A trunk of ``clkbuf_16`` cells is placed before the tree builder runs.
+Three roots stand beside the ``clk_core`` mux, so that the mux drives no
+long wire. A spine runs along the middle of each channel, with a spine cell
+and a tap about every millimetre, three in each channel, and one tap serves
+the west strip. Each trunk cell drives one long wire at most, because at ss
+a cell driving 2.2 mm to four loads took 0.85 ns, while one long wire of
+about 1 mm costs about 0.5 ns. Each sink is joined to its nearest tap, and
+the tree builder builds only below the taps.
+
+The three phase clock gates of section 10 are copied once for each tap under
+which their registers lie (3, 4 and 3 copies), and each copy stands beside
+its spine cell. No branch therefore passes more than one clock gate.
+``clk_core`` carries no delay added to match the dividers. The stage budget
+set as the design target for the far sinks at ss is given below, with the
+measured result.
 
 .. table:: Far clk_core sink budget at ss
 
@@ -629,45 +766,96 @@ estimate until the first clock tree is built.
    Stage                                                ns
    ==================================================== =====
    clock mux                                            0.4
-   trunk, 5.7 mm of repeated wire at about 0.37 ns/mm   2.1
+   trunk, repeated wire at about 0.37 ns/mm             2.1
    tree below a tap, at most 1 mm across                1.0
    one clock gate                                       0.5
    total (design target)                                4.0
+   latest register measured (run route_03)              4.37
    ==================================================== =====
-
-The target leaves 0.5 ns of the 4.5 ns limit. The near ``clk_core`` sinks
-are padded up to the far latency, and SRAM clock pins are balanced with the
-flops of their slice.
 
 7.3 Dividers and divided trees
 ------------------------------
 
-Each divider and its mux are placed beside their port and are fed as a leaf
-of the ``clk_core`` tree at about 3.5 ns. The divided trees then have few
-sinks and stay local. The estimated budget of a divided clock is given below.
+Each divider and its mux stand beside their port, and each divider, with
+the shift input of its mux, hangs on a tap of its own on the nearest spine.
+The clock muxes are sized up to ``mux2_8`` and the divider flops to their
+``_4`` size, because their delay comes before every sink of a divided
+tree. The divided trees then have few sinks and stay local.
 
-.. table:: Divided clock budget at ss
-
-   ================================================= =====
-   Stage                                             ns
-   ================================================= =====
-   ``clk_core`` tree to the divider's clock pin      3.5
-   divider flop, clock to output                     0.4
-   clock mux                                         0.4
-   local tree to the port registers                  0.3
-   total                                             4.6
-   ================================================= =====
-
-The divided registers are then near 4.6 ns, within the 5.0 ns limit, and
-their ``clk_core`` partners on crossing paths near 4.0 ns, so the crossing
-skew is about 0.6 ns against 0.7 ns. The divider leaves at 3.5 ns stay
-within 0.6 ns of the other ``clk_core`` sinks. Both dividers take the
+The design target put the divider clock pins about 0.5 ns ahead of the other
+``clk_core`` sinks. The divider's clock to output time at ss (0.76 ns for
+``sdfxtp_4``), its mux and the local tree take 1.3 to 1.5 ns, so the
+dividers are aimed 0.95 ns earlier than the rest and land 1.0 to 1.2 ns
+ahead. A smaller lead would put the ``clk_div2`` registers over the 5.0 ns
+limit and the ``clk_div2`` crossings over 0.7 ns. Both dividers take the
 internal reset on a single-cycle ``clk_core`` path, so they are released on
 the same edge although they sit at opposite edges of the block.
-``ldpc_clk`` and ``tp_clk`` are driven from leaves of their trees at the
-latency of their port registers, so the port budgets hold at the pins. In
-shift mode the divided trees miss the divider stage and arrive at about
-4.2 ns, within 0.6 ns of ``clk_core``.
+
+``ldpc_clk`` and ``tp_clk`` are driven from leaves of their trees near their
+port registers, so the port budgets hold at the pins. In shift mode the
+divided trees miss the divider stage and take ``scan_clk`` from the
+``clk_core`` mux output.
+
+7.4 Balancing
+-------------
+
+After the tree is built, each early tree is padded with delay cells at the
+input of its root until its mean register latency lies within 80 ps of the
+latest tree's (4.39 ns at ss, an estimate of the flow). Cells are tried from
+``clkdlybuf4s50_2`` down to ``clkbuf_16``, and one that overshoots is taken
+out. SRAM clock pins are balanced with the flops of their slice.
+
+The divider flops lead the rest of ``clk_core``, and their outputs are clock
+nets, which hold repair leaves alone. The two scan hops out of divider flops
+therefore missed hold by 0.26 ns (run route_02). A delay cell is placed
+before every scan input that a divider flop drives, and repair pads its net
+further (run route_03).
+
+7.5 Measured insertion
+----------------------
+
+The clock arrival at register clock pins at ss, with derates on and
+parasitics extracted by the flow, is given below for the stock tree and
+the trunk (run record clock_01_trunk).
+
+.. table:: Clock arrival at ss
+
+   ================================== ============ ============ ==========
+   Item                               route_01     route_03     Limit (ns)
+                                      (ns)         (ns)
+   ================================== ============ ============ ==========
+   ``clk_core``, 1% to 99% of sinks   5.30 to 5.69 3.97 to 4.29
+   ``clk_core``, latest register      5.78         4.37         4.5
+   divider flops                      5.36         3.03 to 3.29
+   ``clk_div2`` registers             7.10         4.78         5.0
+   ``clk_div4`` registers             7.02         4.34         5.0
+   ``ldpc_clk`` port                  7.42         5.08
+   ``tp_clk`` port                    7.38         4.69
+   ================================== ============ ============ ==========
+
+At ff the ``clk_core`` registers of run route_03 lie between 1.58 and
+1.73 ns, and the ``clk_div2`` and ``clk_div4`` registers at 1.75 and
+1.63 ns. Every register meets its insertion limit at ss. The forwarded
+clock ports are not registers, and their latency is taken up by the port
+budgets.
+
+7.6 Open points
+---------------
+
+The points below are not settled by the runs so far.
+
+* The figures above come from the flow's extraction and estimates. The
+  sign-off run's own figures are not recorded yet.
+* The divider flops lie 1.0 to 1.2 ns ahead of the other ``clk_core``
+  sinks. Whether the domain skew limit of 0.6 ns counts them is for the
+  project's clock report to show.
+* No crossing skew has been measured. With ``clk_div2`` registers at
+  4.78 ns, a ``clk_core`` partner earlier than 4.78 - 0.7 = 4.08 ns would
+  miss the 0.7 ns limit, and the ``clk_core`` spread starts at 3.97 ns.
+* The ``ldpc_clk`` port is reached at 5.08 ns. The port budgets count from
+  that pin, but whether the insertion limit also applies there is for the
+  clock report to settle.
+* The skew in shift mode has not been measured.
 
 8. Power grid
 =============
@@ -677,11 +865,11 @@ met4 straps running north-south and met5 straps running east-west, and the
 met5 straps are the block's power pins. The straps are 1.6 um wide, at a
 pitch of 27.14 um on met4 and 27.2 um on met5. Over each SRAM a grid of met5
 straps at the same pitch joins the SRAM's met4 ``vccd1`` and ``vssd1``
-pins. For IR analysis each
-SRAM counts 8 mW, 96 mW for the twelve. The static drop on each rail is held
-to 3% of the supply. The block is one level, so the whole 3% is its own,
-counted from its met5 pins. The cells' power comes from the sign-off run on
-the workload's activity and is not estimated here.
+pins. For IR analysis each SRAM counts 8 mW, 96 mW for the twelve. The
+static drop on each rail is held to 3% of the supply. The block is one
+level, so the whole 3% is its own, counted from its met5 pins. The cells'
+power comes from the sign-off run on the workload's activity and is not
+estimated here. No IR drop figure has been recorded yet.
 
 9. Timing budgets
 =================
@@ -715,6 +903,10 @@ uncertainty. The budget for each kind of path is given below.
    divided clocks to ``clk_core``    9.259 - 0.278 - 0.7 = about 8.3 ns
    port outputs, hold at ff          padded by at least 0.3 ns against ``ldpc_clk``
                                      and ``tp_clk``
+   internal reset release            one ``clk_core`` cycle from the synchronizer,
+                                     placed in the middle of the north channel, to
+                                     every register that it clears
+   ``rst_n`` to the synchronizer     at most 9.259 ns, not timed for hold
    ================================= ==============================================
 
 The SRAM read has half a cycle. The falling edge comes 4.63 ns after the
@@ -728,32 +920,74 @@ alone would be 30 to 40 fF against its 27.6 fF limit.
 A crossing budget subtracts the capture clock's own setup uncertainty and the
 crossing skew limit from the 9.259 ns edge pair. The FIFO read data is
 registered on ``clk_core`` before it crosses, because its 5.2 ns arrival
-would leave about 2.2 ns of the 7.45 ns budget. With the divided registers
-about 0.6 ns later than their ``clk_core`` partners (section 7.3), a
-same-edge hold check into a divided clock needs that much delay on the data
-path, which hold repair adds. At ff the forwarded clock and the port
-registers arrive at about 1.9 ns and the registers switch about 0.25 ns
-later, which leaves about zero output hold slack before padding.
+would leave about 2.2 ns of the 7.45 ns budget. The ``clk_div2`` registers
+are up to 0.8 ns later than the ``clk_core`` registers at ss (section 7.5),
+so a same-edge hold check into a divided clock needs that much delay on the
+data path, which hold repair adds. At ff the port registers are clocked at
+about 1.6 to 1.75 ns and switch about 0.25 ns later, which leaves about
+zero output hold slack before padding.
+
+Run route_03 meets setup at ss with 0.45 ns of slack and hold at ff with
+0.087 ns, by the flow's own extraction (run record clock_01_trunk). Paths
+through the SRAMs rest on the typical-only view, so their slack is an
+estimate. Before the clock tree the worst path of every placement was the
+Berlekamp-Massey discrepancy, a GF(256) product and an XOR tree of 15
+levels, which is logic and not wire (runs place_01 and place_06). The
+``rst_n`` path is bounded to one period because the pin is asynchronous and
+enters through the synchronizer.
 
 10. Scan and clock gating
 =========================
+
+10.1 Scan
+---------
 
 Every flop is a scan flop, the dividers, port registers and reset
 synchronizer included. The SRAMs are not in the chains. There are 16 chains,
 stitched by location after global placement and grouped by clock branch,
 with a lockup latch where a chain passes from one branch to another. No
-chain ends on a synchronizer's first stage. Each chain holds about one
-sixteenth of the flops, counted after synthesis.
+chain ends on a synchronizer's first stage. On run place_06 the chains held
+11,360 scan flops, 710 to a chain, with 2 lockup latches.
 
-Clock gates are inferred by synthesis on register enables, as
-``sky130_fd_sc_hd__sdlclkp`` cells with ``scan_en`` on the test enable. The
-RTL instantiates none. A gated clock formed in the RTL would rise a step
-after ``clk`` in simulation, so its registers would capture the new value of
-registers clocked on the same edge, which is the race of section 4.3. The
-lanes, ``rs_erasure`` and the parser hold their registers still outside
-their phase, so their enables give the largest gates. Whether the sign-off
-command's zero-delay netlist simulation orders the inferred gates as the
-layout does is shown by its first gate-level run, which has not been made.
+10.2 Phase clock gates
+----------------------
+
+Synthesis infers no clock gate behind the clock mux cell, and every
+register of the block sits behind the ``clk_core`` mux (run place_01). The
+RTL therefore instantiates the three phase gates in
+``phase_clock_gates``, each a ``clock_gate`` wrapper around the kit's
+``sdlclkp_4`` with ``scan_en`` on its test enable, so all three are open in
+shift mode. Each gate is open only while its phase runs, as listed below.
+
+.. table:: Phase clock gates
+
+   =============== ================== ================ ===========================
+   Gated clock     Unit               Opens            Closes
+   =============== ================== ================ ===========================
+   ``erasure_clk`` ``rs_erasure``     ``decode_start`` 8 cycles after its done
+                                                       pulse
+   ``lane_clk``    ``rs_lane``        ``decode_start`` 8 cycles after
+                                                       ``decode_done``
+   ``parser_clk``  ``parser``         ``decode_done``  8 cycles after
+                                                       ``parse_busy`` falls
+   =============== ================== ================ ===========================
+
+The start pulse opens its gate in its own cycle, because the unit must see
+the edge at which the pulse ends. Each gate stays open 8 cycles after its
+phase ends, so that the unit's last pulses fall back to 0 before its clock
+stops. No register-level gate is inferred, so the other units run on the
+ungated ``clk_core``.
+
+A gated clock formed by a flop in the RTL would rise a simulation step after
+``clk``, so its registers would capture the new values of registers clocked
+on the same edge, which is the race of section 4.3. The gate cell is
+combinational after its latch, so its clock rises in the same step as
+``clk``, before the non-blocking updates of that edge, and simulation keeps
+the order of the layout. The ten testbench runs pass with the gates in
+place.
+
+In the layout each gate is copied once for each clock tap under which its
+registers lie (section 7.2).
 
 11. Throughput
 ==============
@@ -770,33 +1004,43 @@ at most one byte per cycle, and the transport port sends one byte per four
 11.2 Decode time
 ----------------
 
-With two lanes each lane takes 36 rows. The four stages hold four rows, so
-the last row leaves after 36 + 3 = 39 stage times of at most 256 cycles,
-9,984 cycles. The locator takes about 240 cycles before the first row is
-dispatched, and the hand-offs between the units about 20 more (an
-estimate). The decode time is therefore D = about 10,250 cycles. This is the
-design's own figure, against the requirement's estimate of about 9,300.
+With one lane the lane takes all 72 rows. The four stages hold four rows,
+so the last row leaves after 72 + 3 = 75 stage times. Stage 3 takes all 240
+steps on every row and paces the lane at one row per 244 cycles, and during
+Decode the lane is alone at the banks, so the interval does not depend on
+the data. The locator takes 242 cycles before the first row is dispatched.
+The decode time is therefore
+
+::
+
+    D = 242 + 75 x 244 = 18,542 cycles
+
+which counts the last row's write-back stage in full, while it closes the
+row at cycle 232 of its stage time. At the stage limit of 256 cycles the
+same count gives 242 + 75 x 256 = 19,442 cycles. This is the design's own
+figure, against the requirement's estimate of about 9,300 cycles for two
+lanes.
 
 11.3 Time with ldpc_ready low
 -----------------------------
 
 ``ldpc_ready`` is low while the writer is held and the skid buffer is full.
-The writer is held for the decode time D and while it waits at the fence.
-It loses nothing to bank grants, because with 72 rows it returns to a bank
-only every 18 cycles and holds two credits there. The derivation below assumes a source
-that offers a byte in every ``ldpc_clk`` cycle, ``tp_ready`` held at 1, a
-transport port that sends a byte in every ``tp_clk`` cycle across unit
-boundaries, and selected sub-frames under a quarter of the frame,
-S < 4,320 bytes.
+The writer is held for the decode time D and while it waits at the fence. It
+loses nothing to bank grants, because with 72 rows it returns to a bank only
+every 18 cycles and holds two credits there. The derivation below assumes a
+source that offers a byte in every ``ldpc_clk`` cycle, ``tp_ready`` held at
+1, a transport port that sends a byte in every ``tp_clk`` cycle across unit
+boundaries, and selected sub-frames under a quarter of the frame, S < 4,320
+bytes.
 
-In steady state the FIFOs are empty when a parse starts. A frame's units need at most
-4 S < 17,280 cycles of the port, and the port is busy whenever the parser is
-held. If the parser is held for H cycles in all, at most 4 S - H cycles of
-port work remain when the parse ends, at about cycle 72 k + H. The writer of
-the next frame began with that parse and needs two cycles a byte, so the next
-parse starts at least 34,560 - 72 k - H + D cycles after the end. H appears
-on both sides, and 4 S < 17,280 <= 34,560 - 72 k for every k, so the FIFOs
-drain first.
+In steady state the FIFOs are empty when a parse starts. A frame's units
+need at most 4 S < 17,280 cycles of the port, and the port is busy whenever
+the parser is held. If the parser is held for H cycles in all, at most
+4 S - H cycles of port work remain when the parse ends, at about cycle 72 k + H.
+The writer of the next frame began with that parse and needs two cycles a
+byte, so the next parse starts at least 34,560 - 72 k - H + D cycles after
+the end. H appears on both sides, and 4 S < 17,280 <= 34,560 - 72 k for
+every k, so the FIFOs drain first.
 
 During Fill the parser is twice as fast as the writer, so the writer can
 reach the parser's column only while the parser is held by a full FIFO. Let
@@ -821,34 +1065,38 @@ parser to finish its column 0, which is covered by W, because the writer's
 waits do not add.
 
 The largest ``ldpc_ready`` low time in a frame interval is therefore about
-D + W = 10,250 + 480 = about 10,700 cycles, against the limit of 20,000.
+D + W = 18,542 + 480 = about 19,020 cycles, 5% below the limit of 20,000.
+A lane held at the stage limit of 256 cycles would leave 19,442 + 480 =
+19,922 cycles, within the limit by under 1%.
 
 11.4 Measured figures
 ---------------------
 
 The testbench prints the two figures below, which the sign-off command
 reads from the ``workload`` run as ``bench_ready_low_cycles`` and
-``bench_row_cycles``.
+``bench_row_cycles``. The measured values are those of the ``workload`` run
+on the current RTL, with one lane and the phase clock gates.
 
 .. table:: Measured figures
 
-   ============================= ========================================================= ======
-   Line                          How the testbench obtains it                              Limit
-   ============================= ========================================================= ======
-   ``FIGURE ready_low_cycles N`` counts the ``clk_core`` cycles with ``ldpc_ready`` low in 20,000
+   ============================= ========================================================= ======== ========
+   Line                          How the testbench obtains it                              Measured Limit
+   ============================= ========================================================= ======== ========
+   ``FIGURE ready_low_cycles N`` counts the ``clk_core`` cycles with ``ldpc_ready`` low in 18,432   20,000
                                  each frame interval (from one frame's first data byte to
                                  the next), and prints the largest over the run
-   ``FIGURE row_cycles N``       reads bytes 6 and 7 of each status unit (the longest gap  256
+   ``FIGURE row_cycles N``       reads bytes 6 and 7 of each status unit (the longest gap  244      256
                                  between two row completions of one lane), and prints the
                                  largest over the run
-   ============================= ========================================================= ======
+   ============================= ========================================================= ======== ========
 
-The workload's selected sub-frames come to about 2,900 bytes a frame, below
-2 C, so its ``ready_low_cycles`` measures the decode time D and not the
-fence's worst case, which rests on the derivation of section 11.3. The
+Run record rs_lanes gives 18,430 and 244 for the same run on the RTL before
+the clock gates were added. The margin on the ``ldpc_ready`` low time is
+8%. The workload's selected sub-frames come to about 2,900 bytes a frame,
+below 2 C, so its ``ready_low_cycles`` measures the decode time D and not
+the fence's worst case, which rests on the derivation of section 11.3. The
 ``worst_rows`` run holds its row interval to 256 cycles as well, on the rows
-that load stage 4 most, without printing the figure. Neither figure has been measured yet. Each will name the run that made it in
-the project's record of runs.
+that load stage 4 most, without printing the figure.
 
 12. Verification
 ================
@@ -857,14 +1105,17 @@ the project's record of runs.
 ------------------------
 
 A reference model in Python, written from the interface datasheet, turns
-each case's input stream into the expected transport bytes. The cases are
-made by a generator and kept in ``tests/cases/``. The self-checking
+each case's input stream into the expected transport bytes. Its 59 tests
+check the RS decoder against an independent Euclid decoder, the CRC-32, the
+multiplex parser and the block handling, and all pass. The cases are made by
+a seeded generator and kept in ``tests/cases/``. The self-checking
 top-level testbench is written from the specification, independently of the
-RTL. It compares each unit type's byte stream separately,
-because types may interleave, and checks the status units' counts. Each run
-keeps the RTL's assertions on (phase rule, queue overflow). The runs are
-listed below. They must stay within 12 runs and 40 seconds together. No run
-result is recorded yet.
+RTL. It compares each unit type's byte stream separately, because types may
+interleave, and checks the status units' counts, the hold of every output
+under back-pressure, the pulse widths of the forwarded clocks and that no
+output is unknown after reset. Each run keeps the RTL's assertions on
+(phase rule, queue overflow). The runs are listed below. They must stay
+within 12 runs and 40 seconds together.
 
 .. table:: Testbench runs
 
@@ -873,14 +1124,14 @@ result is recorded yet.
    ====================== ===========================================================================
    ``workload``           three 72-row frames at k = 176 at full rate, rows with up to 32 errors,
                           two erased blocks in one frame, the figures of section 11.4, power activity
-   ``worst_rows``         rows with 64 erased columns, rows with 32 errors in distinct words, and a
-                          row over capacity left as received
-   ``reconfigure``        rows, k and service selection changed on consecutive frames
-   ``lanes_out_of_step``  k = 224 with columns 8 to 15 erased and rows of mixed kinds, so the lanes
-                          run out of step
+   ``worst_rows``         12-row frames with 64 erased columns, 32 errors in distinct words of every
+                          row, a row of 40 errors left as received, 70 erased columns, and rows
+                          whose syndromes point past the shortened row
+   ``reconfigure``        rows, k, rate and service selection changed on consecutive frames
+   ``lanes_out_of_step``  k = 224 with columns 8 to 15 erased and rows of mixed kinds
    ``blocks``             short and long blocks, a frame start in mid-frame, rate 3/4 blocks
    ``mid_reset``          a reset in mid-frame, then realignment by a frame-start packet
-   ``stalls``             random stalls on ``tp_ready`` and gaps on ``ldpc_valid``, units of
+   ``stalls``             long stalls on ``tp_ready`` and gaps on ``ldpc_valid``, units of
                           3,000 and 5,000 bytes
    ``headers``            CRC errors, invalid frame and sub-frame headers, ignored configuration
                           packets, empty and full indexes
@@ -890,21 +1141,55 @@ result is recorded yet.
    ``no_parity_and_rate`` k = 240 with rate 3/4 and changing rows, padding bytes at the output
    ====================== ===========================================================================
 
-12.2 Protocol models
+All ten runs pass on the current RTL in under 10 s of simulation together.
+With one lane, ``lanes_out_of_step`` no longer runs two lanes out of step.
+It still mixes row kinds under erased columns, but the merge of several
+lanes' requests at a slice is covered only by the slice's unit testbench,
+which runs with two and with three lanes. The testbench's pending list
+holds two items that one lane cannot reach: a write-back read sent without
+a credit, which needs a write-back queue with more than two entries, and
+the two-lane row interval of section 2.2.
+
+12.2 Unit testbenches
+---------------------
+
+Each unit has a testbench of its own under ``tests/unit/``, run by
+``make unit-test``. The core testbenches also corrupt what each check
+observes, one fault at a time, and pass only when the check catches it.
+They are listed below.
+
+.. table:: Unit testbenches
+
+   ======== ============================================== ========================================
+   Folder   Units                                          Content
+   ======== ============================================== ========================================
+   core     ``clock_reset``, ``ldpc_port``,                each unit against its contract, with
+            ``config_regs``, ``deinterleaver``,            injected faults, and the slice and
+            ``bank_slice``, ``rs_scheduler``               scheduler also with one and three lanes
+   rs       ``rs_erasure``, ``rs_lane``                    rows from a vector generator against a
+                                                           bank model, 872 rows
+   output   ``parser``, ``unit_fifo``,                     each unit, and the three together on
+            ``transport_port``                             three seeds
+   ======== ============================================== ========================================
+
+Every unit testbench passes on the current RTL.
+
+12.3 Protocol models
 --------------------
 
-Two small Murphi models check the protocols before their RTL is written.
-The first holds the frame buffer's ownership across the writer, the lanes
-and the parser, with the phases and the fence, and treats a message that a
-state does not expect as an error. The second follows a bank slice's request
+Two small Murphi models in ``model/murphi/`` check the protocols. The first
+holds the frame buffer's ownership across the writer, the lanes and the
+parser, with the phases and the fence, and treats a message that a state
+does not expect as an error. The second follows a bank slice's request
 pipeline cycle by cycle, with its queues, credits, merge, arbiter and tags,
-for two lanes, the writer and the parser on two banks. Both check ownership,
-data, order and deadlock at the smallest size at which requests collide.
-``make model`` runs them outside CI. No result of either model is recorded
-yet. What they find, what they leave out and each counterexample (which
-becomes a testbench case) will be added here.
+for two lanes, the writer and the parser on two banks. Both check
+ownership, data, order and deadlock at the smallest size at which requests
+collide, and both keep two lanes, which the one-lane build no longer uses.
+No result of either model is recorded yet. What they find, what they leave
+out and each counterexample (which becomes a testbench case) will be added
+here.
 
-12.3 Sign-off command
+12.4 Sign-off command
 ---------------------
 
 The sign-off configuration includes the locked limits and defines the modes
@@ -923,11 +1208,28 @@ sign-off check on the placed design, and equivalence checking of the flow's
 last netlist against the RTL. The full sign-off run rebuilds every level
 from a clean checkout and runs outside CI.
 
-12.4 Project scripts
+The checks recorded so far are given below. Mutants, coverage, equivalence
+and the full sign-off run have no recorded result.
+
+.. table:: Recorded checks
+
+   ============================== ========== ===============================================
+   Check                          Run        Result
+   ============================== ========== ===============================================
+   early sign-off, both modes     place_08   lock, constrained, exceptions, sdc and
+                                             placement pass (SIGNOFF PARTIAL, 5 passed)
+   floorplan and scan check       place_08   all 13 items pass, utilization 54.4%
+   router checker                 route_03   no DRC violation and no antenna fault
+   global routing                 route_03   no overflow
+   ============================== ========== ===============================================
+
+12.5 Project scripts
 --------------------
 
 The project's own scripts cover what the command does not measure. They are
-listed below. No result of any of them is recorded yet.
+listed below. Only the floorplan and scan check exists so far, and it was
+shown to fail on faults typed into a copy of the placed layout (run record
+check_floorplan). The others are still to be written.
 
 .. table:: Project checks
 
@@ -943,9 +1245,9 @@ listed below. No result of any of them is recorded yet.
                                       ff, against section 7.1
    clock pair slack                   setup and hold slack for each ordered pair of clocks
                                       at both corners
-   floorplan and scan                 in CI, holds the placed design to its utilization,
-                                      keep-outs, pin sides, macro orientations, chains and
-                                      routing layers
+   floorplan and scan                 in CI, holds the placed design to its utilization
+                                      (52 to 58%), keep-outs, pin sides, macro
+                                      orientations, chains and routing layers
    ================================== =======================================================
 
 Flat timing across a hierarchy does not apply, since the block is one level.

@@ -16,6 +16,7 @@ unit-test:
 	bash tests/unit/core/run.sh
 	$(MAKE) -C tests/unit/rs
 	$(MAKE) -C tests/unit/output
+	$(MAKE) -C tests/unit/gate_order
 
 # Sign-off function checks on the RTL
 function-check:
