@@ -58,31 +58,81 @@ $(FLOW_WORK)/%.def: $(RESULTS)/%.odb
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
-EQUIV_DIR = $(FLOW_WORK)/equiv
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder. Each job therefore runs in the real path of its own folder, with
+# the reference, the netlists and the synthesis stages in out/ below it.
+EQUIV_WORK    ?= build/equiv
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET  ?= 300
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_LIBS     = $(SLOW_LIB) $(SRAM_LIB)
+EQUIV_COMMA   := ,
+EQUIV_LIBERTY  = $(subst ' ','$(EQUIV_COMMA) ',$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))
 
-equiv-check: $(SYNTH_NETLIST)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/out
-	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/out/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/out/st
-	$(GATESYN) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
-	  -o $(EQUIV_DIR)/out/ref.v --findings $(EQUIV_DIR)/out/findings.txt \
-	  $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['out/ref.v', 'out/ref.v.boxes']" \
-	  "  - ['out/net.v', 'out/ref.v.boxes']" \
-	  "verilog_design1_top: '$(TOP)'" \
-	  "verilog_design2_top: '$(TOP)'" \
-	  "liberty_files: ['$(SLOW_LIB)', '$(abspath $(SRAM_LIB))']" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0, test_mode: 0}" \
-	  "clock: ['clk_core']" \
-	  "reset: {rst_n: 0}" \
-	  "reset_cycles: 8" \
-	  "hints: ['out/st']" \
-	  "budget_wall_s: 3000" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; exit $$status
+# The layout jobs prove the last database that the flow has written
+LAYOUT_STAGES        = 3_place 4_cts 5_route 6_final
+EQUIV_LAYOUT_DB     ?= $(lastword $(wildcard $(LAYOUT_STAGES:%=$(RESULTS)/%.odb)))
+EQUIV_SCAN_OUTPUTS   = scan_out
+EQUIV_CLOCK_GATES    = sky130_fd_sc_hd__sdlclkp_*
+EQUIV_PHYSICAL_CELLS = sky130_fd_sc_hd__tapvpwrvgnd_* sky130_fd_sc_hd__fill_* \
+                       sky130_fd_sc_hd__decap_* sky130_ef_sc_hd__decap_* sky130_fd_sc_hd__diode_*
+
+# Fresh folder of job $(1) with its job file from template $(2)
+define equiv_folder
+rm -rf $(EQUIV_WORK)/$(1)
+mkdir -p $(EQUIV_WORK)/$(1)/out
+sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+  -e "s|@BUDGET@|$(EQUIV_BUDGET)|" tools/equiv/$(2) > $(EQUIV_WORK)/$(1)/job.yaml
+endef
+
+# RTL reference and synthesis stages of job $(1), with reference options $(2)
+define equiv_reference
+cp -r $(SYNTH_DIR)/stages $(EQUIV_WORK)/$(1)/out/stages
+$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(2) \
+  -o $(EQUIV_WORK)/$(1)/out/ref.v --findings $(EQUIV_WORK)/$(1)/out/findings.txt \
+  $(RTL_FILES) > $(EQUIV_WORK)/$(1)/ref.log 2>&1 || (tail -5 $(EQUIV_WORK)/$(1)/ref.log; exit 1)
+endef
+
+# Exit 0 alone passes: 1 is a difference, 2 no verdict, 3 to 5 a refused job
+define equiv_run
+cd -P $(EQUIV_WORK)/$(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; grep -h "Verdict:" eqcheck.log | sed "s/.*Verdict:/Verdict:/"; \
+  [ $$status -eq 0 ] || (grep -h "diagnosis:" eqcheck.log | sed "s/.*diagnosis:/diagnosis:/" | cut -c1-300 | head -8); \
+  echo "equivalence $(1): exit $$status"; exit $$status
+endef
+
+.PHONY: equiv-check equiv-synth equiv-layout
+equiv-check: equiv-synth equiv-layout
+
+equiv-synth: $(EQUIV_NETLIST) $(SRAM_LIB)
+	$(call equiv_folder,synth,job.yaml)
+	$(call equiv_reference,synth,)
+	cp $(EQUIV_NETLIST) $(EQUIV_WORK)/synth/out/net.v
+	$(call equiv_run,synth)
+
+# The scan outputs leave both designs, because the stitched chains drive
+# them in the layout while the RTL ties them low. The tree builder copies a
+# clock gate for each tap that its registers reach, and a search with free
+# registers finds no partner for these copies. The RTL is therefore proved
+# against the netlist with the copies folded back, and that netlist against
+# the layout's own register by register, where copies are allowed.
+equiv-layout: $(SYNTH_NETLIST) $(SRAM_LIB)
+	@[ -n "$(EQUIV_LAYOUT_DB)" ] || (echo "equivalence layout: no database in $(RESULTS)"; exit 1)
+	@echo "equivalence layout: $(EQUIV_LAYOUT_DB)"
+	$(call equiv_folder,layout,job.yaml)
+	$(call equiv_reference,layout,$(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)))
+	$(call equiv_folder,gate_copies,gate_copies.yaml)
+	NETLIST_FROM=$(abspath $(EQUIV_LAYOUT_DB)) NETLIST_TO=$(abspath $(EQUIV_WORK))/layout/layout.v \
+	PHYSICAL_CELLS="$(EQUIV_PHYSICAL_CELLS)" \
+	$(LAYPNR) -exit tools/equiv/layout_netlist.tcl > $(EQUIV_WORK)/layout/netlist.log 2>&1 \
+	  || (tail -5 $(EQUIV_WORK)/layout/netlist.log; exit 1)
+	python3 tools/equiv/drop_ports.py $(TOP) $(EQUIV_WORK)/layout/layout.v \
+	  $(EQUIV_WORK)/gate_copies/out/net.v $(EQUIV_SCAN_OUTPUTS)
+	python3 tools/equiv/fold_gate_copies.py "$(EQUIV_CLOCK_GATES)" $(EQUIV_WORK)/gate_copies/out/net.v \
+	  $(EQUIV_WORK)/layout/out/net.v > $(EQUIV_WORK)/layout/fold.log
+	tail -1 $(EQUIV_WORK)/layout/fold.log
+	cp $(EQUIV_WORK)/layout/out/net.v $(EQUIV_WORK)/gate_copies/out/folded.v
+	$(call equiv_run,layout)
+	$(call equiv_run,gate_copies)
+
+CI_TARGETS += equiv-check
