@@ -36,7 +36,7 @@ RESULTS        = $(FLOW_WORK)/results/sky130hd/$(TOP)/base
 REPORTS        = $(FLOW_WORK)/reports/sky130hd/$(TOP)/base
 PLACED_DEF     = $(FLOW_WORK)/3_place.def
 
-.PHONY: all synth floorplan place cts route gds picture early check-floorplan equivalence ci FORCE
+.PHONY: all synth floorplan place cts route gds picture early check-floorplan equivalence route-check signoff ci FORCE
 all: place
 
 # A stamp is rewritten only when the content of its inputs changes, so a
@@ -91,9 +91,9 @@ $(FLOW_WORK)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(content_stamp)
 $(FLOW_WORK)/place.sha256: flow/scan_stitch.tcl flow/release_fences.tcl flow/padding.tcl FORCE
 	$(content_stamp)
-$(FLOW_WORK)/cts.sha256: flow/post_cts.tcl FORCE
+$(FLOW_WORK)/cts.sha256: flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/sram_outputs.tcl flow/divider_scan.tcl FORCE
 	$(content_stamp)
-$(FLOW_WORK)/route.sha256: flow/global_route.tcl FORCE
+$(FLOW_WORK)/route.sha256: flow/global_route.tcl flow/post_global_route.tcl FORCE
 	$(content_stamp)
 
 $(RESULTS)/1_2_yosys.v: $(FLOW_WORK)/floorplan.sha256
@@ -112,20 +112,29 @@ $(FLOW_WORK)/route.cleared: $(FLOW_WORK)/route.sha256
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
 
+FINAL_DEF = $(FLOW_WORK)/6_final.def
+FINAL_GDS = $(FLOW_WORK)/$(TOP).gds
+
 floorplan: layout-floorplan
 place: layout-place $(PLACED_DEF)
 cts: layout-cts
 route: layout-route
-gds: layout-gds
+gds: layout-gds $(FINAL_DEF) $(FINAL_GDS)
 
 $(PLACED_DEF): $(RESULTS)/3_place.odb
+$(FINAL_DEF): $(RESULTS)/6_final.odb
+
+# The flow streams pins on the pin datatype only: copy them to metal
+$(FINAL_GDS): $(RESULTS)/6_final.gds flow/gds_pins.py
+	klayout -b -r flow/gds_pins.py -rd source=$(abspath $<) -rd target=$(abspath $@) > $@.log 2>&1 || (tail $@.log; exit 1)
+	cat $@.log
 
 # ---------------------------------------------------------------------------
 # Picture
 # ---------------------------------------------------------------------------
-picture: place $(FLOW_WORK)/place.png
+picture: gds $(FLOW_WORK)/layout.png
 
-$(FLOW_WORK)/place.png: $(PLACED_DEF) flow/picture.tcl
+$(FLOW_WORK)/layout.png: $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS=$(SRAM_LEF) \
 	PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) openroad -gui -exit flow/picture.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
 
@@ -142,15 +151,53 @@ check-floorplan: place
 
 equivalence: equiv-check
 
+# The routed layout against the router's rules and slack at both corners,
+# with the pending list
+route-check: gds
+	signoff run signoff/$(TOP).toml --only routing,slack --out build/signoff/ci_route
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Views of the final layout for the project's own measurement scripts
+FINAL_ODB     = $(RESULTS)/6_final.odb
+FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_SPEF    = $(RESULTS)/6_final.spef
+FINAL_SDC     = $(RESULTS)/6_final.sdc
+SIGNOFF_OUT  ?= build/signoff_full
+
+# Each of the project's own checks adds its target here. A check fails on
+# a miss that the pending list does not hold.
+SIGNOFF_CHECKS ?=
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 # Each include may add its own checks to CI_TARGETS before the rule below.
-CI_TARGETS += place early check-floorplan
+include tests/tests.mk
+CI_TARGETS += route-check early check-floorplan equivalence
 
 include tools/flow.mk
 include tb/bench.mk
 -include tools/sim.mk
 -include model/murphi/model.mk
 
-ci: $(CI_TARGETS)
+# Every target runs, even after a failure, and the last line counts them
+ci:
+	@passed=0; failed=0; failures=""; \
+	for target in $(CI_TARGETS); do \
+	  echo "=== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -35,17 +35,19 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Outline 1.4:1. Core rows start at 7 rows (19.04 um) and end at 949 rows
-# (2581.28 um), so that the top edges of the north and south SRAM rows lie
-# 0.8 um above a multiple of 6.9 um. The core x edges are whole sites.
-export DIE_AREA  = 0 0 3640 2600
-export CORE_AREA = 19.32 19.04 3620.66 2581.28
+# Outline 1.4:1, sized at 55% utilization from the placed area of run
+# place_07. Core rows start at 7 rows (19.04 um) and end
+# at 873 rows (2374.56 um), so that the top edges of the north and south
+# SRAM rows lie within 0.2 um of 0.8 um above a multiple of 6.9 um. The
+# core x edges are whole sites.
+export DIE_AREA  = 0 0 3351.0 2393.6
+export CORE_AREA = 19.32 19.04 3331.32 2374.56
 
 # South channel between the south and middle SRAM rows, in um. It holds the
 # slice of B8, the parser, the FIFO control and the transport port (under
 # 0.1 mm2 of cells, 15% of the channel), and the pins of four SRAMs face it.
-# The north channel takes the other 1,073.64 um for the lanes, eight slices
-# and the erasure locator (1.2 mm2 with two lanes, 39%).
+# The north channel takes the other 866.9 um for the lane, eight slices and
+# the erasure locator (0.6 mm2 with one lane, 24%).
 export SOUTH_CHANNEL = 238.98
 
 # Keep-outs around the SRAMs come from the tap step, which stops rows 10 um
@@ -72,7 +74,9 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/padding.tcl
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
+# The trunk script builds the clk_core trunk and taps and passes the tap
+# nets to the tree builder, which builds below them alone.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
@@ -80,6 +84,11 @@ export HOLD_SLACK_MARGIN      = 0.15
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-export MIN_ROUTING_LAYER    = met1
-export MAX_ROUTING_LAYER    = met5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# Antenna repair after global routing runs in the hook above, with a ratio
+# margin, in place of the stage's own.
+export SKIP_ANTENNA_REPAIR   = 1

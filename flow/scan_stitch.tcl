@@ -140,6 +140,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
+  # A scan input that synthesis left unread has no port buffer yet
+  if {$net eq [$port getNet]} {
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm X] connect $net
+    set pin [lindex [$port getBPins] 0]
+    $buffer setLocation [[$pin getBBox] xMin] [[$pin getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+  }
+
   # Flop to flop, with a lockup latch where the clock branch changes. The
   # latch stands by the flop that it feeds: it opens on the low phase of the
   # launching branch, so its long wire is the one before it.

@@ -41,3 +41,21 @@ clk_div4 mux was misnamed. It stopped at that line in every timing check:
 On run place_06's DEF with the real constraints it passed lock,
 constrained, exceptions, sdc and placement in both modes (SIGNOFF
 PARTIAL, 5 passed).
+
+3. Utilization window on the final outline
+==========================================
+
+With the outline sized at 55% (run place_08), the utilization window was
+narrowed from 40 to 62% to 52 to 58%. The check was run on a copy of
+place_08's DEF without the rows north of y = 1,500 um, which shrinks the
+core under the north SRAM row. It failed on both faults and on nothing
+else:
+
+::
+
+   FAIL utilization: 86.5% of the core (target 52 to 58%)
+   FAIL sram_placement: gen_bank\[0\].u_sram.u_macro leaves the core; ...
+   11 passed, 2 failed
+
+Run place_07, on the trial outline, stood at 46.0% and would also fail the
+new window. Run place_08 passes all 13 items at 54.4%.

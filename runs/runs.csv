@@ -8,3 +8,9 @@ place_04,127775,18678,place,-1.92,-18.30,0,n/a,n/a,n/a,n/a,n/a,place_02_fences.r
 place_05,73129,11360,place,-1.36,-10.67,0,n/a,n/a,761209,80236,46.3,place_03_wire_rc.rst
 place_06,73129,11360,place,-0.13,-0.13,0,n/a,n/a,762056,80460,46.3,place_03_wire_rc.rst
 place_06n,73129,11360,place,0.00,0.00,0,n/a,n/a,756842,79407,46.0,place_03_wire_rc.rst
+place_07,73072,11388,place,-0.02,n/a,0,n/a,n/a,763308,80536,46.0,outline.rst
+place_08,73072,11388,place,-0.16,-1.61,0,n/a,n/a,762777,80636,54.4,outline.rst
+cts_01,73072,11388,cts,0.55,0.00,0,n/a,n/a,n/a,n/a,54.9,clock_01_trunk.rst
+route_01,73072,11388,route,0.49,0.00,0,0,0,792194,82895,54.8,clock_01_trunk.rst
+route_02,73072,11388,route,0.55,0.00,2,0,0,n/a,n/a,n/a,clock_01_trunk.rst
+route_03,73072,11388,route,0.45,0.00,0,0,0,796241,82714,54.9,clock_01_trunk.rst

@@ -6,7 +6,7 @@
 # Targets
 # ---------------------------------------------------------------------------
 set sram_master    sky130_sram_2kbyte_1rw1r_32x512_8
-set utilization    {40.0 62.0}
+set utilization    {52.0 58.0}
 set keep_out       10.0
 set macro_gap      60.0
 set edge_grid      {6.9 0.8 0.3}

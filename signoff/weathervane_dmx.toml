@@ -9,7 +9,7 @@ patience = 3
 [files]
 synth = "build/flow/synth/weathervane_dmx.v"
 def   = "build/flow/6_final.def"
-gds   = "build/flow/results/sky130hd/weathervane_dmx/base/6_final.gds"
+gds   = "build/flow/weathervane_dmx.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -57,9 +57,3 @@ scheme = "synchroniser"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n is asynchronous and is released through the two-stage reset synchronizer on clk_core"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in scan shift test_mode holds every reset inactive and the synchronizer only shifts"

@@ -1,0 +1,106 @@
+# ===========================================================================
+# clock_balance.tcl : pad the trees below the taps to one latency
+# ===========================================================================
+
+# The tree builder balances each tree below a tap, a gate copy or a
+# divided clock on its own, so the trees differ by the trunk before them.
+# Each early tree gets delay cells at the input of its root cell until its
+# mean register latency at ss lies within a step of the latest tree's. The
+# dividers are aimed earlier, by most of their clock-to-output, mux and
+# local tree delay (about 1.4 ns at ss), so that the divided registers land
+# about 0.5 ns after clk_core, within the crossing skew and the divided
+# clocks' insertion limit.
+
+set block [ord::get_db_block]
+set divider_lead 0.95
+set tolerance    0.08
+set pad_cells    {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_16}
+
+proc clock_arrival {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
+  return [expr {$value eq "" ? 0.0 : $value}]
+}
+
+# Register clock pins reached from a net through clock buffers and inverters
+proc tree_sinks {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clkbuf|clkinv|buf|inv)_} $master]} {
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} { set output [$inst findITerm Y] }
+        lappend queue [$output getNet]
+      } else {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+proc tree_latency {net} {
+  set sum 0.0
+  set pins [tree_sinks $net]
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin]}]
+  }
+  return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
+}
+
+# Root cells of the trees, with the input pin that takes the padding
+set roots {}
+foreach name $::clock_tree_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set input [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+  if {[regexp {^u_clock_reset\.u_div[24]_mux} [$inst getName]]} continue
+  dict set roots $name "[$inst getName]/$input"
+}
+
+set target 0.0
+dict for {name pin} $roots {
+  if {[string match *tap_div* $name]} continue
+  set target [expr {max($target, [tree_latency [$block findNet $name]])}]
+}
+utl::info FLW 961 [format "clk_core trees padded to %.3f ns" $target]
+
+# Cells are tried from the longest delay down, and one that overshoots
+# the aim is taken out again.
+dict for {name pin} $roots {
+  set aim [expr {[string match *tap_div* $name] ? $target - $divider_lead : $target}]
+  set net [$block findNet $name]
+  set root [$block findInst [file dirname $pin]]
+  lassign [$root getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set added 0
+  set latency [tree_latency $net]
+  while {$added < 16 && $aim - $latency > $tolerance} {
+    set placed 0
+    foreach cell $pad_cells {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location \
+        -buffer_name clock_pad -net_name clock_pad_net]
+      estimate_parasitics -placement
+      set trial [tree_latency $net]
+      if {$trial <= $aim + $tolerance} {
+        set_dont_touch $buffer
+        set latency $trial
+        set placed 1
+        incr added
+        break
+      }
+      remove_buffers [get_full_name $buffer]
+      estimate_parasitics -placement
+    }
+    if {!$placed} break
+  }
+  utl::info FLW 962 [format "%s: %.3f ns, aim %.3f ns, %d pad cells" $name $latency $aim $added]
+}

@@ -1,0 +1,252 @@
+# ===========================================================================
+# clock_trunk.tcl : clk_core trunk, taps and clock gate copies
+# ===========================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set core  [$block getCoreArea]
+proc um {value} { ord::dbu_to_microns $value }
+proc dbu {value} { ord::microns_to_dbu $value }
+
+set trunk_cell [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set tap_cell   [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+
+# ---------------------------------------------------------------------------
+# Channels from the SRAM rows
+# ---------------------------------------------------------------------------
+set row_tops {}
+set row_bottoms {}
+set strip_east [$core xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend row_bottoms [$box yMin]
+  lappend row_tops [$box yMax]
+  set strip_east [expr {min($strip_east, [$box xMin])}]
+}
+set row_bottoms [lsort -integer -unique $row_bottoms]
+set row_tops    [lsort -integer -unique $row_tops]
+set south_y [expr {([lindex $row_tops 0] + [lindex $row_bottoms 1]) / 2}]
+set north_y [expr {([lindex $row_tops 1] + [lindex $row_bottoms 2]) / 2}]
+set strip_x [expr {([$core xMin] + $strip_east) / 2}]
+set west_y  [expr {([lindex $row_tops 0] + [lindex $row_bottoms 1]) / 2 + [dbu 300]}]
+
+# ---------------------------------------------------------------------------
+# Root
+# ---------------------------------------------------------------------------
+# The clock muxes and the divider flops are sized up. Their delay comes
+# before every sink, and each divided clock adds the divider's clock to
+# output time to the lead that its tree must make up.
+set mux [$block findInst u_clock_reset.u_core_mux.u_cell]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^u_clock_reset\.u_(core|div2|div4)_mux\.u_cell$} $name]} {
+    $inst swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+  } elseif {[regexp {^u_clock_reset\.u_div[24]\.} $name] && [regexp {^(sky130_fd_sc_hd__s?df\w+)_\d+$} $master -> base]} {
+    set larger [$db findMaster ${base}_4]
+    if {$larger ne "NULL"} { $inst swapMaster $larger }
+  }
+}
+set root_net [[$mux findITerm X] getNet]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lappend sinks $iterm
+}
+utl::info FLW 951 "clk_core root [$root_net getName] has [llength $sinks] sinks"
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+# Each entry: name, parent (root for the mux), x and y in microns. Three
+# roots stand beside the clock mux, so that it sees no long wire. The north
+# and south spines run along the middle of each channel with one tap about
+# every millimetre, and a trunk cell drives one long wire at most, because
+# at ss a cell loses more time to a second long wire than to a stage.
+lassign [$mux getLocation] mux_x mux_y
+set mux_x [um $mux_x]
+set mux_y [um $mux_y]
+set strip_x [um $strip_x]
+set south_y [um $south_y]
+set north_y [um $north_y]
+set west_y  [um $west_y]
+set trunk [list \
+  [list trunk_north root [expr {$mux_x + 10}] [expr {$mux_y + 10}]] \
+  [list trunk_south root [expr {$mux_x + 20}] [expr {$mux_y + 10}]] \
+  [list trunk_west  root [expr {$mux_x + 30}] [expr {$mux_y + 10}]] \
+  [list tap_west trunk_west $strip_x $west_y] \
+  [list trunk_north_0 trunk_north $strip_x [expr {[um [lindex $row_tops 1]] + 60}]]]
+set taps {tap_west}
+set span [expr {[um [$core xMax]] - [um $strip_east]}]
+set count [expr {int(ceil($span / 1000.0))}]
+set pitch [expr {$span / $count}]
+foreach channel {south north} y [list $south_y $north_y] {
+  set parent [expr {$channel eq "south" ? "trunk_south" : "trunk_north_0"}]
+  for {set i 0} {$i < $count} {incr i} {
+    set x [expr {[um $strip_east] + $pitch * ($i + 0.5)}]
+    lappend trunk [list spine_${channel}_$i $parent $x $y]
+    lappend trunk [list tap_${channel}_$i spine_${channel}_$i $x [expr {$y + 20}]]
+    lappend taps tap_${channel}_$i
+    set parent spine_${channel}_$i
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Sinks by tap
+# ---------------------------------------------------------------------------
+proc nearest {x y candidates} {
+  set best ""
+  set distance 0
+  foreach {name cx cy} $candidates {
+    set d [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best eq "" || $d < $distance} {
+      set best $name
+      set distance $d
+    }
+  }
+  return $best
+}
+set tap_points {}
+foreach entry $trunk {
+  lassign $entry name parent x y
+  if {$name in $taps} { lappend tap_points $name [dbu $x] [dbu $y] }
+}
+
+# The dividers, with the shift input of their clock muxes, hang on taps of
+# their own, which are balanced earlier than the rest (see the balance step).
+set members {}
+set gated {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[regexp {^u_clock_reset\.u_(div[24])(_mux)?\.} $name -> divider]} {
+    dict lappend members tap_$divider $iterm
+    continue
+  }
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend gated $inst
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  dict lappend members [nearest $x $y $tap_points] $iterm
+}
+set spine_points {}
+foreach entry $trunk {
+  lassign $entry name parent x y
+  if {[string match spine_* $name] || $name eq "trunk_west"} { lappend spine_points $name [dbu $x] [dbu $y] }
+}
+foreach divider {div2 div4} {
+  set xs 0
+  set ys 0
+  set pins [dict get $members tap_$divider]
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  set x [expr {$xs / [llength $pins]}]
+  set y [expr {$ys / [llength $pins]}]
+  lappend trunk [list tap_$divider [nearest $x $y $spine_points] [um $x] [um $y]]
+}
+
+# ---------------------------------------------------------------------------
+# Clock gate copies
+# ---------------------------------------------------------------------------
+# A gate whose registers lie under several taps is copied once for each
+# tap, with the same enables, so that no branch passes two gates and no
+# tree below a gate spans more than a tap's region.
+set gate_nets {}
+foreach gate $gated {
+  set output [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups [nearest $x $y $tap_points] $iterm
+  }
+  set first 1
+  dict for {tap pins} $groups {
+    if {$first} {
+      set copy $gate
+      set net $output
+      set first 0
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$tap"]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_$tap"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    # The copy stands beside the spine cell that feeds the tap, in
+    # parallel with the tap cell, so that it is not a sink of the tap's tree
+    foreach entry $trunk {
+      lassign $entry name parent
+      if {$name eq $tap} { set spine $parent }
+    }
+    foreach {name x y} $tap_points {
+      if {$name eq $tap} { $copy setLocation [expr {$x + [dbu 20]}] [expr {$y - [dbu 20]}] }
+    }
+    $copy setPlacementStatus PLACED
+    dict lappend members $spine [$copy findITerm CLK]
+    lappend gate_nets [$net getName]
+  }
+  utl::info FLW 952 "[$gate getName]: [dict size $groups] copies"
+}
+
+# ---------------------------------------------------------------------------
+# Trunk cells and nets
+# ---------------------------------------------------------------------------
+set driver_of [dict create root $root_net]
+foreach entry $trunk {
+  lassign $entry name parent x y
+  set cell [expr {[string match tap_* $name] ? $tap_cell : $trunk_cell}]
+  set inst [odb::dbInst_create $block $cell clock_$name]
+  set net [odb::dbNet_create $block clock_net_$name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  [$inst findITerm A] connect [dict get $driver_of $parent]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  dict set driver_of $name $net
+}
+
+foreach iterm $sinks {
+  $iterm disconnect
+}
+set tap_nets {}
+dict for {tap pins} $members {
+  set net [dict get $driver_of $tap]
+  foreach iterm $pins {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+  }
+  if {[string match tap_* $tap]} { lappend tap_nets [$net getName] }
+  utl::info FLW 953 "$tap: [llength $pins] sinks"
+}
+
+# Taps that collected no sink are removed with their nets
+foreach entry $trunk {
+  set name [lindex $entry 0]
+  set net [dict get $driver_of $name]
+  if {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    utl::info FLW 954 "$name has no sink and is removed"
+  }
+}
+
+# Trees are built below the taps, the gate copies and the divided clocks.
+# The balance step after the tree pads each of them.
+set ::clock_tree_nets [concat $tap_nets $gate_nets]
+foreach mux {u_div2_mux u_div4_mux} {
+  lappend ::clock_tree_nets [[[[$block findInst u_clock_reset.$mux.u_cell] findITerm X] getNet] getName]
+}
+set ::env(CTS_ARGS) [list -clk_nets $::clock_tree_nets]
