@@ -1,0 +1,203 @@
+# ===========================================================================
+# clock_report.tcl : clock insertion delay, skew and slew of the layout
+# ===========================================================================
+
+source [file join [file dirname [info script]] layout_timing.tcl]
+
+# ---------------------------------------------------------------------------
+# Limits
+# ---------------------------------------------------------------------------
+set insertion_limit {clk_core 4.5 clk_div2 5.0 clk_div4 5.0}
+set skew_limit      0.6
+set crossing_limit  0.7
+
+set report [open $::env(CHECK_REPORT) w]
+set misses {}
+
+puts $report "Clock report, $mode mode at $corner"
+puts $report "Layout      $layout"
+puts $report "Parasitics  $parasitics"
+puts $report ""
+
+# ---------------------------------------------------------------------------
+# Insertion delay
+# ---------------------------------------------------------------------------
+# Insertion delay and skew are judged on latencies without derates, as a
+# property of the tree. The late latency with the constraints' derates is
+# shown beside them, since every timing check holds that OCV on its own.
+trace_clock_network
+if {![dict size $clock_sinks]} {
+  error "no register clock pin found on the clock network"
+}
+
+set rows {}
+dict for {pin entry} $clock_sinks {
+  lassign $entry tree clocks kind
+  if {$kind eq "latch"} continue
+  foreach clock $clocks {
+    dict lappend rows [list $tree $clock] $pin
+  }
+}
+
+set derated {}
+dict for {key pins} $rows {
+  lassign $key tree clock
+  foreach pin $pins {
+    dict set derated $clock $pin [clock_latency $pin $clock]
+  }
+}
+
+unset_timing_derate
+set nominal {}
+dict for {key pins} $rows {
+  lassign $key tree clock
+  foreach pin $pins {
+    dict set nominal $clock $pin [clock_latency $pin $clock]
+  }
+}
+set cell_nominal {}
+dict for {pin entry} $clock_cells {
+  foreach clock [lindex $entry 1] {
+    dict set cell_nominal $pin [clock_latency $pin $clock]
+  }
+}
+
+proc spread {values} {
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+puts $report "Table 1: latency at register and SRAM clock pins by tree, without derates (ns)"
+puts $report [format "%-9s %-9s %6s %5s %15s %8s %6s %7s  %s" Tree Clock Sinks SRAMs Insertion Derated Limit Skew Result]
+set sram_rows 0
+dict for {key pins} [lsort -stride 2 -index 0 $rows] {
+  lassign $key tree clock
+  set srams 0
+  foreach pin $pins {
+    if {[lindex [dict get $clock_sinks $pin] 2] eq "sram"} { incr srams }
+  }
+  lassign [spread [lmap pin $pins { dict get $nominal $clock $pin }]] first last
+  set latest_derated [lindex [spread [lmap pin $pins { dict get $derated $clock $pin }]] 1]
+  set limit [dict get $insertion_limit $tree]
+  set result pass
+  if {$last > $limit} {
+    set result FAIL
+    lappend misses "insertion_$tree insertion of $clock through the $tree tree is [format %.3f $last] ns"
+  }
+  set note ""
+  if {$srams} {
+    set note " (estimate)"
+    incr sram_rows
+  }
+  puts $report [format "%-9s %-9s %6d %5d %7.3f-%-7.3f %8.3f %6.2f %7.3f  %s%s" $tree $clock [llength $pins] $srams \
+                  $first $last $latest_derated $limit [expr {$last - $first}] $result $note]
+}
+puts $report "Derated is the latest latency with the constraints' late derate."
+puts $report ""
+
+# ---------------------------------------------------------------------------
+# Skew within each domain
+# ---------------------------------------------------------------------------
+puts $report "Table 2: skew within each clock domain, without derates (ns)"
+puts $report [format "%-9s %6s %8s %8s %7s %6s  %s" Clock Sinks Earliest Latest Skew Limit Result]
+dict for {clock pins} $nominal {
+  set ranked [lsort -real -stride 2 -index 1 $pins]
+  set earliest [lindex $ranked 1]
+  set latest [lindex $ranked end]
+  set skew [expr {$latest - $earliest}]
+  set result pass
+  if {$skew > $skew_limit} {
+    set result FAIL
+    lappend misses "skew_$clock skew within $clock is [format %.3f $skew] ns"
+  }
+  puts $report [format "%-9s %6d %8.3f %8.3f %7.3f %6.2f  %s" $clock [dict size $pins] $earliest $latest $skew \
+                  $skew_limit $result]
+  puts $report "          latest [lindex $ranked end-1]"
+  set early {}
+  foreach {pin time} $ranked {
+    if {$latest - $time <= $skew_limit} break
+    lappend early [format "%s (%.3f)" $pin $time]
+  }
+  if {[llength $early]} {
+    puts $report "          [llength $early] sinks lie more than $skew_limit ns before the latest:"
+    foreach line [lrange $early 0 9] {
+      puts $report "            $line"
+    }
+  }
+}
+puts $report ""
+
+if {[dict size $clock_cells]} {
+  puts $report "Divider flops drive a clock, so they are part of the tree and no sink. Their latency (ns):"
+  dict for {pin entry} [lsort -stride 2 $clock_cells] {
+    puts $report [format "  %-60s %-9s %7.3f" $pin [lindex $entry 0] [dict get $cell_nominal $pin]]
+  }
+  puts $report ""
+}
+
+# ---------------------------------------------------------------------------
+# Skew on crossing paths
+# ---------------------------------------------------------------------------
+puts $report "Table 3: skew between launch and capture registers on crossing paths, without derates (ns)"
+lappend misses {*}[crossing_skew_table $report $crossing_limit]
+
+# ---------------------------------------------------------------------------
+# Clock tree slew
+# ---------------------------------------------------------------------------
+puts $report "Table 4: slew at every pin of the clock network (ns)"
+puts $report [format "%-9s %6s %8s %6s  %-6s %s" Tree Pins Worst Limit Result "Worst pin"]
+set slews {}
+dict for {pin entry} $clock_pins {
+  lassign $entry tree clocks
+  set object [get_pins $pin]
+  set rise [get_property $object slew_max_rise]
+  set fall [get_property $object slew_max_fall]
+  set limit {}
+  set over 0
+  foreach clock $clocks {
+    if {![dict exists $clock_slew_limits $clock]} continue
+    foreach transition {rise fall} {
+      if {![dict exists $clock_slew_limits $clock $transition]} continue
+      set bound [dict get $clock_slew_limits $clock $transition]
+      set limit [expr {[llength $limit] ? min($limit, $bound) : $bound}]
+      if {[set $transition] > $bound} { set over 1 }
+    }
+  }
+  dict lappend slews $tree [list [expr {max($rise, $fall)}] $pin $limit $over]
+}
+dict for {tree entries} [lsort -stride 2 $slews] {
+  set ranked [lsort -real -decreasing -index 0 $entries]
+  set over [lsearch -all -index 3 $ranked 1]
+  set limited [lsearch -all -not -index 2 $ranked {}]
+  if {[llength $over]} {
+    set result FAIL
+    lappend misses "clock_slew_$tree [llength $over] pins of the $tree tree over their clock slew limit"
+    set shown [lindex $ranked [lindex $over 0]]
+  } else {
+    set result [expr {[llength $limited] ? "pass" : "none"}]
+    set shown [lindex $ranked 0]
+  }
+  lassign $shown slew pin limit
+  if {$limit eq ""} {
+    set limit "-"
+  } else {
+    set limit [format %.2f $limit]
+  }
+  puts $report [format "%-9s %6d %8.3f %6s  %-6s %s" $tree [llength $entries] $slew $limit $result $pin]
+}
+if {![dict size $clock_slew_limits]} {
+  puts $report "The constraints of this mode set no clock-path slew limit, so slew is shown and not judged."
+}
+puts $report ""
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+if {$sram_rows} {
+  puts $report "Figures marked (estimate) include SRAM clock pins, whose view is typical only."
+}
+foreach miss $misses {
+  puts $report "MISS $miss"
+}
+puts $report "CLOCK REPORT [expr {[llength $misses] ? "FAIL" : "PASS"}]: $mode mode at $corner"
+close $report
+exit [expr {[llength $misses] ? 1 : 0}]
