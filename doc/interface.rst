@@ -133,7 +133,9 @@ reset ``ldpc_ready`` may still be low. Once it is high, the first byte
 offered is accepted.
 
 After reset the writer is unaligned: it drops data bytes until a frame-start
-packet (section 5.3) ends. Configuration packets are taken in every state.
+packet (section 5.3) ends. Configuration packets are taken in every state of
+the writer but one: while the writer is held during Decode (section 9.1) it
+takes no byte at all, so a packet waits behind the frame being decoded.
 The configuration after reset is 72 rows, k = 240, LDPC rate 1/2 and no
 service selected.
 
@@ -437,22 +439,29 @@ The frame buffer holds one frame. Frame N passes through three phases.
 3. Parse. The parser reads frame N, and the writer starts frame N + 1
    behind it.
 
+The writer's fence stays below column 239 until the parser has written
+frame N's status unit, also when frame N has no parity columns. Frame N + 1
+therefore cannot complete, and its decode cannot end, while the parse of
+frame N still waits for room in a unit FIFO.
+
 9.2 Bank arbitration
 --------------------
 
 Each frame bank serves one access per ``clk_core`` cycle. Its requests come
 in three classes: writes of the writer, reads of the parser and the RS class
 (each lane's row reads and its write-back reads and writes). Within the RS
-class the lanes' requests are merged in round robin order, and the three
-classes are granted in round robin order, the class granted last having the
-lowest priority. The order of grants between classes never changes a result,
+class the lanes' requests are merged in round robin order, whose pointer
+moves only when the RS class is granted, and the three classes are granted
+in round robin order, the class granted last having the lowest priority. The order of grants between classes never changes a result,
 because the phases and the writer's fence keep the classes on different
 bytes: byte writes use the byte masks, so a write of one column never
 changes the bytes of another column in the same word.
 
 Each requester keeps at most two requests waiting at each bank, by credits,
 and at most four reads outstanding in all. Read data returns with a tag, and
-each requester restores its own order.
+each requester restores its own order. A tag is used again only after the
+data of its last read has been consumed, so a requester that stalls never
+has returned data overwritten.
 
 9.3 Throughput
 --------------
