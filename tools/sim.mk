@@ -51,3 +51,9 @@ sim-random: $(POPPY_FILES)
 	@status=0; for test in $(BENCH_TESTS); do \
 	  $(MAKE) -s -f tools/sim.mk sim-random-$$test || status=1; \
 	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation of the layout's netlist
+# ---------------------------------------------------------------------------
+# The kit's cell models with their unit delay, from an unknown start
+SCAN_SIMULATE = poppy sim -DFUNCTIONAL -DUNIT_DELAY=\#1 --timescale 1ns/1ps --top scan_shift_tb
