@@ -174,8 +174,12 @@ with zero delay it let data pass the latch in the cycle that it was
 launched. Icarus at zero delay failed eight chains on races in the clock
 tree. Icarus with the kit's unit delay on every flop passed all 16 chains on
 the same netlist, and a probe on chain 0 showed the latch holding the launch
-flop's old value through the rising edge. The check therefore runs in
-Icarus, in about 4 minutes.
+flop's old value through the rising edge.
+
+Run ``checks_10`` then ran the same netlist and testbench in the project's
+own simulator, with the kit's models and unit delay. All 16 chains passed in
+2 s, and the netlist with chain 5's scan input tied low failed chain 5 alone,
+as in ``checks_04``. The check now runs there. Icarus is not used.
 
 7. Not checked
 ==============

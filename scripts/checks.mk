@@ -38,16 +38,13 @@ $(SCAN_DIR)/netlist.v: $(CHECK_DEF) scripts/scan_shift/netlist.tcl
 	  || { tail -5 $@.log; exit 1; }
 
 # Event-driven simulation with the kit's unit delay on every flop, so that
-# data moves only after all clock edges of a cycle. Verilator ignores that
-# delay, and its zero-delay run let data pass both lockup latches early.
-$(SCAN_DIR)/scan_shift.vvp: $(SCAN_NETLIST) scripts/scan_shift/scan_shift_tb.sv $(SCAN_MODELS)
-	@mkdir -p $(@D)
-	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_shift_tb -o $@ \
-	  $(SCAN_MODELS) $(SCAN_NETLIST) scripts/scan_shift/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 \
-	  || { tail -20 $(SCAN_DIR)/build.log; exit 1; }
-
-scan-shift: $(SCAN_DIR)/scan_shift.vvp $(CHECK_CHAINS)
-	@vvp -n $(SCAN_DIR)/scan_shift.vvp +chains=$(CHECK_CHAINS) > $(SCAN_DIR)/run.log 2>&1; code=$$?; \
+# data moves only after all clock edges of a cycle. A zero-delay run lets
+# data pass both lockup latches early. The simulator's command line,
+# SCAN_SIMULATE, comes from the tools' make include.
+scan-shift: $(SCAN_NETLIST) scripts/scan_shift/scan_shift_tb.sv $(SCAN_MODELS) $(CHECK_CHAINS)
+	@test -n "$(SCAN_SIMULATE)" || { echo "SCAN SHIFT ERROR: no simulator command (SCAN_SIMULATE)"; exit 1; }
+	@$(SCAN_SIMULATE) $(SCAN_MODELS) $(SCAN_NETLIST) scripts/scan_shift/scan_shift_tb.sv \
+	  +chains=$(CHECK_CHAINS) > $(SCAN_DIR)/run.log 2>&1; code=$$?; \
 	  sed -n '/^chain /,/^SCAN SHIFT/p' $(SCAN_DIR)/run.log; \
 	  verdict=$$(grep -E '^SCAN SHIFT (PASS|FAIL)' $(SCAN_DIR)/run.log); \
 	  verdict="$${verdict:-SCAN SHIFT ERROR: no verdict, exit $$code, see $(SCAN_DIR)/run.log}"; status=0; \
