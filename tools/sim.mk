@@ -57,3 +57,8 @@ sim-random: $(POPPY_FILES)
 # ---------------------------------------------------------------------------
 # The kit's cell models with their unit delay, from an unknown start
 SCAN_SIMULATE = poppy sim -DFUNCTIONAL -DUNIT_DELAY=\#1 --timescale 1ns/1ps --top scan_shift_tb
+
+# ---------------------------------------------------------------------------
+# Compiled runs of the bench and the unit testbenches
+# ---------------------------------------------------------------------------
+VERILATE = poppy verilate
