@@ -64,7 +64,8 @@
       "+test=stalls",
       "+test=headers",
       "+test=reset_phases",
-      "+test=no_parity_and_rate"
+      "+test=no_parity_and_rate",
+      "+test=protocol"
     ],
     "timescale": "1ns/1ps"
   },

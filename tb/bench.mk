@@ -8,7 +8,7 @@ BENCH_TOP      := weathervane_dmx_tb
 BENCH_PERIOD   ?= 9.259
 BENCH_JOBS     ?= 3
 BENCH_TESTS    := workload worst_rows reconfigure lanes_out_of_step blocks \
-                  mid_reset stalls headers reset_phases no_parity_and_rate
+                  mid_reset stalls headers reset_phases no_parity_and_rate protocol
 
 # Design sources, packages first
 BENCH_RTL      ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -17,6 +17,7 @@ BENCH_MODELS   := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
                   tb/models/sky130_fd_sc_hd__mux2_4.sv \
                   tb/models/sky130_fd_sc_hd__sdlclkp_4.sv
 BENCH_ARGS     ?=
+VERILATE       ?= verilator
 
 VERILATOR_DIR  := $(BENCH_DIR)/verilator
 VERILATOR_BIN  := $(VERILATOR_DIR)/obj/bench
@@ -27,7 +28,7 @@ bench-build: $(VERILATOR_BIN)
 
 $(VERILATOR_BIN): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
 	@mkdir -p $(VERILATOR_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
 	  --Mdir $(VERILATOR_DIR)/obj -o bench -j $(BENCH_JOBS) \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(VERILATOR_DIR)/build.log 2>&1 \

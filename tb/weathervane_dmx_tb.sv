@@ -14,6 +14,7 @@ module weathervane_dmx_tb;
   localparam int  ROW_CYCLES_LIMIT = 256;
   localparam int  WATCHDOG_CYCLES  = 60000;
   localparam int  QUIET_CYCLES     = 4096;
+  localparam int  HOLD_CYCLES      = 2000;
   localparam real TOLERANCE_NS     = 0.002;
 
   localparam logic [11:0] INPUT_END  = 12'hFFF;
@@ -92,6 +93,7 @@ module weathervane_dmx_tb;
   bit          row_limit    = 0;
   bit          mid_reset    = 0;
   bit          phase_resets = 0;
+  bit          hold_ready   = 0;
 
   int unsigned input_random   = 1;
   int unsigned ready_random   = 1;
@@ -123,6 +125,7 @@ module weathervane_dmx_tb;
   bit          idle_line     = 0;
   bit          input_done    = 0;
   longint      input_beats   = 0;
+  longint      input_cycle   = 0;
   bit          holding       = 0;
   logic [17:0] held          = '0;
   int          stretch       = 0;
@@ -761,6 +764,7 @@ module weathervane_dmx_tb;
         note_input_beat(input_at(input_segment, input_index));
         input_index++;
         input_beats++;
+        input_cycle    = cycle;
         progress_cycle = cycle;
       end else if (idle_line) begin
         input_index++;
@@ -790,6 +794,8 @@ module weathervane_dmx_tb;
   end
 
   function automatic logic next_ready();
+    if (hold_ready)
+      return 1'b0;
     if (stretch > 0) begin
       stretch--;
       return tp_ready;
@@ -817,6 +823,20 @@ module weathervane_dmx_tb;
   always @(posedge tp_clk) begin
     #(quarter_ns);
     tp_ready = next_ready();
+  end
+
+  // tp_ready is held low from the start until the input has stalled for
+  // HOLD_CYCLES. The parser is then waiting on a full F2 after the first
+  // frame, and the writer must have stopped inside the second frame, short
+  // of its last column.
+  always @(negedge clk_core) begin
+    if (hold_ready && running && rst_n && (input_done || (frames_started >= 2 && cycle - input_cycle > HOLD_CYCLES))) begin
+      hold_ready = 0;
+      $display("tp_ready released at cycle %0d, input beat %0d, in frame %0d", cycle, input_index, frames_started);
+      if (frames_started != 2 || !frame_open)
+        fail($sformatf("with tp_ready held low the input stopped in frame %0d (open %0d), not inside frame 2",
+                       frames_started, frame_open));
+    end
   end
 
   // -------------------------------------------------------------------------
@@ -969,6 +989,7 @@ module weathervane_dmx_tb;
       "stalls":       ready_mode   = 2;
       "mid_reset":    mid_reset    = 1;
       "reset_phases": phase_resets = 1;
+      "protocol":     hold_ready   = 1;
       default:        ;
     endcase
     if (test_name == "reconfigure" || test_name == "blocks" || test_name == "headers" ||
@@ -984,7 +1005,7 @@ module weathervane_dmx_tb;
     test_mode      = 1'b0;
     scan_en        = 1'b0;
     scan_in        = '0;
-    tp_ready       = ready_mode != 2;
+    tp_ready       = ready_mode != 2 && !hold_ready;
     ldpc_valid     = 1'b0;
     ldpc_data      = '0;
     ldpc_erasure   = 1'b0;

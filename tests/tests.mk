@@ -11,12 +11,12 @@ FUNCTION_CHECKS  ?= lock,design,bench,coverage,mutants
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
-# Unit testbenches
+# Unit testbenches, built by the compiler that VERILATE names
 unit-test:
-	bash tests/unit/core/run.sh
-	$(MAKE) -C tests/unit/rs
-	$(MAKE) -C tests/unit/output
-	$(MAKE) -C tests/unit/gate_order
+	VERILATE="$(VERILATE)" bash tests/unit/core/run.sh
+	$(MAKE) -C tests/unit/rs VERILATE="$(VERILATE)"
+	$(MAKE) -C tests/unit/output VERILATE="$(VERILATE)"
+	$(MAKE) -C tests/unit/gate_order VERILATE="$(VERILATE)"
 
 # Sign-off function checks on the RTL
 function-check:

@@ -708,6 +708,65 @@ def case_no_parity_and_rate():
     return [stream]
 
 
+def exact_fit(content, size, last):
+    """Pad the last sub-frame so that the sub-frames end on the payload's last byte."""
+    used = 6 + 3 * len(content.subframes) + sum(len(sub.content()) for sub in content.subframes)
+    last.padding += size - used
+
+
+def case_protocol():
+    rng = random.Random(1011)
+    stream = Stream(rng)
+
+    # Two k = 240 frames. The first fills F2 to its 512 words with data
+    # units and its sub-frames reach the payload's last byte, so its status
+    # unit waits in a full F2 while the parser's column is past 239.
+    held = Descriptor(10, 240, 0, selection(20, 21))
+    stream.frame_setup(10, 240, 0, held.services)
+    stream.frame_start()
+    loaded = SubFrame(20, [Unit(AUDIO, random_bytes(rng, 100)), Unit(DATA, random_bytes(rng, 1000)),
+                           Unit(DATA, random_bytes(rng, 1040))])
+    assert sum(1 + (len(unit.data) + 3) // 4 for unit in loaded.units if unit.type == DATA) == 512
+    skipped = random_subframe(rng, 40, 200, 2)
+    content = FrameContent([loaded, skipped], sequence=0)
+    exact_fit(content, 10 * 240, skipped)
+    stream.frame(make_frame(rng, held, content))
+    stream.frame(make_frame(rng, held, small_content(rng, 10 * 240, (20, 21, 40), 1)))
+
+    # A frame whose rows need their erasure flags, followed at once by a
+    # frame start that waits behind its decode
+    erased = Descriptor(12, 176, 0, selection(20, 21))
+    stream.frame_setup(12, 176, 0, erased.services)
+    frame = make_frame(rng, erased, small_content(rng, 12 * 176, (20, 21, 40), 2))
+    erase_columns(frame, rng, sorted(rng.sample(range(240), 40)), whole=True, garbage=0.9)
+    assert "failed" not in row_outcomes(frame)
+    stream.frame(frame)
+    stream.frame_start()
+
+    # Corrections only in the last two rows, the last row's reaching into
+    # the frame header, and the next frame at once
+    late = Descriptor(12, 176, 0, selection(20, 21))
+    frame = make_frame(rng, late, small_content(rng, 12 * 176, (20, 21, 40), 3))
+    for column in range(4):
+        frame.corrupt(11, column, rng)
+    add_row_errors(frame, rng, 11, 28, words_distinct=True, avoid=range(4))
+    add_row_errors(frame, rng, 10, 32, words_distinct=True)
+    assert row_outcomes(frame) == ["clean"] * 10 + ["corrected"] * 2
+    stream.frame(frame)
+
+    # Selected video fills F0, so the transport port paces the parse and
+    # the next frame's writer reaches the parser's column
+    busy = Descriptor(24, 240, 0, selection(20, 21, 22))
+    stream.frame_setup(24, 240, 0, busy.services)
+    for number in range(2):
+        subframes = [SubFrame(20, [Unit(VIDEO, random_bytes(rng, 1800)), Unit(AUDIO, random_bytes(rng, 60))]),
+                     SubFrame(21, [Unit(DATA, random_bytes(rng, 60)), Unit(VIDEO, random_bytes(rng, 1800))]),
+                     SubFrame(22, [Unit(VIDEO, random_bytes(rng, 1800))], padding=20)]
+        content = FrameContent(subframes, sequence=4 + number)
+        stream.frame(make_frame(rng, busy, content))
+    return [stream]
+
+
 CASES = {
     "workload": case_workload,
     "worst_rows": case_worst_rows,
@@ -719,6 +778,7 @@ CASES = {
     "headers": case_headers,
     "reset_phases": case_reset_phases,
     "no_parity_and_rate": case_no_parity_and_rate,
+    "protocol": case_protocol,
 }
 
 

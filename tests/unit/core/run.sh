@@ -26,7 +26,7 @@ build() {
   name=$1
   top=$2
   shift 2
-  verilator --binary --timing --assert --timescale 1ns/1ps \
+  ${VERILATE:-verilator} --binary --timing --assert --timescale 1ns/1ps \
     --x-assign unique --x-initial unique --x-initial-edge -Wno-fatal -Wno-lint -Wno-style \
     --build-jobs "$jobs" --Mdir "$build/$name" -o "$name" --top-module "$top" \
     "$@" $rtl $models "$here/$top.sv" > "$build/$name.build.log" 2>&1 \

@@ -3,13 +3,14 @@
 # ---------------------------------------------------------------------------
 
 BUILD ?= ../../../build/unit_gate_order
+VERILATE ?= verilator
 MODEL := ../../../tb/models/sky130_fd_sc_hd__sdlclkp_4.sv
 
 .PHONY: all broken
 
 # The gated clock must capture the count from before its edge
 all:
-	verilator --binary --timing -Wno-fatal -Wno-lint --top-module gate_order_tb \
+	$(VERILATE) --binary --timing -Wno-fatal -Wno-lint --top-module gate_order_tb \
 	  --Mdir $(BUILD) -o bench $(MODEL) gate_order_tb.sv > /dev/null
 	$(BUILD)/bench | tee $(BUILD)/run.log
 	grep -q '^BENCH PASS' $(BUILD)/run.log
@@ -17,7 +18,7 @@ all:
 # A register-generated clock captures the new count in zero-delay
 # simulation, which this check must report as a failure
 broken:
-	verilator --binary --timing -Wno-fatal -Wno-lint --top-module gate_order_tb \
+	$(VERILATE) --binary --timing -Wno-fatal -Wno-lint --top-module gate_order_tb \
 	  --Mdir $(BUILD) -o bench $(MODEL) gate_order_tb.sv > /dev/null
 	$(BUILD)/bench +divider | tee $(BUILD)/broken.log
 	! grep -q '^BENCH PASS' $(BUILD)/broken.log

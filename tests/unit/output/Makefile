@@ -5,7 +5,7 @@
 ROOT      := $(abspath ../../..)
 BUILD     ?= $(ROOT)/build/unit_output
 JOBS      ?= 4
-VERILATOR ?= verilator
+VERILATOR ?= $(or $(VERILATE),verilator)
 
 VFLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
           --build-jobs $(JOBS) -I$(ROOT)/rtl -Imodels

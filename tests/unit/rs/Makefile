@@ -12,7 +12,7 @@ PLUSARGS ?=
 RTL := $(addprefix $(ROOT)/rtl/,dmx_pkg.sv rs_pkg.sv rs_erasure.sv rs_syndrome.sv \
          rs_key_equation.sv rs_chien_forney.sv rs_writeback.sv rs_lane.sv)
 
-VERILATOR := verilator --binary --timing -j $(THREADS) --assert -Wno-fatal -Wno-lint -Wno-style --quiet -MAKEFLAGS --quiet
+VERILATOR := $(or $(VERILATE),verilator) --binary --timing -j $(THREADS) --assert -Wno-fatal -Wno-lint -Wno-style --quiet -MAKEFLAGS --quiet
 
 .PHONY: all erasure lane random clean
 
