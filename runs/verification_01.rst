@@ -66,3 +66,28 @@ The reference model's 59 tests pass in 2.4 s. The unit testbenches under
 against their own golden, output units on 5 to 25 seeds, and the gated
 clock ordering check). The four-state run of ``reset_phases`` in the
 simulator passes with no design assertion message.
+
+4. Run function_02: the protocol run
+====================================
+
+The ``protocol`` run was added from the protocol models' counterexamples,
+and the function checks ran again on commit f242bdd. Every check passed.
+The eleven runs took 8.8 s of simulation together.
+
+.. table:: Function checks before and after the protocol run
+
+   ======================== =============== ===============
+   Figure                   function_01     function_02
+   ======================== =============== ===============
+   lines covered            99.58%          99.72%
+   branches covered         97.58%          97.74%
+   mutants, all modules     26 of 30        26 of 30
+   mutants, control logic   16 of 20        16 of 20
+   ======================== =============== ===============
+
+The survivors are the same eight. Copies of the RTL without the fence's
+clamp below the last column, or taking configuration bytes during Decode,
+fail the protocol run and pass the other ten. No copy was found that the
+protocol run's late corrections catch and the older runs miss, and a copy
+whose fence ignores the parser's outstanding reads passes every run, which
+the testbench's pending list records.
