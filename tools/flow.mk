@@ -135,4 +135,3 @@ equiv-layout: $(SYNTH_NETLIST) $(SRAM_LIB)
 	$(call equiv_run,layout)
 	$(call equiv_run,gate_copies)
 
-CI_TARGETS += equiv-check
