@@ -132,11 +132,15 @@ $(FINAL_GDS): $(RESULTS)/6_final.gds flow/gds_pins.py
 # ---------------------------------------------------------------------------
 # Picture
 # ---------------------------------------------------------------------------
-picture: gds $(FLOW_WORK)/layout.png
+# The README's copy is reduced to 64 colours
+picture: gds runs/layout.png
 
 $(FLOW_WORK)/layout.png: $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS=$(SRAM_LEF) \
 	PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) openroad -gui -exit flow/picture.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
+
+runs/layout.png: $(FLOW_WORK)/layout.png
+	convert $< -colors 64 PNG8:$@
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -186,6 +190,7 @@ include tests/tests.mk
 CI_TARGETS += route-check early check-floorplan equivalence
 
 include tools/flow.mk
+-include scripts/checks.mk
 include tb/bench.mk
 -include tools/sim.mk
 -include model/murphi/model.mk

@@ -9,7 +9,6 @@ proc um {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }
 
 set trunk_cell [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set tap_cell   [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 
 # ---------------------------------------------------------------------------
 # Channels from the SRAM rows
@@ -113,14 +112,26 @@ foreach entry $trunk {
   if {$name in $taps} { lappend tap_points $name [dbu $x] [dbu $y] }
 }
 
-# The dividers, with the shift input of their clock muxes, hang on taps of
-# their own, which are balanced earlier than the rest (see the balance step).
+# The divider flops that drive a divided clock, with the shift input of
+# their clock muxes, hang on taps of their own on the nearest spine cell,
+# which are padded to an earlier aim. Other flops of the dividers stay on
+# the ordinary taps, so that no register but the clock's own source leads
+# the rest of clk_core.
+proc drives_clock_mux {inst} {
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[regexp {^u_clock_reset\.u_div[24]_mux\.} [[$iterm getInst] getName]]} { return 1 }
+  }
+  return 0
+}
 set members {}
 set gated {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set name [$inst getName]
-  if {[regexp {^u_clock_reset\.u_(div[24])(_mux)?\.} $name -> divider]} {
+  if {[regexp {^u_clock_reset\.u_(div[24])_mux\.} $name -> divider] ||
+      ([regexp {^u_clock_reset\.u_(div[24])\.} $name -> divider] && [drives_clock_mux $inst])} {
     dict lappend members tap_$divider $iterm
     continue
   }
@@ -206,8 +217,7 @@ foreach gate $gated {
 set driver_of [dict create root $root_net]
 foreach entry $trunk {
   lassign $entry name parent x y
-  set cell [expr {[string match tap_* $name] ? $tap_cell : $trunk_cell}]
-  set inst [odb::dbInst_create $block $cell clock_$name]
+  set inst [odb::dbInst_create $block $trunk_cell clock_$name]
   set net [odb::dbNet_create $block clock_net_$name]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net

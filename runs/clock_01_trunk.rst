@@ -104,12 +104,13 @@ Each run from the floorplan to the GDS took 3 to 4 minutes on 8 cores.
 4. Open points
 ==============
 
-The divider flops lead the rest of ``clk_core`` by about 1.0 to 1.2 ns,
-not the 0.5 ns of the plan, because the divider's clock to output time at
-ss (0.76 ns for ``sdfxtp_4``), its mux and the local tree take 1.3 to
-1.5 ns. A smaller lead would put the ``clk_div2`` registers over the 5.0 ns
-limit and the ``clk_div2`` crossings over 0.7 ns. Whether the domain skew
-limit counts the divider flops is for the project's clock report to show.
+The divider flops lead the rest of ``clk_core`` by about 1.0 ns, not the
+0.5 ns of the plan, because the divider's clock to output time at ss
+(0.76 ns for ``sdfxtp_4``), its mux and the local tree take about 1.35 ns.
+A smaller lead would put the ``clk_div2`` registers over the 5.0 ns limit
+and the ``clk_div2`` crossings over 0.7 ns. In shift mode these two flops
+are plain scan flops, and the lead becomes skew within ``scan_clk``. The
+sign-off runs and the project's clock report give the figures (sign-off
+record of runs route_03 to route_06).
 
-The latencies above come from the flow's extraction and estimates. The
-sign-off run's own figures are in its record.
+The latencies above come from the flow's extraction and estimates.

@@ -14,3 +14,6 @@ cts_01,73072,11388,cts,0.55,0.00,0,n/a,n/a,n/a,n/a,54.9,clock_01_trunk.rst
 route_01,73072,11388,route,0.49,0.00,0,0,0,792194,82895,54.8,clock_01_trunk.rst
 route_02,73072,11388,route,0.55,0.00,2,0,0,n/a,n/a,n/a,clock_01_trunk.rst
 route_03,73072,11388,route,0.45,0.00,0,0,0,796241,82714,54.9,clock_01_trunk.rst
+route_04,73072,11388,route,0.38,0.00,0,0,0,793674,82694,54.8,signoff_01.rst
+route_05,73072,11388,route,0.36,0.00,0,0,0,793865,82705,54.8,signoff_01.rst
+route_06,73072,11388,route,0.36,0.00,0,0,0,792269,82233,54.8,signoff_01.rst
