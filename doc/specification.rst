@@ -572,8 +572,8 @@ every output while ``tp_valid`` is 1 and ``tp_ready`` is 0.
 6.1 Outline and macro rows
 --------------------------
 
-The outline is 1.4:1. It was recomputed at RTL freeze from the placed area
-of run place_07, which placed the one-lane netlist on the trial outline of
+The RTL froze at commit 813c8d2. The outline is 1.4:1. It was recomputed
+at RTL freeze from the placed area of run place_07, which placed the one-lane netlist on the trial outline of
 3,640 x 2,600 um at 46% utilization. Its placed area is given below (run
 record outline).
 
@@ -1208,28 +1208,36 @@ sign-off check on the placed design, and equivalence checking of the flow's
 last netlist against the RTL. The full sign-off run rebuilds every level
 from a clean checkout and runs outside CI.
 
-The checks recorded so far are given below. Mutants, coverage, equivalence
-and the full sign-off run have no recorded result.
+The checks recorded so far are given below.
 
 .. table:: Recorded checks
 
-   ============================== ========== ===============================================
-   Check                          Run        Result
-   ============================== ========== ===============================================
-   early sign-off, both modes     place_08   lock, constrained, exceptions, sdc and
-                                             placement pass (SIGNOFF PARTIAL, 5 passed)
-   floorplan and scan check       place_08   all 13 items pass, utilization 54.4%
-   router checker                 route_03   no DRC violation and no antenna fault
-   global routing                 route_03   no overflow
-   ============================== ========== ===============================================
+   ============================== ============ ===============================================
+   Check                          Run          Result
+   ============================== ============ ===============================================
+   early sign-off, both modes     place_08     lock, constrained, exceptions, sdc and
+                                               placement pass (SIGNOFF PARTIAL, 5 passed)
+   floorplan and scan check       place_08     all 13 items pass, utilization 54.4%
+   router checker                 route_03     no DRC violation and no antenna fault
+   global routing                 route_03     no overflow
+   function checks                function_02  lock, design, bench, coverage and mutants
+                                               pass: 99.72% of lines, 97.74% of branches,
+                                               26 of 30 and 16 of 20 mutants caught
+   equivalence                    equiv_01     synthesized and layout netlists proved equal
+                                               to the RTL
+   full sign-off run, both modes  route_06     SIGNOFF PASS, 29 checks (run 4); setup
+                                               +0.362 ns at ss, hold +0.063 ns at ff
+   ============================== ============ ===============================================
 
 12.5 Project scripts
 --------------------
 
 The project's own scripts cover what the command does not measure. They are
-listed below. Only the floorplan and scan check exists so far, and it was
-shown to fail on faults typed into a copy of the placed layout (run record
-check_floorplan). The others are still to be written.
+listed below. Each was shown to fail on a bad input (run records
+check_floorplan and checks_01_bringup). On layout route_06 the scan shift,
+the four-state reset run and the clock pair slack pass. The clock report
+passes in functional mode and misses the skew within ``scan_clk`` in shift
+mode (1.31 ns against 0.6 ns), which the pending list holds.
 
 .. table:: Project checks
 
@@ -1251,7 +1259,8 @@ check_floorplan). The others are still to be written.
    ================================== =======================================================
 
 Flat timing across a hierarchy does not apply, since the block is one level.
-The constraints set no slew limit on clock paths. If one is added, a script
-must read the slew at every pin of the clock tree on the final layout.
+The constraints set no slew limit on clock paths. The clock report reads the
+slew at every pin of the clock tree and would judge it against such a
+limit.
 Each miss of a target stands in the pending list with its figure until it is
 met.
