@@ -1145,7 +1145,7 @@ All ten runs pass on the current RTL in under 10 s of simulation together.
 With one lane, ``lanes_out_of_step`` no longer runs two lanes out of step.
 It still mixes row kinds under erased columns, but the merge of several
 lanes' requests at a slice is covered only by the slice's unit testbench,
-which runs with two and with three lanes. The testbench's pending list
+which runs with two and with three lanes. The pending list
 holds two items that one lane cannot reach: a write-back read sent without
 a credit, which needs a write-back queue with more than two entries, and
 the two-lane row interval of section 2.2.

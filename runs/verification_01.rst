@@ -55,7 +55,7 @@ them can be caught at the ports of a one-lane build, for the reasons below.
 The over-all draw stands exactly at its bar, so an RTL change that draws
 another mutant that no port shows fails the check again. Survivors 3 and
 106 would be reached by two lanes, which the bench cannot select because
-it never overrides a parameter. The testbench's pending list holds that
+it never overrides a parameter. The pending list holds that
 case.
 
 3. Other checks
@@ -90,4 +90,4 @@ clamp below the last column, or taking configuration bytes during Decode,
 fail the protocol run and pass the other ten. No copy was found that the
 protocol run's late corrections catch and the older runs miss, and a copy
 whose fence ignores the parser's outstanding reads passes every run, which
-the testbench's pending list records.
+the pending list records.
