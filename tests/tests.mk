@@ -23,3 +23,10 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function
 
 CI_TARGETS += model-test unit-test function-check
+
+# Four-state run: no control output unknown after reset
+.PHONY: four-state
+four-state: sim-four-state
+
+CI_TARGETS     += four-state
+SIGNOFF_CHECKS += four-state
