@@ -238,10 +238,11 @@ review. The cases they answer are listed below, with the same columns.
      - Each divider and its mux are placed beside their port, on a tap of
        their own that is balanced about 0.95 ns earlier than the other
        ``clk_core`` sinks. Both dividers are released on the same edge.
-     - run route_03: divider flops at 3.03 to 3.29 ns, ``clk_div2``
-       registers at 4.78 ns and ``clk_div4`` registers at 4.34 ns at ss.
-       The dividers lead by 1.0 to 1.2 ns, not the planned 0.5 ns. Planned:
-       the project's skew report, for domain and crossing skew
+     - the project's clock report on route_06 at ss: ``clk_div2`` registers
+       at 4.71 ns, ``clk_div4`` at 4.24 ns, crossing skew 0.50 ns, all met.
+       The divider flops lead the other ``clk_core`` registers by about
+       1.2 ns, not the planned 0.5 ns, so skew within ``scan_clk`` in shift
+       mode is 1.31 ns. Both stay open in the pending list
 
 3. Changes without a review
 ===========================
