@@ -105,3 +105,11 @@ max = 20000
 [[goal]]
 figure = "bench_row_cycles"
 max = 256
+
+# Outline fixed at RTL freeze: 55% utilization of the placed area at freeze
+# (standard cells, taps and the twelve SRAMs), 1.4:1, as a die of
+# 3,351.0 x 2,393.6 um. The bounds allow the row and site rounding only.
+[[goal]]
+figure = "die_area_um2"
+min = 8000000
+max = 8040000
