@@ -11,7 +11,7 @@ export PDK_ROOT
 # Sources and views
 # ---------------------------------------------------------------------------
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-UNITS     ?= clock_divider ldpc_port config_regs deinterleaver bank_slice rs_erasure \
+UNITS     ?= ldpc_port config_regs deinterleaver bank_slice rs_erasure \
              rs_scheduler rs_lane parser unit_fifo transport_port
 FUNC_SDC  := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc

@@ -5,7 +5,6 @@
     "rtl/rs_pkg.sv",
     "rtl/clock_mux.sv",
     "rtl/reset_sync.sv",
-    "rtl/clock_divider.sv",
     "rtl/clock_reset.sv",
     "rtl/phase_clock_gates.sv",
     "rtl/clock_gate.sv",

@@ -1,11 +1,12 @@
 // ---------------------------------------------------------------------------
-// clock_reset.sv : clock muxes, dividers, phase count and reset
+// clock_reset.sv : clock select, phase count, divided clocks and reset
 // ---------------------------------------------------------------------------
 
 module clock_reset (
   input  logic clk_core,
   input  logic scan_clk,
   input  logic test_mode,
+  input  logic scan_en,
   input  logic rst_n,
   output logic clk,
   output logic clk_div2,
@@ -39,71 +40,15 @@ module clock_reset (
   // test_mode is static, so the OR cannot glitch the reset
   assign reset_n = sync_n | test_mode;
 
-  // Divider clear, one edge after reset_n falls
-  logic reset_late_n;
-  logic clock_clear;
-
-  always_ff @(posedge clk) begin
-    reset_late_n <= reset_n;
-  end
-
-  assign clock_clear = !reset_n && !reset_late_n;
-
-  // -------------------------------------------------------------------------
-  // Divided clocks
-  // -------------------------------------------------------------------------
-
-  logic divided_2;
-  logic divided_4;
-
-  clock_divider #(
-    .RATIO (2)
-  ) u_div2 (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .clear     (clock_clear),
-    .clock_out (divided_2)
-  );
-
-  clock_mux u_div2_mux (
-    .clock_0   (divided_2),
-    .clock_1   (clk),
-    .select    (test_mode),
-    .clock_out (clk_div2)
-  );
-
-  clock_divider #(
-    .RATIO (4)
-  ) u_div4 (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .clear     (clock_clear),
-    .clock_out (divided_4)
-  );
-
-  clock_mux u_div4_mux (
-    .clock_0   (divided_4),
-    .clock_1   (clk),
-    .select    (test_mode),
-    .clock_out (clk_div4)
-  );
-
-  assign ldpc_clk = clk_div2;
-  assign tp_clk   = clk_div4;
-
   // -------------------------------------------------------------------------
   // Phase count
   // -------------------------------------------------------------------------
 
-  // Cleared through D like the dividers. In reset it keeps counting while
-  // clk_div4 finishes its high time, so it follows the divider state.
+  // Held at 0 in reset, so the first divided edge after release is phase 0
   logic [1:0] phase;
-  logic       div4_high;
-
-  assign div4_high = (phase == 2'd1) || (phase == 2'd2);
 
   always_ff @(posedge clk) begin
-    if (reset_n || (div4_high && !clock_clear))
+    if (reset_n)
       phase <= phase + 2'd1;
     else
       phase <= 2'd0;
@@ -111,5 +56,38 @@ module clock_reset (
 
   assign div2_edge = ~phase[0];
   assign div4_edge = (phase == 2'd0);
+
+  // -------------------------------------------------------------------------
+  // Divided clocks
+  // -------------------------------------------------------------------------
+
+  // Each divided clock is clk_core passed by a clock gate on the edges that
+  // its qualifier marks. Both qualifiers are 1 in phase 0, which reset
+  // holds, so the internal reset closes the gates: the divided and
+  // forwarded clocks stop low and never rise in reset. scan_en opens both
+  // gates in shift.
+  logic div2_enable;
+  logic div4_enable;
+
+  assign div2_enable = reset_n & div2_edge;
+  assign div4_enable = reset_n & div4_edge;
+
+  clock_gate u_div2_gate (
+    .clock       (clk),
+    .enable      (div2_enable),
+    .test_enable (scan_en),
+    .gated_clock (clk_div2)
+  );
+
+  clock_gate u_div4_gate (
+    .clock       (clk),
+    .enable      (div4_enable),
+    .test_enable (scan_en),
+    .gated_clock (clk_div4)
+  );
+
+  // Forwarded clocks are leaves of the divided trees
+  assign ldpc_clk = clk_div2;
+  assign tp_clk   = clk_div4;
 
 endmodule

@@ -52,6 +52,7 @@ module weathervane_dmx #(
     .clk_core  (clk_core),
     .scan_clk  (scan_clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .clk       (clk),
     .clk_div2  (clk_div2),
