@@ -83,7 +83,7 @@ $(SYNTH_DIR)/unit_cells.txt: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) $(SRAM_LIB) $(SRAM_LEF) flow/config.mk \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/repair.sdc $(SRAM_LIB) $(SRAM_LEF) flow/config.mk \
                    flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/wire_rc.tcl
 
@@ -91,7 +91,7 @@ $(FLOW_WORK)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(content_stamp)
 $(FLOW_WORK)/place.sha256: flow/scan_stitch.tcl flow/release_fences.tcl flow/padding.tcl FORCE
 	$(content_stamp)
-$(FLOW_WORK)/cts.sha256: flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/sram_outputs.tcl flow/divider_scan.tcl FORCE
+$(FLOW_WORK)/cts.sha256: flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/sram_outputs.tcl FORCE
 	$(content_stamp)
 $(FLOW_WORK)/route.sha256: flow/global_route.tcl flow/post_global_route.tcl FORCE
 	$(content_stamp)
@@ -100,7 +100,7 @@ $(RESULTS)/1_2_yosys.v: $(FLOW_WORK)/floorplan.sha256
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $@
-	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp flow/repair.sdc $(RESULTS)/1_2_yosys.sdc
 
 $(FLOW_WORK)/place.cleared: $(FLOW_WORK)/place.sha256
 	rm -f $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*

@@ -5,8 +5,8 @@
 # ---------------------------------------------------------------------------
 # Clock cells
 # ---------------------------------------------------------------------------
-set div2_mux u_clock_reset.u_div2_mux.u_cell
-set div4_mux u_clock_reset.u_div4_mux.u_cell
+set div2_gate u_clock_reset.u_div2_gate.u_cell
+set div4_gate u_clock_reset.u_div4_gate.u_cell
 
 # ---------------------------------------------------------------------------
 # clk_core
@@ -18,10 +18,17 @@ set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
 # ---------------------------------------------------------------------------
 # clk_div2 and clk_div4
 # ---------------------------------------------------------------------------
-# The divided clocks start on the clock mux after each divider, because a
-# generated clock on the divider's own output stops the tree builder.
-create_generated_clock -name clk_div2 -source [get_ports clk_core] -divide_by 2 [get_pins $div2_mux/X]
-create_generated_clock -name clk_div4 -source [get_ports clk_core] -divide_by 4 [get_pins $div4_mux/X]
+# Each divided clock is clk_core passed by a clock gate on every second or
+# fourth edge, so it is high for one clk_core high phase. clk_core itself
+# stops at the loads of each gate, so that the divided registers see one
+# clock. A stop on the gate output would also cut the generated clock's
+# own source latency.
+create_generated_clock -name clk_div2 -source [get_ports clk_core] -edges {1 2 5} [get_pins $div2_gate/GCLK]
+create_generated_clock -name clk_div4 -source [get_ports clk_core] -edges {1 2 9} [get_pins $div4_gate/GCLK]
+foreach gate [list $div2_gate $div4_gate] {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] $loads
+}
 set_clock_uncertainty -setup 0.556 [get_clocks clk_div2]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_div2]
 set_clock_uncertainty -setup 1.111 [get_clocks clk_div4]
@@ -40,8 +47,8 @@ foreach launch {clk_core clk_div2 clk_div4} {
 # ---------------------------------------------------------------------------
 # Forwarded clocks
 # ---------------------------------------------------------------------------
-create_generated_clock -name ldpc_clk -source [get_pins $div2_mux/X] -divide_by 1 [get_ports ldpc_clk]
-create_generated_clock -name tp_clk   -source [get_pins $div4_mux/X] -divide_by 1 [get_ports tp_clk]
+create_generated_clock -name ldpc_clk -source [get_pins $div2_gate/GCLK] -master_clock clk_div2 -divide_by 1 [get_ports ldpc_clk]
+create_generated_clock -name tp_clk   -source [get_pins $div4_gate/GCLK] -master_clock clk_div4 -divide_by 1 [get_ports tp_clk]
 set_clock_uncertainty -setup 0.556 [get_clocks ldpc_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks ldpc_clk]
 set_clock_uncertainty -setup 1.111 [get_clocks tp_clk]
@@ -57,14 +64,12 @@ set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
-# Functional mode: the three clock muxes pass clk_core and its dividers
+# Functional mode: the clock mux passes clk_core
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan enable is held at 0 only where sign-off reads this file. The layout
-# flow leaves it free so that shift paths get hold repair too.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Functional mode: scan flops take their data inputs and the clock gates
+# follow their enables
+set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------------------
 # On-chip variation

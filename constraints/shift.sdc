@@ -17,8 +17,8 @@ set_clock_uncertainty -hold  0.050 [get_clocks scan_clk]
 # ---------------------------------------------------------------------------
 # Forwarded clocks
 # ---------------------------------------------------------------------------
-# In shift the divided-clock muxes pass the core mux output, so both
-# forwarded clocks carry scan_clk under their functional names.
+# In shift scan_en opens the divided-clock gates, so both forwarded clocks
+# carry scan_clk under their functional names.
 create_generated_clock -name ldpc_clk -source [get_pins $core_mux/X] -divide_by 1 [get_ports ldpc_clk]
 create_generated_clock -name tp_clk   -source [get_pins $core_mux/X] -divide_by 1 [get_ports tp_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks {ldpc_clk tp_clk}]
@@ -27,10 +27,11 @@ set_clock_uncertainty -hold  0.050 [get_clocks {ldpc_clk tp_clk}]
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
-# Scan shift: every clock mux selects scan_clk and the resets are held off
+# Scan shift: the clock mux selects scan_clk and the resets are held off
 set_case_analysis 1 [get_ports test_mode]
 
-# Scan shift: every scan flop takes its scan input
+# Scan shift: every scan flop takes its scan input and every clock gate
+# is open
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------------------

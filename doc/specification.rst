@@ -178,58 +178,65 @@ constraints, the limits and every report.
 
 .. table:: Clocks
 
-   ============ ============================================= =========== ====================================
-   Clock        Source                                        Period (ns) Drives
-   ============ ============================================= =========== ====================================
-   ``clk_core`` port ``clk_core``, southwest corner           9.259       banks, FIFOs, lanes, parser,
-                                                                          deinterleaver, configuration,
-                                                                          dividers
-   ``clk_div2`` generated, divide by 2, on the clock mux      18.518      LDPC port registers
-                after the divider
-   ``clk_div4`` generated, divide by 4, on the clock mux      37.036      transport port output registers
-                after the divider
-   ``ldpc_clk`` generated on output port ``ldpc_clk``         18.518      LDPC decoder
-   ``tp_clk``   generated on output port ``tp_clk``           37.036      host interface
-   ``scan_clk`` port ``scan_clk``                             40.0        every flop in shift mode
-   ============ ============================================= =========== ====================================
+   ============ ============================================== =========== ====================================
+   Clock        Source                                         Period (ns) Drives
+   ============ ============================================== =========== ====================================
+   ``clk_core`` port ``clk_core``, southwest corner            9.259       banks, FIFOs, lanes, parser,
+                                                                           deinterleaver, configuration,
+                                                                           phase count
+   ``clk_div2`` generated on the output of clock gate          18.518      LDPC port registers
+                ``u_div2_gate``, edges 1, 2 and 5 of
+                ``clk_core``
+   ``clk_div4`` generated on the output of clock gate          37.036      transport port output registers
+                ``u_div4_gate``, edges 1, 2 and 9 of
+                ``clk_core``
+   ``ldpc_clk`` generated on output port ``ldpc_clk``          18.518      LDPC decoder
+                from ``clk_div2``
+   ``tp_clk``   generated on output port ``tp_clk``            37.036      host interface
+                from ``clk_div4``
+   ``scan_clk`` port ``scan_clk``                              40.0        every flop in shift mode
+   ============ ============================================== =========== ====================================
 
-The generated clocks are defined on the output of the clock mux after each
-divider, because a generated clock on the divider's own output stops the
-clock tree builder. Every path between ``clk_core``, ``clk_div2`` and
-``clk_div4`` is timed single-cycle on the nearest edge pair (9.259 ns). The
-constraints hold no multicycle path. ``scan_clk`` meets the functional
-clocks only at the clock muxes.
+Each divided clock is ``clk_core`` passed by a clock gate on every second
+or fourth rising edge, so it is high for one ``clk_core`` high phase
+(4.63 ns) and low for the rest of its period. The constraints define each
+divided clock on its gate output with these edges, and stop ``clk_core`` at
+the loads of each gate, so that the divided registers see one clock. The
+stop is placed on the loads and not on the gate output, because a stop on
+the generated clock's own pin also cuts the path along which its source
+latency is traced.
 
-4.2 Dividers and phase count
-----------------------------
+Every path between ``clk_core``, ``clk_div2`` and ``clk_div4`` is timed
+single-cycle on the nearest edge pair (9.259 ns). The constraints hold no
+multicycle path. ``scan_clk`` meets the functional clocks only at the clock
+mux.
 
-Each divider is a ``clock_divider`` instance clocked by the muxed
-``clk_core``, with no asynchronous clear. The divide-by-2 toggles one flop
-(q2). The divide-by-4 holds two flops: a toggles on every edge, and q4
-toggles on edges where a is 0, so q4 rises on the same edge as q2. A
-separate two-bit phase count follows the same states. It is data and not a
-clock, and it gives the qualifiers ``div2_edge`` and ``div4_edge``, which
-are 1 when the next ``clk_core`` edge raises ``clk_div2`` and ``clk_div4``.
-The states are given below. The phase after reset is 0.
+4.2 Phase count and divided clocks
+----------------------------------
 
-.. table:: Divider phases
+A two-bit phase count, clocked by the muxed ``clk_core``, gives the
+qualifiers ``div2_edge`` and ``div4_edge``. Each is 1 when the next
+``clk_core`` edge raises ``clk_div2`` or ``clk_div4``. The count is held at
+0 while the internal reset is asserted and counts on every edge otherwise.
 
-   ===== ==== ==== ==== ============= =============
-   Phase q2   a    q4   ``div2_edge`` ``div4_edge``
-   ===== ==== ==== ==== ============= =============
-   0     0    0    0    1             1
-   1     1    1    1    0             0
-   2     0    0    1    1             0
-   3     1    1    0    0             0
-   ===== ==== ==== ==== ============= =============
+.. table:: Phases
 
-Both dividers and the phase count are cleared through D, in two steps. On
-the first edge at which the internal reset is low, no divided clock may
-rise. A q4 that rose on the edge before keeps its second high cycle, and
-every other output falls or stays low on its usual edge. From the next edge
-on, a hard clear (``clock_clear``, the internal reset delayed by one edge)
-holds the dividers and the phase count at phase 0. The hard clear also
-settles a divider that starts in an unknown state.
+   ===== ============= ============= ========================================
+   Phase ``div2_edge`` ``div4_edge`` Clocks raised on the next edge
+   ===== ============= ============= ========================================
+   0     1             1             ``clk_div2`` and ``clk_div4``
+   1     0             0             none
+   2     1             0             ``clk_div2``
+   3     0             0             none
+   ===== ============= ============= ========================================
+
+The enable of each gate is its qualifier ANDed with the internal reset
+(``div2_enable``, ``div4_enable``). Both qualifiers are 1 in phase 0, which
+reset holds, so without the reset term both gates would pass every
+``clk_core`` pulse in reset. The gate's latch takes the enable while
+``clk`` is low, so a pulse that has begun is always completed, and the
+enable is a single-cycle ``clk_core`` path into the latch. In shift mode
+``scan_en`` opens both gates through their test enables.
 
 4.3 Phase rule
 --------------
@@ -238,25 +245,17 @@ A ``clk_core`` register that is read by a ``clk_div2`` register changes only
 on edges where ``div2_edge`` is 0. One read by a ``clk_div4`` register
 changes only where ``div4_edge`` is 0.
 
-The rule is needed because simulation and silicon disagree without it. RTL
-and zero-delay netlist simulation update the divider and the ``clk_core``
-registers in one step and raise the divided clock after, so a divided-clock
-register captures the value launched on the same edge. In the balanced
-clock trees of the layout the same register captures the value from before
-the edge. Under the rule both capture the same value. The crossing units
-(``deinterleaver`` and ``transport_port``) hold an assertion that checks it in
-every simulation. Paths from divided-clock registers into ``clk_core``
-registers need no rule, because simulation already gives the ``clk_core``
-register the value from before the edge.
-
-Registers on the gated clocks of section 10 count as ``clk_core``
-registers here. Each gate is combinational after its latch, so its clock
-rises in the same simulation step as ``clk``, ahead of the non-blocking
-updates of that edge, and its registers capture the values from before the
-edge, as in the layout.
+Each gate is combinational after its latch, so a divided clock rises in the
+same simulation step as ``clk``, ahead of the non-blocking updates of that
+edge, and its registers capture the values from before the edge, as in the
+layout. The rule therefore no longer guards against a simulation race. It
+is kept because the crossing units (``deinterleaver`` and
+``transport_port``) are built on it, and each holds an assertion that
+checks it in every simulation. Registers on the phase clock gates of
+section 10 count as ``clk_core`` registers here.
 
 The internal reset obeys the rule too. It rises on an edge at which the
-dividers still see it low, so no divided clock rises on that edge.
+gates still see it low, so no divided clock rises on that edge.
 
 4.4 Reset
 ---------
@@ -266,25 +265,27 @@ The block has one reset, ``rst_n``, active low. It passes through
 its edges take effect on a ``clk_core`` edge. The synchronizer output, forced
 inactive by ``test_mode``, is the internal reset ``reset_n``. It clears every
 functional register of all three domains through its asynchronous clear
-pin, and the dividers and the phase count through D. A reset of one clock
-domain alone cannot occur. ``clk_core`` must run while ``rst_n`` is low,
-because the synchronizer and the dividers need its edges. While the internal
-reset is asserted, ``ldpc_ready`` and ``tp_valid`` are held low, so neither
-port takes or offers a transfer.
+pin, and holds the phase count at 0 through D and the divided-clock gates
+closed through their enables. A reset of one clock domain alone cannot
+occur. ``clk_core`` must run while ``rst_n`` is low, because the
+synchronizer needs its edges. While the internal reset is asserted,
+``ldpc_ready`` and ``tp_valid`` are held low, so neither port takes or
+offers a transfer.
 
-Because the dividers are cleared through D, the divided and forwarded clocks
-stop low on a ``clk_core`` edge and restart at phase 0. A divided clock that
-is high when the reset arrives finishes its high time, and no divided clock
-rises in reset. Every high pulse of ``ldpc_clk`` and ``tp_clk`` therefore
-lasts exactly half the clock's period, and a reset only lengthens a low
-time.
+On the edge at which the internal reset falls, a divided clock whose
+qualifier is 1 still rises, because its gate took the enable before that
+edge. The pulse is completed by the latch, so it lasts one full ``clk_core``
+high phase. From the next edge on, both gates are closed, so the divided
+and forwarded clocks stay low and never rise in reset. After release both
+first rise together, in phase 0. A reset therefore only lengthens a low
+time, and every high pulse of ``ldpc_clk`` and ``tp_clk`` is one
+``clk_core`` high phase.
 
 The minimum low time of ``rst_n`` is 8 ``clk_core`` cycles. A fall of
 ``rst_n`` that lands in the first stage's setup window can resolve one edge
 late, while the rise is taken on time, so a low time of L cycles on
 ``rst_n`` gives at least L - 1 cycles of internal reset. The cycles that a
-reset must cover in the worst case, a late fall just after ``tp_clk`` has
-risen, are given below.
+reset must cover in the worst case are given below.
 
 .. table:: Minimum reset length
 
@@ -292,7 +293,7 @@ risen, are given below.
    Item                                                                  Cycles
    ===================================================================== =======
    late resolution of the asynchronous fall in the first stage            1
-   ``tp_clk`` finishes the high time that began before the reset          1
+   the pulse begun on the edge where the internal reset falls             1
    both forwarded clocks held low for one whole ``clk_div4`` period       4
    needed                                                                 6
    margin                                                                 2
@@ -315,7 +316,7 @@ the testbench checks is given below.
    From                               To                                     ``clk_core`` edges
    ================================== ====================================== ==================
    ``rst_n`` fall                     registers cleared                      at most 3
-   ``rst_n`` fall                     forwarded clocks stopped               at most 5
+   ``rst_n`` fall                     forwarded clocks stopped               at most 4
    first edge sampling ``rst_n`` high internal reset released                2
    first edge sampling ``rst_n`` high first ``ldpc_clk`` and ``tp_clk`` rise 3
    ================================== ====================================== ==================
@@ -332,17 +333,19 @@ is not a signed-off mode.
    Mode     ``test_mode`` ``scan_en`` Clocks
    ======== ============= =========== =========================================
    func     0             0           ``clk_core`` and the divided clocks
-   shift    1             1           all three muxes select ``scan_clk``
+   shift    1             1           the clock mux selects ``scan_clk``, and
+                                      every clock gate is open
    ======== ============= =========== =========================================
 
-In shift mode each divided-clock mux takes the output of the ``clk_core``
-mux, so all three trees carry ``scan_clk`` from one point, and the dividers
-shift as scan flops. The shift constraints define ``scan_clk`` and, on the
-ports ``ldpc_clk`` and ``tp_clk``, forwarded clocks generated from it under
-the same names, so that the port delays keep a clock in that mode. In shift
-every port is held to 30% of the 40 ns period. The functional constraints
-time ``scan_in`` and ``scan_out`` against ``clk_core``. ``test_mode`` holds
-the internal reset inactive in shift.
+In shift mode ``scan_en`` opens every clock gate, the divided-clock gates
+included, so all three trees carry ``scan_clk`` from the clock mux, and
+every register of the block hangs at the same depth of one tree. The shift
+constraints define ``scan_clk`` and, on the ports ``ldpc_clk`` and
+``tp_clk``, forwarded clocks generated from it under the same names, so that
+the port delays keep a clock in that mode. In shift every port is held to
+30% of the 40 ns period. The functional constraints time ``scan_in`` and
+``scan_out`` against ``clk_core``. ``test_mode`` holds the internal reset
+inactive in shift.
 
 5. Internal buses and protocols
 ===============================
@@ -773,43 +776,32 @@ measured result.
    latest register measured (run route_03)              4.37
    ==================================================== =====
 
-7.3 Dividers and divided trees
-------------------------------
+7.3 Divided trees
+-----------------
 
-Each divider and its mux stand beside their port, and each divider, with
-the shift input of its mux, hangs on a tap of its own on the nearest spine.
-The clock muxes are sized up to ``mux2_8`` and the divider flops to their
-``_4`` size, because their delay comes before every sink of a divided
-tree. The divided trees then have few sinks and stay local.
+The divided-clock gates hang on the trunk like the phase clock gates of
+section 10. Each stands beside the spine cell of the tap nearest to its
+port registers, in parallel with that tap, and the tree builder builds a
+local tree below it. The divided gates are not copied per tap, because
+their registers lie within one port's fence, and the constraints must name
+the one gate that sources each forwarded clock. Every register of the three
+domains therefore sits behind the clock mux, one trunk path, at most one
+gate and one local tree, and no flop stands in a clock path.
 
-The design target put the divider clock pins about 0.5 ns ahead of the other
-``clk_core`` sinks. The divider's clock to output time at ss (0.76 ns for
-``sdfxtp_4``), its mux and the local tree take 1.3 to 1.5 ns, so the
-dividers are aimed 0.95 ns earlier than the rest and land 1.0 to 1.2 ns
-ahead. A smaller lead would put the ``clk_div2`` registers over the 5.0 ns
-limit and the ``clk_div2`` crossings over 0.7 ns. Both dividers take the
-internal reset on a single-cycle ``clk_core`` path, so they are released on
-the same edge although they sit at opposite edges of the block.
-
-``ldpc_clk`` and ``tp_clk`` are driven from leaves of their trees near their
-port registers, so the port budgets hold at the pins. In shift mode the
-divided trees miss the divider stage and take ``scan_clk`` from the
-``clk_core`` mux output.
+``ldpc_clk`` and ``tp_clk`` are leaves of the divided trees. The output
+buffer at each port is a sink of its gate's tree, so the port sees the same
+tree depth as the port registers, and the port budgets hold at the pins. In
+shift mode the same trees carry ``scan_clk``.
 
 7.4 Balancing
 -------------
 
 After the tree is built, each early tree is padded with delay cells at the
 input of its root until its mean register latency lies within 80 ps of the
-latest tree's (4.39 ns at ss, an estimate of the flow). Cells are tried from
+latest tree's (an estimate of the flow at ss). The divided trees are aimed
+at the same latency as the ``clk_core`` trees. Cells are tried from
 ``clkdlybuf4s50_2`` down to ``clkbuf_16``, and one that overshoots is taken
 out. SRAM clock pins are balanced with the flops of their slice.
-
-The divider flops lead the rest of ``clk_core``, and their outputs are clock
-nets, which hold repair leaves alone. The two scan hops out of divider flops
-therefore missed hold by 0.26 ns (run route_02). A delay cell is placed
-before every scan input that a divider flop drives, and repair pads its net
-further (run route_03).
 
 7.5 Measured insertion
 ----------------------

@@ -2,17 +2,13 @@
 # clock_balance.tcl : pad the trees below the taps to one latency
 # ===========================================================================
 
-# The tree builder balances each tree below a tap, a gate copy or a
-# divided clock on its own, so the trees differ by the trunk before them.
-# Each early tree gets delay cells at the input of its root cell until its
-# mean register latency at ss lies within a step of the latest tree's. The
-# dividers are aimed earlier, by most of their clock-to-output, mux and
-# local tree delay (about 1.4 ns at ss), so that the divided registers land
-# about 0.5 ns after clk_core, within the crossing skew and the divided
-# clocks' insertion limit.
+# The tree builder balances each tree below a tap or a clock gate on its
+# own, so the trees differ by the trunk before them. Each early tree gets
+# delay cells at the input of its root cell until its mean register latency
+# at ss lies within a step of the latest tree's. The divided clocks hang on
+# gates like the phase gates, so they are aimed at the same latency.
 
 set block [ord::get_db_block]
-set divider_lead 0.95
 set tolerance    0.08
 set pad_cells    {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_16}
 
@@ -62,13 +58,11 @@ foreach name $::clock_tree_nets {
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
   set input [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
-  if {[regexp {^u_clock_reset\.u_div[24]_mux} [$inst getName]]} continue
   dict set roots $name "[$inst getName]/$input"
 }
 
 set target 0.0
 dict for {name pin} $roots {
-  if {[string match *tap_div* $name]} continue
   set target [expr {max($target, [tree_latency [$block findNet $name]])}]
 }
 utl::info FLW 961 [format "clk_core trees padded to %.3f ns" $target]
@@ -76,7 +70,7 @@ utl::info FLW 961 [format "clk_core trees padded to %.3f ns" $target]
 # Cells are tried from the longest delay down, and one that overshoots
 # the aim is taken out again.
 dict for {name pin} $roots {
-  set aim [expr {[string match *tap_div* $name] ? $target - $divider_lead : $target}]
+  set aim $target
   set net [$block findNet $name]
   set root [$block findInst [file dirname $pin]]
   lassign [$root getLocation] x y

@@ -33,20 +33,9 @@ set west_y  [expr {([lindex $row_tops 0] + [lindex $row_bottoms 1]) / 2 + [dbu 3
 # ---------------------------------------------------------------------------
 # Root
 # ---------------------------------------------------------------------------
-# The clock muxes and the divider flops are sized up. Their delay comes
-# before every sink, and each divided clock adds the divider's clock to
-# output time to the lead that its tree must make up.
+# The clock mux is sized up, because its delay comes before every sink
 set mux [$block findInst u_clock_reset.u_core_mux.u_cell]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[regexp {^u_clock_reset\.u_(core|div2|div4)_mux\.u_cell$} $name]} {
-    $inst swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
-  } elseif {[regexp {^u_clock_reset\.u_div[24]\.} $name] && [regexp {^(sky130_fd_sc_hd__s?df\w+)_\d+$} $master -> base]} {
-    set larger [$db findMaster ${base}_4]
-    if {$larger ne "NULL"} { $inst swapMaster $larger }
-  }
-}
+$mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
 set root_net [[$mux findITerm X] getNet]
 set sinks {}
 foreach iterm [$root_net getITerms] {
@@ -112,29 +101,10 @@ foreach entry $trunk {
   if {$name in $taps} { lappend tap_points $name [dbu $x] [dbu $y] }
 }
 
-# The divider flops that drive a divided clock, with the shift input of
-# their clock muxes, hang on taps of their own on the nearest spine cell,
-# which are padded to an earlier aim. Other flops of the dividers stay on
-# the ordinary taps, so that no register but the clock's own source leads
-# the rest of clk_core.
-proc drives_clock_mux {inst} {
-  set output [$inst findITerm Q]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
-  foreach iterm [[$output getNet] getITerms] {
-    if {[regexp {^u_clock_reset\.u_div[24]_mux\.} [[$iterm getInst] getName]]} { return 1 }
-  }
-  return 0
-}
 set members {}
 set gated {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
-  set name [$inst getName]
-  if {[regexp {^u_clock_reset\.u_(div[24])_mux\.} $name -> divider] ||
-      ([regexp {^u_clock_reset\.u_(div[24])\.} $name -> divider] && [drives_clock_mux $inst])} {
-    dict lappend members tap_$divider $iterm
-    continue
-  }
   if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
     lappend gated $inst
     continue
@@ -142,39 +112,32 @@ foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
   dict lappend members [nearest $x $y $tap_points] $iterm
 }
-set spine_points {}
-foreach entry $trunk {
-  lassign $entry name parent x y
-  if {[string match spine_* $name] || $name eq "trunk_west"} { lappend spine_points $name [dbu $x] [dbu $y] }
-}
-foreach divider {div2 div4} {
-  set xs 0
-  set ys 0
-  set pins [dict get $members tap_$divider]
-  foreach iterm $pins {
-    lassign [[$iterm getInst] getLocation] x y
-    incr xs $x
-    incr ys $y
-  }
-  set x [expr {$xs / [llength $pins]}]
-  set y [expr {$ys / [llength $pins]}]
-  lappend trunk [list tap_$divider [nearest $x $y $spine_points] [um $x] [um $y]]
-}
-
 # ---------------------------------------------------------------------------
 # Clock gate copies
 # ---------------------------------------------------------------------------
 # A gate whose registers lie under several taps is copied once for each
 # tap, with the same enables, so that no branch passes two gates and no
-# tree below a gate spans more than a tap's region.
+# tree below a gate spans more than a tap's region. The divided-clock gates
+# are not copied: each drives its port registers and its forwarded clock
+# output from the tap nearest to them, so that the constraints can name the
+# gate that sources each forwarded clock.
 set gate_nets {}
 foreach gate $gated {
   set output [[$gate findITerm GCLK] getNet]
   set groups {}
+  set xs 0
+  set ys 0
+  set count 0
   foreach iterm [$output getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] found x y
     dict lappend groups [nearest $x $y $tap_points] $iterm
+    incr xs $x
+    incr ys $y
+    incr count
+  }
+  if {[regexp {^u_clock_reset\.u_div[24]_gate\.} [$gate getName]]} {
+    set groups [dict create [nearest [expr {$xs / $count}] [expr {$ys / $count}] $tap_points] {}]
   }
   set first 1
   dict for {tap pins} $groups {
@@ -253,10 +216,7 @@ foreach entry $trunk {
   }
 }
 
-# Trees are built below the taps, the gate copies and the divided clocks.
-# The balance step after the tree pads each of them.
+# Trees are built below the taps and the gates. The balance step after the
+# tree pads each of them.
 set ::clock_tree_nets [concat $tap_nets $gate_nets]
-foreach mux {u_div2_mux u_div4_mux} {
-  lappend ::clock_tree_nets [[[[$block findInst u_clock_reset.$mux.u_cell] findITerm X] getNet] getName]
-}
 set ::env(CTS_ARGS) [list -clk_nets $::clock_tree_nets]

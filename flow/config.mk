@@ -14,7 +14,7 @@ export DESIGN_NAME     = weathervane_dmx
 export DESIGN_NICKNAME = weathervane_dmx
 export PLATFORM        = sky130hd
 export FLOW_DIR        = $(PROJECT_DIR)/flow
-export SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE        = $(FLOW_DIR)/repair.sdc
 export FLOW_SDC        = $(SDC_FILE)
 
 # ---------------------------------------------------------------------------

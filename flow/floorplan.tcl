@@ -87,19 +87,17 @@ foreach inst $macros {
   }
 }
 
-# The LDPC port with the clk_div2 divider at its pins, and the writer
-# beside them in the west strip
+# The LDPC port at its pins, and the writer beside them in the west strip
 set ldpc_y [pin_y ldpc_clk]
 set port_width [ord::microns_to_dbu 60]
-fence ldpc_port {^u_ldpc_port\.|^u_clock_reset\.u_div2(_mux)?\.} [$core xMin] $ldpc_y $port_width north
+fence ldpc_port {^u_ldpc_port\.} [$core xMin] $ldpc_y $port_width north
 set writer_x [expr {[$core xMin] + $port_width + $halo}]
 fence writer {^u_deinterleaver\.|^u_config_regs\.} $writer_x $ldpc_y [ord::microns_to_dbu 300] north
 
-# The transport port with the clk_div4 divider at the east edge, in the
-# mouth of the south channel
+# The transport port at the east edge, in the mouth of the south channel
 set tp_y [pin_y tp_clk]
 set tp_width [ord::microns_to_dbu 100]
-fence transport_port {^u_transport_port\.|^u_clock_reset\.u_div4(_mux)?\.} [expr {[$core xMax] - $tp_width}] $tp_y $tp_width north
+fence transport_port {^u_transport_port\.} [expr {[$core xMax] - $tp_width}] $tp_y $tp_width north
 
 # The clk_core mux at the clock pin
 fence clock_core {^u_clock_reset\.u_core_mux\.} [$core xMin] [$core yMin] [ord::microns_to_dbu 30] north

@@ -95,9 +95,36 @@ puts $report "Derated is the latest latency with the constraints' late derate."
 puts $report ""
 
 # ---------------------------------------------------------------------------
+# Forwarded clock ports
+# ---------------------------------------------------------------------------
+# The forwarded clocks deliver the divided clocks to the neighbouring
+# blocks, so their pins are held to the divided clocks' insertion limit.
+puts $report "Table 2: latency at the forwarded clock ports (ns)"
+puts $report [format "%-9s %-9s %-9s %9s %8s %6s  %s" Port Tree Clock Insertion Derated Limit Result]
+foreach {port tree} {ldpc_clk clk_div2 tp_clk clk_div4} {
+  set clock [expr {$mode eq "func" ? $tree : "scan_clk"}]
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late  1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late  1.05 -net_delay
+  set late [port_latency $port $clock]
+  unset_timing_derate
+  set value [port_latency $port $clock]
+  set limit [dict get $insertion_limit $tree]
+  set result pass
+  if {$value > $limit} {
+    set result FAIL
+    lappend misses "insertion_$port insertion of $clock at port $port is [format %.3f $value] ns"
+  }
+  puts $report [format "%-9s %-9s %-9s %9.3f %8.3f %6.2f  %s" $port $tree $clock $value $late $limit $result]
+}
+puts $report "Derated applies the constraints' 5% late derate to cells and wires."
+puts $report ""
+
+# ---------------------------------------------------------------------------
 # Skew within each domain
 # ---------------------------------------------------------------------------
-puts $report "Table 2: skew within each clock domain, without derates (ns)"
+puts $report "Table 3: skew within each clock domain, without derates (ns)"
 puts $report [format "%-9s %6s %8s %8s %7s %6s  %s" Clock Sinks Earliest Latest Skew Limit Result]
 dict for {clock pins} $nominal {
   set ranked [lsort -real -stride 2 -index 1 $pins]
@@ -127,7 +154,7 @@ dict for {clock pins} $nominal {
 puts $report ""
 
 if {[dict size $clock_cells]} {
-  puts $report "Divider flops drive a clock, so they are part of the tree and no sink. Their latency (ns):"
+  puts $report "Registers that drive a clock are part of the tree and no sink. Their latency (ns):"
   dict for {pin entry} [lsort -stride 2 $clock_cells] {
     puts $report [format "  %-60s %-9s %7.3f" $pin [lindex $entry 0] [dict get $cell_nominal $pin]]
   }
@@ -137,13 +164,13 @@ if {[dict size $clock_cells]} {
 # ---------------------------------------------------------------------------
 # Skew on crossing paths
 # ---------------------------------------------------------------------------
-puts $report "Table 3: skew between launch and capture registers on crossing paths, without derates (ns)"
+puts $report "Table 4: skew between launch and capture registers on crossing paths, without derates (ns)"
 lappend misses {*}[crossing_skew_table $report $crossing_limit]
 
 # ---------------------------------------------------------------------------
 # Clock tree slew
 # ---------------------------------------------------------------------------
-puts $report "Table 4: slew at every pin of the clock network (ns)"
+puts $report "Table 5: slew at every pin of the clock network (ns)"
 puts $report [format "%-9s %6s %8s %6s  %-6s %s" Tree Pins Worst Limit Result "Worst pin"]
 set slews {}
 dict for {pin entry} $clock_pins {

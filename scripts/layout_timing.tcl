@@ -78,7 +78,6 @@ if {$routed} {
 # Constraints of the mode
 # ---------------------------------------------------------------------------
 # Port budgets follow the built tree, as in sign-off
-set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built $::env(CHECK_TREE)
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
@@ -102,12 +101,13 @@ close $file
 # ---------------------------------------------------------------------------
 # Clock network
 # ---------------------------------------------------------------------------
-# The three clock trees start at their muxes. A pin belongs to the tree of
-# the last mux upstream of it, so in shift every tree carries scan_clk.
+# The clk_core tree starts at the clock mux and the divided trees at their
+# clock gates. A pin belongs to the tree of the last root upstream of it,
+# so in shift every tree carries scan_clk.
 set tree_roots {
-  u_clock_reset.u_core_mux.u_cell clk_core
-  u_clock_reset.u_div2_mux.u_cell clk_div2
-  u_clock_reset.u_div4_mux.u_cell clk_div4
+  u_clock_reset.u_core_mux.u_cell  clk_core
+  u_clock_reset.u_div2_gate.u_cell clk_div2
+  u_clock_reset.u_div4_gate.u_cell clk_div4
 }
 
 proc is_macro {instance} {
@@ -123,9 +123,7 @@ proc pin_clocks {pin} {
 #   clock_sinks  pin -> {tree clocks kind}, register and SRAM clock pins
 #                (kind flop, sram or latch) of cells that pass no clock on
 #   clock_cells  pin -> {tree clocks}, clock pins of registers that drive
-#                a clock (the dividers), which are part of the tree
-# The nets from each divider to its mux carry no clock for the timer, so
-# they are traced back from the mux inputs.
+#                a clock, which are part of the tree and no sink
 proc trace_clock_network {} {
   global tree_roots clock_pins clock_sinks clock_cells
   set clock_pins {}
@@ -189,41 +187,6 @@ proc trace_clock_network {} {
       }
     }
   }
-
-  # Divider outputs back to the muxes of the divided clocks, which the
-  # timer starts at the mux output. The divider flops are then no sinks.
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      if {[get_property $source is_port]} continue
-      set root [get_cells -of_objects $source]
-      set tree [dict get $tree_roots [get_full_name $root]]
-      set clocks [pin_clocks $source]
-      foreach input [get_pins -of_objects $root -filter "direction == input"] {
-        # Select input
-        if {[get_property $input lib_pin_name] eq "S"} continue
-        set pin $input
-        for {set depth 0} {$depth < 16} {incr depth} {
-          set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-          if {$driver eq "" || [sta::is_clock $driver]} break
-          dict set clock_pins [get_full_name $pin] [list $tree $clocks]
-          dict set clock_pins [get_full_name $driver] [list $tree $clocks]
-          set cell [get_cells -of_objects $driver]
-          if {[dict exists $registers [get_full_name $cell]]} {
-            foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
-              if {![get_property $clock_pin is_register_clock]} continue
-              set name [get_full_name $clock_pin]
-              dict set clock_cells $name [lrange [dict get $clock_pins $name] 0 1]
-              dict unset clock_sinks $name
-            }
-            break
-          }
-          set inputs [get_pins -of_objects $cell -filter "direction == input"]
-          if {[llength $inputs] != 1} break
-          set pin [lindex $inputs 0]
-        }
-      }
-    }
-  }
 }
 
 # Late latency of the clock's rising edge at a pin, in ns
@@ -231,6 +194,16 @@ proc clock_latency {pin clock} {
   sta::with_output_to_variable text [list report_arrival -digits 4 [get_pins $pin]]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no rising edge of $clock reaches $pin"
+  }
+  set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  expr {$late - $edge}
+}
+
+# Late latency of the clock's rising edge at an output port, in ns
+proc port_latency {port clock} {
+  sta::with_output_to_variable text [list report_arrival -digits 4 [get_ports $port]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising edge of $clock reaches port $port"
   }
   set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
   expr {$late - $edge}
