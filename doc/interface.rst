@@ -60,36 +60,49 @@ The ports are listed below by interface. Directions are seen from the block.
 ----------
 
 ``clk_core`` runs the frame banks, the RS lanes, the parser and the unit
-FIFOs. Two clocks are divided from it on the block. ``clk_div2`` (54 MHz)
-runs the LDPC port and leaves as ``ldpc_clk``. ``clk_div4`` (27 MHz) runs the
-transport port and leaves as ``tp_clk``. Every rising edge of ``clk_div4``
+FIFOs. Two clocks are made from it on the block by clock gates. ``clk_div2``
+(54 MHz) runs the LDPC port and leaves as ``ldpc_clk``. ``clk_div4``
+(27 MHz) runs the transport port and leaves as ``tp_clk``. Each passes one
+``clk_core`` pulse in two or in four, so every rising edge of ``clk_div4``
 is also a rising edge of ``clk_div2``, and every rising edge of ``clk_div2``
-is a rising edge of ``clk_core``. Each divided clock is high for exactly half
-its period, counted in whole ``clk_core`` cycles.
+is a rising edge of ``clk_core``. The waveforms of the forwarded clocks at
+their pins are given below, for ``clk_core`` at 9.259 ns with a 50% duty
+cycle.
 
-The divider state is a two-bit phase count, advanced on every ``clk_core``
-edge. The phase count and the divided clocks follow the table below.
+.. table:: Forwarded clock waveforms
 
-.. table:: Divider phases
+   ============ =========== ====================================== ===============================
+   Clock        Period (ns) High time                              Low time
+   ============ =========== ====================================== ===============================
+   ``ldpc_clk`` 18.518      one ``clk_core`` high phase, 4.63 ns   the rest of the period, 13.89 ns
+   ``tp_clk``   37.036      one ``clk_core`` high phase, 4.63 ns   the rest of the period, 32.41 ns
+   ============ =========== ====================================== ===============================
 
-   ===== ============ ============ ======================================
-   Phase ``clk_div2`` ``clk_div4`` Next ``clk_core`` edge raises
-   ===== ============ ============ ======================================
-   0     0            0            ``clk_div2`` and ``clk_div4``
-   1     1            1            neither
-   2     0            1            ``clk_div2``
-   3     1            0            neither
-   ===== ============ ============ ======================================
+The high time at the pin also carries the duty distortion of the clock
+tree, which the block's clock report gives for the layout. The LDPC decoder
+and the host must use the rising edge of these clocks only. A falling edge
+carries no timing, and the port budgets of section 4 count from the rising
+edge at the pin.
+
+A two-bit phase count, advanced on every ``clk_core`` edge, selects the
+edges that each gate passes, as the table below shows.
+
+.. table:: Phases
+
+   ===== ======================================
+   Phase Next ``clk_core`` edge raises
+   ===== ======================================
+   0     ``clk_div2`` and ``clk_div4``
+   1     neither
+   2     ``clk_div2``
+   3     neither
+   ===== ======================================
 
 A ``clk_core`` register whose output is captured by a divided-clock register
 changes only on a ``clk_core`` edge that does not raise that divided clock.
-RTL and zero-delay simulation update the divider and the ``clk_core``
-registers in the same step and only then raise the divided clock, while the
-balanced clock trees of the layout capture the value from before the edge.
-The rule makes both capture the same value. The RTL holds the qualifiers
-``div2_edge`` (phase 0 or 2) and ``div4_edge`` (phase 0), and an assertion
-in each crossing unit checks the rule. Paths from divided-clock registers to
-``clk_core`` registers need no such rule.
+The RTL holds the qualifiers ``div2_edge`` (phase 0 or 2) and ``div4_edge``
+(phase 0), and an assertion in each crossing unit checks the rule. Paths
+from divided-clock registers to ``clk_core`` registers need no such rule.
 
 3.2 Reset
 ---------
@@ -97,11 +110,11 @@ in each crossing unit checks the rule. Paths from divided-clock registers to
 ``rst_n`` passes through a two-stage ``clk_core`` synchronizer with no
 asynchronous clear, so both its edges take effect on a ``clk_core`` edge.
 The synchronized reset clears every register of all three domains at once.
-``clk_core`` must run while ``rst_n`` is low. The dividers are cleared
-through their D inputs, never asynchronously. A divided clock that is high
-when the reset arrives finishes its high time and then stays low, so
+``clk_core`` must run while ``rst_n`` is low. The synchronized reset holds
+the phase count at 0 and closes both divided-clock gates. A pulse that
+began on the edge where the synchronized reset falls is completed, so
 ``ldpc_clk`` and ``tp_clk`` stop low on a ``clk_core`` edge without a short
-pulse. They never rise in reset, and restart at phase 0.
+pulse. They never rise in reset, and restart together at phase 0.
 
 The block has one reset. A reset of one clock domain alone cannot occur.
 
@@ -112,18 +125,19 @@ The block has one reset. A reset of one clock domain alone cannot occur.
    ======================================================== ============================
    minimum ``rst_n`` low time                               8 ``clk_core`` cycles
    ``rst_n`` fall to registers cleared                      at most 3 ``clk_core`` edges
-   ``rst_n`` fall to forwarded clocks stopped low           at most 5 ``clk_core`` edges
-   first edge sampling ``rst_n`` high to ``ldpc_clk`` rise  3 ``clk_core`` edges
+   ``rst_n`` fall to forwarded clocks stopped low           at most 4 ``clk_core`` edges
+   first edge sampling ``rst_n`` high to ``ldpc_clk`` and   3 ``clk_core`` edges
+   ``tp_clk`` rise
    ======================================================== ============================
 
 The minimum is 8 cycles, of which 6 are needed: one edge that an
 asynchronous fall of ``rst_n`` can lose in the first synchronizer stage,
-one edge in which a divided clock that is high finishes its high time, and
-one ``clk_div4`` period (four edges) with both forwarded clocks held low.
-Two cycles are margin.
+one edge for the pulse begun as the synchronized reset falls, and one
+``clk_div4`` period (four edges) with both forwarded clocks held low. Two
+cycles are margin.
 
-Every high pulse of ``ldpc_clk`` and ``tp_clk`` lasts exactly half its
-period, also around a reset. A reset can only lengthen a low time.
+Every high pulse of ``ldpc_clk`` and ``tp_clk`` is one ``clk_core`` high
+phase, also around a reset. A reset can only lengthen a low time.
 
 While the block is in reset, ``ldpc_ready``, ``tp_valid`` and ``tp_start``
 are low and every

@@ -100,9 +100,11 @@ puts $report ""
 # The forwarded clocks deliver the divided clocks to the neighbouring
 # blocks, so their pins are held to the divided clocks' insertion limit.
 puts $report "Table 2: latency at the forwarded clock ports (ns)"
-puts $report [format "%-9s %-9s %-9s %9s %8s %6s  %s" Port Tree Clock Insertion Derated Limit Result]
+puts $report [format "%-9s %-9s %9s %8s %6s  %s" Port Tree Insertion Derated Limit Result]
+# Each port carries its own generated clock, whose latency is the arrival
+# of the divided clock, or of scan_clk in shift.
 foreach {port tree} {ldpc_clk clk_div2 tp_clk clk_div4} {
-  set clock [expr {$mode eq "func" ? $tree : "scan_clk"}]
+  set clock $port
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late  1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
@@ -114,9 +116,9 @@ foreach {port tree} {ldpc_clk clk_div2 tp_clk clk_div4} {
   set result pass
   if {$value > $limit} {
     set result FAIL
-    lappend misses "insertion_$port insertion of $clock at port $port is [format %.3f $value] ns"
+    lappend misses "insertion_$port insertion at port $port is [format %.3f $value] ns"
   }
-  puts $report [format "%-9s %-9s %-9s %9.3f %8.3f %6.2f  %s" $port $tree $clock $value $late $limit $result]
+  puts $report [format "%-9s %-9s %9.3f %8.3f %6.2f  %s" $port $tree $value $late $limit $result]
 }
 puts $report "Derated applies the constraints' 5% late derate to cells and wires."
 puts $report ""
