@@ -12,42 +12,7 @@ set block [ord::get_db_block]
 set tolerance    0.08
 set pad_cells    {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_16}
 
-proc clock_arrival {pin} {
-  set value [get_property [get_pins $pin] arrival_max_rise]
-  return [expr {$value eq "" ? 0.0 : $value}]
-}
-
-# Register clock pins reached from a net through clock buffers and inverters
-proc tree_sinks {net} {
-  set found {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {__(clkbuf|clkinv|buf|inv)_} $master]} {
-        set output [$inst findITerm X]
-        if {$output eq "NULL"} { set output [$inst findITerm Y] }
-        lappend queue [$output getNet]
-      } else {
-        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $found
-}
-
-proc tree_latency {net} {
-  set sum 0.0
-  set pins [tree_sinks $net]
-  foreach pin $pins {
-    set sum [expr {$sum + [clock_arrival $pin]}]
-  }
-  return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
-}
+source $::env(FLOW_DIR)/clock_trees.tcl
 
 # Root cells of the trees, with the input pin that takes the padding
 set roots {}

@@ -89,6 +89,9 @@ export MAX_ROUTING_LAYER     = met5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
+# The tree padding is trimmed on extracted wires after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_trim.tcl
+
 # Antenna repair after global routing runs in the hook above, with a ratio
 # margin, in place of the stage's own.
 export SKIP_ANTENNA_REPAIR   = 1
