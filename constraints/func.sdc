@@ -19,14 +19,15 @@ set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
 # clk_div2 and clk_div4
 # ---------------------------------------------------------------------------
 # Each divided clock is clk_core passed by a clock gate on every second or
-# fourth edge, so it is high for one clk_core high phase. clk_core itself
-# stops at the loads of each gate, so that the divided registers see one
-# clock. A stop on the gate output would also cut the generated clock's
-# own source latency.
+# fourth edge, so it is high for one clk_core high phase. The timer takes
+# the generated clock in place of clk_core past the gate, and the stop on
+# each gate's loads states it for any reader. A stop on the gate output
+# itself would also cut the generated clock's own source latency.
 create_generated_clock -name clk_div2 -source [get_ports clk_core] -edges {1 2 5} [get_pins $div2_gate/GCLK]
 create_generated_clock -name clk_div4 -source [get_ports clk_core] -edges {1 2 9} [get_pins $div4_gate/GCLK]
 foreach gate [list $div2_gate $div4_gate] {
   set loads [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
+  # clk_core stops here, because the gate passes only the divided clock's edges
   set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] $loads
 }
 set_clock_uncertainty -setup 0.556 [get_clocks clk_div2]
