@@ -64,7 +64,8 @@
       "+test=headers",
       "+test=reset_phases",
       "+test=no_parity_and_rate",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=short_frames"
     ],
     "timescale": "1ns/1ps"
   },

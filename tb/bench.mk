@@ -8,7 +8,8 @@ BENCH_TOP      := weathervane_dmx_tb
 BENCH_PERIOD   ?= 9.259
 BENCH_JOBS     ?= 3
 BENCH_TESTS    := workload worst_rows reconfigure lanes_out_of_step blocks \
-                  mid_reset stalls headers reset_phases no_parity_and_rate protocol
+                  mid_reset stalls headers reset_phases no_parity_and_rate protocol \
+                  short_frames
 
 # Design sources, packages first
 BENCH_RTL      ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))

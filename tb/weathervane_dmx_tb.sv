@@ -416,24 +416,6 @@ module weathervane_dmx_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // Clocks
-  // -------------------------------------------------------------------------
-
-  task automatic run_core_clock();
-    forever begin
-      #(low_ns)  clk_core = 1'b1;
-      #(high_ns) clk_core = 1'b0;
-    end
-  endtask
-
-  task automatic run_scan_clock();
-    forever begin
-      #20.0 scan_clk = 1'b1;
-      #20.0 scan_clk = 1'b0;
-    end
-  endtask
-
-  // -------------------------------------------------------------------------
   // Samples, taken at the falling edge of clk_core
   // -------------------------------------------------------------------------
 
@@ -454,30 +436,120 @@ module weathervane_dmx_tb;
   longint      ready_low_total    = 0;
 
   // -------------------------------------------------------------------------
-  // Edge times of clk_core and the forwarded clocks
+  // Edges of clk_core and reset counts
   // -------------------------------------------------------------------------
 
   realtime core_rise_time = -1.0;
-  realtime ldpc_rise_time = -1.0;
-  realtime ldpc_fall_time = -1.0;
-  realtime tp_rise_time   = -1.0;
-  realtime tp_fall_time   = -1.0;
+  realtime core_fall_time = -1.0;
   realtime release_time   = -1.0;
 
-  int      edges_in_reset     = 0;
-  int      edges_since_reset  = 0;
-  int      edges_since_tp     = 0;
-  bit      reset_done         = 0;
-  bit      clocks_armed       = 0;
-  bit      restart_pending    = 0;
-  bit      ldpc_reset_touched = 0;
-  bit      tp_reset_touched   = 0;
-  realtime checked_ldpc_rise  = -1.0;
-  realtime checked_ldpc_fall  = -1.0;
-  realtime checked_tp_rise    = -1.0;
-  realtime checked_tp_fall    = -1.0;
+  int      edges_in_reset    = 0;
+  int      edges_since_reset = 0;
+  int      edges_since_tp    = 0;
+  bit      reset_done        = 0;
+  bit      restart_pending   = 0;
+  bit      rise_allowed      = 0;
+  int      resets_sent       = 0;
 
-  always @(posedge clk_core) begin
+  always @(posedge rst_n)
+    release_time = $realtime;
+
+  // -------------------------------------------------------------------------
+  // Forwarded clock waveform
+  // -------------------------------------------------------------------------
+
+  // Index 0 is ldpc_clk (clk_div2) and index 1 is tp_clk (clk_div4). Each is
+  // high for exactly one clk_core high phase, from a rising edge of clk_core
+  // to the falling edge after it, and low for the rest of its period. Only
+  // a reset may lengthen a low time.
+  localparam int FORWARDED_DIVIDE [2] = '{2, 4};
+
+  bit      clocks_armed         = 0;
+  realtime rise_time        [2] = '{-1.0, -1.0};
+  realtime fall_time        [2] = '{-1.0, -1.0};
+  bit      reset_touched    [2] = '{1'b1, 1'b1};
+  bit      reset_edge_pulse [2] = '{1'b0, 1'b0};
+  int      last_reset_edge      = 0;
+  int      reset_edge_pulses    = 0;
+  int      restarts_checked     = 0;
+
+  function automatic string clock_name(int index);
+    return index == 0 ? "ldpc_clk" : "tp_clk";
+  endfunction
+
+  task automatic note_forwarded_rise(int index, logic level);
+    realtime low;
+    realtime nominal;
+    string   name;
+    name = clock_name(index);
+
+    if (clocks_armed) begin
+      if ($isunknown(level))
+        fail($sformatf("%s went from 0 to %b", name, level));
+      if ($realtime != core_rise_time)
+        fail($sformatf("%s rose at %0.3f ns, off the clk_core rising edge at %0.3f ns", name, $realtime, core_rise_time));
+
+      // No rise while the internal reset is low
+      if (!rise_allowed) begin
+        if (!rst_n)
+          fail($sformatf("%s rose on clk_core edge %0d after rst_n fell; none may rise from edge 3 of a reset", name, edges_in_reset));
+        else
+          fail($sformatf("%s rose on clk_core edge %0d after rst_n rose; the first rise is on edge 3", name, edges_since_reset));
+      end
+      if (!rst_n && edges_in_reset > last_reset_edge)
+        last_reset_edge = edges_in_reset;
+      reset_edge_pulse[index] = !rst_n && edges_in_reset == 2;
+
+      // Low time of the period that this edge ends
+      if (fall_time[index] >= 0) begin
+        low     = $realtime - fall_time[index];
+        nominal = FORWARDED_DIVIDE[index] * period_ns - high_ns;
+        if (low < nominal - TOLERANCE_NS)
+          fail($sformatf("%s low for %0.3f ns, shorter than %0d clk_core periods less one high phase (%0.3f ns)",
+                         name, low, FORWARDED_DIVIDE[index], nominal));
+        else if (low > nominal + TOLERANCE_NS && !reset_touched[index])
+          fail($sformatf("%s low for %0.3f ns, not %0.3f ns, with no reset in between", name, low, nominal));
+      end
+    end
+
+    rise_time[index] = $realtime;
+    if (rst_n)
+      reset_touched[index] = 1'b0;
+  endtask
+
+  task automatic note_forwarded_fall(int index);
+    string name;
+    name = clock_name(index);
+
+    if (clocks_armed && rise_time[index] >= 0) begin
+      if ($realtime != core_fall_time || rise_time[index] != core_rise_time)
+        fail($sformatf("%s high from %0.3f to %0.3f ns, not for the clk_core high phase from %0.3f to %0.3f ns",
+                       name, rise_time[index], $realtime, core_rise_time, core_fall_time));
+      else if (reset_edge_pulse[index])
+        reset_edge_pulses++;
+    end
+    reset_edge_pulse[index] = 1'b0;
+    fall_time[index] = $realtime;
+  endtask
+
+  always @(posedge ldpc_clk) note_forwarded_rise(0, ldpc_clk);
+  always @(negedge ldpc_clk) note_forwarded_fall(0);
+  always @(posedge tp_clk)   note_forwarded_rise(1, tp_clk);
+  always @(negedge tp_clk)   note_forwarded_fall(1);
+
+  always @(negedge rst_n) begin
+    reset_touched[0] = 1'b1;
+    reset_touched[1] = 1'b1;
+  end
+
+  // -------------------------------------------------------------------------
+  // Clocks
+  // -------------------------------------------------------------------------
+
+  // Edge times and reset counts are noted just before clk_core moves, so
+  // that every block woken by the edge, the forwarded clocks' included,
+  // sees them for that edge. rst_n never changes on an edge.
+  task automatic note_core_rise();
     core_rise_time = $realtime;
     if (!rst_n) begin
       edges_in_reset++;
@@ -487,53 +559,38 @@ module weathervane_dmx_tb;
       if (edges_since_reset < 1000)
         edges_since_reset++;
     end
-  end
+    rise_allowed = rst_n ? edges_since_reset >= 3 : edges_in_reset < 3;
 
-  always @(negedge rst_n) begin
-    ldpc_reset_touched = 1'b1;
-    tp_reset_touched   = 1'b1;
-  end
+    // Checks start on the third edge of the first reset, when the
+    // internal reset has closed both gates from any start state
+    if (!rst_n && edges_in_reset >= 3 && !clocks_armed) begin
+      clocks_armed = 1'b1;
+      rise_time    = '{-1.0, -1.0};
+      fall_time    = '{-1.0, -1.0};
+    end
 
-  always @(posedge rst_n)
-    release_time = $realtime;
-
-  // High and low times
-  task automatic check_width(string name, string level, realtime width, int cycles, bit may_stretch);
-    realtime nominal;
-    nominal = cycles * period_ns;
-    if (width < nominal - TOLERANCE_NS)
-      fail($sformatf("%s %s for %0.3f ns, shorter than %0d clk_core periods (%0.3f ns)", name, level, width, cycles, nominal));
-    else if (width > nominal + TOLERANCE_NS && !may_stretch)
-      fail($sformatf("%s %s for %0.3f ns, not %0d clk_core periods (%0.3f ns), with no reset in between", name, level, width, cycles, nominal));
+    // Both forwarded clocks are low at the end of every clk_core low phase
+    if (clocks_armed && {ldpc_clk, tp_clk} !== 2'b00)
+      fail($sformatf("ldpc_clk %b tp_clk %b at the end of a clk_core low phase, not low", ldpc_clk, tp_clk));
   endtask
 
-  always @(posedge ldpc_clk) begin
-    if (clocks_armed && ldpc_fall_time >= 0)
-      check_width("ldpc_clk", "low", $realtime - ldpc_fall_time, 1, ldpc_reset_touched);
-    ldpc_rise_time = $realtime;
-    if (rst_n)
-      ldpc_reset_touched = 1'b0;
-  end
+  task automatic run_core_clock();
+    forever begin
+      #(low_ns);
+      note_core_rise();
+      clk_core = 1'b1;
+      #(high_ns);
+      core_fall_time = $realtime;
+      clk_core = 1'b0;
+    end
+  endtask
 
-  always @(negedge ldpc_clk) begin
-    if (clocks_armed && ldpc_rise_time >= 0)
-      check_width("ldpc_clk", "high", $realtime - ldpc_rise_time, 1, 1'b0);
-    ldpc_fall_time = $realtime;
-  end
-
-  always @(posedge tp_clk) begin
-    if (clocks_armed && tp_fall_time >= 0)
-      check_width("tp_clk", "low", $realtime - tp_fall_time, 2, tp_reset_touched);
-    tp_rise_time = $realtime;
-    if (rst_n)
-      tp_reset_touched = 1'b0;
-  end
-
-  always @(negedge tp_clk) begin
-    if (clocks_armed && tp_rise_time >= 0)
-      check_width("tp_clk", "high", $realtime - tp_rise_time, 2, 1'b0);
-    tp_fall_time = $realtime;
-  end
+  task automatic run_scan_clock();
+    forever begin
+      #20.0 scan_clk = 1'b1;
+      #20.0 scan_clk = 1'b0;
+    end
+  endtask
 
   // -------------------------------------------------------------------------
   // Cycle monitor
@@ -546,37 +603,19 @@ module weathervane_dmx_tb;
 
     cycle++;
 
-    // Forwarded edges line up with clk_core and with each other
-    if (ldpc_rise_time > checked_ldpc_rise) begin
-      if (clocks_armed && ldpc_rise_time != core_rise_time)
-        fail($sformatf("ldpc_clk rose at %0.3f ns, off the clk_core rising edge at %0.3f ns", ldpc_rise_time, core_rise_time));
-      checked_ldpc_rise = ldpc_rise_time;
-    end
-    if (ldpc_fall_time > checked_ldpc_fall) begin
-      if (clocks_armed && ldpc_fall_time != core_rise_time)
-        fail($sformatf("ldpc_clk fell at %0.3f ns, off the clk_core rising edge at %0.3f ns", ldpc_fall_time, core_rise_time));
-      checked_ldpc_fall = ldpc_fall_time;
-    end
-    if (tp_rise_time > checked_tp_rise) begin
-      if (clocks_armed && tp_rise_time != ldpc_rise_time)
-        fail($sformatf("tp_clk rose at %0.3f ns with no ldpc_clk rising edge", tp_rise_time));
-      checked_tp_rise = tp_rise_time;
-    end
-    if (tp_fall_time > checked_tp_fall) begin
-      if (clocks_armed && tp_fall_time != core_rise_time)
-        fail($sformatf("tp_clk fell at %0.3f ns, off the clk_core rising edge at %0.3f ns", tp_fall_time, core_rise_time));
-      checked_tp_fall = tp_fall_time;
-    end
-    edges_since_tp = tp_rise_time == core_rise_time ? 0 : edges_since_tp + 1;
+    // tp_clk rises only together with ldpc_clk
+    if (clocks_armed && rise_time[1] == core_rise_time && rise_time[0] != core_rise_time)
+      fail($sformatf("tp_clk rose at %0.3f ns with no ldpc_clk rising edge", rise_time[1]));
+    edges_since_tp = rise_time[1] == core_rise_time ? 0 : edges_since_tp + 1;
 
     // Outputs change only on their forwarded clock, outside reset
     changed_ldpc = ldpc_ready !== sample_ldpc_ready;
     changed_tp   = {tp_valid, tp_start, tp_type, tp_service, tp_data} !==
                    {sample_tp_valid, sample_tp_start, sample_tp_type, sample_tp_service, sample_tp_data};
     if (reset_done && rst_n && sample_rst_n) begin
-      if (changed_ldpc && ldpc_rise_time != core_rise_time)
+      if (changed_ldpc && rise_time[0] != core_rise_time)
         fail("ldpc_ready changed without a rising edge of ldpc_clk");
-      if (changed_tp && tp_rise_time != core_rise_time)
+      if (changed_tp && rise_time[1] != core_rise_time)
         fail("a transport output changed without a rising edge of tp_clk");
     end
 
@@ -598,13 +637,6 @@ module weathervane_dmx_tb;
       $asserton;
       $display("reset has acted at %s", now_text());
     end
-    if (!rst_n && edges_in_reset >= 5 && !clocks_armed) begin
-      clocks_armed   = 1'b1;
-      ldpc_rise_time = -1.0;
-      ldpc_fall_time = -1.0;
-      tp_rise_time   = -1.0;
-      tp_fall_time   = -1.0;
-    end
 
     // Outputs in reset
     in_reset = (!rst_n && edges_in_reset >= 3) || (rst_n && reset_done && edges_since_reset < 3);
@@ -615,19 +647,18 @@ module weathervane_dmx_tb;
         fail($sformatf("transport outputs are valid %b start %b type %b service %b data %b in reset, not 0",
                        tp_valid, tp_start, tp_type, tp_service, tp_data));
     end
-    if (!rst_n && edges_in_reset >= 5 && {ldpc_clk, tp_clk} !== 2'b00)
-      fail($sformatf("forwarded clocks ldpc_clk %b tp_clk %b have not stopped low in reset", ldpc_clk, tp_clk));
 
-    // First forwarded edge after reset, on the third clk_core edge
+    // First forwarded edge after reset, on the third clk_core edge. Rises on
+    // the first two are refused where they happen.
     if (!rst_n)
       restart_pending = reset_done;
     if (restart_pending && rst_n && edges_since_reset >= 3) begin
       restart_pending = 1'b0;
-      if (ldpc_rise_time != core_rise_time || ldpc_rise_time < release_time)
-        fail($sformatf("ldpc_clk did not first rise on the third clk_core edge after rst_n rose at %0.3f ns (last rise %0.3f ns)",
-                       release_time, ldpc_rise_time));
-      if (tp_rise_time != core_rise_time)
-        fail($sformatf("tp_clk did not restart with ldpc_clk on the third clk_core edge after rst_n rose at %0.3f ns", release_time));
+      restarts_checked++;
+      for (int index = 0; index < 2; index++)
+        if (rise_time[index] != core_rise_time || rise_time[index] < release_time)
+          fail($sformatf("%s did not first rise on the third clk_core edge after rst_n rose at %0.3f ns (last rise %0.3f ns)",
+                         clock_name(index), release_time, rise_time[index]));
     end
 
     // No unknown outputs once reset has acted
@@ -636,8 +667,6 @@ module weathervane_dmx_tb;
         fail($sformatf("control output unknown: ldpc_ready %b tp_valid %b tp_start %b", ldpc_ready, tp_valid, tp_start));
       if (tp_valid === 1'b1 && $isunknown({tp_type, tp_service, tp_data}))
         fail($sformatf("tp_valid with unknown type %b service %b data %b", tp_type, tp_service, tp_data));
-      if (clocks_armed && (rst_n || edges_in_reset >= 5) && $isunknown({ldpc_clk, tp_clk}))
-        fail($sformatf("forwarded clock unknown: ldpc_clk %b tp_clk %b", ldpc_clk, tp_clk));
     end
 
     // Throughput, watchdog and time-out
@@ -808,7 +837,7 @@ module weathervane_dmx_tb;
         stretch = draw(ready_random) % 8;
         return 1'b0;
       end
-      default: begin
+      2: begin
         // Stretches in tp_clk cycles: high 100 to 800, low 250 to 1,250
         if (tp_ready) begin
           stretch = 250 + draw(ready_random) % 1000;
@@ -816,6 +845,15 @@ module weathervane_dmx_tb;
         end
         stretch = 100 + draw(ready_random) % 700;
         return 1'b1;
+      end
+      default: begin
+        // High in about one tp_clk cycle of four, with low stretches of
+        // 200 to 600 cycles, so the parser stops and starts on a full FIFO
+        if (draw(ready_random) % 1024 == 0) begin
+          stretch = 200 + draw(ready_random) % 400;
+          return 1'b0;
+        end
+        return draw(ready_random) % 4 == 0;
       end
     endcase
   endfunction
@@ -866,6 +904,7 @@ module weathervane_dmx_tb;
 
   // Reset of the given length, called a quarter period after a falling edge
   task automatic pulse_reset(int cycles);
+    resets_sent++;
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk_core);
     #(quarter_ns);
@@ -921,6 +960,7 @@ module weathervane_dmx_tb;
     if (measure_run) begin
       $display("FIGURE ready_low_cycles %0d", ready_low_max);
       $display("FIGURE row_cycles %0d", row_cycles_max);
+      $display("FIGURE decode_cycles %0d", decode_max);
       if (intervals == 0)
         fail("fewer than two frames arrived in one pass, so ready_low_cycles was not measured");
       if (ready_low_max > READY_LOW_LIMIT)
@@ -932,6 +972,12 @@ module weathervane_dmx_tb;
       if (row_cycles_max > ROW_CYCLES_LIMIT)
         fail($sformatf("a lane took %0d cycles between row completions, over %0d", row_cycles_max, ROW_CYCLES_LIMIT));
     end
+
+    // Forwarded clocks across the resets
+    $display("forwarded clocks: latest rise in reset on edge %0d after rst_n fell (0 for none), %0d pulses begun on edge 2 of a reset and completed, restart checked after %0d of %0d resets",
+             last_reset_edge, reset_edge_pulses, restarts_checked, resets_sent);
+    if (phase_resets && reset_edge_pulses == 0)
+      fail("no reset met a forwarded clock pulse on the edge at which the internal reset falls");
 
     $display("%0d clk_core cycles, %0d input beats, %0d output bytes", cycle, input_beats, output_total);
     if (errors > 0)
@@ -987,6 +1033,7 @@ module weathervane_dmx_tb;
       end
       "worst_rows":   row_limit    = 1;
       "stalls":       ready_mode   = 2;
+      "short_frames": ready_mode   = 3;
       "mid_reset":    mid_reset    = 1;
       "reset_phases": phase_resets = 1;
       "protocol":     hold_ready   = 1;
@@ -1005,7 +1052,7 @@ module weathervane_dmx_tb;
     test_mode      = 1'b0;
     scan_en        = 1'b0;
     scan_in        = '0;
-    tp_ready       = ready_mode != 2 && !hold_ready;
+    tp_ready       = ready_mode < 2 && !hold_ready;
     ldpc_valid     = 1'b0;
     ldpc_data      = '0;
     ldpc_erasure   = 1'b0;
@@ -1015,7 +1062,7 @@ module weathervane_dmx_tb;
     load_case();
     if (max_cycles == 0)
       max_cycles = 300000 + 8 * longint'(input_length[0] + input_length[1]) * (phase_resets ? 5 : 1)
-                 + (ready_mode == 2 ? 48 : 8) * longint'(expect_length[0] + expect_length[1]) * (phase_resets ? 5 : 1);
+                 + (ready_mode >= 2 ? 48 : 8) * longint'(expect_length[0] + expect_length[1]) * (phase_resets ? 5 : 1);
     $display("test %s, seed %0d, clk_core period %0.3f ns, case %s/%s, limit %0d cycles",
              test_name, seed, period_ns, case_root, test_name, max_cycles);
 

@@ -380,6 +380,21 @@ def case_worst_rows():
             add_row_errors(frame, rng, row, rng.randrange(1, 33))
     assert row_outcomes(frame) == ["failed", "corrected"] * 6
     stream.frame(frame)
+
+    # Sixty-four erased data columns with every byte spoiled, so that each
+    # row fills the correction buffer and its last entry is a correction.
+    # The columns fill words 0 to 3, 9 to 12, 18 to 21 and 27 to 30, which
+    # lie in four banks of every row and keep the write-back longest.
+    frame = make_frame(rng, descriptor, content(5))
+    words = [start + step for start in (0, 9, 18, 27) for step in range(4)]
+    erase_columns(frame, rng, [4 * word + lane for word in words for lane in range(4)],
+                  whole=True, garbage=0.0)
+    for row in range(12):
+        for column in range(176):
+            if frame.erasure[frame.position(row, column)]:
+                frame.corrupt(row, column, rng)
+    assert row_outcomes(frame) == ["corrected"] * 12
+    stream.frame(frame)
     return [stream]
 
 
@@ -767,6 +782,42 @@ def case_protocol():
     return [stream]
 
 
+def case_short_frames():
+    rng = random.Random(1012)
+    services = selection(4, 5)
+    stream = Stream(rng)
+    stream.frame_start()
+
+    # Frames of one and two rows, mostly selected video, so that F0 fills
+    # and the writer of each frame waits at the parser's column
+    shape = None
+    for number in range(16):
+        rows = 1 + number % 2
+        k = rng.choice((176, 192, 224, 240))
+        if (rows, k) != shape:
+            stream.frame_setup(rows, k, 0, services)
+            shape = (rows, k)
+        descriptor = Descriptor(rows, k, 0, services)
+        size = rows * k
+        first = rng.randrange(1, 3)
+        second = rng.randrange(1, 3)
+        share = size - 6 - 3 * 3 - (5 + 3 * first) - (5 + 3 * second) - 15 - rng.randrange(0, 8)
+        video = share * 3 // 5
+        content = FrameContent([
+            random_subframe(rng, 4, video, first, types=[VIDEO] * first),
+            SubFrame(9, [Unit(DATA, random_bytes(rng, 7))]),
+            random_subframe(rng, 5, share - video, second),
+        ], sequence=number)
+        frame = make_frame(rng, descriptor, content)
+        if k != 240:
+            for row in range(rows):
+                if rng.random() < 0.5:
+                    add_row_errors(frame, rng, row, rng.randrange(1, (240 - k) // 2 + 1))
+        assert "failed" not in row_outcomes(frame)
+        stream.frame(frame)
+    return [stream]
+
+
 CASES = {
     "workload": case_workload,
     "worst_rows": case_worst_rows,
@@ -779,6 +830,7 @@ CASES = {
     "reset_phases": case_reset_phases,
     "no_parity_and_rate": case_no_parity_and_rate,
     "protocol": case_protocol,
+    "short_frames": case_short_frames,
 }
 
 

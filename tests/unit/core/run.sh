@@ -13,11 +13,12 @@ seed=${SEED:-1}
 
 mkdir -p "$build"
 
-rtl="$root/rtl/dmx_pkg.sv $root/rtl/clock_mux.sv $root/rtl/clock_divider.sv
+rtl="$root/rtl/dmx_pkg.sv $root/rtl/clock_mux.sv $root/rtl/clock_gate.sv
      $root/rtl/reset_sync.sv $root/rtl/clock_reset.sv $root/rtl/ldpc_port.sv
      $root/rtl/config_regs.sv $root/rtl/deinterleaver.sv $root/rtl/bank_slice.sv
      $root/rtl/bank_sram.sv $root/rtl/rs_scheduler.sv"
-models="$here/models/sky130_fd_sc_hd__mux2_4.sv $here/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
+models="$here/models/sky130_fd_sc_hd__mux2_4.sv $here/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+        $root/tb/models/sky130_fd_sc_hd__sdlclkp_4.sv"
 
 failures=0
 
@@ -68,6 +69,8 @@ build clock_reset tb_clock_reset
 run clock_reset
 refuse clock_reset glitch
 refuse clock_reset phase
+refuse clock_reset width
+refuse clock_reset skip
 
 build ldpc_port tb_ldpc_port
 run ldpc_port

@@ -1,15 +1,17 @@
 // ---------------------------------------------------------------------------
-// tb_clock_reset.sv : divided clocks, phase count and reset
+// tb_clock_reset.sv : gated divided clocks, phase count and reset
 // ---------------------------------------------------------------------------
 
 module tb_clock_reset;
 
   localparam time CORE_PERIOD = 10ns;
+  localparam time CORE_HIGH   = CORE_PERIOD / 2;
   localparam time SCAN_PERIOD = 40ns;
 
   logic clk_core  = 1'b0;
   logic scan_clk  = 1'b0;
   logic test_mode = 1'b0;
+  logic scan_en   = 1'b0;
   logic rst_n     = 1'b0;
 
   logic clk;
@@ -25,6 +27,7 @@ module tb_clock_reset;
     .clk_core  (clk_core),
     .scan_clk  (scan_clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .clk       (clk),
     .clk_div2  (clk_div2),
@@ -45,7 +48,9 @@ module tb_clock_reset;
 
   // +inject=NAME corrupts what one check observes, to show that it fails
   string inject;
-  logic  glitch = 1'b0;
+  logic  glitch  = 1'b0;
+  logic  stretch = 1'b0;
+  logic  mask    = 1'b0;
   logic  seen_ldpc_clk;
   logic  seen_tp_clk;
   logic  seen_div2_edge;
@@ -55,8 +60,8 @@ module tb_clock_reset;
       inject = "";
   end
 
-  assign seen_ldpc_clk  = ldpc_clk;
-  assign seen_tp_clk    = tp_clk ^ glitch;
+  assign seen_ldpc_clk  = ldpc_clk | stretch;
+  assign seen_tp_clk    = (tp_clk ^ glitch) & !mask;
   assign seen_div2_edge = (inject == "phase") ? !div2_edge : div2_edge;
 
   int errors = 0;
@@ -70,38 +75,83 @@ module tb_clock_reset;
   // Pulse widths of the forwarded clocks
   // -------------------------------------------------------------------------
 
-  logic started = 1'b0;
-  time  ldpc_rise = 0;
-  time  ldpc_fall = 0;
-  time  tp_rise   = 0;
-  time  tp_fall   = 0;
-  int   ldpc_rises = 0;
+  // Each forwarded clock is high for the clk_core high phase that it starts
+  // with and low for the rest of its period. Only a reset may lengthen a low
+  // time, and none rises on an edge that finds reset_n low.
+  logic started      = 1'b0;
+  logic reset_before = 1'b0;
+  logic ldpc_touched = 1'b1;
+  logic tp_touched   = 1'b1;
+  time  ldpc_rise    = 0;
+  time  ldpc_fall    = 0;
+  time  tp_rise      = 0;
+  time  tp_fall      = 0;
+  int   ldpc_rises   = 0;
+
+  always @(negedge clk_core)
+    reset_before = reset_n;
+
+  always @(negedge rst_n) begin
+    ldpc_touched = 1'b1;
+    tp_touched   = 1'b1;
+  end
+
+  task automatic check_low(input string name, input time low, input int divide, input logic touched);
+    time nominal;
+    nominal = divide * CORE_PERIOD - CORE_HIGH;
+    if (low < nominal)
+      fail($sformatf("%s low for %0t, shorter than %0t", name, low, nominal));
+    else if (low != nominal && !touched)
+      fail($sformatf("%s low for %0t, not %0t, with no reset in between", name, low, nominal));
+  endtask
 
   always @(posedge seen_ldpc_clk) begin
-    if (started && !test_mode && ldpc_fall != 0 && $time - ldpc_fall < CORE_PERIOD)
-      fail($sformatf("ldpc_clk low for %0t", $time - ldpc_fall));
+    if (started && !test_mode) begin
+      if (ldpc_fall != 0)
+        check_low("ldpc_clk", $time - ldpc_fall, 2, ldpc_touched);
+      if (!reset_before)
+        fail("ldpc_clk rose on an edge that found reset_n low");
+    end
     ldpc_rise = $time;
     ldpc_rises++;
+    if (rst_n)
+      ldpc_touched = 1'b0;
   end
 
   always @(negedge seen_ldpc_clk) begin
-    if (started && !test_mode && ldpc_rise != 0 && $time - ldpc_rise != CORE_PERIOD)
+    if (started && !test_mode && ldpc_rise != 0 && $time - ldpc_rise != CORE_HIGH)
       fail($sformatf("ldpc_clk high for %0t", $time - ldpc_rise));
     ldpc_fall = $time;
   end
 
+  // Both forwarded clocks rise in the same step, so the pair is compared
+  // a little later.
   always @(posedge seen_tp_clk) begin
-    if (started && !test_mode && tp_fall != 0 && $time - tp_fall < 2 * CORE_PERIOD)
-      fail($sformatf("tp_clk low for %0t", $time - tp_fall));
-    if (started && !test_mode && !ldpc_clk)
-      fail("tp_clk rose without ldpc_clk");
+    if (started && !test_mode) begin
+      if (tp_fall != 0)
+        check_low("tp_clk", $time - tp_fall, 4, tp_touched);
+      if (!reset_before)
+        fail("tp_clk rose on an edge that found reset_n low");
+    end
     tp_rise = $time;
+    if (rst_n)
+      tp_touched = 1'b0;
+    #1;
+    if (started && !test_mode && ldpc_rise != tp_rise)
+      fail("tp_clk rose without ldpc_clk");
   end
 
   always @(negedge seen_tp_clk) begin
-    if (started && !test_mode && tp_rise != 0 && $time - tp_rise != 2 * CORE_PERIOD)
+    if (started && !test_mode && tp_rise != 0 && $time - tp_rise != CORE_HIGH)
       fail($sformatf("tp_clk high for %0t", $time - tp_rise));
     tp_fall = $time;
+  end
+
+  // Low in every clk_core low phase
+  always @(negedge clk_core) begin
+    #1;
+    if (started && !test_mode && (seen_ldpc_clk || seen_tp_clk))
+      fail($sformatf("forwarded clocks %b %b in a clk_core low phase", seen_ldpc_clk, seen_tp_clk));
   end
 
   // -------------------------------------------------------------------------
@@ -112,28 +162,24 @@ module tb_clock_reset;
   // clk_core edge does to the divided clocks.
   logic expect_div2;
   logic expect_div4;
-  logic was_div2;
-  logic was_div4;
   logic check_phase = 1'b0;
 
   always @(negedge clk_core) begin
     expect_div2 = seen_div2_edge;
     expect_div4 = div4_edge;
-    was_div2    = clk_div2;
-    was_div4    = clk_div4;
     check_phase = reset_n && !test_mode;
   end
 
   always @(posedge clk_core) begin
     #1;
     if (check_phase && reset_n) begin
-      if ((!was_div2 && clk_div2) != expect_div2)
+      if (clk_div2 != expect_div2)
         fail("div2_edge disagrees with clk_div2");
-      if ((!was_div4 && clk_div4) != expect_div4)
+      if (clk_div4 != expect_div4)
         fail("div4_edge disagrees with clk_div4");
       if (clk_div2 != dut.phase[0])
         fail("clk_div2 disagrees with the phase table");
-      if (clk_div4 != (dut.phase == 2'd1 || dut.phase == 2'd2))
+      if (clk_div4 != (dut.phase == 2'd1))
         fail("clk_div4 disagrees with the phase table");
     end
   end
@@ -169,9 +215,12 @@ module tb_clock_reset;
     end
     if (edges != 3)
       fail($sformatf("first ldpc_clk rise %0d edges after rst_n", edges));
+    if (!tp_clk)
+      fail("tp_clk did not restart with ldpc_clk");
   endtask
 
-  // Assert rst_n in a given phase and check that the clocks stop low
+  // Assert rst_n in a given phase, then check that the clocks stop low
+  // from the first edge that finds reset_n low
   task automatic reset_in_phase(input int phase, input int offset);
     int edges;
     do
@@ -187,11 +236,9 @@ module tb_clock_reset;
     end
     if (edges > 3)
       fail($sformatf("reset_n fell %0d edges after rst_n", edges));
-    core_edges(3);
-    #1;
-    if (ldpc_clk || tp_clk)
-      fail("divided clocks still high three edges into reset");
     if (inject == "glitch") begin
+      @(negedge clk_core);
+      #2;
       glitch = 1'b1;
       #1;
       glitch = 1'b0;
@@ -205,12 +252,32 @@ module tb_clock_reset;
     release_reset();
   endtask
 
+  // One corrupted pulse of the running clocks, for the injections that
+  // need no reset
+  task automatic corrupt_one_pulse();
+    if (inject == "width") begin
+      @(negedge ldpc_clk);
+      stretch = 1'b1;
+      #1;
+      stretch = 1'b0;
+    end
+    if (inject == "skip") begin
+      @(negedge tp_clk);
+      mask = 1'b1;
+      @(negedge tp_clk);
+      #1;
+      mask = 1'b0;
+    end
+  endtask
+
   initial begin
     // Reset from a random start state
     core_edges(8);
     release_reset();
     started = 1'b1;
     core_edges(40);
+    corrupt_one_pulse();
+    core_edges(10);
 
     // Reset in every phase, at several points of the cycle
     for (int phase = 0; phase < 4; phase++) begin
@@ -221,20 +288,25 @@ module tb_clock_reset;
       end
     end
 
-    // Scan shift: every clock is scan_clk and reset is held inactive. The
-    // switch of test_mode is static in use, so its edges are not checked.
+    // Scan shift: every clock is scan_clk, both gates are open and reset is
+    // held inactive. The switch of test_mode is static in use, so its edges
+    // are not checked.
     rst_n   = 1'b0;
     started = 1'b0;
     core_edges(2);
     test_mode = 1'b1;
+    scan_en   = 1'b1;
     repeat (20) begin
       @(posedge scan_clk);
       #(off_edge() * 2ns);
       if (clk != scan_clk || clk_div2 != scan_clk || clk_div4 != scan_clk)
-        fail("a clock does not follow scan_clk in test mode");
+        fail("a clock does not follow scan_clk in shift");
+      if (ldpc_clk != clk_div2 || tp_clk != clk_div4)
+        fail("a forwarded clock does not follow its divided clock in shift");
       if (!reset_n)
         fail("reset_n low in test mode");
     end
+    scan_en   = 1'b0;
     test_mode = 1'b0;
     core_edges(12);
     ldpc_rise = 0;

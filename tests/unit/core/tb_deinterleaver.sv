@@ -30,6 +30,7 @@ module tb_deinterleaver;
     .clk_core  (clk_core),
     .scan_clk  (1'b0),
     .test_mode (1'b0),
+    .scan_en   (1'b0),
     .rst_n     (rst_n),
     .clk       (clk),
     .clk_div2  (clk_div2),
