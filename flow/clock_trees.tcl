@@ -14,6 +14,8 @@ proc tree_sinks {net} {
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    # A buffer left without a load ends its branch
+    if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]

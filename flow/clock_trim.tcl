@@ -50,6 +50,7 @@ proc tree_roots {block} {
 proc pad_chain {iterm} {
   set chain {}
   while {1} {
+    if {[$iterm getNet] eq "NULL"} break
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} break
     set cell [$driver getInst]
@@ -65,9 +66,32 @@ proc pad_delay {cell} {
   expr {[clock_arrival $name/X] - [clock_arrival $name/A]}
 }
 
+# The resizer's buffer removal left some delay cells in place, so a cell
+# is taken out by joining its loads to its input net.
+proc remove_pad {pad} {
+  set input_net  [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $pad} continue
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input_net
+    $load setDoNotTouch $held
+  }
+  $pad setDoNotTouch 0
+  $output_net setDoNotTouch 0
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+}
+
 proc measure {block log title} {
   set trees {}
   dict for {net input} [tree_roots $block] {
+    if {$net eq "NULL"} {
+      utl::error FLW 981 "clock tree root [[$input getInst] getName] drives no net"
+    }
     set pads [pad_chain $input]
     set delays [lmap pad $pads { pad_delay $pad }]
     set latency [tree_latency $net]
@@ -78,14 +102,13 @@ proc measure {block log title} {
   return $trees
 }
 
-extract_slow $spef
-set trees [measure $block $log before]
-
 # ---------------------------------------------------------------------------
 # Target
 # ---------------------------------------------------------------------------
 # The lowest latency that every tree can reach with its own delay cells
 # taken out
+extract_slow $spef
+set trees [measure $block $log before]
 set target 0.0
 dict for {name entry} $trees {
   lassign $entry latency pads delays
@@ -109,57 +132,71 @@ dict for {master values} $type_delays {
 set pad_types [lsort -real -decreasing -index 1 $pad_types]
 
 # ---------------------------------------------------------------------------
-# Edits
+# Passes
 # ---------------------------------------------------------------------------
-global_route -start_incremental
-set removed {}
-set touched {}
-set added {}
-dict for {name entry} $trees {
-  lassign $entry latency pads delays input
-  set root [$input getInst]
-  set changes [expr {[llength $removed] + [llength $added]}]
+# A pass edits every tree that lies outside the tolerance, routes the
+# changes and measures again. A second pass mends what the cell delays of
+# the first mispredicted.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  global_route -start_incremental
+  set removed {}
+  set touched {}
+  set added {}
+  dict for {name entry} $trees {
+    lassign $entry latency pads delays input
+    set root [$input getInst]
+    set changes [expr {[llength $removed] + [llength $added]}]
 
-  # Late tree: take delay cells out, longest first
-  set ranked [lsort -real -decreasing -index 1 [lmap pad $pads delay $delays { list $pad $delay }]]
-  foreach item $ranked {
-    lassign $item pad delay
-    if {$latency - $target <= $tolerance} break
-    if {$latency - $delay < $target - $tolerance} continue
-    lappend removed [$pad getName]
-    set latency [expr {$latency - $delay}]
-    puts $log [format "remove   %-45s %s (%.3f ns)" $name [$pad getName] $delay]
-  }
+    # Late tree: take delay cells out, longest first, without passing below
+    # the target. If it is still late, the shortest cell left goes too, and
+    # the tree is filled up again below.
+    set ranked [lsort -real -decreasing -index 1 [lmap pad $pads delay $delays { list $pad $delay }]]
+    set kept {}
+    foreach item $ranked {
+      lassign $item pad delay
+      if {$latency - $target > $tolerance && $latency - $delay >= $target - $tolerance} {
+        lappend removed [$pad getName]
+        set latency [expr {$latency - $delay}]
+        puts $log [format "remove   %-45s %s (%.3f ns)" $name [$pad getName] $delay]
+      } else {
+        lappend kept $item
+      }
+    }
+    if {$latency - $target > $tolerance && [llength $kept]} {
+      lassign [lindex $kept end] pad delay
+      lappend removed [$pad getName]
+      set latency [expr {$latency - $delay}]
+      puts $log [format "remove   %-45s %s (%.3f ns)" $name [$pad getName] $delay]
+    }
 
-  # Early tree: add delay cells, longest first
-  set location [$root getLocation]
-  foreach item $pad_types {
-    lassign $item master delay
-    while {$target - $latency > $tolerance && $latency + $delay <= $target + $tolerance} {
-      set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins [$root getName]/[[$input getMTerm] getName]] \
-        -location [lmap value $location { ord::dbu_to_microns $value }] -buffer_name clock_pad -net_name clock_pad_net]
-      set_dont_touch $buffer
-      lappend added [get_full_name $buffer]
-      set latency [expr {$latency + $delay}]
-      puts $log [format "add      %-45s %s %s (%.3f ns)" $name [get_full_name $buffer] $master $delay]
+    # Early tree: add delay cells, longest first
+    set location [lmap value [$root getLocation] { ord::dbu_to_microns $value }]
+    foreach item $pad_types {
+      lassign $item master delay
+      while {$target - $latency > $tolerance && $latency + $delay <= $target + $tolerance} {
+        set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins [$root getName]/[[$input getMTerm] getName]] \
+          -location $location -buffer_name clock_pad -net_name clock_pad_net]
+        set_dont_touch $buffer
+        lappend added [get_full_name $buffer]
+        set latency [expr {$latency + $delay}]
+        puts $log [format "add      %-45s %s %s (%.3f ns)" $name [get_full_name $buffer] $master $delay]
+      }
+    }
+    if {[llength $removed] + [llength $added] > $changes} {
+      lappend touched $input
     }
   }
-  if {[llength $removed] + [llength $added] > $changes} {
-    lappend touched $input
+
+  if {![llength $removed] && ![llength $added]} {
+    global_route -end_incremental
+    puts $log "pass $pass: no tree needed a change"
+    break
   }
-}
 
-foreach name $removed {
-  unset_dont_touch [get_cells $name]
-}
-if {[llength $removed]} {
-  remove_buffers {*}$removed
-}
+  foreach name $removed {
+    remove_pad [$block findInst $name]
+  }
 
-# ---------------------------------------------------------------------------
-# Placement and routing of the changes
-# ---------------------------------------------------------------------------
-if {[llength $removed] || [llength $added]} {
   # Only the new cells move
   set locked {}
   foreach inst [$block getInsts] {
@@ -174,7 +211,7 @@ if {[llength $removed] || [llength $added]} {
     $inst setPlacementStatus PLACED
   }
 
-  # Every net from a spine cell down to a tree root may have changed
+  # Every net from a spine cell down to a changed tree root is routed again
   set rerouted {}
   foreach input $touched {
     set iterm $input
@@ -191,12 +228,9 @@ if {[llength $removed] || [llength $added]} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_trim_drc.rpt -verbose 0
-  puts $log "removed [llength $removed], added [llength $added] delay cells, [llength $rerouted] nets routed again"
+  puts $log "pass $pass: removed [llength $removed], added [llength $added] delay cells, [llength $rerouted] nets routed again"
 
   extract_slow $spef
-  measure $block $log after
-} else {
-  global_route -end_incremental
-  puts $log "no tree needed a change"
+  set trees [measure $block $log "pass $pass"]
 }
 close $log
