@@ -116,6 +116,12 @@ began on the edge where the synchronized reset falls is completed, so
 ``ldpc_clk`` and ``tp_clk`` stop low on a ``clk_core`` edge without a short
 pulse. They never rise in reset, and restart together at phase 0.
 
+At power-on the synchronizer is unknown until two ``clk_core`` edges have
+sampled ``rst_n`` low, so ``ldpc_clk`` and ``tp_clk`` can pulse on the first
+two edges after ``clk_core`` starts, while the port outputs still hold
+their power-up values. The neighbouring blocks must stay in reset until
+3 ``clk_core`` edges after ``clk_core`` starts with ``rst_n`` low.
+
 The block has one reset. A reset of one clock domain alone cannot occur.
 
 .. table:: Reset timing

@@ -50,16 +50,16 @@ synchronizers stand behind the wrappers ``bank_sram``, ``clock_gate``,
 ``clock_mux`` and ``reset_sync``. The units are listed below with their cell
 counts from the synthesis of the netlist that runs place_07 to route_03
 placed (73,072 cells, 11,388 registers), and with the estimates made before
-the first synthesis.
+the first synthesis. The ``clock_reset`` count is that of the gated divided
+clocks (route_07), which replaced two dividers and two clock muxes.
 
 .. table:: Units
 
    ===================== ===== ===================================================== ============ ======= ==========
    Module                Count Function                                              Clock        Cells   Estimate
    ===================== ===== ===================================================== ============ ======= ==========
-   ``clock_reset``       1     clock muxes, reset synchronizer, phase count          clk_core,    20      100
-                                                                                     scan_clk
-   ``clock_divider``     2     divide by 2 and by 4, each placed beside its port     clk_core     (above) (above)
+   ``clock_reset``       1     clock mux, reset synchronizer, phase count and the    clk_core,    7       100
+                               two divided-clock gates                               scan_clk
    ``phase_clock_gates`` 1     the three clock gates of the decode and parse phases  clk_core     18      none
    ``ldpc_port``         1     input registers, two-entry skid buffer,               clk_div2     74      300
                                ``ldpc_ready``
@@ -280,6 +280,16 @@ and forwarded clocks stay low and never rise in reset. After release both
 first rise together, in phase 0. A reset therefore only lengthens a low
 time, and every high pulse of ``ldpc_clk`` and ``tp_clk`` is one
 ``clk_core`` high phase.
+
+At power-on the synchronizer holds no known value until two ``clk_core``
+edges have sampled ``rst_n`` low, so a divided clock can pulse on the first
+two edges after ``clk_core`` starts, even with ``rst_n`` low, and the port
+outputs hold their power-up values until the third. The LDPC decoder and
+the host must therefore stay in reset until 3 ``clk_core`` edges after
+``clk_core`` starts with ``rst_n`` low. The synchronizer keeps no
+asynchronous clear, because an asynchronous fall of a gate enable close to
+a rising ``clk_core`` edge could violate the gate latch's setup and cut a
+pulse.
 
 The minimum low time of ``rst_n`` is 8 ``clk_core`` cycles. A fall of
 ``rst_n`` that lands in the first stage's setup window can resolve one edge
@@ -647,9 +657,9 @@ place_03_wire_rc).
    north channel 2,913 x 867   slices of B0 to B7, the lane, ``rs_erasure``,   0.597      about 24%
                                ``rs_scheduler``, reset synchronizer
    south channel 2,913 x 239   slice of B8, parser, FIFO control, transport    0.093      about 15%
-                               port and the ``clk_div4`` divider
-   west strip    399 x 2,356   LDPC port and the ``clk_div2`` divider,         n/a        n/a
-                               deinterleaver, configuration, ``clk_core`` mux
+                               port
+   west strip    399 x 2,356   LDPC port, deinterleaver, configuration,        n/a        n/a
+                               ``clk_core`` mux
    ============= ============= =============================================== ========== =========
 
 The fill counts the rows inside the keep-outs, for example
@@ -676,10 +686,10 @@ its cells' area.
    ================== ================================================ ==================================
    ``slice_0`` to     the bank's ``bank_slice``                        along the bank's data pins
    ``slice_8``
-   ``ldpc_port``      ``ldpc_port``, ``clk_div2`` divider and its mux  west edge, at the LDPC pins
+   ``ldpc_port``      ``ldpc_port``                                    west edge, at the LDPC pins
    ``writer``         ``deinterleaver``, ``config_regs``               west strip, beside the LDPC port
-   ``transport_port`` ``transport_port``, ``clk_div4`` divider and     east edge, mouth of the south
-                      its mux                                          channel
+   ``transport_port`` ``transport_port``                               east edge, mouth of the south
+                                                                       channel
    ``clock_core``     ``clk_core`` mux                                 at the clock pin
    ``reset``          reset synchronizer and the gate that holds the   middle of the north channel
                       reset off in test mode
@@ -702,7 +712,7 @@ choice made before routing, and only extraction after routing confirms it.
 The fences cost 21% of wire length and 0.13 ns against a run without them
 (place_06n). They are kept, because they hold each slice beside its data
 pins for the half-cycle read path and the 27.6 fF load limit of ``dout0``,
-and each port beside its pins and its divider.
+and each port beside its pins.
 
 Global routing leaves no edge above its capacity (run route_03). The
 tightest place is the gap between B4 and B5, at 117% of the adjusted
@@ -757,9 +767,10 @@ about 1 mm costs about 0.5 ns. Each sink is joined to its nearest tap, and
 the tree builder builds only below the taps.
 
 The three phase clock gates of section 10 are copied once for each tap under
-which their registers lie (3, 4 and 3 copies), and each copy stands beside
-its spine cell. No branch therefore passes more than one clock gate.
-``clk_core`` carries no delay added to match the dividers. The stage budget
+which their registers lie (3, 2 and 6 copies on route_07, as placement
+puts them), and each copy stands beside its spine cell. No branch therefore
+passes more than one clock gate. ``clk_core`` carries no added delay. The
+stage budget
 set as the design target for the far sinks at ss is given below, with the
 measured result.
 
@@ -934,12 +945,14 @@ enters through the synchronizer.
 10.1 Scan
 ---------
 
-Every flop is a scan flop, the dividers, port registers and reset
+Every flop is a scan flop, the phase count, port registers and reset
 synchronizer included. The SRAMs are not in the chains. There are 16 chains,
-stitched by location after global placement and grouped by clock branch,
-with a lockup latch where a chain passes from one branch to another. No
-chain ends on a synchronizer's first stage. On run place_06 the chains held
-11,360 scan flops, 710 to a chain, with 2 lockup latches.
+stitched by location after global placement. The stitch script groups the
+flops by clock branch and puts a lockup latch where a chain passes from one
+branch to another, but with the gated divided clocks every flop hangs
+below the one clock mux, so the chains form one branch and need no latch.
+No chain ends on a synchronizer's first stage. On run route_07 the chains
+held 11,392 scan flops, up to 712 to a chain, with no lockup latch.
 
 10.2 Phase clock gates
 ----------------------

@@ -77,10 +77,9 @@ foreach inst [$block getInsts] {
   dict lappend flops $root $inst
 }
 
-# Branches run west to east, so that the divided-clock branches at the
-# edges start and end the string of chains. Within a branch the flops are
-# taken in north-south bands from west to east, so that the string reaches
-# the east edge where the next branch begins.
+# Branches run west to east by the mean position of their flops. Within a
+# branch the flops are taken in north-south bands from west to east, so
+# that the string reaches the east edge where the next branch begins.
 set ranked {}
 dict for {root members} $flops {
   set sum 0
