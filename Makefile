@@ -193,6 +193,7 @@ include tools/flow.mk
 -include scripts/checks.mk
 include tb/bench.mk
 -include tools/sim.mk
+include tests/lanes.mk
 -include model/murphi/model.mk
 
 # Every target runs, even after a failure, and the last line counts them

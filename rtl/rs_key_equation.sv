@@ -132,19 +132,25 @@ module rs_key_equation
           end
         end
 
+        // A row with zero syndromes still runs the iterations, with key_skip
+        // set, so that every row of a frame holds the stage equally long. A
+        // short first row let the search start early, and the lane's next
+        // row then reached the search late.
         CHECK: begin
-          if (syndromes_zero) begin
+          if (erase_count > 8'(parity)) begin
             state      <= HOLD;
             key_skip   <= 1'b1;
-            key_degree <= 7'd0;
-          end else if (erase_count > 8'(parity)) begin
-            state      <= HOLD;
-            key_skip   <= 1'b1;
-            key_failed <= 1'b1;
-          end else if (erase_count == 8'(parity)) begin
-            state <= EVALUATOR;
+            key_failed <= !syndromes_zero;
+            if (syndromes_zero)
+              key_degree <= 7'd0;
           end else begin
-            state <= ADVANCE;
+            key_skip <= syndromes_zero;
+            if (syndromes_zero)
+              key_degree <= 7'd0;
+            if (erase_count == 8'(parity))
+              state <= EVALUATOR;
+            else
+              state <= ADVANCE;
           end
         end
 
@@ -179,8 +185,8 @@ module rs_key_equation
           step <= step + 7'd1;
           if (step == parity + 7'd1) begin
             state      <= HOLD;
-            key_skip   <= capacity_exceeded;
-            key_failed <= capacity_exceeded;
+            key_skip   <= key_skip || capacity_exceeded;
+            key_failed <= !key_skip && capacity_exceeded;
           end
         end
 

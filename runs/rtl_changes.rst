@@ -29,3 +29,20 @@ after the last of them. The table below lists the changes.
 No change was needed for scan, the clock tree or routing. The trunk copies
 the three clock gates per tap in the layout, and equivalence checking proves
 the copies against the RTL's gates (run record equiv_01).
+
+After RTL freeze the RTL changed for the clock generation (review case C5
+and the pending rows on clock skew, run record clock_02_gated) and once
+more for the row interval. The row interval change is listed below with
+the run record that gives the failing runs and their figures.
+
+.. table:: RTL changes after RTL freeze
+
+   ======================== ========== =============================================================
+   Change                   Record     Reason
+   ======================== ========== =============================================================
+   full key equation on     lanes_01   ``workload`` with two lanes gave ``bench_row_cycles`` 276,
+   rows with zero                      and 329 with three, over 256, and ``short_frames`` with one
+   syndromes                           lane gave 274 in its status units: a row with zero
+                                       syndromes left ``rs_key_equation`` after 2 cycles instead
+                                       of 197, so its lane's next row reached the search late
+   ======================== ========== =============================================================
