@@ -44,11 +44,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, clock gate test enables and chains are added in layout, after synthesis"
 
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock branch to another"
-
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
