@@ -8,6 +8,10 @@ GATESYN       ?= gatesyn
 LAYPNR        ?= laypnr
 EQCHECK       ?= eqcheck
 
+# Commands under the names that the project's own scripts use
+ROUTER        ?= $(LAYPNR)
+TIMING_SHELL  ?= $(LAYPNR)
+
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
                  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* \
                  sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
