@@ -150,8 +150,8 @@ early: place
 
 check-floorplan: place
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) CHECKED_DEF=$(PLACED_DEF) \
-	CHAINS_FILE=$(REPORTS)/scan_chains.tsv FLOW_CONFIG=flow/config.mk \
-	openroad -exit scripts/check_floorplan.tcl
+	FLOW_CONFIG=flow/config.mk \
+	$(TIMING_SHELL) -exit scripts/check_floorplan.tcl
 
 equivalence: equiv-check
 
@@ -174,13 +174,50 @@ SIGNOFF_OUT  ?= build/signoff_full
 # a miss that the pending list does not hold.
 SIGNOFF_CHECKS ?=
 
-signoff: gds
+# The release run judges the layout, its feed points and the hand-off views
+# as built here. SIGNOFF_FLAGS may add --record.
+SIGNOFF_FLAGS ?=
+
+signoff: gds power-sources views
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP).toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+# Setup and hold repair on the routed database at both corners, with the
+# sign-off run's parasitics where they are newer than the database
+ECO_WORK         ?= $(FLOW_WORK)/eco
+ECO_INPUT        ?= $(RESULTS)/6_final.odb
+ECO_SPEF_DIR     ?= $(SIGNOFF_OUT)/parasitics
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 0
+ECO_THREADS      ?= 4
+ECO_RULES_DIR    := $(PDK_ROOT)/sky130A/libs.tech/openlane
+ECO_FILL_CELLS   := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+ECO_DONT_USE     := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+.PHONY: eco
+eco: $(ECO_INPUT) $(SRAM_LIB) flow/eco.tcl
+	@mkdir -p $(ECO_WORK)
+	ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_WORK=$(abspath $(ECO_WORK)) ECO_LOG=$(abspath $(ECO_WORK))/eco.log \
+	ECO_ODB=$(abspath $(ECO_WORK))/6_eco.odb ECO_DEF=$(abspath $(ECO_WORK))/6_eco.def \
+	ECO_CORNERS="ss_100C_1v60 ff_n40C_1v95" \
+	ECO_LIBS_ss_100C_1v60="$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)" \
+	ECO_LIBS_ff_n40C_1v95="$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
+	ECO_RC_RULES_ss_100C_1v60=$(ECO_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	ECO_RC_RULES_ff_n40C_1v95=$(ECO_RULES_DIR)/rules.openrcx.sky130A.min.calibre \
+	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_SDC=$(FUNC_SDC) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PATTERN="sky130_fd_sc_hd__fill_*" ECO_DONT_USE="$(ECO_DONT_USE)" \
+	FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	$(ROUTER) -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_WORK)/eco.run.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/eco.run.log; exit 1; }
+	@cat $(ECO_WORK)/eco.log
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -191,6 +228,8 @@ CI_TARGETS += route-check early check-floorplan equivalence
 
 include tools/flow.mk
 -include scripts/checks.mk
+include scripts/power.mk
+include scripts/views.mk
 include tb/bench.mk
 -include tools/sim.mk
 include tests/lanes.mk

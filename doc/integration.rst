@@ -220,17 +220,108 @@ every flop of the block, and no SRAM. ``rst_n``, ``test_mode`` and
 6. Power
 ========
 
+6.1 Feed points
+---------------
+
 The supply nets are ``VDD`` and ``VSS``. The block's power pins are its met5
-straps, which run east-west across the block, with met4 straps running
-north-south below them. The chip grid connects to the met5 straps from
-above.
+straps, 1.6 um wide, which run east-west across the whole core with VDD and
+VSS alternating every 13.6 um. Met4 straps run north-south below them. The
+chip grid uses the same two layers and has none above them, so it can reach
+a strap only at its two ends, on the west and east edges of the block. The
+straps of run route_06 are given below.
+
+.. table:: Met5 straps and feed points, run route_06
+
+   ====== ====== ==================== ============ ============ ===========
+   Net    Straps First and last       West ends    East ends    Feed points
+                 centre, y (um)       reachable    reachable
+   ====== ====== ==================== ============ ============ ===========
+   VDD    86     46.24 to 2,358.24    86           86           172
+   VSS    87     32.64 to 2,371.84    86           87           173
+   ====== ====== ==================== ============ ============ ===========
+
+Every strap runs from x = 19.32 um to x = 3,331.32 um, the edges of the
+core. Its ends therefore lie 19.32 um inside the west die edge and 19.68 um
+inside the east one, and the chip's met5 must run that far into the block's
+outline to join them. The chip is assumed to join each strap at both ends
+and nowhere else. One end cannot be joined. The router took ``rst_n`` on
+met5 at x = 2.19 um, from y = 822.52 to 824.13 um, across the path of the
+west end of the VSS strap at y = 821.44 um, so that end is not counted. This
+leaves 345 feed points, 172 on the west edge and 173 on the east edge, each
+a 1.6 um square at the end of its strap. The points are written by
+``make power-sources`` from the final DEF into the file that the sign-off
+configuration includes, and the script lists any end that it leaves out.
+
+6.2 Static drop
+---------------
 
 The block holds its static IR drop to 3% of the supply on each rail,
-counted from its met5 pins, with each SRAM counted at 8 mW. The block is one
-level, so this whole share is its own. Drops in the chip grid above it add
-to it and must be budgeted by the chip.
+counted from the feed points above, with each SRAM counted at 8 mW. The
+drops below were measured by the sign-off IR check alone on the layout of
+run route_06, at the power of its workload run (181.2 mW at tt_025C_1v80,
+132.0 mW of it in the SRAMs). The SRAM power rests on the typical Liberty
+view and the 8 mW figure, so every drop here is an estimate.
 
-7. Hand-off views
+.. table:: Static IR drop, run route_06
+
+   ================================ ================= =================
+   Feed points                      VDD               VSS
+   ================================ ================= =================
+   both ends of each strap          8.24 mV (0.46%)   8.01 mV (0.44%)
+   west ends only                   28.8 mV (1.60%)   27.1 mV (1.51%)
+   each met5 pin along its length   0.955 mV (0.05%)  0.982 mV (0.05%)
+   ================================ ================= =================
+
+The first row is the assumption above, with 345 points. The second fed
+all 173 west ends, the one that ``rst_n`` blocks included. The third is
+the full sign-off run of route_06, which fed every met5 pin shape along its
+whole length.
+
+The worst points lie on the SRAMs. With both ends fed they are at
+x = 1,503 um on the FIFO F0 (VDD) and the bank B1 (VSS). With the west ends
+alone both lie on the FIFO F2 at x = 2,990 um. Both edges are needed to
+keep the block's share small. The block is one level, so the whole 3% is
+its own, but drops in the chip grid up to the strap ends add to it. With
+both ends fed, about 2.5% of the supply is left for the chip's share if the
+whole path is to stay within 3%.
+
+7. SRAM antenna model
+=====================
+
+The kit's LEF of ``sky130_sram_2kbyte_1rw1r_32x512_8`` states no antenna
+data, so an antenna check that reads it judges no net into an SRAM. The
+flow and sign-off therefore read a run-time copy of that LEF in which every
+input pin has an antenna gate area of 0.06 um2 (the Makefile's rule for the
+SRAM LEF).
+
+The real gate area behind each pin was read from the kit's SPICE netlist of
+the macro, which is extracted from its layout. Each data, mask, address,
+chip select and write enable input drives only the D input of one input flop
+(``sky130_fd_bd_sram__openram_dff``), whose first stage is one nfet and one
+pfet. Each clock input drives one inverter. No input reaches a diffusion, so
+the pins have no diode inside the macro. The figures are given below.
+
+.. table:: Gate area behind the SRAM inputs
+
+   ====================== ===== ====================== ============
+   Pins                   Count Gate W (um),           Gate area
+                                L = 0.15 um            (um2)
+   ====================== ===== ====================== ============
+   data and control       57    nfet 1.0, pfet 3.0     0.600
+   clocks                 2     nfet 0.36, pfet 1.12   0.222
+   ====================== ===== ====================== ============
+
+The first row holds ``din0``, ``wmask0``, ``addr0``, ``addr1``, ``csb0``,
+``csb1`` and ``web0``, and the second ``clk0`` and ``clk1``.
+
+The antenna ratio divides the connected metal area by the gate area, so
+0.06 um2 makes the check 10 times stricter than the real gate on the 57
+inputs and 3.7 times stricter on the clocks. The figure is kept. The wiring
+inside the macro from each pin to its flop is stated in neither LEF and is
+not counted. The factor of 3.7 or more leaves room for it, but that wiring
+has not been measured.
+
+8. Hand-off views
 =================
 
 The Makefile is to build the views below from a clean checkout. Every
@@ -255,7 +346,7 @@ build target yet, and no target collects the views for hand-off.
 The timing reports of the sign-off run and this document's pin order are
 handed over with them.
 
-8. Status
+9. Status
 =========
 
 The block is not signed off. The RTL holds one RS lane, and the ten

@@ -19,11 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ---------------------------------------------------------------------------
 # met1 rails, met4 straps north-south, met5 straps east-west; the met5
-# straps are the block's supply pins.
+# straps are the block's supply pins. The chip grid uses the same two
+# layers and can join a strap only at its ends, so the met5 straps run out
+# to the west and east die edges.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
+add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

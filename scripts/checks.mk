@@ -34,7 +34,7 @@ SCAN_MODELS  := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
 $(SCAN_DIR)/netlist.v: $(CHECK_DEF) scripts/scan_shift/netlist.tcl
 	@mkdir -p $(@D)
 	CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF=$(CHECK_DEF) SCAN_NETLIST=$@ \
-	  openroad -exit -no_init -threads 1 scripts/scan_shift/netlist.tcl > $@.log 2>&1 \
+	  $(TIMING_SHELL) -exit -no_init -threads 1 scripts/scan_shift/netlist.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 
 # Event-driven simulation with the kit's unit delay on every flop, so that
@@ -67,7 +67,8 @@ CHECK_SDC_func  ?= constraints/func.sdc
 CHECK_SDC_shift ?= constraints/shift.sdc
 CHECK_CELL_LIB   = $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib
 
-# One openroad session for a mode and corner, named MODE.CORNER.rpt
+# One session for a mode and corner, named MODE.CORNER.rpt. The command,
+# TIMING_SHELL, comes from the tools' make include.
 define timing_session
 	@rm -f $@ $(@:.rpt=.status)
 	@mkdir -p $(@D)
@@ -75,7 +76,7 @@ define timing_session
 	  CHECK_SPEF=$(CHECK_SPEF_DIR)/$(2).spef CHECK_WIRE_RC=flow/wire_rc.tcl \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd CHECK_SDC=$(CHECK_SDC_$(1)) CHECK_MODE=$(1) \
 	  CHECK_CORNER=$(2) CHECK_TREE=$(CHECK_TREE) CHECK_WORK=$(@D) CHECK_REPORT=$@ \
-	  openroad -exit -no_init -threads 1 $(3) > $(@:.rpt=.log) 2>&1; echo $$? > $(@:.rpt=.status)
+	  $(TIMING_SHELL) -exit -no_init -threads 1 $(3) > $(@:.rpt=.log) 2>&1; echo $$? > $(@:.rpt=.status)
 endef
 
 # Every report in full, then one line each. A session fails on a miss that

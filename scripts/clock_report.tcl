@@ -39,12 +39,20 @@ dict for {pin entry} $clock_sinks {
   }
 }
 
+# Each forwarded clock port carries its own generated clock, whose latency
+# is the arrival of the divided clock there, or of scan_clk in shift.
+set forwarded {ldpc_clk clk_div2 tp_clk clk_div4}
+
 set derated {}
 dict for {key pins} $rows {
   lassign $key tree clock
   foreach pin $pins {
     dict set derated $clock $pin [clock_latency $pin $clock]
   }
+}
+set port_derated {}
+foreach {port tree} $forwarded {
+  dict set port_derated $port [port_latency $port $port]
 }
 
 unset_timing_derate
@@ -99,33 +107,37 @@ puts $report ""
 # ---------------------------------------------------------------------------
 # The forwarded clocks deliver the divided clocks to the neighbouring
 # blocks, so their pins are held to the divided clocks' insertion limit.
-puts $report "Table 2: latency at the forwarded clock ports (ns)"
-puts $report [format "%-9s %-9s %9s %8s %6s  %s" Port Tree Insertion Derated Limit Result]
-# Each port carries its own generated clock, whose latency is the arrival
-# of the divided clock, or of scan_clk in shift.
-foreach {port tree} {ldpc_clk clk_div2 tp_clk clk_div4} {
-  set clock $port
-  set_timing_derate -early 0.95 -cell_delay
-  set_timing_derate -late  1.05 -cell_delay
-  set_timing_derate -early 0.95 -net_delay
-  set_timing_derate -late  1.05 -net_delay
-  set late [port_latency $port $clock]
-  unset_timing_derate
-  set value [port_latency $port $clock]
+puts $report "Table 2: latency and high time at the forwarded clock ports (ns)"
+puts $report [format "%-9s %-9s %9s %8s %6s %9s  %s" Port Tree Insertion Derated Limit "High time" Result]
+set half_period [expr {[sta::time_sta_ui [lindex [[lindex [get_clocks ldpc_clk] 0] waveform] 1]]}]
+set port_nominal {}
+foreach {port tree} $forwarded {
+  set value [port_latency $port $port]
+  set high [expr {$half_period + [port_latency $port $port fall] - $value}]
+  dict set port_nominal $port $value
   set limit [dict get $insertion_limit $tree]
   set result pass
   if {$value > $limit} {
     set result FAIL
     lappend misses "insertion_$port insertion at port $port is [format %.3f $value] ns"
   }
-  puts $report [format "%-9s %-9s %9.3f %8.3f %6.2f  %s" $port $tree $value $late $limit $result]
+  puts $report [format "%-9s %-9s %9.3f %8.3f %6.2f %9.3f  %s" $port $tree $value [dict get $port_derated $port] \
+                  $limit $high $result]
 }
-puts $report "Derated applies the constraints' 5% late derate to cells and wires."
+puts $report "High time is the port's high phase without derates: the clk_core high phase less the rise and"
+puts $report "plus the fall latency. The ports join the domain skew below."
 puts $report ""
 
 # ---------------------------------------------------------------------------
 # Skew within each domain
 # ---------------------------------------------------------------------------
+# The forwarded clock ports count with the registers of their domain
+foreach {port tree} $forwarded {
+  set domain [expr {$mode eq "func" ? $tree : "scan_clk"}]
+  if {[dict exists $nominal $domain]} {
+    dict set nominal $domain port:$port [dict get $port_nominal $port]
+  }
+}
 puts $report "Table 3: skew within each clock domain, without derates (ns)"
 puts $report [format "%-9s %6s %8s %8s %7s %6s  %s" Clock Sinks Earliest Latest Skew Limit Result]
 dict for {clock pins} $nominal {

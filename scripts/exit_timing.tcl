@@ -68,6 +68,17 @@ foreach launch $clocks {
 puts $report "No timed path: [join $empty {, }]."
 puts $report ""
 
+# The crossings that the RTL holds must be timed in the functional mode, so
+# a pair left without a path is a miss and not a pass
+if {$mode eq "func"} {
+  foreach pair {{clk_core clk_div2} {clk_div2 clk_core} {clk_core clk_div4} {clk_div4 clk_core}} {
+    lassign $pair launch capture
+    if {"$launch to $capture" in $empty} {
+      lappend misses "untimed_${launch}_$capture no timed path from $launch to $capture"
+    }
+  }
+}
+
 # A mode without a single timed path was read wrongly
 if {[llength $empty] == [llength $clocks] * [llength $clocks]} {
   error "no timed path between any two clocks"

@@ -199,14 +199,21 @@ proc clock_latency {pin clock} {
   expr {$late - $edge}
 }
 
-# Late latency of the clock's rising edge at an output port, in ns
-proc port_latency {port clock} {
+# Late latency of the clock's rising or falling edge at an output port, in ns
+proc port_latency {port clock {edge rise}} {
   sta::with_output_to_variable text [list report_arrival -digits 4 [get_ports $port]]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no rising edge of $clock reaches port $port"
+  if {$edge eq "rise"} {
+    set pattern "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)"
+    set index 0
+  } else {
+    set pattern "\\($clock v\\) r \[-0-9.:\]+ f (\[-0-9.\]+):(\[-0-9.\]+)"
+    set index 1
   }
-  set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
-  expr {$late - $edge}
+  if {![regexp $pattern $text -> early late]} {
+    error "no $edge edge of $clock reaches port $port"
+  }
+  set time [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] $index]]
+  expr {$late - $time}
 }
 
 # ---------------------------------------------------------------------------

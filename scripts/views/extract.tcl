@@ -1,0 +1,18 @@
+# ===========================================================================
+# extract.tcl : parasitics of the final layout at one corner
+# ===========================================================================
+
+foreach lef $::env(VIEWS_LEFS) {
+  read_lef $lef
+}
+read_def $::env(VIEWS_DEF)
+
+# The platform LEF leaves every cut at 0 ohm. The kit's values are set, as
+# sign-off's own extraction does, so that both give the same file.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES)
+write_spef $::env(VIEWS_SPEF_OUT)
