@@ -14,7 +14,7 @@ The architecture was reviewed before design work began, from the
 requirements and the architecture alone. Concrete cases were worked through
 it step by step, and only faults that a case could show were kept. Each was
 fixed in the design, and the Weathervane-DMX design specification carries
-the fix. A cover marked planned does not exist yet. The ten testbench runs
+the fix. A cover marked planned does not exist yet. The twelve testbench runs
 named below pass on the current RTL, which has one RS lane. Layout figures
 come from the flow's own extraction and not yet from the sign-off run. The
 findings are listed below.
@@ -201,16 +201,19 @@ review. The cases they answer are listed below, with the same columns.
        clock. The RTL holds the qualifiers ``div2_edge`` and ``div4_edge``,
        and the crossing units assert the rule.
      - the phase-rule assertions in ``deinterleaver`` and
-       ``transport_port``, active in the ten testbench runs, which pass
+       ``transport_port``, active in the twelve testbench runs, which pass.
+       With the gated divided clocks of D1 to D10 the race itself is gone
+       (D3), and the rule stays
    * - C2
      - An asynchronous assertion of reset reaching the divider D inputs can
        make a runt or metastable divided clock.
      - serious
      - ``rst_n`` passes a two-stage ``clk_core`` synchronizer on both edges,
-       without asynchronous clear, and the dividers and all resets are
-       driven from its output. ``clk_core`` runs during reset.
+       without asynchronous clear, and all resets and the divided-clock
+       gate enables are driven from its output. ``clk_core`` runs during
+       reset.
      - the ``reset_phases`` testbench run with its checks on forwarded
-       clock pulse widths, which passes
+       clock pulse widths, which passes (run record verification_02)
    * - C3
      - A unit larger than its 2,048-byte FIFO could hang the block if the
        transport port waited for whole units.
@@ -235,16 +238,154 @@ review. The cases they answer are listed below, with the same columns.
      - Dividers at the southwest corner cannot meet both the ``clk_core``
        skew limit and the insertion limit of the divided clocks.
      - serious
-     - Each divider and its mux are placed beside their port, on a tap of
-       their own that is balanced about 0.95 ns earlier than the other
-       ``clk_core`` sinks. Both dividers are released on the same edge.
-     - the project's clock report on route_06 at ss: ``clk_div2`` registers
-       at 4.71 ns, ``clk_div4`` at 4.24 ns, crossing skew 0.50 ns, all met.
-       The divider flops lead the other ``clk_core`` registers by about
-       1.2 ns, not the planned 0.5 ns, so skew within ``scan_clk`` in shift
-       mode is 1.31 ns. Both stay open in the pending list
+     - First, each divider and its mux were placed beside their port, on a
+       tap balanced about 0.95 ns early. On route_06 the divider flops then
+       led the other ``clk_core`` registers by about 1.2 ns, and skew within
+       ``scan_clk`` in shift was 1.31 ns. The divided clocks are now made by
+       clock gates at the taps (section 3), so no flop stands in a clock
+       path.
+     - the project's clock report on route_09 at ss and ff in both modes:
+       skew within ``clk_core`` 0.43 ns, within ``scan_clk`` 0.45 ns,
+       crossing skew at most 0.29 ns, all met
 
-3. Changes without a review
+3. Review of the clock generation change
+=======================================
+
+The divided clocks were changed from divider flops and clock muxes to clock
+gates at the taps, enabled by the phase count (Weathervane-DMX design
+specification, sections 4 and 7). A first reading of the change gave D1 to
+D4. With the structure worked out in RTL, constraints and flow scripts,
+and before its layout was judged, a reviewer with no part in it was given
+the requirements, the specification's clock sections and that detail, and
+worked cases through it: gate enable timing at both corners and at the
+nearest and farthest tap, minimum pulse width, reset entry and release,
+the simulation race, shift mode, and the timing definitions and
+exceptions. That reading gave D5 to D10, all minor. Its layout figures came
+from a clock-tree database with wires estimated from placement. The
+findings are listed below.
+
+.. list-table:: Findings D1 to D10
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The phase count is held at 0 in reset, where both ``div2_edge`` and
+       ``div4_edge`` are 1, so gates enabled by the bare qualifiers pass
+       every ``clk_core`` pulse, and ``ldpc_clk`` and ``tp_clk`` run at
+       108 MHz for the whole reset.
+     - serious
+     - Each enable is its qualifier ANDed with the internal reset, a
+       single-cycle ``clk_core`` path into the gate latch. The forwarded
+       clocks stop low from the first edge of internal reset, never rise in
+       reset, and first rise 3 edges after the first edge that samples
+       ``rst_n`` high.
+     - the ``reset_phases`` and ``mid_reset`` runs with the forwarded-clock
+       checks, which fail on an RTL copy without the reset term (run record
+       verification_02). Gate enable setup on route_09 is part of the
+       sign-off slack check
+   * - D2
+     - A 50% forwarded clock from a divider flop lands 1.35 ns after the
+       flop's clock pin, so it can meet neither the 5.0 ns insertion limit
+       nor the 0.6 ns skew within its domain on any tap.
+     - serious
+     - The forwarded clocks are leaves of the gated trees beside their port
+       registers.
+     - the clock report on route_09: ``ldpc_clk`` at 4.17 ns and ``tp_clk``
+       at 4.24 ns at ss (4.37 and 4.45 ns with the late derate), within
+       0.29 and 0.33 ns of their registers
+   * - D3
+     - A divider-flop forwarded clock rises after the non-blocking updates
+       of its edge, so a testbench sampling at that edge sees ``ldpc_ready``
+       one cycle early.
+     - minor
+     - None needed with gated clocks, which rise in the same simulation
+       step as ``clk``.
+     - the testbench's port monitors and phase-rule assertions in the
+       twelve runs, which pass
+   * - D4
+     - Gated forwarded clocks are high for one ``clk_core`` high phase, 25%
+       and 12.5% of their periods, while the datasheet, the integration
+       notes, the phase table and the reset checks stated half the period.
+     - minor
+     - Documents and checks rewritten to one ``clk_core`` high phase. The
+       neighbouring blocks use the rising edge only.
+     - the ``reset_phases`` run's pulse-width checks, and the clock
+       report's high time at the ports on route_09 (4.99 and 4.88 ns at
+       ss, 4.71 and 4.70 ns at ff)
+   * - D5
+     - Each forwarded clock pin sits behind the port's output buffer and
+       its wire, about 0.27 ns at ss after its registers, while the
+       specification said the port saw the registers' tree depth.
+     - minor
+     - The specification states the offset, and the clock report counts
+       the ports in their domain's skew and insertion.
+     - the clock report on route_09 (ports 0.29 and 0.33 ns after their
+       registers at ss, within 0.6 ns)
+   * - D6
+     - At power-on, with ``clk_core`` starting and ``rst_n`` already low,
+       the synchronizer is unknown for two edges, so the forwarded clocks
+       can pulse while the port outputs still hold power-up values.
+     - minor
+     - The specification, datasheet and integration notes require the
+       neighbouring blocks to stay in reset until 3 ``clk_core`` edges
+       after ``clk_core`` starts. An asynchronous clear of the synchronizer
+       is not used, because it could violate the gate latch's setup.
+     - none by simulation: the testbench arms its forwarded-clock checks
+       on the third edge of the first reset
+   * - D7
+     - The integration notes still gave the divider clocks' half-period
+       waveform, the divider reset behaviour and the latencies of
+       route_03.
+     - minor
+     - Rewritten from the datasheet's clock and reset sections and the
+       clock report of route_09.
+     - reading of the integration notes against the datasheet
+   * - D8
+     - The specification and the scan stitch script still spoke of
+       dividers, their fences and per-branch lockup latches. With the
+       gated clocks all 11,392 flops form one clock branch and the chains
+       hold no lockup latch.
+     - minor
+     - Specification sections 2.1, 6.2, 6.3, 7.2 and 10.1 and the script
+       comment rewritten, and the lockup latch allowance dropped from the
+       sign-off configuration.
+     - the scan shift simulation through all 16 chains on route_09, and
+       the sign-off structure check
+   * - D9
+     - The stop of ``clk_core`` at the divided gates' loads is lost from the
+       flow's stage constraints after the scan swap, and the timer already
+       stops the master at a generated clock's pin, so the stop is
+       redundant and the reason given for it was wrong.
+     - minor
+     - The reason is corrected: the timer takes the generated clock past
+       the gate, and the stop states it for any reader. The flow reads the
+       constraints again after the tree, so repair sees the stop.
+     - sign-off's clocks, exceptions and constrained checks on route_09
+   * - D10
+     - On the clock-tree database the ``clk_core`` insertion estimate was
+       4.79 ns at ss, and the flow's balance estimate and the report's
+       disagreed.
+     - minor
+     - After routing, a trim step extracts the wires, measures each tree
+       and takes delay cells out of late trees or adds them to early ones
+       (run record clock_02_gated). Insertion is judged on extracted
+       wires only.
+     - the clock report on route_09: latest ``clk_core`` register at
+       4.21 ns at ss, 4.42 ns with the late derate, within 4.5 ns
+
+Checked and found met by the same reading: gate enable setup at ss
+(2.45 ns of slack at the ``clk_div2`` gate) and hold at ff (0.79 ns at the
+nearest case), no short pulse at any gate, register or pin (high times
+4.62 to 4.85 ns), first rise on edge 3 after release in 16 resets in every
+phase, no simulation race in three simulators, and single-cycle timing of
+every path between the three functional clocks, recovery included.
+
+4. Changes without a review
 ===========================
 
 The changes below were made after the reviews above, from the results of
@@ -260,5 +401,12 @@ Weathervane-DMX design specification with the runs that led to it.
   synchronizer stands in the middle of the north channel, and the wire
   estimate before routing prices signal wires as met2 and met3.
 * The ``clk_core`` trunk, its taps and the delay cells that balance the
-  trees, and the delay cells before the divider flops' scan hops.
+  trees. The delay cells before the divider flops' scan hops went with the
+  dividers.
+* The trim of the tree padding on extracted wires after detailed routing.
+* The full key equation on rows with zero syndromes, which holds the row
+  interval at 244 cycles with one, two and three lanes (run record
+  lanes_01).
+* The met5 supply straps run out to the die edges, where the chip grid
+  joins them.
 * The outline recomputed at RTL freeze, 3,351.0 x 2,393.6 um.

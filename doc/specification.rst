@@ -99,25 +99,34 @@ record rs_lanes. The figures are given below.
 
 .. table:: Lane count
 
-   ============ =================== ======================== ==========================
-   ``RS_LANES`` Cells               ``bench_row_cycles``     ``bench_ready_low_cycles``
-   ============ =================== ======================== ==========================
-   1            71,808              244                      18,430
-   2            124,632             276                      9,646
-   3            177,456 (estimate)  not run                  not run
-   ============ =================== ======================== ==========================
+   ============ =================== ======================== ========================== =================
+   ``RS_LANES`` Cells               ``bench_row_cycles``     ``bench_ready_low_cycles`` Decode time
+                                                                                        (cycles)
+   ============ =================== ======================== ========================== =================
+   1            71,808              244                      18,432                     18,369
+   2            124,632             244                      9,650                      9,587
+   3            177,456 (estimate)  244                      6,724                      6,662
+   ============ =================== ======================== ========================== =================
+
+The cell counts are those of the first synthesis (the three-lane count adds
+one lane to the two-lane count, so it is an estimate). The other figures
+come from the ``workload`` run of the RTL of run record lanes_01, built
+with each count.
 
 One lane is used. It is the count nearest the planned 88,000 cells, and it
 meets both throughput limits, with 8% of margin on the ``ldpc_ready`` low
 time of 20,000 cycles. A lane costs 52,824 cells, against an estimate of
 39,000, and the rest of the block about 19,000. Three lanes would pass the
-cell ceiling of 176,000 in the specification's limits. The three-lane row
-adds one lane to the two-lane count, so it is an estimate.
+cell ceiling of 176,000 in the specification's limits.
 
-Two lanes are within the accepted range but miss the row interval limit of
-256 cycles in 72-row frames (276 cycles in the ``workload`` run). The cause
-has not been found. This stays a known weakness of the two-lane build, which
-is not built or signed off.
+Two and three lanes first missed the row interval limit of 256 cycles in
+72-row frames (276 and 329 cycles). A row with zero syndromes left the key
+equation after 2 cycles, so a lane whose first row was clean started its
+search early, and its next row reached the search late. One lane showed
+the same gap, 274 cycles, in the ``short_frames`` run. The key equation now
+runs its full length on every row (section 5.7), and every count holds
+244 cycles. ``make lanes-check`` builds the testbench with two and three
+lanes and runs every run on each build, in CI.
 
 3. Memories
 ===========
@@ -499,7 +508,10 @@ not used.
 
 Each lane holds four rows in flight, one in each of the stages below, and
 every stage takes at most 256 cycles. In steady state a lane finishes a
-row every 244 cycles, the row interval of the ``workload`` run. Each stage
+row every 244 cycles, the row interval of the ``workload`` run. The key
+equation takes the same time on every row: a row with zero syndromes runs
+the iterations with its skip flag set and its outputs unchanged, because a
+shorter stage lets the lane's rows fall out of step. Each stage
 is a module of its own inside ``rs_lane``. Lane l takes the rows r with
 r mod ``RS_LANES`` = l.
 
@@ -1011,9 +1023,9 @@ at most one byte per cycle, and the transport port sends one byte per four
 
 With one lane the lane takes all 72 rows. The four stages hold four rows,
 so the last row leaves after 72 + 3 = 75 stage times. Stage 3 takes all 240
-steps on every row and paces the lane at one row per 244 cycles, and during
-Decode the lane is alone at the banks, so the interval does not depend on
-the data. The locator takes 242 cycles before the first row is dispatched.
+steps on every row and paces the lane at one row per 244 cycles, stage 2
+takes its full length on every row, and during Decode the lanes are alone
+at the banks, so the interval does not depend on the data. The locator takes 242 cycles before the first row is dispatched.
 The decode time is therefore
 
 ::
@@ -1077,9 +1089,9 @@ A lane held at the stage limit of 256 cycles would leave 19,442 + 480 =
 11.4 Measured figures
 ---------------------
 
-The testbench prints the two figures below, which the sign-off command
-reads from the ``workload`` run as ``bench_ready_low_cycles`` and
-``bench_row_cycles``. The measured values are those of the ``workload`` run
+The testbench prints the figures below, which the sign-off command reads
+from the ``workload`` run as ``bench_ready_low_cycles``,
+``bench_row_cycles`` and ``bench_decode_cycles``. The measured values are those of the ``workload`` run
 on the current RTL, with one lane and the phase clock gates.
 
 .. table:: Measured figures
@@ -1093,6 +1105,9 @@ on the current RTL, with one lane and the phase clock gates.
    ``FIGURE row_cycles N``       reads bytes 6 and 7 of each status unit (the longest gap  244      256
                                  between two row completions of one lane), and prints the
                                  largest over the run
+   ``FIGURE decode_cycles N``    reads bytes 4 and 5 of each status unit (the length of    18,369   none
+                                 the frame's Decode phase), and prints the largest over
+                                 the run
    ============================= ========================================================= ======== ========
 
 Run record rs_lanes gives 18,430 and 244 for the same run on the RTL before

@@ -164,8 +164,9 @@ the fence moves a cycle later, so the writer's write of the same byte
 enters its queue at least three cycles after the read was issued. With only
 the writer and the parser at a bank the arbiter alternates between them, so
 a read at the head of its queue waits at most one cycle and always goes
-first. The term is a second guard that no port can see in this build, and
-the pending list keeps it as ``fence_outstanding_reads``.
+first. The term is a second guard that no port can see in this build. It stays
+an untested term of the RTL, listed as a test gap in the README, and it is
+no miss of any check or target, so it left the pending list.
 
 4. Survivors
 ============
@@ -181,7 +182,9 @@ testbench, and none of them fails a run. The answers are given below.
    ====== ============================================ ======================================================================
    Number Change                                       Answer
    ====== ============================================ ======================================================================
-   3      write-back read issued without a credit      needs two lanes at a bank, pending as ``two_lane_contention``
+   3      write-back read issued without a credit      needs two lanes at a bank: the two- and three-lane runs of
+                                                       ``make lanes-check`` catch it once the RTL's assertions are off,
+                                                       as the mutant check reads it (run record lanes_01)
    6      row interval saturates at 0xFFBF             the count restarts at every ``decode_start``, and rows of one lane
                                                        finish a few hundred cycles apart (274 at most in the runs), so no
                                                        interval comes near 65,471 cycles and no output changes
@@ -210,6 +213,11 @@ testbench, and none of them fails a run. The answers are given below.
                                                        ahead in a one-row frame. No run reaches that, and no case was
                                                        made for it here
    ====== ============================================ ======================================================================
+
+Run record verification_01 said that two lanes would reach mutant 106. The
+two- and three-lane runs of run record lanes_01 do not catch it either,
+because the writer runs during Fill while the lanes are idle, so the lane
+count does not change the writer's pressure on bank 7.
 
 For mutant 19, the scan shift simulation was run on the layout netlist of
 route_06 with the test enable of the four lane gate cells driven by
