@@ -61,32 +61,18 @@ are given below, with distances along the edge from the southwest corner
    ================== ====== ======================================== ===== ============
 
 Pins on the west and east edges are on met3, and pins on the south edge on
-met2. The ``clk_div2`` divider is placed beside ``ldpc_clk`` and the
-``clk_div4`` divider beside ``tp_clk``.
+met2. Each forwarded clock leaves from a leaf of its gated clock tree
+beside its port registers.
 
 2.2 Pin order
 -------------
 
-The written pin order is below. It follows the pin placement script in the
-flow, which places each group as one ordered run within its span. The
-coordinates will come from the LEF view, which has not been built yet.
+The written pin order below is generated from the final layout by
+``make views``, so it cannot drift from the layout. Each span of section
+2.1 is the region that the pin script may use, and the pins of a group lie
+within it.
 
-.. table:: Pin order by group
-
-   ================ =================================================================
-   Group            Pins, in order
-   ================ =================================================================
-   clock and reset  ``clk_core`` (lowest on the west edge), ``rst_n``, ``scan_clk``,
-                    ``test_mode``, ``scan_en``
-   scan             ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``
-                    and so on to ``scan_in[15]``, ``scan_out[15]``
-   LDPC port        ``ldpc_block_end``, ``ldpc_clk``, ``ldpc_data[0]`` to
-                    ``ldpc_data[7]``, ``ldpc_erasure``, ``ldpc_ptype``,
-                    ``ldpc_ready``, ``ldpc_valid``
-   transport port   ``tp_clk``, ``tp_data[0]`` to ``tp_data[7]``, ``tp_ready``,
-                    ``tp_service[0]`` to ``tp_service[5]``, ``tp_start``,
-                    ``tp_type[0]``, ``tp_type[1]``, ``tp_valid``
-   ================ =================================================================
+.. include:: ../views/pin_order.rst
 
 3. Port timing
 ==============
@@ -141,32 +127,39 @@ provides two forwarded clocks, as listed below.
    ============ ========= ============== =====================================
 
 ``clk_core`` must run whenever ``rst_n`` is low, because the reset is
-synchronized and the dividers are cleared on its edges. The forwarded clocks
-are divided on the block from ``clk_core`` and leave it at the latency of
-their port registers. Their rising edges fall on ``clk_core`` edges, and
-every ``tp_clk`` rise is also an ``ldpc_clk`` rise. The LDPC decoder must
-launch its data from ``ldpc_clk`` and the host must capture from ``tp_clk``.
-The chip needs no synchronizer on either interface.
+synchronized on its edges. The forwarded clocks are ``clk_core`` passed by
+clock gates on every second or fourth edge, so each is high for one
+``clk_core`` high phase (4.63 ns at a 50% duty cycle) and low for the rest
+of its period. Their rising edges fall on ``clk_core`` edges, and every
+``tp_clk`` rise is also an ``ldpc_clk`` rise. The LDPC decoder and the host
+must use the rising edge only: the LDPC decoder launches its data from
+``ldpc_clk`` and the host captures from ``tp_clk``. The chip needs no
+synchronizer on either interface.
 
 Inside the block ``clk_core`` reaches its registers within 4.5 ns of the
-pin and the divided clocks within 5.0 ns. The latencies of run route_03
-from the ``clk_core`` pin are given below. The Liberty view will carry the
-signed-off figures.
+pin and the divided clocks, the forwarded clock pins included, within
+5.0 ns. The latencies of run route_09 from the ``clk_core`` pin, without
+derates, and the high time at the forwarded clock pins are given below
+(the project's clock report on sign-off's parasitics).
 
-.. table:: Clock latency, run route_03
+.. table:: Clock latency and high time, run route_09
 
    ============================ ============== ==============
    Point                        ss (ns)        ff (ns)
    ============================ ============== ==============
-   ``clk_core`` registers       3.97 to 4.37   1.58 to 1.73
-   ``clk_div2`` registers       4.78           1.75
-   ``clk_div4`` registers       4.34           1.63
-   ``ldpc_clk`` pin             5.08           n/a
-   ``tp_clk`` pin               4.69           n/a
+   ``clk_core`` registers       3.79 to 4.21   1.39 to 1.54
+   ``clk_div2`` registers       3.87           1.40
+   ``clk_div4`` registers       3.91 to 3.92   1.42 to 1.43
+   ``ldpc_clk`` pin             4.17           1.52
+   ``tp_clk`` pin               4.24           1.55
+   ``ldpc_clk`` high time       4.99           4.71
+   ``tp_clk`` high time         4.88           4.70
    ============================ ============== ==============
 
-The ``clk_core`` range at ss runs from the first percentile of registers to
-the latest one.
+With the constraints' 5% late derate the latest ``clk_core`` register lies
+at 4.42 ns and the forwarded clock pins at 4.37 and 4.45 ns at ss. The
+Liberty views in ``views/`` carry the arcs from ``clk_core`` to both
+forwarded clock pins at each corner.
 
 4.2 Reset
 ---------
@@ -185,17 +178,23 @@ block has no other reset. The timing at the pins is given below.
                                                         ``tp_start`` low within 3
                                                         ``clk_core`` edges
    ``rst_n`` low                                        ``ldpc_clk`` and ``tp_clk`` stop
-                                                        low within 5 edges
+                                                        low within 4 edges
    first ``clk_core`` edge that samples ``rst_n`` high  first rise of both forwarded
                                                         clocks 3 edges later, counting
                                                         that edge
    ==================================================== =================================
 
-A forwarded clock that is high when the reset arrives finishes its high
-time, and neither rises in reset. Every high pulse of a forwarded clock
-therefore lasts exactly half its period, and a reset only lengthens a low
-time. After reset the block drops frame data until a frame-start packet
-has been received.
+A forwarded clock pulse that begins as the synchronized reset falls is
+completed, and neither clock rises in reset. Every high pulse of a
+forwarded clock is therefore one ``clk_core`` high phase, and a reset only
+lengthens a low time. After reset the block drops frame data until a
+frame-start packet has been received.
+
+At power-on the synchronizer is unknown until two ``clk_core`` edges have
+sampled ``rst_n`` low, so the forwarded clocks can pulse on the first two
+edges while the port outputs hold their power-up values. The chip must
+hold the LDPC decoder and the host in reset until 3 ``clk_core`` edges
+after ``clk_core`` starts with ``rst_n`` low.
 
 5. Modes and scan
 =================
