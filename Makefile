@@ -175,10 +175,11 @@ SIGNOFF_OUT  ?= build/signoff_full
 SIGNOFF_CHECKS ?=
 
 # The release run judges the layout, its feed points and the hand-off views
-# as built here. SIGNOFF_FLAGS may add --record.
+# as built here, and the placed DEF that a fault of the floorplan check
+# damages. SIGNOFF_FLAGS may add --record.
 SIGNOFF_FLAGS ?=
 
-signoff: gds power-sources views
+signoff: place gds power-sources views
 	@status=0; \
 	signoff run signoff/$(TOP).toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \

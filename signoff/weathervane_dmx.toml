@@ -75,6 +75,9 @@ built     = "build/views/pin_order.rst"
 # ---------------------------------------------------------------------------
 # Faults of the project's own checks
 # ---------------------------------------------------------------------------
+# The clock and exit reports read parasitics that the views extract, since
+# a fault's copy of the project holds no sign-off output.
+
 # A flop's scan input moved onto another chain's scan_in port
 [[fault]]
 name    = "scan_input_reconnected"
@@ -86,29 +89,26 @@ needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "buil
 release = true
 
 # A delay cell in place of a clk_core tap buffer
-
 [[fault]]
 name    = "clock_tap_delay_cell"
-build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def --touch build/signoff_full/parasitics/ss_100C_1v60.spef --touch build/signoff_full/parasitics/ff_n40C_1v95.spef swap-master --instance 'clock_tap_north_*' --master sky130_fd_sc_hd__clkdlybuf4s50_1"
-command = "make clock-report"
+build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def swap-master --instance 'clock_tap_north_*' --master sky130_fd_sc_hd__clkdlybuf4s50_1"
+command = "mkdir -p build/fault/parasitics && cp build/views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef && cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && make clock-report SIGNOFF_OUT=build/fault"
 says    = "MISS insertion_clk_core"
 needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
-           "build/signoff_full/parasitics/ss_100C_1v60.spef", "build/signoff_full/parasitics/ff_n40C_1v95.spef"]
+           "build/views/weathervane_dmx_ss_100C_1v60.spef", "build/views/weathervane_dmx_ff_n40C_1v95.spef"]
 release = true
 
 # The capture side of a clk_core to clk_div2 crossing clocked late
-
 [[fault]]
 name    = "crossing_pair_apart"
-build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def --touch build/signoff_full/parasitics/ss_100C_1v60.spef --touch build/signoff_full/parasitics/ff_n40C_1v95.spef swap-clock-driver --load 'u_ldpc_port.byte_block_end*' --master sky130_fd_sc_hd__clkdlybuf4s50_1 --inverter-master sky130_fd_sc_hd__clkinvlp_2"
-command = "make exit-report"
+build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def swap-clock-driver --load 'u_ldpc_port.byte_block_end*' --master sky130_fd_sc_hd__clkdlybuf4s50_1 --inverter-master sky130_fd_sc_hd__clkinvlp_2"
+command = "mkdir -p build/fault/parasitics && cp build/views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef && cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && make exit-report SIGNOFF_OUT=build/fault"
 says    = "MISS crossing_skew_clk_core_clk_div2"
 needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
-           "build/signoff_full/parasitics/ss_100C_1v60.spef", "build/signoff_full/parasitics/ff_n40C_1v95.spef"]
+           "build/views/weathervane_dmx_ss_100C_1v60.spef", "build/views/weathervane_dmx_ff_n40C_1v95.spef"]
 release = true
 
 # An LDPC pin placed on the east edge
-
 [[fault]]
 name    = "ldpc_pin_off_west_edge"
 build   = "python3 tests/faults/layout_fault.py --def build/flow/3_place.def move-pin --pin ldpc_valid"
