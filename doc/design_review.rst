@@ -249,7 +249,7 @@ review. The cases they answer are listed below, with the same columns.
        crossing skew at most 0.29 ns, all met
 
 3. Review of the clock generation change
-=======================================
+========================================
 
 The divided clocks were changed from divider flops and clock muxes to clock
 gates at the taps, enabled by the phase count (Weathervane-DMX design

@@ -15,9 +15,8 @@ a single flat level named ``weathervane_dmx``. It takes the byte stream of
 the LDPC decoder on its west edge and sends transport units to the host
 interface on its east edge. Its behaviour at the ports is defined in the
 Weathervane-DMX interface datasheet, and its design in the Weathervane-DMX
-design specification. The main figures are given below. Layout figures come
-from the routed run route_03, measured by the flow's own extraction, and not
-yet from the sign-off run.
+design specification. The main figures are given below, from the release
+run of the sign-off command on the routed layout route_09.
 
 .. table:: Block figures
 
@@ -26,12 +25,14 @@ yet from the sign-off run.
    ======================== ===========================================
    die                      3,351.0 x 2,393.6 um (1.4:1), 8.02 mm2
    core                     3,312.00 x 2,355.52 um, 7.80 mm2
-   utilization              54.9% of the core after routing
-   cells                    73,072 after synthesis, 82,714 after
+   utilization              54.8% of the core after routing
+   cells                    73,148 after synthesis, 82,627 after
                             routing, and twelve 512 x 32 SRAMs
    RS lanes                 1
    routing layers           met1 to met5, power on met4 and met5
    corners                  ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+   power on the workload    181.1 mW at tt_025C_1v80, 132.0 mW of it in
+                            the SRAMs (estimate)
    ======================== ===========================================
 
 The outline was recomputed at RTL freeze from the placed area of run
@@ -213,8 +214,10 @@ not a signed-off mode.
    ====== ============= =========== ============================================
 
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. The chains hold
-every flop of the block, and no SRAM. ``rst_n``, ``test_mode`` and
-``scan_en`` are static or asynchronous in both modes.
+every flop of the block, and no SRAM. On route_09 the 16 chains hold 11,384
+scan flops, 704 to 712 each, with no lockup latch, because every flop
+hangs below the one clock mux. ``rst_n``, ``test_mode`` and ``scan_en`` are
+static or asynchronous in both modes.
 
 6. Power
 ========
@@ -223,66 +226,62 @@ every flop of the block, and no SRAM. ``rst_n``, ``test_mode`` and
 ---------------
 
 The supply nets are ``VDD`` and ``VSS``. The block's power pins are its met5
-straps, 1.6 um wide, which run east-west across the whole core with VDD and
-VSS alternating every 13.6 um. Met4 straps run north-south below them. The
-chip grid uses the same two layers and has none above them, so it can reach
-a strap only at its two ends, on the west and east edges of the block. The
-straps of run route_06 are given below.
+straps, 1.6 um wide, which run east-west across the whole block with VDD
+and VSS alternating every 13.6 um. Met4 straps run north-south below them.
+The chip grid uses the same two layers and has none above them, so it can
+reach a strap only at its two ends. The met5 straps therefore run out to
+the west and east die edges, where the chip's met5 joins them by abutment.
+The straps of run route_09 are given below.
 
-.. table:: Met5 straps and feed points, run route_06
+.. table:: Met5 straps and feed points, run route_09
 
    ====== ====== ==================== ============ ============ ===========
    Net    Straps First and last       West ends    East ends    Feed points
                  centre, y (um)       reachable    reachable
    ====== ====== ==================== ============ ============ ===========
    VDD    86     46.24 to 2,358.24    86           86           172
-   VSS    87     32.64 to 2,371.84    86           87           173
+   VSS    87     32.64 to 2,371.84    87           87           174
    ====== ====== ==================== ============ ============ ===========
 
-Every strap runs from x = 19.32 um to x = 3,331.32 um, the edges of the
-core. Its ends therefore lie 19.32 um inside the west die edge and 19.68 um
-inside the east one, and the chip's met5 must run that far into the block's
-outline to join them. The chip is assumed to join each strap at both ends
-and nowhere else. One end cannot be joined. The router took ``rst_n`` on
-met5 at x = 2.19 um, from y = 822.52 to 824.13 um, across the path of the
-west end of the VSS strap at y = 821.44 um, so that end is not counted. This
-leaves 345 feed points, 172 on the west edge and 173 on the east edge, each
-a 1.6 um square at the end of its strap. The points are written by
-``make power-sources`` from the final DEF into the file that the sign-off
-configuration includes, and the script lists any end that it leaves out.
+The chip is assumed to join each strap at both ends and nowhere else, 346
+points in all, half on each edge, each a 1.6 um square at the die edge. The
+points are written by ``make power-sources`` from the final DEF into the
+file that the sign-off configuration includes, and the script lists any end
+that signal metal cuts off from the edge. On route_09 it lists none.
 
 6.2 Static drop
 ---------------
 
 The block holds its static IR drop to 3% of the supply on each rail,
 counted from the feed points above, with each SRAM counted at 8 mW. The
-drops below were measured by the sign-off IR check alone on the layout of
-run route_06, at the power of its workload run (181.2 mW at tt_025C_1v80,
-132.0 mW of it in the SRAMs). The SRAM power rests on the typical Liberty
-view and the 8 mW figure, so every drop here is an estimate.
+drops below were measured by the release run of the sign-off command on
+route_09, at the power of its workload run (181.1 mW at tt_025C_1v80). The
+SRAM power rests on the typical Liberty view and the 8 mW figure, so every
+drop here is an estimate.
 
-.. table:: Static IR drop, run route_06
+.. table:: Static IR drop
 
-   ================================ ================= =================
-   Feed points                      VDD               VSS
-   ================================ ================= =================
-   both ends of each strap          8.24 mV (0.46%)   8.01 mV (0.44%)
-   west ends only                   28.8 mV (1.60%)   27.1 mV (1.51%)
-   each met5 pin along its length   0.955 mV (0.05%)  0.982 mV (0.05%)
-   ================================ ================= =================
+   ================================ ================= ================= ==========
+   Feed points                      VDD               VSS               Run
+   ================================ ================= ================= ==========
+   both ends of each strap          8.61 mV (0.48%)   8.27 mV (0.46%)   route_09
+   both ends, straps at the core    8.24 mV (0.46%)   8.01 mV (0.44%)   route_06
+   edge (345 points)
+   west ends only                   28.8 mV (1.60%)   27.1 mV (1.51%)   route_06
+   each met5 pin along its length   0.955 mV (0.05%)  0.982 mV (0.05%)  route_06
+   ================================ ================= ================= ==========
 
-The first row is the assumption above, with 345 points. The second fed
-all 173 west ends, the one that ``rst_n`` blocks included. The third is
-the full sign-off run of route_06, which fed every met5 pin shape along its
-whole length.
+The first row is the assumption above. The route_06 rows were measured by
+the sign-off IR check alone, on the layout before the straps reached the
+die edges: the second with both ends of each strap, the third with the west
+ends alone, and the fourth with every met5 pin fed along its whole length,
+as the sign-off run of route_06 assumed by default.
 
-The worst points lie on the SRAMs. With both ends fed they are at
-x = 1,503 um on the FIFO F0 (VDD) and the bank B1 (VSS). With the west ends
-alone both lie on the FIFO F2 at x = 2,990 um. Both edges are needed to
-keep the block's share small. The block is one level, so the whole 3% is
-its own, but drops in the chip grid up to the strap ends add to it. With
-both ends fed, about 2.5% of the supply is left for the chip's share if the
-whole path is to stay within 3%.
+The worst points lie on the SRAMs. Both edges are needed to keep the
+block's share small. The block is one level, so the whole 3% is its own,
+but drops in the chip grid up to the strap ends add to it. With both ends
+fed, about 2.5% of the supply is left for the chip's share if the whole
+path is to stay within 3%.
 
 7. SRAM antenna model
 =====================
@@ -323,37 +322,44 @@ has not been measured.
 8. Hand-off views
 =================
 
-The Makefile is to build the views below from a clean checkout. Every
-routed run so far has left the GDS, the final netlist, one SPEF and the
-final constraints in the flow's results. The LEF and Liberty views have no
-build target yet, and no target collects the views for hand-off.
+``make views`` builds the views below from the final layout and checks
+them: the constraints are read back with the same slack through all 71
+ports, and the abstract and the three timing models are read back by
+OpenROAD. The Weathervane-DMX hand-off views document in ``views/`` gives
+how each is made. The small views are committed in ``views/``, and
+sign-off compares them with a fresh build. The large ones are rebuilt by
+``make views`` and listed with their checksums in the release notes.
 
 .. table:: Hand-off views
 
-   ========= ============================================================
-   View      Content
-   ========= ============================================================
-   GDS       routed layout, merged with the cell and SRAM layouts
-   LEF       abstract with pins, power pins and obstructions
-   Liberty   timing at the pins, one file for each corner, with SRAM
-             figures that rest on a typical-only view (estimates)
-   netlist   final gate-level Verilog, scan chains included
-   SPEF      parasitics of the final layout, for each extraction corner
-   SDC       constraints for the modes func and shift
-   ========= ============================================================
+   ========= ============================================================ ===========
+   View      Content                                                      Kept in
+   ========= ============================================================ ===========
+   GDS       routed layout, merged with the cell and SRAM layouts, pins   build
+             on metal
+   LEF       abstract with signal pins, the met5 supply straps and        ``views/``
+             obstructions on met1 to met5
+   Liberty   functional timing at the pins for ss, tt and ff, with arcs   ``views/``
+             from ``clk_core`` to the forwarded clocks; SRAM figures rest
+             on a typical-only view (estimates)
+   netlist   final gate-level Verilog, with and without the physical-only build
+             cells
+   SPEF      parasitics of the final layout at the three corners          build
+   SDC       constraints of the modes func and shift, with every value    ``views/``
+             resolved
+   pin order the table of section 2.2                                     ``views/``
+   ========= ============================================================ ===========
 
-The timing reports of the sign-off run and this document's pin order are
-handed over with them.
+The exit-criteria reports of route_09, setup and hold slack for each
+ordered pair of clocks and the crossing skew at ss and ff in both modes,
+are kept in ``runs/reports/`` and handed over with the views.
 
 9. Status
 =========
 
-The block is not signed off. The RTL holds one RS lane, and the ten
-testbench runs pass on it. The layout has been placed, clock-tree built and
-routed (run route_03) with no router DRC violation, no routing overflow, a
-setup slack of 0.45 ns at ss and a hold slack of 0.087 ns at ff, all by the
-flow's own extraction. No full sign-off run has been recorded, and no IR
-drop figure. The SRAMs have a typical-only timing view, so their timing
-stays an estimate after sign-off as well. Each item that misses its target
-will stand in the project's pending list, with its figure, until it is
-met.
+The block is signed off as release 1.0, the layout route_09 of commit
+73a05f2: the release run of the sign-off command, rebuilt from a clean
+clone, ends in SIGNOFF PASS in both modes, and the project's scan shift
+simulation, clock report, exit-criteria report and four-state run pass on
+the same layout. The RTL holds one RS lane. The SRAMs have a typical-only
+timing view, so their timing, their power and the IR drop stay estimates.

@@ -796,7 +796,7 @@ measured result.
    tree below a tap, at most 1 mm across                1.0
    one clock gate                                       0.5
    total (design target)                                4.0
-   latest register measured (run route_03)              4.37
+   latest register measured (run route_09)              4.21
    ==================================================== =====
 
 7.3 Divided trees
@@ -826,51 +826,53 @@ at the same latency as the ``clk_core`` trees. Cells are tried from
 ``clkdlybuf4s50_2`` down to ``clkbuf_16``, and one that overshoots is taken
 out. SRAM clock pins are balanced with the flops of their slice.
 
-7.5 Measured insertion
+7.5 Trim after routing
 ----------------------
 
-The clock arrival at register clock pins at ss, with derates on and
-parasitics extracted by the flow, is given below for the stock tree and
-the trunk (run record clock_01_trunk).
+The balance of section 7.4 rests on wires estimated from placement. On
+route_07, the first layout of the gated clocks, the extracted trees below
+the first north tap came out about 0.25 ns later than the others, and the
+south trees about 0.5 ns earlier than estimated, while each tree itself
+stayed within 0.1 ns. The latest ``clk_core`` register read 4.56 ns at ss.
+A trim step therefore runs after detailed routing (``flow/clock_trim.tcl``).
+It extracts the wires and measures each tree's mean register latency at ss.
+The target is the lowest latency that every tree reaches with its own
+delay cells taken out. A late tree gives up delay cells, its shortest one
+too if it is still late, and is filled again with smaller cells, and an
+early tree gets delay cells. The changed nets are routed again, and a
+second pass mends what the cell delays mispredicted. On route_09 the target
+was 4.01 ns, and the tree means came to 3.91 to 4.08 ns (run record
+clock_02_gated).
 
-.. table:: Clock arrival at ss
+7.6 Measured insertion
+----------------------
 
-   ================================== ============ ============ ==========
-   Item                               route_01     route_03     Limit (ns)
-                                      (ns)         (ns)
-   ================================== ============ ============ ==========
-   ``clk_core``, 1% to 99% of sinks   5.30 to 5.69 3.97 to 4.29
-   ``clk_core``, latest register      5.78         4.37         4.5
-   divider flops                      5.36         3.03 to 3.29
-   ``clk_div2`` registers             7.10         4.78         5.0
-   ``clk_div4`` registers             7.02         4.34         5.0
-   ``ldpc_clk`` port                  7.42         5.08
-   ``tp_clk`` port                    7.38         4.69
-   ================================== ============ ============ ==========
+The clock arrivals at ss and ff on route_09, from the project's clock
+report on sign-off's parasitics, are given below. Insertion is judged
+without the OCV derate, because it is a property of the tree at the slow
+corner, while the derate is a margin that each timing check applies to
+both of its paths. The latest latency with the constraints' 5% late derate
+is given beside it, and meets the same limits.
 
-At ff the ``clk_core`` registers of run route_03 lie between 1.58 and
-1.73 ns, and the ``clk_div2`` and ``clk_div4`` registers at 1.75 and
-1.63 ns. Every register meets its insertion limit at ss. The forwarded
-clock ports are not registers, and their latency is taken up by the port
-budgets.
+.. table:: Clock arrival, run route_09
 
-7.6 Open points
----------------
+   ================================== ============== ============== ========== ==========
+   Point                              ss (ns)        ss, derated    ff (ns)    Limit (ns)
+   ================================== ============== ============== ========== ==========
+   ``clk_core`` registers and SRAMs   3.79 to 4.21   4.42           1.39-1.54  4.5
+   ``clk_div2`` registers             3.87           4.07           1.40       5.0
+   ``clk_div4`` registers             3.91 to 3.92   4.11           1.42-1.43  5.0
+   ``ldpc_clk`` pin                   4.17           4.37           1.52       5.0
+   ``tp_clk`` pin                     4.24           4.45           1.55       5.0
+   ================================== ============== ============== ========== ==========
 
-The points below are not settled by the runs so far.
-
-* The figures above come from the flow's extraction and estimates. The
-  sign-off run's own figures are not recorded yet.
-* The divider flops lie 1.0 to 1.2 ns ahead of the other ``clk_core``
-  sinks. Whether the domain skew limit of 0.6 ns counts them is for the
-  project's clock report to show.
-* No crossing skew has been measured. With ``clk_div2`` registers at
-  4.78 ns, a ``clk_core`` partner earlier than 4.78 - 0.7 = 4.08 ns would
-  miss the 0.7 ns limit, and the ``clk_core`` spread starts at 3.97 ns.
-* The ``ldpc_clk`` port is reached at 5.08 ns. The port budgets count from
-  that pin, but whether the insertion limit also applies there is for the
-  clock report to settle.
-* The skew in shift mode has not been measured.
+Skew within ``clk_core`` is 0.43 ns at ss and 0.15 ns at ff. With the
+forwarded clock pins counted in their domains, skew within ``clk_div2`` is
+0.29 ns and within ``clk_div4`` 0.33 ns at ss, and within ``scan_clk`` in
+shift 0.45 ns. Crossing flop pairs lie within 0.29 ns for every clock pair
+at both corners. The high time at the forwarded clock pins is 4.99 and
+4.88 ns at ss, and 4.71 and 4.70 ns at ff. Figures that involve an SRAM
+clock pin rest on its typical-only view.
 
 8. Power grid
 =============
@@ -882,9 +884,15 @@ pitch of 27.14 um on met4 and 27.2 um on met5. Over each SRAM a grid of met5
 straps at the same pitch joins the SRAM's met4 ``vccd1`` and ``vssd1``
 pins. For IR analysis each SRAM counts 8 mW, 96 mW for the twelve. The
 static drop on each rail is held to 3% of the supply. The block is one
-level, so the whole 3% is its own, counted from its met5 pins. The cells'
-power comes from the sign-off run on the workload's activity and is not
-estimated here. No IR drop figure has been recorded yet.
+level, so the whole 3% is its own. The chip grid uses met4 and met5 as
+well, so it can join a met5 strap only at its ends, and the straps run out
+to the west and east die edges for it. The drop is counted from both ends
+of every strap, 346 feed points, which ``make power-sources`` writes from
+the final DEF for the sign-off run. The cells' power comes from the
+sign-off run on the workload's activity. On route_09 the drop is 8.61 mV
+(0.48%) on VDD and 8.27 mV (0.46%) on VSS at 181.1 mW, an estimate because
+the SRAM power rests on their typical view (Weathervane-DMX integration
+notes, section 6).
 
 9. Timing budgets
 =================
@@ -935,12 +943,12 @@ alone would be 30 to 40 fF against its 27.6 fF limit.
 A crossing budget subtracts the capture clock's own setup uncertainty and the
 crossing skew limit from the 9.259 ns edge pair. The FIFO read data is
 registered on ``clk_core`` before it crosses, because its 5.2 ns arrival
-would leave about 2.2 ns of the 7.45 ns budget. The ``clk_div2`` registers
-are up to 0.8 ns later than the ``clk_core`` registers at ss (section 7.5),
-so a same-edge hold check into a divided clock needs that much delay on the
-data path, which hold repair adds. At ff the port registers are clocked at
-about 1.6 to 1.75 ns and switch about 0.25 ns later, which leaves about
-zero output hold slack before padding.
+would leave about 2.2 ns of the 7.45 ns budget. The divided
+registers hang at the same tree depth as the ``clk_core`` registers, so a
+same-edge hold check into a divided clock sees the crossing skew alone
+(0.29 ns at most on route_09). At ff the port registers are clocked at
+about 1.4 ns and switch about 0.25 ns later, which leaves about zero output
+hold slack before padding.
 
 Run route_03 meets setup at ss with 0.45 ns of slack and hold at ff with
 0.087 ns, by the flow's own extraction (run record clock_01_trunk). Paths
@@ -1159,16 +1167,27 @@ within 12 runs and 40 seconds together.
                           period, with a transfer in the first cycle after, and checks on the
                           forwarded clocks
    ``no_parity_and_rate`` k = 240 with rate 3/4 and changing rows, padding bytes at the output
+   ``protocol``           the protocol models' counterexamples: late corrections, configuration
+                          packets during Decode, the fence's clamp below the last column
+   ``short_frames``       frames of one and two rows behind a transport port that refuses for long
+                          stretches, so that the writer waits at the parser's column
    ====================== ===========================================================================
 
-All ten runs pass on the current RTL in under 10 s of simulation together.
-With one lane, ``lanes_out_of_step`` no longer runs two lanes out of step.
-It still mixes row kinds under erased columns, but the merge of several
-lanes' requests at a slice is covered only by the slice's unit testbench,
-which runs with two and with three lanes. The pending list
-holds two items that one lane cannot reach: a write-back read sent without
-a credit, which needs a write-back queue with more than two entries, and
-the two-lane row interval of section 2.2.
+All twelve runs pass on the current RTL in under 10 s of simulation
+together. ``worst_rows`` also holds a frame that fills the 64-entry
+correction buffer in four banks of every row. With one lane,
+``lanes_out_of_step`` no longer runs two lanes out of step. ``make
+lanes-check`` therefore builds the same testbench from copies of the RTL
+with two and three lanes and runs all twelve runs on each, in CI. It fails
+on a failing run, a row interval over 256 cycles or a missing figure, and
+the two-lane ``workload`` run reaches a write-back read that waits for its
+credit at a bank (run record lanes_01).
+
+The fence's term for the parser's outstanding reads is reached by no run.
+``short_frames`` holds the writer on it for 1,122 cycles, but a copy of the
+RTL without it passes every run: with one writer and one parser at a bank
+the arbiter alternates, so the parser's read always reaches the SRAM first
+(run record verification_02). It stays an untested term.
 
 12.2 Unit testbenches
 ---------------------
@@ -1232,32 +1251,36 @@ The checks recorded so far are given below.
 
 .. table:: Recorded checks
 
-   ============================== ============ ===============================================
-   Check                          Run          Result
-   ============================== ============ ===============================================
-   early sign-off, both modes     place_08     lock, constrained, exceptions, sdc and
-                                               placement pass (SIGNOFF PARTIAL, 5 passed)
-   floorplan and scan check       place_08     all 13 items pass, utilization 54.4%
-   router checker                 route_03     no DRC violation and no antenna fault
-   global routing                 route_03     no overflow
-   function checks                function_02  lock, design, bench, coverage and mutants
-                                               pass: 99.72% of lines, 97.74% of branches,
-                                               26 of 30 and 16 of 20 mutants caught
-   equivalence                    equiv_01     synthesized and layout netlists proved equal
-                                               to the RTL
-   full sign-off run, both modes  route_06     SIGNOFF PASS, 29 checks (run 4); setup
-                                               +0.362 ns at ss, hold +0.063 ns at ff
-   ============================== ============ ===============================================
+   ============================== ============== ===============================================
+   Check                          Run            Result
+   ============================== ============== ===============================================
+   early sign-off, both modes     place_08       lock, constrained, exceptions, sdc and
+                                                 placement pass (SIGNOFF PARTIAL, 5 passed)
+   floorplan and scan check       route_09       all 13 items pass, utilization 54.5% placed
+   function checks                function_04    lock, design, bench, coverage and mutants
+                                                 pass: 12 runs, 99.86% of lines, 98.06% of
+                                                 branches, 26 of 30 and 16 of 20 mutants
+   two- and three-lane runs       lanes_01       12 of 12 runs pass on each, 244 cycles
+                                                 between rows
+   equivalence                    route_09       synthesized and layout netlists proved equal
+                                                 to the RTL (in CI)
+   full sign-off run, both modes  route_06       SIGNOFF PASS, 29 checks; setup +0.362 ns at
+                                                 ss, hold +0.063 ns at ff
+   release run, both modes        route_09       SIGNOFF PASS under ``--release``, 31 checks
+                                                 and 6 faults caught (run record signoff_02);
+                                                 setup +0.095 ns at ss, hold +0.118 ns at ff
+   ============================== ============== ===============================================
 
 12.5 Project scripts
 --------------------
 
 The project's own scripts cover what the command does not measure. They are
 listed below. Each was shown to fail on a bad input (run records
-check_floorplan and checks_01_bringup). On layout route_06 the scan shift,
-the four-state reset run and the clock pair slack pass. The clock report
-passes in functional mode and misses the skew within ``scan_clk`` in shift
-mode (1.31 ns against 0.6 ns), which the pending list holds.
+check_floorplan, checks_01_bringup and verification_02), and each has a
+fault entry in the sign-off configuration that the release run plants and
+must see it catch. On layout route_09 every one of them passes, in both
+modes at ss and ff where it times the layout. The clock and exit-criteria
+reports of that layout are kept in ``runs/reports/``.
 
 .. table:: Project checks
 
@@ -1268,11 +1291,15 @@ mode (1.31 ns against 0.6 ns), which the pending list holds.
                                       simulator and compares it at ``scan_out``
    four-state reset                   a short four-state simulation in which no control
                                       output is unknown after reset
-   clock report                       insertion delay per clock, skew within each domain
-                                      and on crossing flop pairs per clock pair, at ss and
-                                      ff, against section 7.1
-   clock pair slack                   setup and hold slack for each ordered pair of clocks
-                                      at both corners
+   clock report                       insertion delay per clock and at the forwarded clock
+                                      pins, their high time, skew within each domain with
+                                      the pins, and on crossing flop pairs per clock pair,
+                                      at ss and ff, against section 7.1
+   exit-criteria report               setup and hold slack for each ordered pair of clocks
+                                      at both corners, crossing skew, and a miss for a
+                                      functional crossing left without a timed path
+   two- and three-lane runs           the testbench on copies of the RTL with two and three
+                                      lanes, with the row interval held to 256 cycles
    floorplan and scan                 in CI, holds the placed design to its utilization
                                       (52 to 58%), keep-outs, pin sides, macro
                                       orientations, chains and routing layers
@@ -1281,6 +1308,5 @@ mode (1.31 ns against 0.6 ns), which the pending list holds.
 Flat timing across a hierarchy does not apply, since the block is one level.
 The constraints set no slew limit on clock paths. The clock report reads the
 slew at every pin of the clock tree and would judge it against such a
-limit.
-Each miss of a target stands in the pending list with its figure until it is
-met.
+limit. Each miss of a target stands in the pending list with its figure
+until it is met. The list is empty on route_09.

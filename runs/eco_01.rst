@@ -122,5 +122,28 @@ by comparing positions and reroutes their nets.
 * Both corners are timed in one session. There the hold slack at ff on the
   path above reads 0.072 ns, against 0.063 ns with one corner loaded, so
   the stage can miss a hold fault of about 0.01 ns that sign-off sees.
-* The current constraints and RTL (gated divided clocks) have no routed
-  database yet, so the stage has run only on route_06.
+* Section 6 gives the stage's runs on the released layout route_09.
+
+6. Runs on route_09
+===================
+
+``make eco`` ran twice on the released layout route_09. With the sign-off
+run's parasitics, after the release run of the sign-off command, it found
+nothing to change:
+
+::
+
+   parasitics ss_100C_1v60: build/signoff_full/parasitics/ss_100C_1v60.spef
+   parasitics ff_n40C_1v95: build/signoff_full/parasitics/ff_n40C_1v95.spef
+   slack before ss_100C_1v60   setup   0.093 ns  tns     0.000 ns  hold   0.446 ns  tns     0.000 ns
+   slack before ff_n40C_1v95   setup   3.101 ns  tns     0.000 ns  hold   0.118 ns  tns     0.000 ns
+   no change: every corner meets its margins (setup 0 ns, hold 0 ns)
+   output build/flow/eco/6_eco.odb and build/flow/eco/6_eco.def equal the input
+
+Before any sign-off parasitics existed, the stage extracted the wires
+itself and read setup at ss as -0.064 ns on the same layout, 0.157 ns below
+the sign-off parasitics' 0.093 ns. It resized one inverter and rerouted 12
+nets, 0.051 ns after the repair by its own extraction. That output was a
+trial and is not kept. The released layout is the flow's own, on which
+the stage, as it must be run, changes nothing.
+

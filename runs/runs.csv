@@ -17,3 +17,6 @@ route_03,73072,11388,route,0.45,0.00,0,0,0,796241,82714,54.9,clock_01_trunk.rst
 route_04,73072,11388,route,0.38,0.00,0,0,0,793674,82694,54.8,signoff_01.rst
 route_05,73072,11388,route,0.36,0.00,0,0,0,793865,82705,54.8,signoff_01.rst
 route_06,73072,11388,route,0.36,0.00,0,0,0,792269,82233,54.8,signoff_01.rst
+route_07,73191,11384,route,0.37,0.00,0,0,0,n/a,n/a,n/a,clock_02_gated.rst
+route_08,73191,11384,route,0.44,0.00,0,0,0,n/a,n/a,n/a,clock_02_gated.rst
+route_09,73148,11384,route,0.09,0.00,0,0,0,793679,82627,54.8,signoff_02.rst
