@@ -14,9 +14,9 @@ The architecture was reviewed before design work began, from the
 requirements and the architecture alone. Concrete cases were worked through
 it step by step, and only faults that a case could show were kept. Each was
 fixed in the design, and the Weathervane-DMX design specification carries
-the fix. A cover marked planned does not exist yet. The twelve testbench runs
+the fix. The twelve testbench runs
 named below pass on the current RTL, which has one RS lane. Layout figures
-come from the flow's own extraction and not yet from the sign-off run. The
+of route_09 come from the sign-off run's parasitics. The
 findings are listed below.
 
 .. list-table:: Findings R1 to R13
@@ -42,8 +42,9 @@ findings are listed below.
        copied beside the spine cell of each tap, and early trees are padded
        with delay cells at their roots.
      - run route_03: latest ``clk_core`` register at 4.37 ns at ss, against
-       5.78 ns with the stock tree (run route_01). Planned: the project's
-       clock report (skew and crossing skew at ss and ff)
+       5.78 ns with the stock tree (run route_01). The project's clock report
+       on route_09: latest ``clk_core`` register at 4.21 ns at ss, skew
+       0.43 ns, crossing skew 0.29 ns at most, at ss and ff
    * - R2
      - Frame N has 72 rows at k = 176 and frame N+1 has 36 rows at k = 240.
        Parse of N runs with Fill of N+1, so settings applied at the start of
@@ -79,9 +80,11 @@ findings are listed below.
        requester restores its own order.
      - the slice's unit testbench with two and three lanes, which passes.
        The ``lanes_out_of_step`` run passes but has one lane, so it no
-       longer meets two lanes at a bank. Planned: the bank-slice Murphi
-       model (two lanes, writer and parser on two banks), with no result
-       recorded
+       longer meets two lanes at a bank. ``make lanes-check`` runs every
+       testbench run with two and three lanes and passes, and its two-lane
+       ``workload`` run reaches a write-back read that waits for its credit
+       (run record lanes_01). The bank-slice Murphi model (two lanes,
+       writer and parser on two banks) runs outside CI
    * - R5
      - An asynchronous clear of the dividers by the synchronized reset, 0.1
        ns after a divider output rises, sends a 0.1 ns pulse on the divided
@@ -92,7 +95,9 @@ findings are listed below.
        clocks stop low on a ``clk_core`` edge and restart at phase 0. A
        divided clock that is high when reset arrives finishes its high
        time, none rises in reset, and a hard clear follows one edge later.
-       ``clk_core`` must run during reset.
+       ``clk_core`` must run during reset. The dividers were later replaced
+       by clock gates whose enables the synchronized reset closes (D1), so
+       a pulse that has begun is completed by the gate latch.
      - the ``reset_phases`` testbench run, with reset asserted in each
        ``clk_core`` phase of a ``clk_div4`` period and checks on the high
        and low times of the forwarded clocks, which passes
@@ -107,17 +112,20 @@ findings are listed below.
        ``scan_clk`` on their ports. In func, ``scan_in`` and ``scan_out``
        are timed against ``clk_core``.
      - the early sign-off run in both modes on run place_08, in which the
-       constrained and sdc checks pass. Planned: the constrained check of
-       the full sign-off run
+       constrained and sdc checks pass, and the constrained check of the
+       release run on route_09, which passes in both modes
    * - R7
      - In shift the divider is bypassed, so the divided branches arrive
        about 0.9 ns ahead of ``clk_core`` at ss, beyond the 0.6 ns domain
        skew.
      - minor
-     - In shift the divided-clock muxes take the output of the ``clk_core``
-       mux. A lockup latch sits where a chain changes branch.
-     - planned: the project's clock report in shift mode, and the scan shift
-       simulation through every chain
+     - In shift the divided-clock muxes took the output of the ``clk_core``
+       mux, with a lockup latch where a chain changed branch. With the gated
+       clocks of section 3, ``scan_en`` opens both divided-clock gates and
+       every flop hangs on one tree.
+     - the project's clock report in shift mode on route_09 (skew within
+       ``scan_clk`` 0.45 ns), and the scan shift simulation through every
+       chain, which passes
    * - R8
      - The crossing budget left out the capture clock's uncertainty.
        ``clk_core`` to ``clk_div4`` loses 1.111 ns and keeps about 7.45 ns,
@@ -126,8 +134,9 @@ findings are listed below.
      - Crossing budgets are given per capture clock. FIFO read data is
        registered on ``clk_core`` before it crosses.
      - run route_03 meets setup at ss (0.45 ns) and hold at ff (0.087 ns)
-       by the flow's extraction. Planned: setup and hold slack per ordered
-       clock pair at ss and ff
+       by the flow's extraction. The exit-criteria report on route_09 meets
+       setup and hold for every ordered clock pair at ss and ff
+       (``runs/reports/``)
    * - R9
      - With the frame position as a plain byte count, one short LDPC block
        (575 of 576 bytes) or a reset in mid-traffic shifts every later byte,
@@ -156,14 +165,15 @@ findings are listed below.
        outputs have about zero hold slack.
      - minor
      - The output paths are padded by at least 0.3 ns at ff.
-     - planned: output hold slack at ff in the full sign-off run
+     - output hold in the slack check of the release run on route_09,
+       which passes at ff (worst hold of the block +0.118 ns)
    * - R12
      - ``dout0`` has a maximum load of 27.6 fF, while 200 um of wire is
        30 to 40 fF and the pins span x = 141 to 530 um of the macro.
      - minor
      - One buffer is placed at each ``dout0`` pin, and the read data
        registers lie along the pin field.
-     - planned: the electrical check of the full sign-off run
+     - the electrical check of the release run on route_09, which passes
    * - R13
      - Three stages in flight gave 38 x 256 = 9,728 decode cycles, 4.6%
        above the requirement's estimate of about 9,300.
@@ -393,8 +403,6 @@ runs, and no review of them is recorded here. Each is described in the
 Weathervane-DMX design specification with the runs that led to it.
 
 * ``RS_LANES`` is 1, the count nearest the planned size (71,808 cells).
-  Two lanes also missed the row interval limit in 72-row frames, for a
-  cause not yet found.
 * The three phase clock gates are instantiated in the RTL, because synthesis
   infers no gate behind the clock mux.
 * The unit fences are released before timing repair, the reset

@@ -1008,7 +1008,7 @@ A gated clock formed by a flop in the RTL would rise a simulation step after
 on the same edge, which is the race of section 4.3. The gate cell is
 combinational after its latch, so its clock rises in the same step as
 ``clk``, before the non-blocking updates of that edge, and simulation keeps
-the order of the layout. The ten testbench runs pass with the gates in
+the order of the layout. The twelve testbench runs pass with the gates in
 place.
 
 In the layout each gate is copied once for each clock tap under which its
@@ -1224,9 +1224,11 @@ pipeline cycle by cycle, with its queues, credits, merge, arbiter and tags,
 for two lanes, the writer and the parser on two banks. Both check
 ownership, data, order and deadlock at the smallest size at which requests
 collide, and both keep two lanes, which the one-lane build no longer uses.
-No result of either model is recorded yet. What they find, what they leave
-out and each counterexample (which becomes a testbench case) will be added
-here.
+``make model`` runs both outside CI, each within five minutes, and
+``make model-faults`` plants one fault at a time and passes only when
+every copy fails. Their results, what each leaves out, and the decisions
+their writing needed are in ``model/murphi/README.rst``. Their
+counterexamples became the ``protocol`` run.
 
 12.4 Sign-off command
 ---------------------
