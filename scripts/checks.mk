@@ -5,7 +5,7 @@
 CHECK_DIR     ?= build/checks
 CHECK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 CHECK_MODES   ?= func shift
-CHECK_PENDING ?= signoff/pending
+CHECK_PENDING ?= tb/pending
 
 # ---------------------------------------------------------------------------
 # Layout under check
