@@ -14,6 +14,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 UNITS     ?= ldpc_port config_regs deinterleaver bank_slice rs_erasure \
              rs_scheduler rs_lane parser unit_fifo transport_port
 FUNC_SDC  := constraints/func.sdc
+FUNC_120_SDC := constraints/func_120.sdc
+
+# The layout is closed at 120 MHz, and the 108 MHz grade is signed off on it
+LAYOUT_SDC := $(FUNC_120_SDC)
 SHIFT_SDC := constraints/shift.sdc
 
 KIT_DIR    := $(PDK_ROOT)/sky130A/libs.ref
@@ -65,7 +69,7 @@ $(SRAM_LEF): $(KIT_DIR)/sky130_sram_macros/lef/$(SRAM).lef
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SRAM_LIB) $(SRAM_LEF) FORCE
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) tools/synth.tcl $(LAYOUT_SDC) $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(content_stamp)
 
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/unit_cells.txt
@@ -83,7 +87,7 @@ $(SYNTH_DIR)/unit_cells.txt: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FUNC_SDC) flow/repair.sdc $(SRAM_LIB) $(SRAM_LEF) flow/config.mk \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(LAYOUT_SDC) flow/repair.sdc $(SRAM_LIB) $(SRAM_LEF) flow/config.mk \
                    flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/wire_rc.tcl
 
@@ -212,7 +216,7 @@ eco: $(ECO_INPUT) $(SRAM_LIB) flow/eco.tcl
 	ECO_LIBS_ff_n40C_1v95="$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)" \
 	ECO_RC_RULES_ss_100C_1v60=$(ECO_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
 	ECO_RC_RULES_ff_n40C_1v95=$(ECO_RULES_DIR)/rules.openrcx.sky130A.min.calibre \
-	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_SDC=$(FUNC_SDC) \
+	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_SDC=$(LAYOUT_SDC) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PATTERN="sky130_fd_sc_hd__fill_*" ECO_DONT_USE="$(ECO_DONT_USE)" \
 	FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \

@@ -2,8 +2,9 @@
 # repair.sdc : layout flow constraints for timing repair
 # ===========================================================================
 
-# The shipped functional constraints
-source [file join $::env(FLOW_DIR) .. constraints func.sdc]
+# The shipped functional constraints of the 120 MHz grade, at which the
+# layout is closed
+source [file join $::env(FLOW_DIR) .. constraints func_120.sdc]
 
 # ---------------------------------------------------------------------------
 # Scan shift paths

@@ -1,15 +1,10 @@
 # ===========================================================================
-# weathervane_dmx.toml : sign-off configuration of the block
+# weathervane_dmx.toml : sign-off configuration of the 108 MHz grade
 # ===========================================================================
 
-include = ["signoff/weathervane_dmx.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/weathervane_dmx.limits.toml", "signoff/weathervane_dmx.common.toml",
+           "signoff/power_sources.toml"]
 design  = "design.json"
-patience = 3
-
-[files]
-synth = "build/flow/synth/weathervane_dmx.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/weathervane_dmx.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -21,114 +16,3 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# SRAM
-# ---------------------------------------------------------------------------
-# The layout was made with a copy of the kit's LEF whose input pins carry
-# antenna gate areas.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[timing.macro_pin]]
-name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM view limits slew on these pins to 0.04 ns, the end of its own tables, which no kit cell drives; the constraints' 1.5 ns holds there"
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops, clock gate test enables and chains are added in layout, after synthesis"
-
-# ---------------------------------------------------------------------------
-# Crossings
-# ---------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "rst_n is asynchronous and is released through the two-stage reset synchronizer on clk_core"
-
-# ---------------------------------------------------------------------------
-# Hand-off views
-# ---------------------------------------------------------------------------
-[[rebuilt]]
-committed = "views/*.lef"
-built     = "build/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built     = "build/views/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built     = "build/views/*.sdc"
-
-[[rebuilt]]
-committed = "views/pin_order.rst"
-built     = "build/views/pin_order.rst"
-
-# ---------------------------------------------------------------------------
-# Faults of the project's own checks
-# ---------------------------------------------------------------------------
-# The clock and exit reports read parasitics that the views extract, since
-# a fault's copy of the project holds no sign-off output.
-
-# A flop's scan input moved onto another chain's scan_in port
-[[fault]]
-name    = "scan_input_reconnected"
-build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def reconnect-scan-input --chains build/flow/reports/sky130hd/weathervane_dmx/base/scan_chains.tsv --chain 0 --position 5 --to-chain 1"
-command = "make scan-shift"
-says    = "SCAN SHIFT FAIL"
-needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
-           "build/flow/reports/sky130hd/weathervane_dmx/base/scan_chains.tsv"]
-release = true
-
-# A delay cell in place of a clk_core tap buffer
-[[fault]]
-name    = "clock_tap_delay_cell"
-build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def swap-master --instance 'clock_tap_north_*' --master sky130_fd_sc_hd__clkdlybuf4s50_1"
-command = "mkdir -p build/fault/parasitics && cp build/views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef && cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && make clock-report SIGNOFF_OUT=build/fault"
-says    = "MISS insertion_clk_core"
-needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
-           "build/views/weathervane_dmx_ss_100C_1v60.spef", "build/views/weathervane_dmx_ff_n40C_1v95.spef"]
-release = true
-
-# The capture side of a clk_core to clk_div2 crossing clocked late
-[[fault]]
-name    = "crossing_pair_apart"
-build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def swap-clock-driver --load 'u_ldpc_port.byte_block_end*' --master sky130_fd_sc_hd__clkdlybuf4s50_1 --inverter-master sky130_fd_sc_hd__clkinvlp_2"
-command = "mkdir -p build/fault/parasitics && cp build/views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef && cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && make exit-report SIGNOFF_OUT=build/fault"
-says    = "MISS crossing_skew_clk_core_clk_div2"
-needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
-           "build/views/weathervane_dmx_ss_100C_1v60.spef", "build/views/weathervane_dmx_ff_n40C_1v95.spef"]
-release = true
-
-# An LDPC pin placed on the east edge
-[[fault]]
-name    = "ldpc_pin_off_west_edge"
-build   = "python3 tests/faults/layout_fault.py --def build/flow/3_place.def move-pin --pin ldpc_valid"
-command = "make -o place check-floorplan"
-says    = "FAIL pin_sides: ldpc_valid not on the west edge"
-needs   = ["build/flow/3_place.def"]
-
-# Lane 1 loses read credits, which only the two- and three-lane builds have
-[[fault]]
-patch   = "tests/faults/lost_credit.patch"
-command = "make lanes-check"
-says    = "BENCH FAIL"
-release = true
-
-# A pin missing from the built abstract
-[[fault]]
-name    = "abstract_pin_dropped"
-build   = "python3 tests/faults/views_fault.py build/views/weathervane_dmx.lef tp_ready"
-command = "make views-check"
-says    = "FAIL layout pin tp_ready is missing from the abstract"
-needs   = ["build/views/weathervane_dmx.gds", "build/views/weathervane_dmx.v", "build/views/weathervane_dmx_physical.v",
-           "build/views/weathervane_dmx_ss_100C_1v60.spef", "build/views/weathervane_dmx_tt_025C_1v80.spef",
-           "build/views/weathervane_dmx_ff_n40C_1v95.spef", "build/flow/weathervane_dmx.gds"]
