@@ -149,8 +149,13 @@ runs/layout.png: $(FLOW_WORK)/layout.png
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
+# Sign-off configurations, one for each grade, on one layout
+GRADE_CONFIGS := $(TOP) $(TOP)_120
+
 early: place
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	@status=0; for config in $(GRADE_CONFIGS); do \
+	  signoff run signoff/$$config.toml --early $(PLACED_DEF) --out build/signoff/early_$$config || status=1; \
+	done; exit $$status
 
 check-floorplan: place
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) CHECKED_DEF=$(PLACED_DEF) \
@@ -162,7 +167,9 @@ equivalence: equiv-check
 # The routed layout against the router's rules and slack at both corners,
 # with the pending list
 route-check: gds
-	signoff run signoff/$(TOP).toml --only routing,slack --out build/signoff/ci_route
+	@status=0; for config in $(GRADE_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only routing,slack --out build/signoff/ci_route_$$config || status=1; \
+	done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -173,6 +180,7 @@ FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_SPEF    = $(RESULTS)/6_final.spef
 FINAL_SDC     = $(RESULTS)/6_final.sdc
 SIGNOFF_OUT  ?= build/signoff_full
+SIGNOFF_OUT_120 ?= build/signoff_full_120
 
 # Each of the project's own checks adds its target here. A check fails on
 # a miss that the pending list does not hold.
@@ -186,6 +194,7 @@ SIGNOFF_FLAGS ?=
 signoff: place gds power-sources views
 	@status=0; \
 	signoff run signoff/$(TOP).toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(TOP)_120.toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_120) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

@@ -124,5 +124,18 @@ $(CHECK_DIR)/exit/%.rpt: $(CHECK_DEF) FORCE
 exit-report: $(EXIT_REPORTS)
 	$(call timing_verdicts,EXIT REPORT,$^)
 
-.PHONY: scan-shift clock-report exit-report FORCE
-SIGNOFF_CHECKS += scan-shift clock-report exit-report
+# ---------------------------------------------------------------------------
+# 120 MHz grade
+# ---------------------------------------------------------------------------
+# The same layout, parasitics and limits under the 120 MHz functional
+# constraints, with reports of their own
+CHECK_120 = $(MAKE) --no-print-directory CHECK_DIR=$(CHECK_DIR)_120 CHECK_SDC_func=constraints/func_120.sdc
+
+clock-report-120:
+	@$(CHECK_120) clock-report
+
+exit-report-120:
+	@$(CHECK_120) exit-report
+
+.PHONY: scan-shift clock-report exit-report clock-report-120 exit-report-120 FORCE
+SIGNOFF_CHECKS += scan-shift clock-report exit-report clock-report-120 exit-report-120

@@ -5,7 +5,7 @@
 VIEWS_WORK       ?= build/views
 VIEWS_OUT        ?= views
 VIEWS_CORNERS    ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEWS_MODES      ?= func shift
+VIEWS_MODES      ?= func func_120 shift
 VIEWS_SDC_DIR    ?= constraints
 VIEWS_SDC_CORNER ?= ss_100C_1v60
 VIEWS_MODEL_MODE ?= func

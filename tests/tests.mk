@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG   := signoff/weathervane_dmx.toml
 FUNCTION_CHECKS  ?= lock,design,bench,coverage,mutants
 
-.PHONY: model-test unit-test function-check
+.PHONY: model-test unit-test function-check function-check-120
 
 # Reference model
 model-test:
@@ -22,7 +22,11 @@ unit-test:
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function
 
-CI_TARGETS += model-test unit-test function-check
+# The 120 MHz grade's design file and its bench runs at that period
+function-check-120:
+	signoff run signoff/weathervane_dmx_120.toml --only lock,design,bench --out build/signoff_function_120
+
+CI_TARGETS += model-test unit-test function-check function-check-120
 
 # Four-state run: no control output unknown after reset
 .PHONY: four-state
