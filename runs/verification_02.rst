@@ -186,8 +186,9 @@ testbench, and none of them fails a run. The answers are given below.
                                                        ``make lanes-check`` catch it once the RTL's assertions are off,
                                                        as the mutant check reads it (run record lanes_01)
    6      row interval saturates at 0xFFBF             the count restarts at every ``decode_start``, and rows of one lane
-                                                       finish a few hundred cycles apart (274 at most in the runs), so no
-                                                       interval comes near 65,471 cycles and no output changes
+                                                       finish a few hundred cycles apart (274 at most in the runs, 244
+                                                       after the change of run record lanes_01), so no interval comes
+                                                       near 65,471 cycles and no output changes
    19     lane clock gate test enable inverted         in func the lane's gate stays open, which changes only the lane's
                                                        clock activity in every run, so no port sees it. The scan shift
                                                        simulation does see it (below)
@@ -251,11 +252,20 @@ The items below were not closed by these runs.
 * In ``short_frames`` one lane reported 274 cycles between the two row
   completions of a two-row frame, against 244 in steady state. The run does
   not judge the row interval, which the specification limits to 256 in the
-  workload. Its cause was not looked into here.
+  workload. Its cause was not looked into here. Run record lanes_01 (Run
+  lanes_01: two- and three-lane builds, section 2) later found its cause.
+  A row whose syndromes were all zero left the key equation stage after 2
+  cycles, where a row in error took up to 197, so a lane whose frame began
+  on a clean row ran its search ahead and then waited for the next row's
+  full key equation. The fix of that record's section 3 runs every row
+  through the stage for the same time, and ``short_frames`` then gave 244
+  cycles.
 * With the simulator's compiler, the core unit testbenches fail on seeds 5,
   7 and 9, the same way on commit 7cec4f8. On seeds 7 and 9 ``ldpc_port``
   reports ``ldpc_ready high in reset`` at time 0, before its reset has
   acted. On seed 5 the ``map`` injection of ``deinterleaver`` and the
-  ``done_twice`` injection of ``rs_scheduler`` are not caught.
+  ``done_twice`` injection of ``rs_scheduler`` are not caught. Run record
+  verification_03 (Run unit_01: core unit testbenches over seeds 1 to 10)
+  gives the causes, all three in the testbenches, and their fixes.
 * The forwarded clocks were checked in RTL simulation only. Their duty
   distortion in the layout is left to the clock report.

@@ -5,15 +5,23 @@
 SIGNOFF_CONFIG   := signoff/weathervane_dmx.toml
 FUNCTION_CHECKS  ?= lock,design,bench,coverage,mutants
 
-.PHONY: model-test unit-test function-check function-check-120
+.PHONY: model-test unit-test unit-core function-check function-check-120
 
 # Reference model
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
-# Unit testbenches, built by the compiler that VERILATE names
-unit-test:
-	VERILATE="$(VERILATE)" bash tests/unit/core/run.sh
+# Unit testbenches, built by the compiler that VERILATE names. The core
+# units run on every seed of UNIT_SEEDS, because the start state and the
+# random traffic change with the seed.
+UNIT_SEEDS    ?= 1 2 3 4 5 6 7 8 9 10
+UNIT_CORE_DIR ?= build/unit_core
+
+unit-core:
+	VERILATE="$(VERILATE)" SEEDS="$(UNIT_SEEDS)" BUILD_DIR="$(abspath $(UNIT_CORE_DIR))" \
+	  bash tests/unit/core/run.sh
+
+unit-test: unit-core
 	$(MAKE) -C tests/unit/rs VERILATE="$(VERILATE)"
 	$(MAKE) -C tests/unit/output VERILATE="$(VERILATE)"
 	$(MAKE) -C tests/unit/gate_order VERILATE="$(VERILATE)"

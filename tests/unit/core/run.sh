@@ -9,7 +9,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit_core}
 jobs=${JOBS:-4}
-seed=${SEED:-1}
+seeds=${SEEDS:-1}
 
 mkdir -p "$build"
 
@@ -34,84 +34,105 @@ build() {
     || { echo "FAIL build $name (see $build/$name.build.log)"; failures=$((failures + 1)); }
 }
 
-# run NAME [plusargs]: must pass
+# run NAME [plusargs]: must pass on the current seed
 run() {
   name=$1
   shift
-  log="$build/$name.log"
+  label="$name${1:+ $*}"
+  log="$build/$name.seed$seed.log"
   if "$build/$name/$name" +verilator+rand+reset+2 +verilator+seed+$seed "$@" > "$log" 2>&1 \
      && grep -q ": PASS" "$log"; then
-    echo "pass $name $*"
+    echo "pass $label seed $seed"
   else
-    echo "FAIL $name $* (see $log)"
+    echo "FAIL $label seed $seed (see $log)"
     failures=$((failures + 1))
   fi
 }
 
-# refuse NAME INJECTION: the check must fail on the corrupted input
+# refuse NAME INJECTION PATTERN: the run must fail, and a line matching
+# PATTERN shows that the check aimed at caught it, not another one
 refuse() {
   name=$1
-  log="$build/$name.inject_$2.log"
+  log="$build/$name.seed$seed.inject_$2.log"
   if [ ! -x "$build/$name/$name" ]; then
     echo "FAIL $name not built, injection $2 not run"
     failures=$((failures + 1))
   elif "$build/$name/$name" +verilator+rand+reset+2 +verilator+seed+$seed "+inject=$2" > "$log" 2>&1 \
      && grep -q ": PASS" "$log"; then
-    echo "FAIL $name did not catch injection $2 (see $log)"
+    echo "FAIL $name did not catch injection $2 seed $seed (see $log)"
+    failures=$((failures + 1))
+  elif ! grep -Eq "$3" "$log"; then
+    echo "FAIL $name injection $2 seed $seed failed without '$3' (see $log)"
     failures=$((failures + 1))
   else
-    echo "pass $name caught $2"
+    echo "pass $name caught $2 seed $seed"
   fi
 }
 
 # Testbenches
 build clock_reset tb_clock_reset
-run clock_reset
-refuse clock_reset glitch
-refuse clock_reset phase
-refuse clock_reset width
-refuse clock_reset skip
-
 build ldpc_port tb_ldpc_port
-run ldpc_port
-refuse ldpc_port corrupt
-refuse ldpc_port duplicate
-refuse ldpc_port slow
-
 build config_regs tb_config_regs
-run config_regs
-refuse config_regs rows
-refuse config_regs start
-
 build deinterleaver tb_deinterleaver
-run deinterleaver
-refuse deinterleaver map
-refuse deinterleaver erase
-refuse deinterleaver fence
-refuse deinterleaver phase
-
 build bank_slice tb_bank_slice
-run bank_slice
-refuse bank_slice tag
-refuse bank_slice mask
-refuse bank_slice overflow
-refuse bank_slice unfair
 build bank_slice_3 tb_bank_slice -GLANES=3
-run bank_slice_3
 build bank_slice_1 tb_bank_slice -GLANES=1
-run bank_slice_1
-
 build rs_scheduler tb_rs_scheduler
-run rs_scheduler
-refuse rs_scheduler done_twice
-refuse rs_scheduler interval
 build rs_scheduler_3 tb_rs_scheduler -GLANES=3
-run rs_scheduler_3
 build rs_scheduler_1 tb_rs_scheduler -GLANES=1
-run rs_scheduler_1
 
-if [ "$failures" -ne 0 ]; then
-  echo "unit_core: $failures failures"
+# Runs and injections on every seed
+total=$failures
+for seed in $seeds; do
+  failures=0
+
+  run clock_reset
+  refuse clock_reset glitch 'tp_clk rose on an edge that found reset_n low'
+  refuse clock_reset phase 'div2_edge disagrees with clk_div2'
+  refuse clock_reset width 'ldpc_clk high for [0-9]+'
+  refuse clock_reset skip 'tp_clk low for [0-9]+, not [0-9]+, with no reset in between'
+
+  run ldpc_port
+  refuse ldpc_port corrupt 'byte [0-9a-f]+ offered, [0-9a-f]+ expected'
+  refuse ldpc_port duplicate 'byte [0-9a-f]+ offered, [0-9a-f]+ expected'
+  refuse ldpc_port slow 'ldpc_ready low at full rate'
+  refuse ldpc_port ready 'ldpc_ready high in reset'
+
+  run config_regs
+  refuse config_regs rows 'descriptor .*, expected'
+  refuse config_regs start 'frame starts seen'
+
+  run deinterleaver
+  refuse deinterleaver map 'byte \([0-9]+, [0-9]+\) wrong'
+  refuse deinterleaver erase 'erased columns'
+  refuse deinterleaver fence 'of the frame under parse overwritten'
+  refuse deinterleaver phase 'byte_accept changed on a clk_div2 edge'
+
+  run bank_slice
+  refuse bank_slice tag 'return id'
+  refuse bank_slice mask 'write mask'
+  refuse bank_slice overflow 'queue [0-9]+ overflow'
+  refuse bank_slice unfair 'fair share'
+  run bank_slice_3
+  run bank_slice_1
+
+  run rs_scheduler
+  refuse rs_scheduler done_twice \
+    'decode_done while lane [0-9]+ holds|decode_done -?[0-9]+ cycles after the last row|time-out'
+  refuse rs_scheduler interval 'row_interval [0-9]+, expected'
+  run rs_scheduler_3
+  run rs_scheduler_1
+
+  if [ "$failures" -ne 0 ]; then
+    echo "unit_core seed $seed: $failures failures"
+  else
+    echo "unit_core seed $seed: all passed"
+  fi
+  total=$((total + failures))
+done
+
+if [ "$total" -ne 0 ]; then
+  echo "unit_core: $total failures on seeds $seeds"
   exit 1
 fi
-echo "unit_core: all passed"
+echo "unit_core: all passed on seeds $seeds"

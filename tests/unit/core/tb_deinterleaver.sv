@@ -343,6 +343,7 @@ module tb_deinterleaver;
   int          waiting_count [BANKS];
   int          grant_percent = 50;
   int          writes_seen   = 0;
+  bit          moved         = 1'b0;
   logic        s_valid;
   logic [3:0]  s_bank;
   logic [8:0]  s_addr;
@@ -405,8 +406,15 @@ module tb_deinterleaver;
           fail($sformatf("third write waiting at bank %0d", s_bank));
         else begin
           waiting[s_bank][waiting_count[s_bank]] = {s_addr, 1'b0, s_lane, s_data};
-          if (inject == "map" && writes_seen == 5000)
+
+          // Move one write to its neighbouring address. A write whose byte is
+          // already in place would leave no trace, so the first write from
+          // the 5000th on that changes its byte is taken.
+          if (inject == "map" && !moved && writes_seen >= 5000
+              && memory[s_bank][s_addr][8*s_lane +: 8] != s_data) begin
             waiting[s_bank][waiting_count[s_bank]][19:11] = s_addr ^ 9'd1;
+            moved = 1'b1;
+          end
           waiting_count[s_bank]++;
         end
       end

@@ -156,9 +156,31 @@ module tb_ldpc_port;
   end
 
   // ldpc_ready is low in reset
+  int core_edges = 0;
+
+  // The initial-edge option also wakes this block at time 0, with clk_core
+  // still low, so only edges that find it high are counted.
+  always @(posedge clk_core) begin
+    if (clk_core)
+      core_edges++;
+  end
+
+  // The outputs may hold their power-up values until the third clk_core
+  // edge, because the reset synchronizer is unknown for the first two.
   always @(negedge clk) begin
-    if (!reset_n && ldpc_ready)
+    if (core_edges >= 3 && !reset_n && ldpc_ready)
       fail("ldpc_ready high in reset");
+  end
+
+  // ldpc_ready forced high for the first cycle of the check
+  initial begin
+    wait (core_edges == 3);
+    if (inject == "ready") begin
+      force ldpc_ready = 1'b1;
+      @(negedge clk);
+      #1;
+      release ldpc_ready;
+    end
   end
 
   // -------------------------------------------------------------------------

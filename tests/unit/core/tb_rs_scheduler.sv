@@ -87,6 +87,7 @@ module tb_rs_scheduler #(
   int last_done_cycle;
   int max_latency = 40;
   int slow_row    = -1;
+  bit doubled     = 1'b0;
 
   always @(posedge clk) begin
     logic [LANES-1:0] handed;
@@ -132,9 +133,13 @@ module tb_rs_scheduler #(
         last_done_cycle = cycle;
       end
     end
-    if (inject == "done_twice" && done_count == 30 && row_done == '0) begin
+    // One extra completion on lane 0, on the first cycle without one from
+    // the 30th row on, while rows of the frame are still outstanding
+    if (inject == "done_twice" && !doubled && done_count >= 30 && done_count < rows
+        && row_done == '0) begin
       row_done[0] = 1'b1;
       done_count++;
+      doubled = 1'b1;
     end
 
     row_ready = LANES'($urandom);
@@ -190,6 +195,12 @@ module tb_rs_scheduler #(
       #2;
       if (decode_done)
         done_cycle = cycle;
+    end
+
+    // Every row handed to a lane has come back
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_head[l] != lane_rows[l])
+        fail($sformatf("decode_done while lane %0d holds %0d rows", l, lane_rows[l] - lane_head[l]));
     end
 
     // decode_done once, the cycle after the last row; figures then hold
