@@ -10,7 +10,7 @@ module rs_chien_forney
   input  logic                           reset_n,
   input  logic [1:0]                     kcode,
 
-  // Locator and evaluator from the key equation stage
+  // Locator and evaluator high part from the key equation stage
   input  logic                           key_valid,
   input  logic [6:0]                     key_row,
   input  logic [MAX_PARITY:0][7:0]       lambda,
@@ -47,12 +47,14 @@ module rs_chien_forney
   logic [6:0]                 root_count;
   logic [MAX_PARITY:0][7:0]   lambda_term;
   logic [MAX_PARITY-1:0][7:0] omega_term;
+  logic [7:0]                 factor;
 
   logic                       evaluate_valid;
   logic [7:0]                 evaluate_column;
   logic [7:0]                 even_sum;
   logic [7:0]                 odd_sum;
   logic [7:0]                 omega_sum;
+  logic [7:0]                 factor_sum;
 
   logic                       divide_valid;
   logic [7:0]                 divide_column;
@@ -67,6 +69,7 @@ module rs_chien_forney
   logic [7:0]                 even_next;
   logic [7:0]                 odd_next;
   logic [7:0]                 omega_next;
+  logic [7:0]                 factor_step;
 
   // Rows that need no search still take the full 240 steps, so the stage
   // paces the lane at one row per search and a short row never opens a gap.
@@ -76,6 +79,14 @@ module rs_chien_forney
   assign evaluate     = state == SEARCH && step <= LAST_STEP;
   assign error_value  = gf_mul(divide_omega, divide_inverse);
   assign push         = divide_valid && divide_root && !skip && divide_column < data_columns(kcode);
+
+  always_comb begin
+    case (kcode)
+      2'd1:    factor_step = alpha_power(-16);
+      2'd2:    factor_step = alpha_power(-48);
+      default: factor_step = alpha_power(-64);
+    endcase
+  end
 
   // ---------------------------------------------------------------------------
   // Term registers and sums
@@ -105,6 +116,16 @@ module rs_chien_forney
     end
   end
 
+  // The evaluator is the high part of the locator-syndrome product, which
+  // equals the Forney evaluator times x^(n-k) at every root. The factor
+  // alpha^(-(n-k) s) of step s undoes it.
+  always_ff @(posedge clk) begin
+    if (load)
+      factor <= 8'd1;
+    else if (evaluate)
+      factor <= gf_mul(factor, factor_step);
+  end
+
   always_comb begin
     logic [7:0][MAX_PARITY/2:0]   even_bits;
     logic [7:0][MAX_PARITY/2-1:0] odd_bits;
@@ -131,10 +152,11 @@ module rs_chien_forney
     even_sum        <= even_next;
     odd_sum         <= odd_next;
     omega_sum       <= omega_next;
+    factor_sum      <= factor;
     divide_column   <= evaluate_column;
     divide_root     <= even_sum == odd_sum;
     divide_inverse  <= gf_inverse(odd_sum);
-    divide_omega    <= omega_sum;
+    divide_omega    <= gf_mul(omega_sum, factor_sum);
   end
 
   always_ff @(posedge clk) begin

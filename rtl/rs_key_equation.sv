@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// rs_key_equation.sv : Berlekamp-Massey with erasures, evaluator polynomial
+// rs_key_equation.sv : reformulated inversionless Berlekamp-Massey array
 // ---------------------------------------------------------------------------
 
 module rs_key_equation
@@ -19,7 +19,7 @@ module rs_key_equation
   input  logic [MAX_PARITY-1:0][7:0]     syndromes,
   output logic                           syndrome_take,
 
-  // Locator and evaluator to the search stage
+  // Locator and evaluator high part to the search stage
   output logic                           key_valid,
   output logic [6:0]                     key_row,
   output logic [MAX_PARITY:0][7:0]       lambda,
@@ -30,77 +30,117 @@ module rs_key_equation
   input  logic                           key_take
 );
 
+  localparam int ELEMENTS = 2 * MAX_PARITY + 1;
+
   typedef enum logic [2:0] {
     IDLE,
-    CHECK,
-    ADVANCE,
-    DISCREPANCY,
-    UPDATE,
-    EVALUATOR,
+    SEED,
+    ITERATE,
+    FINISH,
     HOLD
   } key_state_t;
 
   key_state_t                 state;
   logic [6:0]                 step;
+  logic                       last_seed;
+  logic                       swap;
+  logic signed [7:0]          surplus;
   logic [7:0]                 scale;
-  logic [7:0]                 delta;
-  logic                       swap_allowed;
-  logic [MAX_PARITY-1:0][7:0] queue;
-  logic [MAX_PARITY:0][7:0]   window;
-  logic [MAX_PARITY:0][7:0]   auxiliary;
+  logic [7:0]                 broadcast;
+  logic [ELEMENTS-1:0][7:0]   delta;
+  logic [ELEMENTS-1:0][7:0]   theta;
 
   logic [6:0]                 parity;
-  logic [MAX_PARITY:0][7:0]   product;
-  logic [7:0]                 dot;
+  logic [7:0]                 marker;
   logic                       syndromes_zero;
-  logic                       shift;
-  logic                       last_step;
-  logic                       swap;
+  logic                       update;
+  logic [ELEMENTS-1:0][7:0]   upper;
+  logic [ELEMENTS-1:0][7:0]   delta_next;
+  logic [7:0]                 next_coefficient;
+  logic                       discrepancy_zero;
   logic                       over_capacity;
-  logic                       capacity_exceeded;
 
-  assign parity        = parity_count(kcode);
-  assign syndrome_take = state == IDLE && syndrome_valid;
-  assign key_valid     = state == HOLD;
-  assign last_step     = step == parity - 7'd1;
-  assign swap          = delta != 8'd0 && swap_allowed;
-  assign over_capacity = {1'b0, key_degree, 1'b0} - {1'b0, erase_count} > 9'(parity);
+  assign parity           = parity_count(kcode);
+  assign marker           = 8'(MAX_PARITY) + 8'(parity);
+  assign syndrome_take    = state == IDLE && syndrome_valid;
+  assign key_valid        = state == HOLD;
+  assign update           = state == SEED || state == ITERATE;
+  assign discrepancy_zero = delta_next[0] == 8'd0;
+  assign over_capacity    = {1'b0, key_degree, 1'b0} > 9'(parity) + 9'(erase_count);
 
-  // Every iteration but the last shifts the next syndrome in, so the queue
-  // has turned exactly once when the evaluator starts.
-  assign shift = state == ADVANCE
-              || (state == UPDATE && !last_step)
-              || (state == EVALUATOR && step < parity);
+  for (genvar i = 0; i <= MAX_PARITY; i++) begin : gen_lambda
+    assign lambda[i] = delta[MAX_PARITY + i];
+  end
 
   for (genvar i = 0; i < MAX_PARITY; i++) begin : gen_omega
-    assign omega[i] = auxiliary[i];
-  end
-
-  // ---------------------------------------------------------------------------
-  // Discrepancy and evaluator coefficient
-  // ---------------------------------------------------------------------------
-
-  // One multiplier per coefficient serves both cycles of an iteration: it
-  // forms lambda_i S_(r-i) for the discrepancy, with the window holding
-  // S_(r-i) at i, and scale lambda_i for the update.
-  for (genvar i = 0; i <= MAX_PARITY; i++) begin : gen_product
-    assign product[i] = gf_mul(lambda[i], state == UPDATE ? scale : window[i]);
-  end
-
-  always_comb begin
-    logic [7:0][MAX_PARITY:0] product_bits;
-    for (int i = 0; i <= MAX_PARITY; i++)
-      for (int b = 0; b < 8; b++)
-        product_bits[b][i] = product[i][b];
-    for (int b = 0; b < 8; b++)
-      dot[b] = ^product_bits[b];
+    assign omega[i] = delta[i];
   end
 
   always_comb begin
     syndromes_zero = 1'b1;
     for (int j = 0; j < MAX_PARITY; j++) begin
-      if (7'(j) < parity && queue[j] != 8'd0)
+      if (7'(j) < parity && syndromes[j] != 8'd0)
         syndromes_zero = 1'b0;
+    end
+  end
+
+  // Erasure locator coefficient for the next seeding cycle
+  always_comb begin
+    next_coefficient = 8'd0;
+    for (int i = 0; i <= MAX_PARITY; i++) begin
+      if (7'(i) == step + 7'd1)
+        next_coefficient = gamma[i];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Processing elements
+  // ---------------------------------------------------------------------------
+
+  // Both operands of each multiplier come from registers, so the longest
+  // path is one multiply, one add and the register select. The element's
+  // own byte is the operand that gf_mul shifts, because shifting a shared
+  // operand put three levels of XOR ahead of its fanout to 129 elements.
+  for (genvar j = 0; j < ELEMENTS; j++) begin : gen_element
+    if (j == ELEMENTS - 1) begin : gen_top
+      assign upper[j] = 8'd0;
+    end else begin : gen_inner
+      assign upper[j] = delta[j + 1];
+    end
+
+    assign delta_next[j] = gf_mul(upper[j], scale) ^ gf_mul(theta[j], broadcast);
+
+    always_ff @(posedge clk) begin
+      if (syndrome_take) begin
+        delta[j] <= 8'd0;
+        if (j < MAX_PARITY && 7'(j) < parity)
+          theta[j] <= syndromes[j];
+        else if (8'(j) == marker)
+          theta[j] <= 8'd1;
+        else
+          theta[j] <= 8'd0;
+      end else if (update) begin
+        delta[j] <= delta_next[j];
+        if (last_seed)
+          theta[j] <= delta_next[j];
+        else if (swap)
+          theta[j] <= upper[j];
+      end
+    end
+  end
+
+  // Shared operands: the erasure locator coefficients while seeding, then
+  // the discrepancy, which is the value written to element 0.
+  always_ff @(posedge clk) begin
+    if (syndrome_take) begin
+      scale     <= 8'd1;
+      broadcast <= gamma[0];
+    end else if (state == SEED && !last_seed) begin
+      broadcast <= next_coefficient;
+    end else if (update) begin
+      broadcast <= delta_next[0];
+      if (swap)
+        scale <= broadcast;
     end
   end
 
@@ -108,86 +148,80 @@ module rs_key_equation
   // Control
   // ---------------------------------------------------------------------------
 
+  // Every row with f <= n - k holds the stage for n - k + 3 cycles, also
+  // with zero syndromes, so that a lane's rows stay in step.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      state        <= IDLE;
-      step         <= 7'd0;
-      key_row      <= 7'd0;
-      key_degree   <= 7'd0;
-      key_skip     <= 1'b0;
-      key_failed   <= 1'b0;
-      scale        <= 8'd0;
-      swap_allowed <= 1'b0;
+      state      <= IDLE;
+      step       <= 7'd0;
+      last_seed  <= 1'b0;
+      swap       <= 1'b0;
+      surplus    <= 8'sd0;
+      key_row    <= 7'd0;
+      key_degree <= 7'd0;
+      key_skip   <= 1'b0;
+      key_failed <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (syndrome_valid) begin
-            state      <= CHECK;
-            key_row    <= syndrome_row;
-            key_degree <= erase_count[6:0];
-            key_skip   <= 1'b0;
-            key_failed <= 1'b0;
-            scale      <= 8'd1;
-            step       <= 7'd0;
+            key_row   <= syndrome_row;
+            step      <= 7'd0;
+            last_seed <= erase_count == 8'd0;
+            swap      <= 1'b0;
+            surplus   <= 8'sd0;
+            if (erase_count > 8'(parity)) begin
+              state      <= HOLD;
+              key_degree <= 7'd0;
+              key_skip   <= 1'b1;
+              key_failed <= !syndromes_zero;
+            end else begin
+              state      <= SEED;
+              key_degree <= syndromes_zero ? 7'd0 : erase_count[6:0];
+              key_skip   <= syndromes_zero;
+              key_failed <= 1'b0;
+            end
           end
         end
 
-        // A row with zero syndromes still runs the iterations, with key_skip
-        // set, so that every row of a frame holds the stage equally long. A
-        // short first row let the search start early, and the lane's next
-        // row then reached the search late.
-        CHECK: begin
-          if (erase_count > 8'(parity)) begin
-            state      <= HOLD;
-            key_skip   <= 1'b1;
-            key_failed <= !syndromes_zero;
-            if (syndromes_zero)
-              key_degree <= 7'd0;
-          end else begin
-            key_skip <= syndromes_zero;
-            if (syndromes_zero)
-              key_degree <= 7'd0;
-            if (erase_count == 8'(parity))
-              state <= EVALUATOR;
+        // Seed cycle m takes gamma_m, and the last one (m = f) starts the
+        // iterations at r = f.
+        SEED: begin
+          if (last_seed) begin
+            last_seed <= 1'b0;
+            swap      <= !discrepancy_zero;
+            if (8'(step) == 8'(parity))
+              state <= FINISH;
             else
-              state <= ADVANCE;
-          end
-        end
-
-        // Shift S_0 to S_f in before the first iteration r = f
-        ADVANCE: begin
-          if (8'(step) == erase_count)
-            state <= DISCREPANCY;
-          else
-            step <= step + 7'd1;
-        end
-
-        DISCREPANCY: begin
-          state        <= UPDATE;
-          swap_allowed <= {key_degree, 1'b0} <= 8'(step) + erase_count;
-        end
-
-        UPDATE: begin
-          if (swap) begin
-            key_degree <= 7'(8'(step) + 8'd1 + erase_count - 8'(key_degree));
-            scale      <= delta;
-          end
-          if (last_step) begin
-            state <= EVALUATOR;
-            step  <= 7'd0;
+              state <= ITERATE;
           end else begin
-            state <= DISCREPANCY;
-            step  <= step + 7'd1;
+            step      <= step + 7'd1;
+            last_seed <= 8'(step) + 8'd1 == erase_count;
           end
         end
 
-        EVALUATOR: begin
-          step <= step + 7'd1;
-          if (step == parity + 7'd1) begin
-            state      <= HOLD;
-            key_skip   <= key_skip || capacity_exceeded;
-            key_failed <= !key_skip && capacity_exceeded;
+        // Iteration r = step, with surplus = r + f - 2L, so that the new
+        // length r + 1 + f - L is one sum of two registers
+        ITERATE: begin
+          if (swap) begin
+            key_degree <= key_degree + 7'(surplus) + 7'd1;
+            surplus    <= -surplus - 8'sd1;
+          end else begin
+            surplus <= surplus + 8'sd1;
           end
+          // The next swap is formed from the value written to delta_0, so
+          // that the select of every element comes from a register
+          swap <= !discrepancy_zero && !swap && surplus >= -8'sd1;
+          step <= step + 7'd1;
+          if (step == parity - 7'd1)
+            state <= FINISH;
+        end
+
+        FINISH: begin
+          state      <= HOLD;
+          swap       <= 1'b0;
+          key_skip   <= key_skip || over_capacity;
+          key_failed <= !key_skip && over_capacity;
         end
 
         HOLD: begin
@@ -199,81 +233,6 @@ module rs_key_equation
           state <= IDLE;
         end
       endcase
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Polynomial registers
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (state == DISCREPANCY || state == EVALUATOR)
-      delta <= dot;
-  end
-
-  // The degree is final once the evaluator starts, which takes at least two
-  // cycles, so the capacity check is registered to keep its adder off the
-  // state update.
-  always_ff @(posedge clk) begin
-    capacity_exceeded <= over_capacity;
-  end
-
-  // Syndrome queue turns over the first n-k entries
-  always_ff @(posedge clk) begin
-    if (syndrome_take) begin
-      queue <= syndromes;
-    end else if (shift) begin
-      for (int j = 0; j < MAX_PARITY - 1; j++)
-        queue[j] <= 7'(j) == parity - 7'd1 ? queue[0] : queue[j + 1];
-      queue[MAX_PARITY - 1] <= queue[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (syndrome_take || (state == UPDATE && last_step)) begin
-      for (int i = 0; i <= MAX_PARITY; i++)
-        window[i] <= 8'd0;
-    end else if (shift) begin
-      window[0] <= queue[0];
-      for (int i = 1; i <= MAX_PARITY; i++)
-        window[i] <= window[i - 1];
-    end
-  end
-
-  // Inversionless update: lambda = scale lambda + delta x B
-  always_ff @(posedge clk) begin
-    if (syndrome_take) begin
-      lambda <= gamma;
-    end else if (state == UPDATE) begin
-      lambda[0] <= product[0];
-      for (int i = 1; i <= MAX_PARITY; i++)
-        lambda[i] <= product[i] ^ gf_mul(delta, auxiliary[i - 1]);
-    end
-  end
-
-  // B, and the evaluator once the iterations are over: omega_i enters at
-  // n-k-1 and moves down, so omega_0 ends at entry 0.
-  always_ff @(posedge clk) begin
-    if (syndrome_take) begin
-      auxiliary <= gamma;
-    end else if (state == UPDATE) begin
-      if (swap) begin
-        auxiliary <= lambda;
-      end else begin
-        auxiliary[0] <= 8'd0;
-        for (int i = 1; i <= MAX_PARITY; i++)
-          auxiliary[i] <= auxiliary[i - 1];
-      end
-    end else if (state == EVALUATOR && step >= 7'd2) begin
-      for (int i = 0; i < MAX_PARITY; i++) begin
-        if (7'(i) == parity - 7'd1)
-          auxiliary[i] <= delta;
-        else if (7'(i) < parity - 7'd1)
-          auxiliary[i] <= auxiliary[i + 1];
-        else
-          auxiliary[i] <= 8'd0;
-      end
-      auxiliary[MAX_PARITY] <= 8'd0;
     end
   end
 

@@ -7,7 +7,8 @@ import random
 import pytest
 
 from gf256 import EXP, ORDER, div, inv, mul, poly_eval
-from rs_codec import N, decode_row, encode, erasure_locator, generator, syndromes
+from rs_codec import (ELEMENTS, N, decode_row, encode, erasure_locator, generator,
+                      reformulated_decode_row, reformulated_key_equation, syndromes)
 
 PARITY_CODES = (224, 192, 176)
 
@@ -323,3 +324,112 @@ def test_cross_check_over_capacity(k):
         outcome, row = euclid_decode(received, k, erased)
         assert result.outcome == outcome
         assert result.row == row
+
+
+# ---------------------------------------------------------------------------
+# Processing-element array against the decoder
+# ---------------------------------------------------------------------------
+
+def common_scale(locator, reference):
+    """The nonzero c with locator = c * reference, or None."""
+    padded = list(reference) + [0] * (len(locator) - len(reference))
+    if any(padded[len(locator):]):
+        return None
+    lead = next((d for d, c in enumerate(padded) if c), None)
+    if lead is None or locator[lead] == 0:
+        return None
+    scale = div(locator[lead], padded[lead])
+    if all(locator[d] == mul(scale, c) for d, c in enumerate(padded[:len(locator)])):
+        return scale
+    return None
+
+
+def array_cases(rng, k):
+    """(errors, erasures) pairs over the cases that the lane distinguishes."""
+    parity = N - k
+    cases = []
+    for _ in range(30):
+        erasures = rng.randrange(0, parity + 1)
+        cases.append((rng.randrange(0, (parity - erasures) // 2 + 1), erasures))
+    for erasures in (0, 1, parity // 3, parity - 1):
+        room = (parity - erasures) // 2
+        cases += [(room, erasures), (room + 1, erasures)]
+    cases += [(parity // 2, 0), (parity // 2 + 1, 0), (0, parity), (1, parity)]
+    cases += [(0, parity + 1), (1, parity + 1), (2, parity + 5), (0, 0)]
+    return cases
+
+
+def assert_array_matches(received, k, erased):
+    parity = N - k
+    expected = decode_row(received, k, erased)
+    result = reformulated_decode_row(received, k, erased)
+    assert result.outcome == expected.outcome
+    assert result.row == expected.row
+    assert result.errors == expected.errors
+    assert result.locator_length == expected.locator_length
+    if expected.locator:
+        assert len(result.locator) == 65
+        assert common_scale(result.locator, expected.locator) is not None
+    if expected.outcome != "failed" and expected.locator:
+        # The high part times X^-P equals the evaluator at every root
+        for column in expected.roots:
+            x_inverse = EXP[(ORDER - (N - 1 - column)) % ORDER]
+            scale = common_scale(result.locator, expected.locator)
+            low = mul(scale, poly_eval(expected.evaluator, x_inverse))
+            high = poly_eval(result.evaluator, x_inverse)
+            assert low == mul(EXP[(-parity * (N - 1 - column)) % ORDER], high)
+
+
+@pytest.mark.parametrize("k", PARITY_CODES)
+def test_array_matches_decoder(k):
+    rng = random.Random(700 + k)
+    for errors, erasures in array_cases(rng, k):
+        data, codeword = random_codeword(rng, k)
+        received, erased = corrupt(rng, codeword, min(errors, N - erasures), erasures)
+        assert_array_matches(received, k, erased)
+
+
+@pytest.mark.parametrize("k", PARITY_CODES)
+def test_array_zero_syndromes(k):
+    rng = random.Random(800 + k)
+    parity = N - k
+    for erasures in (0, 5, parity, parity + 3):
+        data, codeword = random_codeword(rng, k)
+        erased = rng.sample(range(N), erasures)
+        if erasures <= parity:
+            result = reformulated_key_equation([0] * parity, erasure_locator(erased), erasures)
+            assert not any(result.evaluator_high)
+            assert result.length == erasures
+        assert_array_matches(codeword, k, erased)
+
+
+@pytest.mark.parametrize("k", PARITY_CODES)
+def test_array_erasures_only(k):
+    # f = n - k: no iterations, the locator is the erasure locator itself
+    rng = random.Random(900 + k)
+    parity = N - k
+    data, codeword = random_codeword(rng, k)
+    received, erased = corrupt(rng, codeword, 0, parity)
+    gamma = erasure_locator(erased)
+    result = reformulated_key_equation(syndromes(received, parity), gamma, parity)
+    assert result.length == parity
+    assert result.locator == gamma + [0] * (65 - len(gamma))
+    assert_array_matches(received, k, erased)
+
+
+@pytest.mark.parametrize("k", PARITY_CODES)
+def test_array_layout(k):
+    # Locator at elements 64 to 128 and no element past the marker in use
+    rng = random.Random(1000 + k)
+    parity = N - k
+    for _ in range(10):
+        erasures = rng.randrange(0, parity + 1)
+        errors = (parity - erasures) // 2
+        data, codeword = random_codeword(rng, k)
+        received, erased = corrupt(rng, codeword, errors, erasures)
+        synd = syndromes(received, parity)
+        result = reformulated_key_equation(synd, erasure_locator(erased), erasures)
+        assert len(result.delta) == ELEMENTS
+        assert result.delta[64:] == result.locator and result.delta[:64] == result.evaluator_high
+        assert not any(result.locator[result.length + 1:])
+        assert not any(result.evaluator_high[result.length:])

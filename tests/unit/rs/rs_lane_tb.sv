@@ -21,6 +21,7 @@ module rs_lane_tb;
   string break_name;
   int    stall_percent;
   int    row_limit;
+  int    stage_limit;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_file))
@@ -31,6 +32,8 @@ module rs_lane_tb;
       stall_percent = 25;
     if (!$value$plusargs("row_limit=%d", row_limit))
       row_limit = 256;
+    if (!$value$plusargs("stage_limit=%d", stage_limit))
+      stage_limit = 256;
   end
 
   // ---------------------------------------------------------------------------
@@ -192,6 +195,71 @@ module rs_lane_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Stage times
+  // ---------------------------------------------------------------------------
+
+  // Each stage is timed from the cycle that takes a row in to the first
+  // cycle that offers it on, and the key equation must take the same time
+  // on every row of a frame.
+  string stage_names [4] = '{"syndrome", "key_equation", "search", "writeback"};
+  int    stage_longest [4];
+  int    stage_errors;
+  int    frame_key_cycles;
+
+  task automatic judge_stage(input int lane, input int stage, input int cycles);
+    if (cycles > stage_longest[stage])
+      stage_longest[stage] = cycles;
+    if (cycles > stage_limit) begin
+      $display("lane %0d: %s stage took %0d cycles, over %0d", lane, stage_names[stage], cycles, stage_limit);
+      stage_errors++;
+    end
+    if (stage == 1) begin
+      if (frame_key_cycles < 0) begin
+        frame_key_cycles = cycles;
+      end else if (cycles != frame_key_cycles) begin
+        $display("lane %0d: key equation took %0d cycles, %0d on an earlier row of the frame",
+                 lane, cycles, frame_key_cycles);
+        stage_errors++;
+      end
+    end
+  endtask
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_stage_monitor
+    int   start_cycle [4];
+    logic syndrome_seen;
+    logic key_seen;
+    logic search_seen;
+
+    always @(posedge clk) begin
+      if (!reset_n) begin
+        syndrome_seen <= 1'b0;
+        key_seen      <= 1'b0;
+        search_seen   <= 1'b0;
+      end else begin
+        syndrome_seen <= gen_lane[lane].u_lane.syndrome_valid && !gen_lane[lane].u_lane.syndrome_take;
+        key_seen      <= gen_lane[lane].u_lane.key_valid && !gen_lane[lane].u_lane.key_take;
+        search_seen   <= gen_lane[lane].u_lane.search_valid && !gen_lane[lane].u_lane.search_take;
+        if (gen_lane[lane].u_lane.syndrome_valid && !syndrome_seen)
+          judge_stage(lane, 0, cycle - start_cycle[0]);
+        if (gen_lane[lane].u_lane.key_valid && !key_seen)
+          judge_stage(lane, 1, cycle - start_cycle[1]);
+        if (gen_lane[lane].u_lane.search_valid && !search_seen)
+          judge_stage(lane, 2, cycle - start_cycle[2]);
+        if (row_done[lane])
+          judge_stage(lane, 3, cycle - start_cycle[3]);
+        if (row_valid[lane] && row_ready[lane])
+          start_cycle[0] = cycle;
+        if (gen_lane[lane].u_lane.syndrome_take)
+          start_cycle[1] = cycle;
+        if (gen_lane[lane].u_lane.key_take)
+          start_cycle[2] = cycle;
+        if (gen_lane[lane].u_lane.search_take)
+          start_cycle[3] = cycle;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Frames
   // ---------------------------------------------------------------------------
 
@@ -213,6 +281,9 @@ module rs_lane_tb;
     byte_errors    = 0;
     frame_errors   = 0;
     longest_interval = 0;
+    stage_errors     = 0;
+    for (int stage = 0; stage < 4; stage++)
+      stage_longest[stage] = 0;
 
     $readmemh(vector_file, vectors);
     frames   = vectors[0];
@@ -262,7 +333,8 @@ module rs_lane_tb;
       end
 
       // Rows to lanes in order, row r to lane r mod 2
-      rows_done = 0;
+      rows_done        = 0;
+      frame_key_cycles = -1;
       for (int lane = 0; lane < LANES; lane++)
         last_done[lane] = -1;
       for (int r = 0; r < rows; r++) begin
@@ -296,6 +368,8 @@ module rs_lane_tb;
       end
     end
 
+    for (int stage = 0; stage < 4; stage++)
+      $display("FIGURE stage_cycles_%s %0d", stage_names[stage], stage_longest[stage]);
     $display("FIGURE row_cycles %0d", longest_interval);
     if (longest_interval > row_limit) begin
       $display("row interval %0d over the limit of %0d", longest_interval, row_limit);
@@ -303,9 +377,9 @@ module rs_lane_tb;
     end
     $display("rows: %0d passed, %0d failed", rows_checked - byte_errors - row_errors,
              byte_errors + row_errors);
-    if (byte_errors + row_errors + frame_errors != 0)
-      $fatal(1, "rs_lane_tb: %0d row data, %0d row flag, %0d frame errors",
-             byte_errors, row_errors, frame_errors);
+    if (byte_errors + row_errors + frame_errors + stage_errors != 0)
+      $fatal(1, "rs_lane_tb: %0d row data, %0d row flag, %0d frame, %0d stage time errors",
+             byte_errors, row_errors, frame_errors, stage_errors);
     $finish;
   end
 

@@ -1,10 +1,17 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# rs_vectors.py : RS decoder golden and unit test vectors
+# rs_vectors.py : generator of the RS unit test vectors
 # ---------------------------------------------------------------------------
 
 import argparse
+import os
 import random
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+
+import rs_codec                                                        # noqa: E402
 
 COLUMNS = 240
 MAX_PARITY = 64
@@ -235,15 +242,124 @@ def write_erasure(path, rng, cases):
         handle.write("\n".join(lines) + "\n")
 
 
+# ---------------------------------------------------------------------------
+# Key equation and Chien-Forney vectors from the reference model
+# ---------------------------------------------------------------------------
+
+KEY_CODES = {1: 224, 2: 192, 3: 176}
+
+
+def key_stage_cycles(parity, f):
+    return 1 if f > parity else parity + 3
+
+
+def key_row(rng, kcode, erased, kind):
+    k = KEY_CODES[kcode]
+    parity = COLUMNS - k
+    f = len(erased)
+    room = max(0, (parity - f) // 2)
+    errors = {"clean": 0, "random": rng.randint(0, room), "capacity": room,
+              "beyond": room + 1, "far": room + rng.randint(2, 6)}.get(kind, 0)
+    data = [rng.randrange(256) for _ in range(k)]
+    codeword = rs_codec.encode(data, k)
+    if kind == "garbage":
+        return [rng.randrange(256) for _ in range(COLUMNS)]
+    received = list(codeword)
+    if kind != "clean":
+        for column in erased:
+            received[column] = rng.randrange(256)
+    free = [c for c in range(COLUMNS) if c not in erased]
+    for column in rng.sample(free, min(errors, len(free))):
+        received[column] ^= rng.randrange(1, 256)
+    return received
+
+
+def key_frame(rng, kcode, f, kinds, reset=False):
+    parity = COLUMNS - KEY_CODES[kcode]
+    erased = sorted(rng.sample(range(COLUMNS), f))
+    gamma = (rs_codec.erasure_locator(erased) + [0] * (MAX_PARITY + 1))[:MAX_PARITY + 1]
+    lines = ["%02x" % v for v in (kcode, f, int(reset), len(kinds))]
+    lines += ["%02x" % v for v in gamma]
+    outcomes = []
+    for kind in kinds:
+        received = key_row(rng, kcode, erased, kind)
+        k = KEY_CODES[kcode]
+        synd = rs_codec.syndromes(received, parity)
+        zero = not any(synd)
+        expected = rs_codec.decode_row(received, k, erased)
+        if f <= parity:
+            array = rs_codec.reformulated_key_equation(synd, gamma, f)
+            lambda_, omega_h, length = array.locator, array.evaluator_high, array.length
+        else:
+            lambda_, omega_h, length = [0] * (MAX_PARITY + 1), [0] * MAX_PARITY, 0
+        over = f > parity or 2 * length - f > parity
+        skip = zero or over
+        key_failed = not zero and over
+        degree = 0 if zero or f > parity else length
+        columns = sorted(c for c in expected.errors if c < k)
+        if expected.failed:
+            columns = []
+        values = [expected.errors[c] for c in columns]
+        search_flags = int(expected.failed) | int(expected.corrected) << 1
+        lines += ["%02x" % v for v in synd + [0] * (MAX_PARITY - parity)]
+        lines += ["%02x" % v for v in lambda_ + omega_h]
+        lines += ["%02x" % v for v in (degree, int(skip) | int(key_failed) << 1,
+                                       int(f <= parity), key_stage_cycles(parity, f),
+                                       search_flags, len(columns))]
+        lines += ["%02x" % v for v in columns + [0] * (MAX_PARITY - len(columns))]
+        lines += ["%02x" % v for v in values + [0] * (MAX_PARITY - len(values))]
+        outcomes.append(expected.outcome)
+    return lines, outcomes
+
+
+def key_frames(rng):
+    mixed = ["random", "random", "capacity", "beyond", "clean", "far", "garbage", "random"]
+    frames = []
+    for kcode in (1, 2, 3):
+        parity = COLUMNS - KEY_CODES[kcode]
+        counts = [0, 0, 1, 2, rng.randint(3, parity - 2), parity // 3, parity - 1,
+                  parity, parity + 1, parity + rng.randint(2, 8)]
+        for f in counts:
+            kinds = list(mixed)
+            if f == parity:
+                kinds = ["random", "random", "clean", "random", "garbage"]
+            frames.append((kcode, f, kinds))
+        frames.append((kcode, 0, ["capacity"] * 6))
+        frames.append((kcode, 0, ["beyond"] * 6))
+    frames.append((3, 100, ["random", "clean", "garbage"]))
+    rng.shuffle(frames)
+    # A reset lands in the iterations of one frame, which is then sent again
+    reset_frame = rng.choice([i for i, frame in enumerate(frames)
+                              if frame[1] < COLUMNS - KEY_CODES[frame[0]]])
+    lines = ["%02x" % (len(frames) >> 8), "%02x" % (len(frames) & 0xFF)]
+    outcomes = []
+    for index, (kcode, f, kinds) in enumerate(frames):
+        frame_lines, frame_outcomes = key_frame(rng, kcode, f, kinds, index == reset_frame)
+        lines += frame_lines
+        outcomes += frame_outcomes
+    return lines, outcomes
+
+
+def write_key(path, rng):
+    lines, outcomes = key_frames(rng)
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("key vectors: %d rows, %d clean, %d corrected, %d failed"
+          % (len(outcomes), outcomes.count("clean"), outcomes.count("corrected"), outcomes.count("failed")))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--quick", action="store_true")
     parser.add_argument("--lane", required=True)
     parser.add_argument("--erasure", required=True)
+    parser.add_argument("--key")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     write_erasure(args.erasure, rng, 40)
+    if args.key:
+        write_key(args.key, random.Random(args.seed + 1000))
     frames = lane_frames(rng, args.quick)
     write_lane(args.lane, frames)
     flags = [flag for frame in frames for flag in frame["flags"]]
