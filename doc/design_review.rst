@@ -418,3 +418,90 @@ Weathervane-DMX design specification with the runs that led to it.
 * The met5 supply straps run out to the die edges, where the chip grid
   joins them.
 * The outline recomputed at RTL freeze, 3,351.0 x 2,393.6 um.
+
+5. Review of the 120 MHz speed grade
+====================================
+
+Release 1.0 meets 108 MHz with +0.095 ns of setup slack at ss, limited by
+the Berlekamp-Massey discrepancy tree. Release 2.0 adds a 120 MHz speed
+grade of the same block, on one RTL, one netlist and one layout, which the
+flow closes at 120 MHz and the sign-off command judges at 108 MHz and at
+120 MHz. The key equation is reformulated for it (Weathervane-DMX design
+specification, sections 4.1, 5.7 and 9). One reviewer, given the
+requirements, the plan of the speed grade and the released specification,
+worked cases through the change by reading. Each cover below names what
+will be run, and the covers' results are those of the release 2.0 runs
+named in the Weathervane-DMX 2.0 release notes. The findings are listed
+below.
+
+.. list-table:: Findings S1 to S3
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The released key equation loads ``delta`` from one XOR tree of 65
+       products in both its discrepancy and its evaluator states, and the
+       worst path of release 1.0 (``lambda[175]`` to ``delta[2]``) runs
+       through it. Moving only the discrepancy leaves about -0.80 ns at
+       120 MHz. Taking the evaluator from the processing element array
+       instead gives x^(n-k) times the Forney evaluator, because the
+       syndromes start at alpha^0, so at k = 176 every correction but the
+       one at position 0 is wrong. At 64 errata the array also needs 129
+       elements with two multipliers each, not 3t + 1 = 97 (t = 32).
+     - serious
+     - No GF(256) sum of products lies in a single-cycle path. The
+       discrepancy comes from a register of the array, one iteration per
+       cycle, through one multiply, one add and a select. The evaluator is
+       taken from the array as the high part of the product of the locator
+       and the syndromes, with the element count set by the largest
+       errata count (65 locator and 64 evaluator terms at k = 176). The
+       Chien and Forney stage corrects the x^(n-k) offset for each k. The
+       erasure-seeded start is formed serially, one multiply and add per
+       term. The one-cycle register update of the requirements is kept.
+     - the unit tests of the key equation and of Chien-Forney against the
+       reference model at every k, with errata at and beyond capacity,
+       erasures only and zero syndromes (``tests/unit/rs/``, ``make
+       unit-test``), the locked testbench, and the 120 MHz slack check of
+       the sign-off run
+   * - S2
+     - The port budgets of 8.5 ns and 15 ns are the LDPC decoder's and the
+       host's own timing at the pins and do not shrink with this block's
+       clock. If the limits scaled them with the clock to 7.65 ns, a
+       120 MHz constraint set would grant 16.667 - 0.5 - 7.65 = 8.52 ns
+       inside the block, and an 8.0 ns input
+       path would be signed off and fail against a decoder that launches
+       at 8.5 ns.
+     - serious
+     - The 120 MHz limits and constraints keep 8.5 ns and 15 ns. Release
+       1.0's layout keeps 4.57 ns of slack on the LDPC inputs with them at
+       120 MHz. The Weathervane-DMX integration notes give the neighbours'
+       60 and 30 MHz (section 4.1).
+     - the port budget check of the sign-off run of the 120 MHz
+       configuration, whose sdc check holds the port delays of the 120 MHz
+       constraints to 8.5 ns and 15 ns
+   * - S3
+     - Release 1.0 catches 26 of 30 mutants against a bar of 26. The
+       rewritten key equation draws new mutants, and one new survivor
+       fails the mutant check, while the release allows no open row and a
+       survivor's only remedy is a better test. The testbench also fixes
+       the edge counts of reset release, so the internal reset release,
+       once the worst path on early placements (-2.20 ns at 108 MHz, run
+       place_03), cannot be pipelined.
+     - serious
+     - Only the testbench and its existing case data are locked, and new
+       case folders and run names may be added. The reset release is
+       budgeted at one 8.333 ns cycle and met by placement and
+       distribution (Weathervane-DMX design specification, section 9).
+     - the locked testbench, with the mutant check against its bars
+
+Checked and found met by the same reading: the clock periods and
+uncertainties of both grades, the crossings at 120 MHz on release 1.0's
+layout, insertion and skew, the SRAM pulse width and period, hold on one
+layout for both grades, the reset lengths in cycles, shift mode, the
+throughput limits in cycles, the testbench's clock period argument and the
+SRAM power model.

@@ -10,15 +10,41 @@ Weathervane-DMX integration notes
 1. Block
 ========
 
-Weathervane-DMX is one hard block per chip, built for sky130hd at 108 MHz as
-a single flat level named ``weathervane_dmx``. It takes the byte stream of
-the LDPC decoder on its west edge and sends transport units to the host
-interface on its east edge. Its behaviour at the ports is defined in the
-Weathervane-DMX interface datasheet, and its design in the Weathervane-DMX
-design specification. The main figures are given below, from the release
-run of the sign-off command on the routed layout route_09.
+Weathervane-DMX is one hard block per chip, built for sky130hd as a single
+flat level named ``weathervane_dmx``. It takes the byte stream of the LDPC
+decoder on its west edge and sends transport units to the host interface on
+its east edge. Its behaviour at the ports is defined in the Weathervane-DMX
+interface datasheet, and its design in the Weathervane-DMX design
+specification.
 
-.. table:: Block figures
+Release 2.0 has two speed grades on one RTL, one netlist and one layout,
+which is closed at 120 MHz. The chip chooses a grade by the frequency of
+``clk_core`` and integrates the block with that grade's files, which are
+given below. Scan shift runs at 25 MHz in both grades and has one
+constraint file.
+
+.. table:: Files of each speed grade
+
+   ==================== ========================================== ==========================================
+   File                 108 MHz grade                              120 MHz grade
+   ==================== ========================================== ==========================================
+   sign-off             ``signoff/weathervane_dmx.toml``           ``signoff/weathervane_dmx_120.toml``
+   configuration
+   limits               ``signoff/weathervane_dmx.limits.toml``    ``signoff/weathervane_dmx_120.limits.toml``
+   functional           ``constraints/func.sdc``                   ``constraints/func_120.sdc``
+   constraints
+   shift constraints    ``constraints/shift.sdc``                  ``constraints/shift.sdc``
+   hand-off             ``views/weathervane_dmx_func.sdc``,        ``views/weathervane_dmx_func_120.sdc``,
+   constraints          ``views/weathervane_dmx_shift.sdc``        ``views/weathervane_dmx_shift.sdc``
+   ==================== ========================================== ==========================================
+
+The hand-off constraints are those of the ``constraints/`` files with every
+value resolved on the final layout (section 8). The main figures of
+release 1.0 are given below, from the release run of the sign-off command
+on its routed layout route_09 at 108 MHz. Release 2.0 keeps the die and
+core of that outline.
+
+.. table:: Block figures, release 1.0 (run route_09)
 
    ======================== ===========================================
    Item                     Value
@@ -31,8 +57,8 @@ run of the sign-off command on the routed layout route_09.
    RS lanes                 1
    routing layers           met1 to met5, power on met4 and met5
    corners                  ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-   power on the workload    181.1 mW at tt_025C_1v80, 132.0 mW of it in
-                            the SRAMs (estimate)
+   power on the workload    181.1 mW at tt_025C_1v80 and 108 MHz,
+                            132.0 mW of it in the SRAMs (estimate)
    ======================== ===========================================
 
 The outline was recomputed at RTL freeze from the placed area of run
@@ -79,8 +105,10 @@ within it.
 ==============
 
 Port budgets count from the forwarded clock at its pin, as listed below.
-Every port is assumed to be driven by ``sky130_fd_sc_hd__buf_4`` and loaded
-with 10 fF.
+They are the LDPC decoder's and the host's own timing at the pins, so they
+are the same in both speed grades and do not shrink with the clock. Every
+port is assumed to be driven by ``sky130_fd_sc_hd__buf_4`` and loaded with
+10 fF.
 
 .. table:: Port budgets
 
@@ -101,8 +129,9 @@ with 10 fF.
                                                                   the period
    ====================================== ============ ========== ===========
 
-In shift mode every port, the data ports included, is held to 30% of the
-40 ns period of ``scan_clk``.
+30% of the ``clk_core`` period is 2.778 ns at 108 MHz and 2.500 ns at
+120 MHz. In shift mode every port, the data ports included, is held to 30%
+of the 40 ns period of ``scan_clk``, in both grades.
 
 4. Clocks and reset
 ===================
@@ -111,39 +140,44 @@ In shift mode every port, the data ports included, is held to 30% of the
 ----------
 
 The chip provides two clocks at the southwest corner, and the block
-provides two forwarded clocks, as listed below.
+provides two forwarded clocks, as listed below for each speed grade.
 
 .. table:: Clocks at the pins
 
-   ============ ========= ============== =====================================
-   Pin          Direction Frequency      Use
-   ============ ========= ============== =====================================
-   ``clk_core`` in        108 MHz        every function, from the chip clock
-                                         generator
-   ``scan_clk`` in        25 MHz         scan shift, asynchronous to the rest
-   ``ldpc_clk`` out       54 MHz         clock of the LDPC port, for the LDPC
-                                         decoder
-   ``tp_clk``   out       27 MHz         clock of the transport port, for the
-                                         host interface
-   ============ ========= ============== =====================================
+   ============ ========= ======= ======= =====================================
+   Pin          Direction 108 MHz 120 MHz Use
+                          grade   grade
+   ============ ========= ======= ======= =====================================
+   ``clk_core`` in        108 MHz 120 MHz every function, from the chip clock
+                                          generator
+   ``scan_clk`` in        25 MHz  25 MHz  scan shift, asynchronous to the rest
+   ``ldpc_clk`` out       54 MHz  60 MHz  clock of the LDPC port, for the LDPC
+                                          decoder
+   ``tp_clk``   out       27 MHz  30 MHz  clock of the transport port, for the
+                                          host interface
+   ============ ========= ======= ======= =====================================
 
 ``clk_core`` must run whenever ``rst_n`` is low, because the reset is
 synchronized on its edges. The forwarded clocks are ``clk_core`` passed by
 clock gates on every second or fourth edge, so each is high for one
-``clk_core`` high phase (4.63 ns at a 50% duty cycle) and low for the rest
-of its period. Their rising edges fall on ``clk_core`` edges, and every
-``tp_clk`` rise is also an ``ldpc_clk`` rise. The LDPC decoder and the host
-must use the rising edge only: the LDPC decoder launches its data from
-``ldpc_clk`` and the host captures from ``tp_clk``. The chip needs no
-synchronizer on either interface.
+``clk_core`` high phase and low for the rest of its period. At a 50% duty
+cycle of ``clk_core`` the high phase is 4.63 ns at 108 MHz and 4.17 ns at
+120 MHz, apart from the duty distortion of the block's clock tree. Their
+rising edges fall on ``clk_core`` edges, and every ``tp_clk`` rise is also
+an ``ldpc_clk`` rise. In the 120 MHz grade the LDPC decoder therefore
+runs its port at 60 MHz and the host at 30 MHz, both with the port budgets
+of section 3. The LDPC decoder and the host must use the rising edge only:
+the LDPC decoder launches its data from ``ldpc_clk`` and the host captures
+from ``tp_clk``. The chip needs no synchronizer on either interface.
 
 Inside the block ``clk_core`` reaches its registers within 4.5 ns of the
 pin and the divided clocks, the forwarded clock pins included, within
-5.0 ns. The latencies of run route_09 from the ``clk_core`` pin, without
-derates, and the high time at the forwarded clock pins are given below
-(the project's clock report on sign-off's parasitics).
+5.0 ns, in both grades. The latencies of release 1.0's layout route_09
+from the ``clk_core`` pin, without derates, and the high time at the
+forwarded clock pins at 108 MHz are given below (the project's clock
+report on sign-off's parasitics).
 
-.. table:: Clock latency and high time, run route_09
+.. table:: Clock latency and high time, release 1.0 (run route_09)
 
    ============================ ============== ==============
    Point                        ss (ns)        ff (ns)
@@ -157,9 +191,9 @@ derates, and the high time at the forwarded clock pins are given below
    ``tp_clk`` high time         4.88           4.70
    ============================ ============== ==============
 
-With the constraints' 5% late derate the latest ``clk_core`` register lies
-at 4.42 ns and the forwarded clock pins at 4.37 and 4.45 ns at ss. The
-Liberty views in ``views/`` carry the arcs from ``clk_core`` to both
+On route_09, with the constraints' 5% late derate, the latest ``clk_core``
+register lies at 4.42 ns and the forwarded clock pins at 4.37 and 4.45 ns at
+ss. The Liberty views in ``views/`` carry the arcs from ``clk_core`` to both
 forwarded clock pins at each corner.
 
 4.2 Reset
@@ -167,7 +201,8 @@ forwarded clock pins at each corner.
 
 ``rst_n`` is active low and may be asserted and released at any time. It is
 synchronized on ``clk_core`` inside the block and resets the whole block at
-once. The chip must hold it low for at least 8 ``clk_core`` cycles. The
+once. The chip must hold it low for at least 8 ``clk_core`` cycles in
+either grade, which is 74.1 ns at 108 MHz and 66.7 ns at 120 MHz. The
 block has no other reset. The timing at the pins is given below.
 
 .. table:: Reset at the pins
@@ -214,10 +249,10 @@ not a signed-off mode.
    ====== ============= =========== ============================================
 
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. The chains hold
-every flop of the block, and no SRAM. On route_09 the 16 chains hold 11,384
-scan flops, 704 to 712 each, with no lockup latch, because every flop
-hangs below the one clock mux. ``rst_n``, ``test_mode`` and ``scan_en`` are
-static or asynchronous in both modes.
+every flop of the block, and no SRAM. On release 1.0's layout route_09 the
+16 chains hold 11,384 scan flops, 704 to 712 each, with no lockup latch,
+because every flop hangs below the one clock mux. ``rst_n``, ``test_mode``
+and ``scan_en`` are static or asynchronous in both modes.
 
 6. Power
 ========
@@ -231,9 +266,9 @@ and VSS alternating every 13.6 um. Met4 straps run north-south below them.
 The chip grid uses the same two layers and has none above them, so it can
 reach a strap only at its two ends. The met5 straps therefore run out to
 the west and east die edges, where the chip's met5 joins them by abutment.
-The straps of run route_09 are given below.
+The straps of release 1.0's layout route_09 are given below.
 
-.. table:: Met5 straps and feed points, run route_09
+.. table:: Met5 straps and feed points, release 1.0 (run route_09)
 
    ====== ====== ==================== ============ ============ ===========
    Net    Straps First and last       West ends    East ends    Feed points
@@ -252,14 +287,26 @@ that signal metal cuts off from the edge. On route_09 it lists none.
 6.2 Static drop
 ---------------
 
-The block holds its static IR drop to 3% of the supply on each rail,
-counted from the feed points above, with each SRAM counted at 8 mW. The
-drops below were measured by the release run of the sign-off command on
-route_09, at the power of its workload run (181.1 mW at tt_025C_1v80). The
-SRAM power rests on the typical Liberty view and the 8 mW figure, so every
-drop here is an estimate.
+The block holds its static IR drop to 3% of the supply on each rail in
+both speed grades, counted from the feed points above. The SRAM power model
+is scaled with the clock, as given below.
 
-.. table:: Static IR drop
+.. table:: SRAM power model
+
+   ============== ============== ===================
+   Grade          Each SRAM      Twelve SRAMs
+   ============== ============== ===================
+   108 MHz        8 mW           96 mW
+   120 MHz        8.9 mW         106.8 mW
+   ============== ============== ===================
+
+The drops below are those of release 1.0 at 108 MHz. They were measured by
+the release run of the sign-off command on route_09, at the power of its
+workload run (181.1 mW at tt_025C_1v80). The SRAM power rests on the
+typical Liberty view and the 8 mW figure, so every drop here is an
+estimate.
+
+.. table:: Static IR drop, release 1.0 at 108 MHz
 
    ================================ ================= ================= ==========
    Feed points                      VDD               VSS               Run
@@ -280,8 +327,8 @@ as the sign-off run of route_06 assumed by default.
 The worst points lie on the SRAMs. Both edges are needed to keep the
 block's share small. The block is one level, so the whole 3% is its own,
 but drops in the chip grid up to the strap ends add to it. With both ends
-fed, about 2.5% of the supply is left for the chip's share if the whole
-path is to stay within 3%.
+fed on route_09 at 108 MHz, about 2.5% of the supply is left for the
+chip's share if the whole path is to stay within 3%.
 
 7. SRAM antenna model
 =====================
@@ -345,14 +392,16 @@ sign-off compares them with a fresh build. The large ones are rebuilt by
    netlist   final gate-level Verilog, with and without the physical-only build
              cells
    SPEF      parasitics of the final layout at the three corners          build
-   SDC       constraints of the modes func and shift, with every value    ``views/``
-             resolved
+   SDC       constraints of the functional mode of each grade (``func``   ``views/``
+             at 108 MHz, ``func_120`` at 120 MHz) and of ``shift``, with
+             every value resolved
    pin order the table of section 2.2                                     ``views/``
    ========= ============================================================ ===========
 
-The exit-criteria reports of route_09, setup and hold slack for each
-ordered pair of clocks and the crossing skew at ss and ff in both modes,
-are kept in ``runs/reports/`` and handed over with the views.
+The exit-criteria reports of release 1.0's layout route_09 at 108 MHz,
+setup and hold slack for each ordered pair of clocks and the crossing skew
+at ss and ff in both modes, are kept in ``runs/reports/`` and handed over
+with the views.
 
 9. Status
 =========
@@ -363,3 +412,8 @@ clone, ends in SIGNOFF PASS in both modes, and the project's scan shift
 simulation, clock report, exit-criteria report and four-state run pass on
 the same layout. The RTL holds one RS lane. The SRAMs have a typical-only
 timing view, so their timing, their power and the IR drop stay estimates.
+
+Release 2.0 closes one new layout at 120 MHz and is judged on it twice,
+at 108 MHz with the limits of release 1.0 and at 120 MHz with its own. The
+runs of both grades and their results are given in the Weathervane-DMX 2.0
+release notes.

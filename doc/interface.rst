@@ -17,8 +17,11 @@ video, audio and data units for the selected services. The units leave on the
 transport port, one byte per ``tp_clk`` cycle. Configuration arrives in-band
 on the LDPC port.
 
-Everything that can be seen at the ports is defined here, fully enough to
-build a reference model and a self-checking testbench.
+The block has two speed grades, with ``clk_core`` at 108 MHz or at
+120 MHz. They differ only in their clock frequencies (section 3.1), and
+every other definition here holds in both. Everything that can be seen at
+the ports is defined here, fully enough to build a reference model and a
+self-checking testbench.
 
 2. Ports
 ========
@@ -30,21 +33,22 @@ The ports are listed below by interface. Directions are seen from the block.
    ================== ===== ===== ============ ===============================================
    Port               Dir   Width Clock        Function
    ================== ===== ===== ============ ===============================================
-   ``clk_core``       in    1     --           108 MHz core clock, 9.259 ns
+   ``clk_core``       in    1     --           core clock, 108 or 120 MHz by speed grade
    ``rst_n``          in    1     --           reset, active low
    ``scan_clk``       in    1     --           scan shift clock, 25 MHz
    ``test_mode``      in    1     static       1 in scan shift; 0 in functional use
    ``scan_en``        in    1     static       1 in scan shift; 0 in functional use
    ``scan_in``        in    16    scan_clk     scan chain inputs (timed on clk_core in func)
    ``scan_out``       out   16    scan_clk     scan chain outputs (timed on clk_core in func)
-   ``ldpc_clk``       out   1     --           forwarded 54 MHz clock of the LDPC port
+   ``ldpc_clk``       out   1     --           forwarded clock of the LDPC port, 54 or 60 MHz
    ``ldpc_data``      in    8     ldpc_clk     byte
    ``ldpc_valid``     in    1     ldpc_clk     byte present
    ``ldpc_erasure``   in    1     ldpc_clk     the byte's LDPC block failed
    ``ldpc_block_end`` in    1     ldpc_clk     last byte of an LDPC block or packet
    ``ldpc_ptype``     in    1     ldpc_clk     1 on configuration packet bytes
    ``ldpc_ready``     out   1     ldpc_clk     block accepts a byte
-   ``tp_clk``         out   1     --           forwarded 27 MHz clock of the transport port
+   ``tp_clk``         out   1     --           forwarded clock of the transport port, 27 or
+                                                 30 MHz
    ``tp_data``        out   8     tp_clk       unit byte
    ``tp_valid``       out   1     tp_clk       byte present
    ``tp_start``       out   1     tp_clk       first byte of a unit
@@ -60,29 +64,44 @@ The ports are listed below by interface. Directions are seen from the block.
 ----------
 
 ``clk_core`` runs the frame banks, the RS lanes, the parser and the unit
-FIFOs. Two clocks are made from it on the block by clock gates. ``clk_div2``
-(54 MHz) runs the LDPC port and leaves as ``ldpc_clk``. ``clk_div4``
-(27 MHz) runs the transport port and leaves as ``tp_clk``. Each passes one
-``clk_core`` pulse in two or in four, so every rising edge of ``clk_div4``
-is also a rising edge of ``clk_div2``, and every rising edge of ``clk_div2``
-is a rising edge of ``clk_core``. The waveforms of the forwarded clocks at
-their pins are given below, for ``clk_core`` at 9.259 ns with a 50% duty
-cycle.
+FIFOs. Two clocks are made from it on the block by clock gates.
+``clk_div2``, at half the ``clk_core`` frequency, runs the LDPC port and
+leaves as ``ldpc_clk``. ``clk_div4``, at a quarter, runs the transport port
+and leaves as ``tp_clk``. Each passes one ``clk_core`` pulse in two or in
+four, so every rising edge of ``clk_div4`` is also a rising edge of
+``clk_div2``, and every rising edge of ``clk_div2`` is a rising edge of
+``clk_core``. The frequencies of each speed grade are given below.
+
+.. table:: Clock frequencies
+
+   ============ ============= =============
+   Clock        108 MHz grade 120 MHz grade
+   ============ ============= =============
+   ``clk_core`` 108 MHz       120 MHz
+   ``ldpc_clk`` 54 MHz        60 MHz
+   ``tp_clk``   27 MHz        30 MHz
+   ``scan_clk`` 25 MHz        25 MHz
+   ============ ============= =============
+
+The waveforms of the forwarded clocks at their pins are given below, for
+``clk_core`` at a 50% duty cycle.
 
 .. table:: Forwarded clock waveforms
 
-   ============ =========== ====================================== ===============================
-   Clock        Period (ns) High time                              Low time
-   ============ =========== ====================================== ===============================
-   ``ldpc_clk`` 18.518      one ``clk_core`` high phase, 4.63 ns   the rest of the period, 13.89 ns
-   ``tp_clk``   37.036      one ``clk_core`` high phase, 4.63 ns   the rest of the period, 32.41 ns
-   ============ =========== ====================================== ===============================
+   ============ ======= =========== ====================================== ==================================
+   Clock        Grade   Period (ns) High time                              Low time
+   ============ ======= =========== ====================================== ==================================
+   ``ldpc_clk`` 108 MHz 18.518      one ``clk_core`` high phase, 4.63 ns   the rest of the period, 13.89 ns
+   ``ldpc_clk`` 120 MHz 16.667      one ``clk_core`` high phase, 4.17 ns   the rest of the period, 12.50 ns
+   ``tp_clk``   108 MHz 37.036      one ``clk_core`` high phase, 4.63 ns   the rest of the period, 32.41 ns
+   ``tp_clk``   120 MHz 33.333      one ``clk_core`` high phase, 4.17 ns   the rest of the period, 29.17 ns
+   ============ ======= =========== ====================================== ==================================
 
 The high time at the pin also carries the duty distortion of the clock
 tree, which the block's clock report gives for the layout. The LDPC decoder
 and the host must use the rising edge of these clocks only. A falling edge
-carries no timing, and the port budgets of section 4 count from the rising
-edge at the pin.
+carries no timing, and the port budgets of section 3.3 count from the
+rising edge at the pin.
 
 A two-bit phase count, advanced on every ``clk_core`` edge, selects the
 edges that each gate passes, as the table below shows.
@@ -161,6 +180,34 @@ service selected.
 
 In scan shift (``test_mode`` = 1) the reset is held inactive, and every
 register shifts on ``scan_clk``.
+
+3.3 Port timing
+---------------
+
+The data ports are timed against the forwarded clock of their port, from
+its rising edge at the pin. The budgets are the LDPC decoder's and the
+host's own timing at the pins, so they are the same in both speed grades
+and do not shrink with the clock. They are given below.
+
+.. table:: Port budgets
+
+   ====================================== ============ ========= ======== ========
+   Ports                                  Clock        Direction Min (ns) Max (ns)
+   ====================================== ============ ========= ======== ========
+   ``ldpc_data``, ``ldpc_valid``,         ``ldpc_clk`` input     1.0      8.5
+   ``ldpc_erasure``, ``ldpc_block_end``,
+   ``ldpc_ptype``
+   ``ldpc_ready``                         ``ldpc_clk`` output    0        8.5
+   ``tp_data``, ``tp_valid``,             ``tp_clk``   output    0        15
+   ``tp_start``, ``tp_type``,
+   ``tp_service``
+   ``tp_ready``                           ``tp_clk``   input     0        15
+   ====================================== ============ ========= ======== ========
+
+``scan_in``, ``scan_out`` and ``scan_en`` are timed against ``clk_core`` in
+functional mode, with 30% of its period, which is 2.778 ns at 108 MHz and
+2.500 ns at 120 MHz. In scan shift every port is held to 30% of the 40 ns
+period of ``scan_clk``.
 
 4. LDPC port
 ============

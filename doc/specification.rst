@@ -19,21 +19,27 @@ transport port. What is seen at the ports is defined in the Weathervane-DMX
 interface datasheet. This document gives the design behind it, its floorplan
 and clocking, and the budgets that verification and sign-off check.
 
-The block is built for sky130hd at 108 MHz as one flat level, whose top
-module and sign-off level are both named ``weathervane_dmx``. One level is
-used because every RS lane reads and writes all nine banks, whose arbiters
-sit beside the banks across the die. A hardened lane would put every bank
-request through a budgeted boundary and would not make the top much smaller.
+The block is built for sky130hd as one flat level, whose top module and
+sign-off level are both named ``weathervane_dmx``. One level is used
+because every RS lane reads and writes all nine banks, whose arbiters sit
+beside the banks across the die. A hardened lane would put every bank
+request through a budgeted boundary and would not make the top much
+smaller. Release 2.0 has two speed grades, 108 MHz and 120 MHz of
+``clk_core``. They share one RTL, one netlist and one layout, which is
+closed at 120 MHz and judged by the sign-off command once for each grade
+(section 4.1).
 
-Data flows as follows. Bytes enter on the west edge at 54 MHz and cross into
-``clk_core`` by a toggle hand-off. The deinterleaver splits configuration
-packets from frame data, keeps the frame position in LDPC blocks, and writes
-each frame column by column into the banks B0 to B8. When a frame is
-complete, the erasure locator is computed once from the column flags and the
-RS lane corrects the rows in place. The parser then reads the frame in column
-order, checks the CRCs, and writes the units of the selected services into
-the unit FIFOs F0 to F2, from which the transport port sends them at 27 MHz
-on the east edge. The writer fills the next frame behind the parser.
+Data flows as follows. Bytes enter on the west edge at half the
+``clk_core`` frequency (54 or 60 MHz) and cross into ``clk_core`` by a
+toggle hand-off. The deinterleaver splits configuration packets from frame
+data, keeps the frame position in LDPC blocks, and writes each frame column
+by column into the banks B0 to B8. When a frame is complete, the erasure
+locator is computed once from the column flags and the RS lane corrects the
+rows in place. The parser then reads the frame in column order, checks the
+CRCs, and writes the units of the selected services into the unit FIFOs F0
+to F2, from which the transport port sends them on the east edge at a
+quarter of the ``clk_core`` frequency (27 or 30 MHz). The writer fills the
+next frame behind the parser.
 
 The sizing parameter is ``RS_LANES`` on ``weathervane_dmx``, 1 by default,
 with 1 to 3 accepted. The top is built with its default, so the parameter is
@@ -183,42 +189,88 @@ count, so a word keeps its place when the rows change between frames.
 
 The three functional clocks have aligned rising edges and no synchronizers
 between them. The clocks below are used under these names in the
-constraints, the limits and every report.
+constraints, the limits and every report. T is the ``clk_core`` period of
+the speed grade.
 
 .. table:: Clocks
 
    ============ ============================================== =========== ====================================
-   Clock        Source                                         Period (ns) Drives
+   Clock        Source                                         Period      Drives
    ============ ============================================== =========== ====================================
-   ``clk_core`` port ``clk_core``, southwest corner            9.259       banks, FIFOs, lanes, parser,
+   ``clk_core`` port ``clk_core``, southwest corner            T           banks, FIFOs, lanes, parser,
                                                                            deinterleaver, configuration,
                                                                            phase count
-   ``clk_div2`` generated on the output of clock gate          18.518      LDPC port registers
+   ``clk_div2`` generated on the output of clock gate          2 T         LDPC port registers
                 ``u_div2_gate``, edges 1, 2 and 5 of
                 ``clk_core``
-   ``clk_div4`` generated on the output of clock gate          37.036      transport port output registers
+   ``clk_div4`` generated on the output of clock gate          4 T         transport port output registers
                 ``u_div4_gate``, edges 1, 2 and 9 of
                 ``clk_core``
-   ``ldpc_clk`` generated on output port ``ldpc_clk``          18.518      LDPC decoder
+   ``ldpc_clk`` generated on output port ``ldpc_clk``          2 T         LDPC decoder
                 from ``clk_div2``
-   ``tp_clk``   generated on output port ``tp_clk``            37.036      host interface
+   ``tp_clk``   generated on output port ``tp_clk``            4 T         host interface
                 from ``clk_div4``
-   ``scan_clk`` port ``scan_clk``                              40.0        every flop in shift mode
+   ``scan_clk`` port ``scan_clk``                              40.0 ns     every flop in shift mode
    ============ ============================================== =========== ====================================
 
+The block has two speed grades, which differ only in the frequency of
+``clk_core`` and in the constraints and limits that follow from it. The
+flow closes the one layout at 120 MHz with the 120 MHz constraints, and
+each grade is judged on that layout by a sign-off configuration of its
+own. Each grade and mode has one fixed constraint file, and no file
+switches on the environment. The grades are given below.
+
+.. table:: Speed grades
+
+   ============================================== ========================================== ==========================================
+   Item                                           108 MHz grade                              120 MHz grade
+   ============================================== ========================================== ==========================================
+   sign-off configuration                         ``signoff/weathervane_dmx.toml``           ``signoff/weathervane_dmx_120.toml``
+   limits                                         ``signoff/weathervane_dmx.limits.toml``    ``signoff/weathervane_dmx_120.limits.toml``
+   functional constraints                         ``constraints/func.sdc``                   ``constraints/func_120.sdc``
+   shift constraints                              ``constraints/shift.sdc``                  ``constraints/shift.sdc``
+   ``clk_core`` period T (ns)                     9.259                                      8.333
+   ``clk_div2`` and ``ldpc_clk`` period (ns)      18.518                                     16.667
+   ``clk_div4`` and ``tp_clk`` period (ns)        37.036                                     33.333
+   ``clk_core`` high phase (ns)                   4.63                                       4.17
+   setup uncertainty, ``clk_core`` (ns)           0.278                                      0.250
+   setup uncertainty, ``clk_div2`` and            0.556                                      0.500
+   ``ldpc_clk`` (ns)
+   setup uncertainty, ``clk_div4`` and            1.111                                      1.000
+   ``tp_clk`` (ns)
+   hold uncertainty, every clock (ns)             0.050                                      0.050
+   LDPC port against ``ldpc_clk``, max and min    input 8.5 and 1.0, output 8.5 and 0        input 8.5 and 1.0, output 8.5 and 0
+   (ns)
+   transport port against ``tp_clk``, max and     output 15 and 0, input 15 and 0            output 15 and 0, input 15 and 0
+   min (ns)
+   scan ports against ``clk_core``, max (ns)      2.778                                      2.500
+   ``scan_clk`` period in shift (ns)              40.0                                       40.0
+   SRAM power for IR analysis (mW)                8.0                                        8.9
+   ============================================== ========================================== ==========================================
+
+The setup uncertainty is 3% of each clock's period, and the scan ports are
+held to 30% of the ``clk_core`` period. The port budgets of the LDPC and
+transport ports are the neighbouring blocks' own timing at the pins, so
+they do not shrink with the clock. In the 120 MHz grade the LDPC decoder
+sees ``ldpc_clk`` at 60 MHz and the host sees ``tp_clk`` at 30 MHz. The SRAM
+power is scaled with the clock. The skew and insertion limits of section
+7.1, the IR limit of section 8 and the outline of section 6.1 are the same
+in both grades, and so are the throughput limits of section 11, which are
+counted in ``clk_core`` cycles. Scan shift runs at 25 MHz in both grades,
+so both configurations read the one shift constraint file.
+
 Each divided clock is ``clk_core`` passed by a clock gate on every second
-or fourth rising edge, so it is high for one ``clk_core`` high phase
-(4.63 ns) and low for the rest of its period. The constraints define each
-divided clock on its gate output with these edges, and stop ``clk_core`` at
-the loads of each gate, so that the divided registers see one clock. The
-stop is placed on the loads and not on the gate output, because a stop on
-the generated clock's own pin also cuts the path along which its source
-latency is traced.
+or fourth rising edge, so it is high for one ``clk_core`` high phase and
+low for the rest of its period. The constraints define each divided clock on its gate output with
+these edges, and stop ``clk_core`` at the loads of each gate, so that the
+divided registers see one clock. The stop is placed on the loads and not on
+the gate output, because a stop on the generated clock's own pin also cuts
+the path along which its source latency is traced.
 
 Every path between ``clk_core``, ``clk_div2`` and ``clk_div4`` is timed
-single-cycle on the nearest edge pair (9.259 ns). The constraints hold no
-multicycle path. ``scan_clk`` meets the functional clocks only at the clock
-mux.
+single-cycle on the nearest edge pair, one ``clk_core`` period apart. The
+constraints hold no multicycle path. ``scan_clk`` meets the functional
+clocks only at the clock mux.
 
 4.2 Phase count and divided clocks
 ----------------------------------
@@ -509,11 +561,10 @@ not used.
 Each lane holds four rows in flight, one in each of the stages below, and
 every stage takes at most 256 cycles. In steady state a lane finishes a
 row every 244 cycles, the row interval of the ``workload`` run. The key
-equation takes the same time on every row: a row with zero syndromes runs
-the iterations with its skip flag set and its outputs unchanged, because a
-shorter stage lets the lane's rows fall out of step. Each stage
-is a module of its own inside ``rs_lane``. Lane l takes the rows r with
-r mod ``RS_LANES`` = l.
+equation takes the same time on every row of a frame, because a stage
+whose time depends on the data lets the lane's rows fall out of step.
+Each stage is a module of its own inside ``rs_lane``. Lane l takes the rows
+r with r mod ``RS_LANES`` = l.
 
 .. table:: Lane stages
 
@@ -523,21 +574,21 @@ r mod ``RS_LANES`` = l.
    1 syndromes        ``rs_syndrome``     reads the row's 60 words in bank order and
                                           forms the n - k syndromes, two columns a
                                           cycle
-   2 key equation     ``rs_key_equation`` inversionless Berlekamp-Massey from Gamma and
-                                          the syndromes, then the evaluator polynomial
+   2 key equation     ``rs_key_equation`` reformulated inversionless Berlekamp-Massey
+                                          on a processing element array, seeded with
+                                          Gamma, which gives the locator and the high
+                                          part of the evaluator (section 5.7.1)
    3 Chien and Forney ``rs_chien_forney`` tests all 240 columns of every row, writes
                                           data-column roots and error values into the
                                           correction buffer, and compares the root
-                                          count with the locator degree
+                                          count with the locator degree (section 5.7.2)
    4 write-back       ``rs_writeback``    corrects each buffered byte by a read of its
                                           word and a single-byte write
    ================== =================== =============================================
 
-In stage 2 the discrepancy is computed and registered in a cycle of its own,
-and the locator update (a GF(256) multiply and add) uses the next cycle, so
-neither shares a cycle with the other. The correction buffer holds 64
-positions and values and is double-buffered, so stage 3 fills one half for
-the next row while stage 4 empties the other. A row whose errata exceed the
+The correction buffer holds 64 positions and values and is
+double-buffered, so stage 3 fills one half for the next row while stage 4
+empties the other. A row whose errata exceed the
 code's capacity, or whose root count differs from the locator degree, is
 left as received and counted, and stage 4 then writes nothing. Parity
 columns are never written.
@@ -550,6 +601,121 @@ write-back credits are back), but never before cycle 232 of its write-back
 stage. The fixed slot keeps row completions at the pace of stage 3 whatever
 the number of corrections, and stage 3 takes all 240 steps on every row, so
 a row that needs no search opens no gap either.
+
+5.7.1 Key equation
+~~~~~~~~~~~~~~~~~~
+
+The key equation is the reformulated inversionless Berlekamp-Massey
+algorithm on an array of 129 processing elements, j = 0 to 128. Element j
+holds the bytes delta_j and theta_j and has two GF(256) multipliers, and
+delta_129 is 0. The array works on S(x) + x^M with M = 64 + n - k (80, 112
+or 128), so that the locator always ends in elements 64 to 128. Its
+registers are given below.
+
+.. table:: Key equation registers
+
+   ================ ============ ================================================
+   Register         Bits         Content
+   ================ ============ ================================================
+   ``delta``        129 x 8      delta_j of each element
+   ``theta``        129 x 8      theta_j of each element
+   ``scale``        8            gamma, the scale of the update
+   ``broadcast``    8            Gamma_m while seeding, then the discrepancy
+                                 delta_0
+   ``swap``         1            the swap select of the next cycle
+   ``surplus``      8, signed    r + f - 2 L
+   ``key_degree``   7            the length L
+   ================ ============ ================================================
+
+A row passes through the phases below.
+
+.. table:: Key equation phases
+
+   ========= ============== ====================================================
+   Phase     Cycles         Work
+   ========= ============== ====================================================
+   load      1              theta_j takes S_j for j < n - k, 1 at j = M and 0
+                            elsewhere. delta is cleared and gamma set to 1.
+   seed      f + 1          For m = 0 to f, delta_j becomes delta_(j+1) +
+                            Gamma_m theta_j, one coefficient of Gamma a cycle
+                            from the broadcast register. On the last cycle
+                            theta takes the same value as delta.
+   iterate   n - k - f      For r = f to n - k - 1, delta_j becomes
+                            gamma delta_(j+1) + delta_0 theta_j. A swap
+                            (delta_0 not 0 and ``surplus`` >= 0) also sets
+                            theta_j to delta_(j+1), gamma to delta_0, L to
+                            r + 1 + f - L and ``surplus`` to its negative
+                            less 1. Otherwise ``surplus`` grows by 1.
+   finish    1              capacity check
+   ========= ============== ====================================================
+
+After the last iteration elements 64 to 128 hold the locator Lambda
+(``lambda``) and elements 0 to 63 hold Omega_h (``omega``), the
+coefficients of degree n - k and above of Lambda(x) S(x), divided by
+x^(n-k). Both carry one common nonzero scale against the algorithm of the
+interface datasheet, which cancels in the error values. They do not overlap
+while L <= 64, and a row with a larger L fails the capacity check.
+
+The discrepancy delta_0 is a register of the array. gamma and the broadcast
+operand come from registers, and so does the swap select, which is formed
+from the value written to delta_0. The longest path of the stage is
+therefore one multiply, one add and a select, and no GF(256) sum of
+products lies in the key equation. The update of the requirements keeps
+its single cycle.
+
+The stage time runs from the cycle that takes the syndromes to the first
+cycle that offers the locator. It depends only on f and k, which are
+constant over a frame, as given below.
+
+.. table:: Key equation stage time
+
+   ================ ================ =====================================
+   Erasures         Cycles           At k = 224, 192, 176
+   ================ ================ =====================================
+   f <= n - k       n - k + 3        19, 51, 67
+   f > n - k        1                1, 1, 1
+   ================ ================ =====================================
+
+A row with zero syndromes runs every phase with its skip flag set and
+reports L = 0. The outcome of the stage is given below.
+
+.. table:: Key equation outcome
+
+   ========================================= ============ ============== ==============
+   Row                                       ``key_skip`` ``key_failed`` ``key_degree``
+   ========================================= ============ ============== ==============
+   zero syndromes                            1            0              0
+   f > n - k, syndromes not zero             1            1              0
+   2 L - f > n - k                           1            1              L
+   otherwise                                 0            0              L
+   ========================================= ============ ============== ==============
+
+5.7.2 Error values
+~~~~~~~~~~~~~~~~~~
+
+The syndromes start at alpha^0, so Lambda(x) S(x) = Omega(x) +
+x^(n-k) Omega_h(x), and at a root X^-1 of Lambda, Omega(X^-1) equals
+X^-(n-k) Omega_h(X^-1). Stage 3 therefore forms each error value as below.
+
+::
+
+   e = X^-(n-k) Omega_h(X^-1) / Lambda_odd(X^-1),   X = alpha^(239-c)
+
+Search step s tests column c = 239 - s, at X = alpha^s, so the factor is
+alpha^(-(n-k) s). A register starts at 1 with each row and is multiplied at
+every step by the frame's constant below. The omega sum is multiplied by it
+in the pipeline stage that registers the sum for the division, so stage 3
+keeps its cycle count.
+
+.. table:: Forney factor step
+
+   ======= ======= ===============================
+   k       n - k   Step alpha^-(n-k), hexadecimal
+   ======= ======= ===============================
+   224     16      ``16``
+   192     48      ``a6``
+   176     64      ``41``
+   ======= ======= ===============================
 
 5.8 Row scheduling and counts
 -----------------------------
@@ -597,8 +763,9 @@ every output while ``tp_valid`` is 1 and ``tp_ready`` is 0.
 6.1 Outline and macro rows
 --------------------------
 
-The RTL froze at commit 813c8d2. The outline is 1.4:1. It was recomputed
-at RTL freeze from the placed area of run place_07, which placed the one-lane netlist on the trial outline of
+The RTL froze at commit 813c8d2. The outline is 1.4:1, and both speed
+grades use it. It was recomputed at RTL freeze from the placed area of run
+place_07, which placed the one-lane netlist on the trial outline of
 3,640 x 2,600 um at 46% utilization. Its placed area is given below (run
 record outline).
 
@@ -745,7 +912,7 @@ integration notes. Signals route on met1 to met5.
 -----------
 
 The clock targets, at the slow and the fast corner, are the specification's
-limits below.
+limits below. They are the same in both speed grades.
 
 .. table:: Clock targets
 
@@ -796,7 +963,7 @@ measured result.
    tree below a tap, at most 1 mm across                1.0
    one clock gate                                       0.5
    total (design target)                                4.0
-   latest register measured (run route_09)              4.21
+   latest register, release 1.0 (run route_09)          4.21
    ==================================================== =====
 
 7.3 Divided trees
@@ -840,21 +1007,21 @@ The target is the lowest latency that every tree reaches with its own
 delay cells taken out. A late tree gives up delay cells, its shortest one
 too if it is still late, and is filled again with smaller cells, and an
 early tree gets delay cells. The changed nets are routed again, and a
-second pass mends what the cell delays mispredicted. On route_09 the target
-was 4.01 ns, and the tree means came to 3.91 to 4.08 ns (run record
-clock_02_gated).
+second pass mends what the cell delays mispredicted. On release 1.0's
+layout route_09 the target was 4.01 ns, and the tree means came to 3.91 to
+4.08 ns (run record clock_02_gated).
 
 7.6 Measured insertion
 ----------------------
 
-The clock arrivals at ss and ff on route_09, from the project's clock
-report on sign-off's parasitics, are given below. Insertion is judged
-without the OCV derate, because it is a property of the tree at the slow
-corner, while the derate is a margin that each timing check applies to
-both of its paths. The latest latency with the constraints' 5% late derate
-is given beside it, and meets the same limits.
+The clock arrivals at ss and ff on release 1.0's layout route_09, from the
+project's clock report on sign-off's parasitics, are given below. Insertion
+is judged without the OCV derate, because it is a property of the tree at
+the slow corner, while the derate is a margin that each timing check applies
+to both of its paths. The latest latency with the constraints' 5% late
+derate is given beside it, and meets the same limits.
 
-.. table:: Clock arrival, run route_09
+.. table:: Clock arrival, release 1.0 (run route_09)
 
    ================================== ============== ============== ========== ==========
    Point                              ss (ns)        ss, derated    ff (ns)    Limit (ns)
@@ -866,12 +1033,13 @@ is given beside it, and meets the same limits.
    ``tp_clk`` pin                     4.24           4.45           1.55       5.0
    ================================== ============== ============== ========== ==========
 
-Skew within ``clk_core`` is 0.43 ns at ss and 0.15 ns at ff. With the
-forwarded clock pins counted in their domains, skew within ``clk_div2`` is
-0.29 ns and within ``clk_div4`` 0.33 ns at ss, and within ``scan_clk`` in
-shift 0.45 ns. Crossing flop pairs lie within 0.29 ns for every clock pair
-at both corners. The high time at the forwarded clock pins is 4.99 and
-4.88 ns at ss, and 4.71 and 4.70 ns at ff. Figures that involve an SRAM
+On route_09, skew within ``clk_core`` is 0.43 ns at ss and 0.15 ns at ff.
+With the forwarded clock pins counted in their domains, skew within
+``clk_div2`` is 0.29 ns and within ``clk_div4`` 0.33 ns at ss, and within
+``scan_clk`` in shift 0.45 ns. Crossing flop pairs lie within 0.29 ns for
+every clock pair at both corners. At 108 MHz the high time at the
+forwarded clock pins is 4.99 and 4.88 ns at ss, and 4.71 and 4.70 ns at ff,
+against a ``clk_core`` high phase of 4.63 ns. Figures that involve an SRAM
 clock pin rest on its typical-only view.
 
 8. Power grid
@@ -882,17 +1050,19 @@ met4 straps running north-south and met5 straps running east-west, and the
 met5 straps are the block's power pins. The straps are 1.6 um wide, at a
 pitch of 27.14 um on met4 and 27.2 um on met5. Over each SRAM a grid of met5
 straps at the same pitch joins the SRAM's met4 ``vccd1`` and ``vssd1``
-pins. For IR analysis each SRAM counts 8 mW, 96 mW for the twelve. The
-static drop on each rail is held to 3% of the supply. The block is one
-level, so the whole 3% is its own. The chip grid uses met4 and met5 as
-well, so it can join a met5 strap only at its ends, and the straps run out
-to the west and east die edges for it. The drop is counted from both ends
-of every strap, 346 feed points, which ``make power-sources`` writes from
-the final DEF for the sign-off run. The cells' power comes from the
-sign-off run on the workload's activity. On route_09 the drop is 8.61 mV
-(0.48%) on VDD and 8.27 mV (0.46%) on VSS at 181.1 mW, an estimate because
-the SRAM power rests on their typical view (Weathervane-DMX integration
-notes, section 6).
+pins. For IR analysis each SRAM counts 8 mW in the 108 MHz grade and
+8.9 mW in the 120 MHz grade, scaled with the clock, which is 96 and
+106.8 mW for the twelve. The static drop on each rail is held to 3% of the
+supply in both grades. The block is one level, so the whole 3% is its own.
+The chip grid uses met4 and met5 as well, so it can join a met5 strap only
+at its ends, and the straps run out to the west and east die edges for it.
+The drop is counted from both ends of every strap, 346 feed points, which
+``make power-sources`` writes from the final DEF for the sign-off run. The
+cells' power comes from each grade's sign-off run on the workload's
+activity. On release 1.0's layout route_09, at 108 MHz, the drop is
+8.61 mV (0.48%) on VDD and 8.27 mV (0.46%) on VSS at 181.1 mW, an estimate
+because the SRAM power rests on their typical view (Weathervane-DMX
+integration notes, section 6).
 
 9. Timing budgets
 =================
@@ -900,64 +1070,116 @@ notes, section 6).
 The budgets are at ss_100C_1v60 with 5% OCV on cells and nets, 10% on the
 SRAMs (typical view only), setup uncertainty of 3% of each clock's period,
 and scan flops in place. Hold is met at ss and at ff_n40C_1v95 with 50 ps of
-uncertainty. The budget for each kind of path is given below.
+uncertainty. Both grades judge the same layout, so each path must meet the
+120 MHz budget. The budget for each kind of path at each grade is given
+below.
 
 .. table:: Path budgets
 
+   ================================= ================================ ================================
+   Path                              108 MHz                          120 MHz
+   ================================= ================================ ================================
+   ``clk_core`` register to register about 7.9 ns                     about 7.0 ns
+   SRAM read to the slice register   about 3.4 ns                     about 2.9 ns, nearer 2.6 ns
+                                                                      (below)
+   ``clk_core`` to ``clk_div2``      9.259 - 0.556 - 0.7 =            8.333 - 0.5 - 0.7 =
+                                     about 8.0 ns                     about 7.1 ns
+   ``clk_core`` to ``clk_div4``      9.259 - 1.111 - 0.7 =            8.333 - 1.0 - 0.7 =
+                                     about 7.45 ns                    about 6.6 ns
+   divided clocks to ``clk_core``    9.259 - 0.278 - 0.7 =            8.333 - 0.25 - 0.7 =
+                                     about 8.3 ns                     about 7.4 ns
+   internal reset release            one cycle, 9.259 ns              one cycle, 8.333 ns
+   ``rst_n`` to the synchronizer     at most 9.259 ns                 at most 8.333 ns
+   ================================= ================================ ================================
+
+A register-to-register budget is the logic and wire that remain after
+clock-to-output, setup, uncertainty, OCV and local skew. The ``rst_n`` path
+is bounded to one period because the pin is asynchronous and enters
+through the synchronizer, and it is not timed for hold.
+
+The paths below keep the cycle counts that the requirements or the locked
+testbench fix, in both grades. At 120 MHz they are met by placement and
+distribution and are not pipelined.
+
+.. table:: Paths with a fixed cycle count
+
    ================================= ==============================================
-   Path                              Budget
+   Path                              Rule
    ================================= ==============================================
-   ``clk_core`` register to register about 7.9 ns of logic and wire after
-                                     clock-to-output, setup, uncertainty, OCV and
-                                     local skew
    Berlekamp-Massey update           one cycle for the scale factor broadcast,
                                      GF(256) multiply, add and select into the
                                      locator, with the processing elements placed
                                      as one cluster
-   Berlekamp-Massey discrepancy      registered in a cycle of its own
-   SRAM read to the slice register   about 3.4 ns of wire and setup (below), with
-                                     one buffer at each ``dout0`` pin and the
-                                     registers along the pin field
+   SRAM read to the slice register   half a cycle, from the falling edge to the
+                                     next rising edge, with one buffer at each
+                                     ``dout0`` pin and the registers along the
+                                     pin field
    slice queue to SRAM pins          one cycle through the arbiter and the port-0
                                      mux, local to the slice
-   requester to a slice queue        one cycle of repeated wire, up to about 3.5 mm
-   ``clk_core`` to ``clk_div2``      9.259 - 0.556 - 0.7 = about 8.0 ns
-   ``clk_core`` to ``clk_div4``      9.259 - 1.111 - 0.7 = about 7.45 ns
-   divided clocks to ``clk_core``    9.259 - 0.278 - 0.7 = about 8.3 ns
-   port outputs, hold at ff          padded by at least 0.3 ns against ``ldpc_clk``
-                                     and ``tp_clk``
    internal reset release            one ``clk_core`` cycle from the synchronizer,
                                      placed in the middle of the north channel, to
-                                     every register that it clears
-   ``rst_n`` to the synchronizer     at most 9.259 ns, not timed for hold
+                                     every register that it clears, because the
+                                     testbench fixes the edge counts of reset
+                                     release
    ================================= ==============================================
 
-The SRAM read has half a cycle. The falling edge comes 4.63 ns after the
-rising edge, and read data follows 0.53 ns later, or 0.58 ns with the 10%
-derate. What remains for the wire and the register's setup is
-9.259 - 4.63 - 0.58 - 0.278 - 0.4 (5% OCV on both branches of a 4 ns clock)
-= about 3.4 ns. The figure rests on the typical-only SRAM view and is an
-estimate. Each ``dout0`` pin drives one buffer, since about 200 um of wire
-alone would be 30 to 40 fF against its 27.6 fF limit.
+The other paths follow the rules below in both grades.
+
+.. table:: Path rules
+
+   ================================= ==============================================
+   Path                              Rule
+   ================================= ==============================================
+   Berlekamp-Massey discrepancy      the discrepancy and the evaluator are taken
+   and evaluator                     from registers of the processing element
+                                     array, so no GF(256) sum of products lies in
+                                     a single-cycle path (section 5.7)
+   requester to a slice queue        one cycle of repeated wire, up to about 3.5 mm
+   port outputs, hold at ff          padded by at least 0.3 ns against ``ldpc_clk``
+                                     and ``tp_clk``
+   ================================= ==============================================
+
+The SRAM read has half a cycle. The falling edge comes one ``clk_core``
+high phase after the rising edge, 4.63 ns at 108 MHz and 4.167 ns at
+120 MHz, and read data follows 0.53 ns later, or 0.58 ns with the 10%
+derate. What remains for the wire and the register's setup is below, with
+0.4 ns for 5% OCV on both branches of a 4 ns clock.
+
+::
+
+   108 MHz:  9.259 - 4.63  - 0.58 - 0.278 - 0.4 = about 3.4 ns
+   120 MHz:  8.333 - 4.167 - 0.58 - 0.25  - 0.4 = about 2.9 ns
+
+The figures count the falling edge at the SRAM clock pin one high phase
+after the rising edge. If it lags there as at the forwarded clock pins,
+where release 1.0's layout route_09 shows a high time of 4.99 ns at ss
+against a high phase of 4.63 ns, the figures are nearer 3.0 and 2.6 ns.
+Both rest on the typical-only SRAM view and are estimates. Each
+``dout0`` pin drives one buffer, since about 200 um of wire alone would be
+30 to 40 fF against its 27.6 fF limit.
 
 A crossing budget subtracts the capture clock's own setup uncertainty and the
-crossing skew limit from the 9.259 ns edge pair. The FIFO read data is
-registered on ``clk_core`` before it crosses, because its 5.2 ns arrival
-would leave about 2.2 ns of the 7.45 ns budget. The divided
-registers hang at the same tree depth as the ``clk_core`` registers, so a
-same-edge hold check into a divided clock sees the crossing skew alone
-(0.29 ns at most on route_09). At ff the port registers are clocked at
-about 1.4 ns and switch about 0.25 ns later, which leaves about zero output
-hold slack before padding.
+crossing skew limit from the edge pair, one ``clk_core`` period apart. The
+FIFO read data is registered on ``clk_core`` before it crosses, because at
+108 MHz its 5.2 ns arrival would leave about 2.2 ns of the 7.45 ns budget.
+The divided registers hang at the same tree depth as the ``clk_core``
+registers, so a same-edge hold check into a divided clock sees the
+crossing skew alone (0.29 ns at most on release 1.0's layout route_09). At
+ff the port registers are clocked at about 1.4 ns and switch about 0.25 ns
+later, which leaves about zero output hold slack before padding.
 
 Run route_03 meets setup at ss with 0.45 ns of slack and hold at ff with
 0.087 ns, by the flow's own extraction (run record clock_01_trunk). Paths
 through the SRAMs rest on the typical-only view, so their slack is an
 estimate. Before the clock tree the worst path of every placement was the
 Berlekamp-Massey discrepancy, a GF(256) product and an XOR tree of 15
-levels, which is logic and not wire (runs place_01 and place_06). The
-``rst_n`` path is bounded to one period because the pin is asynchronous and
-enters through the synchronizer.
+levels, which is logic and not wire (runs place_01 and place_06). It was
+also the worst path of release 1.0, which meets 108 MHz on route_09 with
++0.095 ns of setup slack at ss. At 120 MHz the period is 0.926 ns shorter
+and the uncertainty 0.028 ns smaller, so the same path would miss by about
+0.80 ns. Release 2.0 therefore takes the discrepancy and the evaluator from
+the processing element array. The slack of the release 2.0 layout at each
+grade is given in the Weathervane-DMX 2.0 release notes.
 
 10. Scan and clock gating
 =========================
@@ -1025,6 +1247,11 @@ and 20 at rate 3/4. The writer takes at most one byte per two ``clk_core``
 cycles, so a frame needs at least 34,560 cycles of input. The parser reads
 at most one byte per cycle, and the transport port sends one byte per four
 ``clk_core`` cycles.
+
+Every figure and limit in this section is counted in ``clk_core`` cycles
+and holds in both speed grades. The limits of 256 cycles per row and
+20,000 cycles with ``ldpc_ready`` low per frame are therefore 10% shorter in
+time at 120 MHz, 166.7 us against 185.2 us for the ``ldpc_ready`` low time.
 
 11.2 Decode time
 ----------------
@@ -1099,8 +1326,9 @@ A lane held at the stage limit of 256 cycles would leave 19,442 + 480 =
 
 The testbench prints the figures below, which the sign-off command reads
 from the ``workload`` run as ``bench_ready_low_cycles``,
-``bench_row_cycles`` and ``bench_decode_cycles``. The measured values are those of the ``workload`` run
-on the current RTL, with one lane and the phase clock gates.
+``bench_row_cycles`` and ``bench_decode_cycles``. Both grades hold the
+same limits, in cycles. The measured values are those of the ``workload``
+run on the RTL of release 1.0, with one lane and the phase clock gates.
 
 .. table:: Measured figures
 
@@ -1233,8 +1461,10 @@ counterexamples became the ``protocol`` run.
 12.4 Sign-off command
 ---------------------
 
-The sign-off configuration includes the locked limits and defines the modes
-``func`` and ``shift``. The sign-off command checks the testbench on the RTL
+Each speed grade has a sign-off configuration of its own (section 4.1),
+which includes that grade's locked limits and defines the modes ``func``
+and ``shift``. Both configurations judge the one layout, and the full
+sign-off run runs both. The sign-off command checks the testbench on the RTL
 and on the netlists, coverage (90% of lines and branches) and mutants,
 equivalence, clock-domain crossings, setup and hold in every mode at the
 slow and fast corners with extracted parasitics and 5% OCV, port budgets and
@@ -1242,16 +1472,19 @@ the arrival of port registers, slew, capacitance and fanout, placement,
 routing, antennas, the power grid and static IR drop, DRC and LVS, and the
 goals of section 11.4. A surviving mutant is answered with a better test.
 
-CI runs the lock, design and testbench checks on every landing, the mutants
-from the first landing whose testbench passes, and coverage from RTL freeze.
-It also runs the flow at full size through detailed routing, the early
-sign-off check on the placed design, and equivalence checking of the flow's
-last netlist against the RTL. The full sign-off run rebuilds every level
+CI runs the lock, design and testbench checks of both configurations on
+every landing, the mutants from the first landing whose testbench passes,
+and coverage from RTL freeze. It also runs the flow at full size through
+detailed routing, the early sign-off check of both configurations on the
+placed design, and equivalence checking of the flow's last netlist against
+the RTL. The full sign-off run rebuilds every level
 from a clean checkout and runs outside CI.
 
-The checks recorded so far are given below.
+The checks recorded for release 1.0, at 108 MHz, are given below. The
+runs of release 2.0 at both grades are named in the Weathervane-DMX 2.0
+release notes.
 
-.. table:: Recorded checks
+.. table:: Recorded checks, release 1.0
 
    ============================== ============== ===============================================
    Check                          Run            Result
@@ -1280,9 +1513,12 @@ The project's own scripts cover what the command does not measure. They are
 listed below. Each was shown to fail on a bad input (run records
 check_floorplan, checks_01_bringup and verification_02), and each has a
 fault entry in the sign-off configuration that the release run plants and
-must see it catch. On layout route_09 every one of them passes, in both
-modes at ss and ff where it times the layout. The clock and exit-criteria
-reports of that layout are kept in ``runs/reports/``.
+must see it catch. The clock and exit-criteria reports run once with each
+grade's functional constraints (``make clock-report-120`` and ``make
+exit-report-120`` for the 120 MHz grade). On release 1.0's layout route_09
+every one of them passes at 108 MHz, in both modes at ss and ff where it
+times the layout. The clock and exit-criteria reports of that layout are
+kept in ``runs/reports/``.
 
 .. table:: Project checks
 
@@ -1311,4 +1547,4 @@ Flat timing across a hierarchy does not apply, since the block is one level.
 The constraints set no slew limit on clock paths. The clock report reads the
 slew at every pin of the clock tree and would judge it against such a
 limit. Each miss of a target stands in the pending list with its figure
-until it is met. The list is empty on route_09.
+until it is met. The list is empty on release 1.0's layout route_09.
