@@ -228,7 +228,7 @@ eco: $(ECO_INPUT) $(SRAM_LIB) flow/eco.tcl
 	ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_SDC=$(LAYOUT_SDC) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_FILL_PATTERN="sky130_fd_sc_hd__fill_*" ECO_DONT_USE="$(ECO_DONT_USE)" \
-	FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	ECO_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	$(ROUTER) -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_WORK)/eco.run.log 2>&1 \
 	  || { tail -20 $(ECO_WORK)/eco.run.log; exit 1; }
 	@cat $(ECO_WORK)/eco.log

@@ -34,10 +34,17 @@ write_def $output_def
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-proc extract_corner {corner spef} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $::env(ECO_RC_RULES_$corner)
-  write_spef $spef
+# The router's own extraction gives short nets 20 to 40 % more capacitance
+# than sign-off's, and read setup at ss up to 0.14 ns low on the trial
+# layout at 120 MHz. Each corner is therefore extracted from the written
+# DEF in OpenROAD, by the script and cut resistances of the hand-off views,
+# which give the same file as sign-off.
+set extract_script [file join [file dirname $::env(FLOW_DIR)] scripts views extract.tcl]
+set lefs $::env(ECO_LEFS)
+
+proc extract_corner {corner def spef} {
+  exec env VIEWS_LEFS=$::lefs VIEWS_DEF=$def VIEWS_RC_RULES=$::env(ECO_RC_RULES_$corner) VIEWS_SPEF_OUT=$spef \
+    openroad -no_init -threads 1 -exit $::extract_script >& $spef.log
   read_spef -corner $corner $spef
 }
 
@@ -49,7 +56,7 @@ foreach corner $corners {
     note "parasitics $corner: $spef"
   } else {
     file mkdir [file join $work input_parasitics]
-    extract_corner $corner [file join $work input_parasitics $corner.spef]
+    extract_corner $corner $output_def [file join $work input_parasitics $corner.spef]
     note "parasitics $corner: extracted, since $spef is missing or older than the input"
   }
 }
@@ -245,7 +252,7 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
 
-# The database is written before extraction, which drops the router's patches
+# The DEF is written first, since the extraction reads it
 write_db $::env(ECO_ODB)
 write_def $output_def
 note "output $::env(ECO_ODB) and $output_def"
@@ -253,12 +260,12 @@ note "output $::env(ECO_ODB) and $output_def"
 # ---------------------------------------------------------------------------
 # Slack after the repair
 # ---------------------------------------------------------------------------
-# These figures come from the router's own extraction, under the port
-# budgets set before the repair. The exit-criteria report on the new DEF
-# with these files is the comparable measure.
+# These figures come from the extraction of the new DEF, under the port
+# budgets set before the repair. The exit-criteria report on that DEF with
+# these files is the comparable measure.
 file mkdir [file join $work parasitics]
 foreach corner $corners {
-  extract_corner $corner [file join $work parasitics $corner.spef]
+  extract_corner $corner $output_def [file join $work parasitics $corner.spef]
 }
 report_slack after
 close $log

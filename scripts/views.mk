@@ -101,7 +101,9 @@ $(VIEWS_WORK)/$(TOP).lef: $(VIEWS_RAW)/$(TOP).lef scripts/views/stamp.py
 # Parasitics
 # ---------------------------------------------------------------------------
 # Sign-off's own file where it is newer than the layout, else an extraction
-# with the same rules, which gives the same file.
+# with the same rules and cut resistances in OpenROAD, which gives the same
+# file. The router's extractor gives short nets 20 to 40% more capacitance
+# (run record extraction_01), so it is not used here.
 $(VIEWS_WORK)/$(TOP)_%.spef: $(VIEWS_DEF) scripts/views/extract.tcl
 	@mkdir -p $(VIEWS_RAW)
 	@if [ -f $(VIEWS_SPEF_DIR)/$*.spef ] && [ $(VIEWS_SPEF_DIR)/$*.spef -nt $(VIEWS_DEF) ]; then \
@@ -110,7 +112,7 @@ $(VIEWS_WORK)/$(TOP)_%.spef: $(VIEWS_DEF) scripts/views/extract.tcl
 	else \
 	  echo "extracting $@ from $(VIEWS_DEF)"; \
 	  VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$(VIEWS_DEF) VIEWS_RC_RULES=$(call VIEWS_RC_RULES,$*) VIEWS_SPEF_OUT=$@ \
-	    $(ROUTER) -no_init -threads 1 -exit scripts/views/extract.tcl > $(VIEWS_RAW)/$*.spef.log 2>&1 \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/views/extract.tcl > $(VIEWS_RAW)/$*.spef.log 2>&1 \
 	    || { tail -5 $(VIEWS_RAW)/$*.spef.log; rm -f $@; exit 1; }; \
 	  echo "extracted from $(VIEWS_DEF) with $(notdir $(call VIEWS_RC_RULES,$*))" > $(VIEWS_RAW)/$*.spef.source; \
 	fi
