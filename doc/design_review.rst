@@ -505,3 +505,109 @@ layout, insertion and skew, the SRAM pulse width and period, hold on one
 layout for both grades, the reset lengths in cycles, shift mode, the
 throughput limits in cycles, the testbench's clock period argument and the
 SRAM power model.
+
+6. Review of the key equation detail
+====================================
+
+One reviewer, given the requirements, the specification's RS lane sections
+and the detail of the reformulated key equation (the 129-element array and
+the alpha^-(n-k)s Forney factor), worked cases through it by reading and
+with small scripts of the reference model, and the findings are listed
+below.
+
+.. list-table:: Findings K1 to K4
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - A swap select or broadcast copy of delta_0 that is not written on the
+       last seeding cycle (m = f) starts iteration r = f with a stale value,
+       and neither register has a reset. At k = 224, one error 0x37 at
+       column 200 with f = 0 and a stale swap of 0 gives L = 2 and one
+       root, and the row fails. The same error with erasures at columns 5,
+       60 and 130 (f = 3) gives L = 5 and four roots. Errors 0x44 at
+       columns 10 and 20 (S_0 = 0) with a stale swap of 1 set gamma to 0,
+       so the locator is all zeros, all 240 columns test as roots, 224
+       pushes overrun the 64-entry correction buffer and the root count
+       wraps.
+     - serious
+     - None needed. On the last seeding cycle ``swap`` is written from the
+       value being written to delta_0 (not 0, with ``surplus`` at 0 and
+       L = f from the load), and ``broadcast`` takes that value in the same
+       cycle. ``swap`` is also cleared by reset, at the load and at the
+       finish.
+     - the cases ``reset_f0_single``, ``reset_f3_single``,
+       ``reset_s0_zero`` and ``s0_zero_after_swap`` of the key equation
+       unit testbench (``tests/unit/rs/``), in which a reset cuts the frame
+       at its first iteration with ``swap`` set and the frame is sent
+       again. All four pass. On an RTL copy that does not write ``swap``
+       on the last seeding cycle, ``reset_f0_single``,
+       ``reset_f3_single`` and ``s0_zero_after_swap`` fail. On a copy
+       whose ``swap`` keeps its value over reset and from row to row,
+       ``reset_f3_single``, ``reset_s0_zero`` and ``s0_zero_after_swap``
+       fail, their S_0 = 0 rows with 96 buffer entries and the buffer
+       overflow assertion
+   * - K2
+     - A Forney factor stepped on the enable of the term registers and
+       multiplied into the omega sum of the same step is alpha^-(n-k)(s+1)
+       at step s. Every error value is then off by alpha^-(n-k), wrong
+       bytes are written back and the row is marked corrected. At k = 224,
+       0x01 at column 239 becomes 0x16, 0x5A at column 0 becomes 0x08 and
+       0x37 at column 100 becomes 0xE5.
+     - minor
+     - None needed. The factor starts at 1 on the load and steps with the
+       term registers, and the pipeline registers it beside the omega sum
+       (``factor_sum``), so the division stage multiplies the sum of step
+       s by alpha^-(n-k)s.
+     - the cases ``forney_c239_k224`` and ``forney_c0_k224`` and the same
+       at k = 192 and 176, single errors whose correction buffer values
+       are checked against the reference model. All six pass. The three
+       column 0 cases fail on an RTL copy whose factor is one step ahead.
+       Column 239 is a parity column, whose value is neither buffered nor
+       written, so its cases pass on that copy and fail on a copy that
+       buffers parity columns
+   * - K3
+     - The specification's section 5.7 and section 9 of the
+       Weathervane-DMX implementation plan said that
+       the discrepancy is computed and registered in a cycle of its own,
+       never in the update cycle. In the array the next discrepancy is
+       element 0's own update.
+     - minor
+     - Section 5.7.1 of the specification gives the discrepancy as
+       delta_0, a register of the array, and its section 9 takes the
+       discrepancy and the evaluator from registers of the array. Neither
+       gives it a cycle of its own.
+     - reading of sections 5.7 and 9 of the specification
+   * - K4
+     - A 129-element array synthesized at ss for 8.333 ns in area mode has
+       its worst endpoint at ``theta`` through the last-seeding copy (a
+       multiply, an XOR and a four-source select), with 0.16 ns of slack.
+       With the swap select registered, its path arrives at 7.21 ns
+       against 6.81 ns into ``delta``.
+     - minor
+     - None yet. On the last seeding cycle ``theta`` takes the new delta
+       (a multiply and an XOR), selected among the load value, that value,
+       delta_(j+1) and its own value. ``swap`` is a register loaded from a
+       zero test of the value being written to delta_0. ``broadcast`` is
+       the one operand register for Gamma_m and delta_0, fed by a
+       three-way select on its D. A copy of ``theta`` from the ``delta`` register one cycle
+       later would take the stage from n - k + 3 to n - k + 4 cycles
+       without changing the row interval.
+     - the 120 MHz placement and sign-off slack, still to be reported,
+       with the ``theta`` and ``swap`` endpoints not among the worst
+
+Checked and found met by the same reading: every k, with 520 rows equal to
+the model, zero syndromes, errata at capacity for many pairs of errors and
+erasures, one erratum beyond it (the row fails), erasures only, f > n - k,
+the correction buffer at 64 entries from 64 erasures, a stage time that
+depends only on f and k, element indices of at most 128 with no overlap of
+locator and evaluator in 4,000 random sets, the ranges of ``surplus`` and
+L, the Forney factor alpha^-(n-k)s with s = 239 - c, a common scale that is
+never 0 but through K1, a reset in mid-decode (the load clears delta),
+about 4.8 ns of arrival in a speed-mapped synthesis, and an area about
+equal to release 1.0's key equation (40,308 against 40,136 cells).

@@ -6,6 +6,7 @@ module rs_key_equation_tb;
   import dmx_pkg::*;
 
   localparam int MAX_VECTOR = 1 << 20;
+  localparam int NAME_BYTES = 20;
   localparam int ROW_BYTES  = 2 * MAX_PARITY + 1 + MAX_PARITY + 6 + 2 * MAX_PARITY;
 
   logic clk = 1'b0;
@@ -222,8 +223,13 @@ module rs_key_equation_tb;
     int position;
     int rows;
     int reset_frame;
-    int reset_done;
+    int resets;
     int reset_at;
+    logic frame_cut;
+    string case_name;
+    int case_errors;
+    int cases_passed;
+    int cases_failed;
     int next_row;
     int frame_cycles;
     logic offered;
@@ -247,7 +253,9 @@ module rs_key_equation_tb;
     stage_errors   = 0;
     longest_key    = 0;
     longest_search = 0;
-    reset_done     = 0;
+    resets         = 0;
+    cases_passed   = 0;
+    cases_failed   = 0;
 
     $readmemh(vector_file, vectors);
     frames   = 256 * vectors[0] + vectors[1];
@@ -263,15 +271,23 @@ module rs_key_equation_tb;
       reset_frame = vectors[position + 2];
       rows        = vectors[position + 3];
       position += 4;
+      case_name = "";
+      for (int i = 0; i < NAME_BYTES; i++)
+        if (vectors[position + i] != 8'd0)
+          case_name = $sformatf("%s%c", case_name, vectors[position + i]);
+      position += NAME_BYTES;
       for (int i = 0; i <= MAX_PARITY; i++)
         gamma[i] = vectors[position + i];
       position += MAX_PARITY + 1;
       for (int r = 0; r < rows; r++)
         expected_at[r] = position + r * ROW_BYTES;
 
-      // The reset frame is cut once in mid-iteration and then sent again,
-      // with its first row offered in the first cycle after reset.
-      reset_at = reset_frame != 0 ? $urandom_range(20, 600) : -1;
+      // A reset frame is cut once in mid-iteration and then sent again,
+      // with its first row offered in the first cycle after reset. Mode 1
+      // cuts at a random cycle, mode 2 at the first iteration with swap set.
+      reset_at    = reset_frame == 1 ? $urandom_range(20, 600) : 0;
+      frame_cut   = 1'b0;
+      case_errors = key_errors + search_errors + stage_errors;
       rows_done    = 0;
       next_row     = 0;
       frame_cycles = 0;
@@ -290,9 +306,11 @@ module rs_key_equation_tb;
         if (offered)
           next_row++;
         frame_cycles++;
-        if (reset_at >= 0 && frame_cycles >= reset_at && reset_done == 0
-            && u_key_equation.state == u_key_equation.ITERATE) begin
-          reset_done = 1;
+        if (reset_frame != 0 && frame_cycles >= reset_at && !frame_cut
+            && u_key_equation.state == u_key_equation.ITERATE
+            && (reset_frame == 1 || u_key_equation.swap)) begin
+          frame_cut = 1'b1;
+          resets++;
           reset_step = u_key_equation.step;
           syndrome_valid = 1'b0;
           reset_n = 1'b0;
@@ -312,14 +330,30 @@ module rs_key_equation_tb;
       end
       syndrome_valid = 1'b0;
       position += rows * ROW_BYTES;
+      if (reset_frame != 0 && !frame_cut) begin
+        $display("frame %0d: never reset in mid-decode", frame);
+        stage_errors++;
+      end
+
+      case_errors = key_errors + search_errors + stage_errors - case_errors;
+      if (case_name != "") begin
+        if (case_errors == 0) begin
+          cases_passed++;
+          $display("case %s: passed", case_name);
+        end else begin
+          cases_failed++;
+          $display("case %s: FAILED, %0d errors", case_name, case_errors);
+        end
+      end
     end
 
     repeat (4) @(negedge clk);
     $display("FIGURE key_stage_cycles %0d", longest_key);
-    if (reset_done == 0) begin
+    if (resets == 0) begin
       $display("no frame was reset in mid-decode");
       stage_errors++;
     end
+    $display("cases: %0d passed, %0d failed", cases_passed, cases_failed);
     $display("rows: %0d checked, %0d key equation, %0d correction buffer, %0d stage errors",
              rows_checked, key_errors, search_errors, stage_errors);
     if (key_errors + search_errors + stage_errors != 0 || rows_checked == 0)

@@ -274,15 +274,30 @@ def key_row(rng, kcode, erased, kind):
     return received
 
 
+NAME_BYTES = 20
+
+# Reset modes of a frame: cut at a random cycle of the iterations, or at the
+# first iteration whose swap register is set, which a swap register left
+# over from before the reset then carries into the row sent again.
+RESET_RANDOM = 1
+RESET_AT_SWAP = 2
+
+
 def key_frame(rng, kcode, f, kinds, reset=False):
-    parity = COLUMNS - KEY_CODES[kcode]
     erased = sorted(rng.sample(range(COLUMNS), f))
+    rows = [key_row(rng, kcode, erased, kind) for kind in kinds]
+    return key_frame_lines(kcode, erased, rows, RESET_RANDOM if reset else 0)
+
+
+def key_frame_lines(kcode, erased, rows, reset, name=""):
+    parity = COLUMNS - KEY_CODES[kcode]
+    f = len(erased)
     gamma = (rs_codec.erasure_locator(erased) + [0] * (MAX_PARITY + 1))[:MAX_PARITY + 1]
-    lines = ["%02x" % v for v in (kcode, f, int(reset), len(kinds))]
+    lines = ["%02x" % v for v in (kcode, f, reset, len(rows))]
+    lines += ["%02x" % v for v in (list(name.encode()) + [0] * NAME_BYTES)[:NAME_BYTES]]
     lines += ["%02x" % v for v in gamma]
     outcomes = []
-    for kind in kinds:
-        received = key_row(rng, kcode, erased, kind)
+    for received in rows:
         k = KEY_CODES[kcode]
         synd = rs_codec.syndromes(received, parity)
         zero = not any(synd)
@@ -312,6 +327,103 @@ def key_frame(rng, kcode, f, kinds, reset=False):
     return lines, outcomes
 
 
+# ---------------------------------------------------------------------------
+# Directed key equation cases
+# ---------------------------------------------------------------------------
+
+def directed_row(rng, kcode, erased, errors):
+    k = KEY_CODES[kcode]
+    received = list(rs_codec.encode([rng.randrange(256) for _ in range(k)], k))
+    for column in erased:
+        received[column] ^= rng.randrange(1, 256)
+    for column, value in errors.items():
+        received[column] ^= value
+    return received
+
+
+def swap_history(received, kcode, erased):
+    """Swap of each iteration r = f to n - k, the last one past the row's end.
+
+    The last entry is the swap register that the row leaves behind, formed
+    from the truncated syndromes (S_(n-k) taken as 0).
+    """
+    parity = COLUMNS - KEY_CODES[kcode]
+    synd = rs_codec.syndromes(received, parity)
+    f = len(erased)
+    locator = rs_codec.erasure_locator(erased)
+    auxiliary = list(locator)
+    length = f
+    history = []
+    for r in range(f, parity + 1):
+        delta = 0
+        for i, coefficient in enumerate(locator):
+            if 0 <= r - i < parity:
+                delta ^= mul(coefficient, synd[r - i])
+        swap = delta != 0 and 2 * length <= r + f
+        history.append(swap)
+        shifted = [0] + auxiliary
+        if delta == 0:
+            auxiliary = shifted
+            continue
+        size = max(len(locator), len(shifted))
+        update = [(locator[i] if i < len(locator) else 0)
+                  ^ (mul(delta, shifted[i]) if i < len(shifted) else 0) for i in range(size)]
+        if swap:
+            auxiliary = [mul(c, inverse(delta)) for c in locator]
+            length = r + 1 + f - length
+        else:
+            auxiliary = shifted
+        locator = update
+    return history
+
+
+def directed_frames(rng):
+    frames = []
+
+    # First row after a reset in mid-decode, f = 0 and f = 3
+    row = directed_row(rng, 1, [], {200: 0x37})
+    assert swap_history(row, 1, [])[0]
+    frames.append(key_frame_lines(1, [], [row], RESET_AT_SWAP, "reset_f0_single"))
+    erased = [5, 60, 130]
+    row = directed_row(rng, 1, erased, {200: 0x37})
+    while not swap_history(row, 1, erased)[0]:
+        row = directed_row(rng, 1, erased, {200: 0x37})
+    frames.append(key_frame_lines(1, erased, [row], RESET_AT_SWAP, "reset_f3_single"))
+
+    # S_0 = 0 straight after a reset
+    row = directed_row(rng, 1, [], {10: 0x44, 20: 0x44})
+    assert rs_codec.syndromes(row, 16)[0] == 0 and not swap_history(row, 1, [])[0]
+    frames.append(key_frame_lines(1, [], [row], RESET_AT_SWAP, "reset_s0_zero"))
+
+    # S_0 = 0 after a row whose last iteration swapped, and after a row
+    # that leaves its swap register set
+    def zero_s0():
+        row = directed_row(rng, 1, [], {10: 0x44, 20: 0x44})
+        assert rs_codec.syndromes(row, 16)[0] == 0
+        return row
+
+    # At f = 0 a row whose length is final never swaps in iteration n - k - 1,
+    # so the row is one beyond capacity with a zero discrepancy at r = 14.
+    for _ in range(20000):
+        last_swap = [rng.randrange(256) for _ in range(COLUMNS)]
+        if swap_history(last_swap, 1, [])[-2]:
+            break
+    else:
+        raise RuntimeError("no row found whose last iteration swaps")
+    left_set = directed_row(rng, 1, [], {200: 0x37})
+    assert swap_history(left_set, 1, [])[-1] and not swap_history(left_set, 1, [])[-2]
+    frames.append(key_frame_lines(1, [], [last_swap, zero_s0(), left_set, zero_s0()], 0,
+                                  "s0_zero_after_swap"))
+
+    # Error value at both ends of the search, s = 0 and s = 239
+    for kcode in (1, 2, 3):
+        k = KEY_CODES[kcode]
+        for column, value in ((239, 0x01), (0, 0x5A)):
+            row = directed_row(rng, kcode, [], {column: value})
+            frames.append(key_frame_lines(kcode, [], [row], 0, "forney_c%d_k%d" % (column, k)))
+    return frames
+
+
 def key_frames(rng):
     mixed = ["random", "random", "capacity", "beyond", "clean", "far", "garbage", "random"]
     frames = []
@@ -331,10 +443,12 @@ def key_frames(rng):
     # A reset lands in the iterations of one frame, which is then sent again
     reset_frame = rng.choice([i for i, frame in enumerate(frames)
                               if frame[1] < COLUMNS - KEY_CODES[frame[0]]])
-    lines = ["%02x" % (len(frames) >> 8), "%02x" % (len(frames) & 0xFF)]
+    encoded = [key_frame(rng, kcode, f, kinds, index == reset_frame)
+               for index, (kcode, f, kinds) in enumerate(frames)]
+    encoded += directed_frames(rng)
+    lines = ["%02x" % (len(encoded) >> 8), "%02x" % (len(encoded) & 0xFF)]
     outcomes = []
-    for index, (kcode, f, kinds) in enumerate(frames):
-        frame_lines, frame_outcomes = key_frame(rng, kcode, f, kinds, index == reset_frame)
+    for frame_lines, frame_outcomes in encoded:
         lines += frame_lines
         outcomes += frame_outcomes
     return lines, outcomes
