@@ -40,25 +40,29 @@ constraint file.
 
 The hand-off constraints are those of the ``constraints/`` files with every
 value resolved on the final layout (section 8). The main figures of
-release 1.0 are given below, from the release run of the sign-off command
-on its routed layout route_09 at 108 MHz. Release 2.0 keeps the die and
-core of that outline.
+release 2.0 are given below, from the recording runs rec108 and rec120 of
+the sign-off command on its routed layout route_11. Release 2.0 keeps the
+die and core of release 1.0's outline.
 
-.. table:: Block figures, release 1.0 (run route_09)
+.. table:: Block figures, release 2.0 (run route_11)
 
    ======================== ===========================================
    Item                     Value
    ======================== ===========================================
    die                      3,351.0 x 2,393.6 um (1.4:1), 8.02 mm2
    core                     3,312.00 x 2,355.52 um, 7.80 mm2
-   utilization              54.8% of the core after routing
-   cells                    73,148 after synthesis, 82,627 after
-                            routing, and twelve 512 x 32 SRAMs
+   utilization              56.5% of the core after routing
+   cells                    92,896 standard cells after synthesis,
+                            101,968 after routing, and twelve
+                            512 x 32 SRAMs
+   standard cell area       924,502 um2 after routing
    RS lanes                 1
    routing layers           met1 to met5, power on met4 and met5
    corners                  ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-   power on the workload    181.1 mW at tt_025C_1v80 and 108 MHz,
+   power at 108 MHz         179.8 mW on the workload at tt_025C_1v80,
                             132.0 mW of it in the SRAMs (estimate)
+   power at 120 MHz         199.9 mW on the workload at tt_025C_1v80,
+                            146.8 mW of it in the SRAMs (estimate)
    ======================== ===========================================
 
 The outline was recomputed at RTL freeze from the placed area of run
@@ -172,28 +176,31 @@ from ``tp_clk``. The chip needs no synchronizer on either interface.
 
 Inside the block ``clk_core`` reaches its registers within 4.5 ns of the
 pin and the divided clocks, the forwarded clock pins included, within
-5.0 ns, in both grades. The latencies of release 1.0's layout route_09
+5.0 ns, in both grades. The latencies of release 2.0's layout route_11
 from the ``clk_core`` pin, without derates, and the high time at the
-forwarded clock pins at 108 MHz are given below (the project's clock
-report on sign-off's parasitics).
+forwarded clock pins in each grade are given below (the project's clock
+report on sign-off's parasitics of run so120_run1). The latencies are the
+same in both grades.
 
-.. table:: Clock latency and high time, release 1.0 (run route_09)
+.. table:: Clock latency and high time, release 2.0 (run route_11)
 
-   ============================ ============== ==============
-   Point                        ss (ns)        ff (ns)
-   ============================ ============== ==============
-   ``clk_core`` registers       3.79 to 4.21   1.39 to 1.54
-   ``clk_div2`` registers       3.87           1.40
-   ``clk_div4`` registers       3.91 to 3.92   1.42 to 1.43
-   ``ldpc_clk`` pin             4.17           1.52
-   ``tp_clk`` pin               4.24           1.55
-   ``ldpc_clk`` high time       4.99           4.71
-   ``tp_clk`` high time         4.88           4.70
-   ============================ ============== ==============
+   ===================================== ============== ==============
+   Point                                 ss (ns)        ff (ns)
+   ===================================== ============== ==============
+   ``clk_core`` registers                3.88 to 4.28   1.44 to 1.59
+   ``clk_div2`` registers                3.86           1.40
+   ``clk_div4`` registers                4.02           1.47
+   ``ldpc_clk`` pin                      4.15           1.51
+   ``tp_clk`` pin                        4.35           1.59
+   ``ldpc_clk`` high time, 108 MHz       4.99           4.71
+   ``tp_clk`` high time, 108 MHz         4.89           4.70
+   ``ldpc_clk`` high time, 120 MHz       4.53           4.25
+   ``tp_clk`` high time, 120 MHz         4.43           4.24
+   ===================================== ============== ==============
 
-On route_09, with the constraints' 5% late derate, the latest ``clk_core``
-register lies at 4.42 ns and the forwarded clock pins at 4.37 and 4.45 ns at
-ss. The Liberty views in ``views/`` carry the arcs from ``clk_core`` to both
+On route_11, with the constraints' 5% late derate, the latest ``clk_core``
+register lies at 4.495 ns and the forwarded clock pins at 4.35 and 4.57 ns
+at ss. The Liberty views in ``views/`` carry the arcs from ``clk_core`` to both
 forwarded clock pins at each corner.
 
 4.2 Reset
@@ -249,8 +256,8 @@ not a signed-off mode.
    ====== ============= =========== ============================================
 
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. The chains hold
-every flop of the block, and no SRAM. On release 1.0's layout route_09 the
-16 chains hold 11,384 scan flops, 704 to 712 each, with no lockup latch,
+every flop of the block, and no SRAM. On release 2.0's layout route_11 the
+16 chains hold 11,400 scan flops, 705 to 713 each, with no lockup latch,
 because every flop hangs below the one clock mux. ``rst_n``, ``test_mode``
 and ``scan_en`` are static or asynchronous in both modes.
 
@@ -266,23 +273,25 @@ and VSS alternating every 13.6 um. Met4 straps run north-south below them.
 The chip grid uses the same two layers and has none above them, so it can
 reach a strap only at its two ends. The met5 straps therefore run out to
 the west and east die edges, where the chip's met5 joins them by abutment.
-The straps of release 1.0's layout route_09 are given below.
+The straps of release 2.0's layout route_11 are given below, from its final
+DEF. Every strap runs the whole width of the die, from x = 0 to 3,351.0 um.
 
-.. table:: Met5 straps and feed points, release 1.0 (run route_09)
+.. table:: Met5 straps and feed points, release 2.0 (run route_11)
 
-   ====== ====== ==================== ============ ============ ===========
-   Net    Straps First and last       West ends    East ends    Feed points
-                 centre, y (um)       reachable    reachable
-   ====== ====== ==================== ============ ============ ===========
-   VDD    86     46.24 to 2,358.24    86           86           172
-   VSS    87     32.64 to 2,371.84    87           87           174
-   ====== ====== ==================== ============ ============ ===========
+   ====== ====== ==================== ===========
+   Net    Straps First and last       Feed points
+                 centre, y (um)
+   ====== ====== ==================== ===========
+   VDD    86     46.24 to 2,358.24    172
+   VSS    87     32.64 to 2,371.84    174
+   ====== ====== ==================== ===========
 
 The chip is assumed to join each strap at both ends and nowhere else, 346
 points in all, half on each edge, each a 1.6 um square at the die edge. The
 points are written by ``make power-sources`` from the final DEF into the
 file that the sign-off configuration includes, and the script lists any end
-that signal metal cuts off from the edge. On route_09 it lists none.
+that signal metal cuts off from the edge. Its list for route_11 is written
+by the release runs and given in the Weathervane-DMX release 2.0 notes.
 
 6.2 Static drop
 ---------------
@@ -300,11 +309,14 @@ is scaled with the clock, as given below.
    120 MHz        8.9 mW         106.8 mW
    ============== ============== ===================
 
-The drops below are those of release 1.0 at 108 MHz. They were measured by
-the release run of the sign-off command on route_09, at the power of its
-workload run (181.1 mW at tt_025C_1v80). The SRAM power rests on the
-typical Liberty view and the 8 mW figure, so every drop here is an
-estimate.
+The drops of release 2.0 are measured by its release runs in each grade, at
+the power of that grade's workload run on route_11 (179.8 mW at 108 MHz
+and 199.9 mW at 120 MHz, runs rec108 and rec120), and are given in the
+Weathervane-DMX release 2.0 notes. The choice of feed points rests on the
+drops of release 1.0 at 108 MHz below. They were measured by the release
+run of the sign-off command on route_09, at the power of its workload run
+(181.1 mW at tt_025C_1v80). The SRAM power rests on the typical Liberty
+view and the SRAM power model, so every drop is an estimate.
 
 .. table:: Static IR drop, release 1.0 at 108 MHz
 
@@ -327,8 +339,10 @@ as the sign-off run of route_06 assumed by default.
 The worst points lie on the SRAMs. Both edges are needed to keep the
 block's share small. The block is one level, so the whole 3% is its own,
 but drops in the chip grid up to the strap ends add to it. With both ends
-fed on route_09 at 108 MHz, about 2.5% of the supply is left for the
-chip's share if the whole path is to stay within 3%.
+fed on release 1.0's layout route_09 at 108 MHz, about 2.5% of the supply
+was left for the chip's share if the whole path is to stay within 3%. The
+share that release 2.0 leaves in each grade follows from its drops in the
+release 2.0 notes.
 
 7. SRAM antenna model
 =====================
@@ -398,10 +412,39 @@ sign-off compares them with a fresh build. The large ones are rebuilt by
    pin order the table of section 2.2                                     ``views/``
    ========= ============================================================ ===========
 
-The exit-criteria reports of release 1.0's layout route_09 at 108 MHz,
-setup and hold slack for each ordered pair of clocks and the crossing skew
-at ss and ff in both modes, are kept in ``runs/reports/`` and handed over
-with the views.
+The exit-criteria reports give setup and hold slack for each ordered pair
+of clocks and the crossing skew at ss and ff in both modes. They are made
+once with each grade's functional constraints (``make exit-report`` and
+``make exit-report-120``) and handed over with the views. On release 2.0's
+layout route_11, with sign-off's parasitics of run so120_run1, every
+report passes in both grades. The worst slack of each ordered pair of
+functional clocks in func mode is given below. Setup is worst at ss and
+hold at ff, and hold is the same in both grades.
+
+.. table:: Exit-criteria slack, release 2.0 (run route_11)
+
+   ============ ============ ================== ================== ============
+   Launch       Capture      Setup at ss,       Setup at ss,       Hold at ff
+                             108 MHz (ns)       120 MHz (ns)       (ns)
+   ============ ============ ================== ================== ============
+   ``clk_core`` ``clk_core`` 1.244 (estimate)   0.446              0.099
+   ``clk_core`` ``clk_div2`` 2.619              1.749              0.206
+   ``clk_core`` ``clk_div4`` 3.130              2.315              0.273
+   ``clk_div2`` ``clk_core`` 2.635              1.737              0.265
+   ``clk_div2`` ``clk_div2`` 13.180             11.384             0.226
+   ``clk_div2`` ``ldpc_clk`` 7.297              5.501              0.574
+   ``clk_div4`` ``clk_core`` 3.644              2.746              0.492
+   ``clk_div4`` ``clk_div4`` 32.473             28.880             0.265
+   ``clk_div4`` ``tp_clk``   18.667             15.074             0.512
+   ``ldpc_clk`` ``clk_div2`` 6.161              4.365              1.247
+   ``tp_clk``   ``clk_div4`` 17.867             14.274             0.360
+   ============ ============ ================== ================== ============
+
+Crossing flop pairs lie within 0.32 ns of skew for every clock pair at both
+corners, against the limit of 0.7 ns. In shift mode, which both grades
+share, ``scan_clk`` keeps 15.711 ns of setup at ss (an estimate, through
+an SRAM) and 0.099 ns of hold at ff. The reports kept in ``runs/reports/``
+are those of release 1.0's layout route_09.
 
 9. Status
 =========
@@ -413,7 +456,10 @@ simulation, clock report, exit-criteria report and four-state run pass on
 the same layout. The RTL holds one RS lane. The SRAMs have a typical-only
 timing view, so their timing, their power and the IR drop stay estimates.
 
-Release 2.0 closes one new layout at 120 MHz and is judged on it twice,
-at 108 MHz with the limits of release 1.0 and at 120 MHz with its own. The
-runs of both grades and their results are given in the Weathervane-DMX 2.0
-release notes.
+Release 2.0 closes one new layout, route_11, at 120 MHz and is judged on
+it twice, at 108 MHz with the limits of release 1.0 and at 120 MHz with its
+own. On route_11 the sign-off command's routing, slack, clock and
+electrical checks pass in both grades (runs so108_run1 and so120_run1),
+and so do the project's clock and exit-criteria reports. The release runs
+of both grades and their verdicts are given in the Weathervane-DMX release
+2.0 notes.

@@ -54,10 +54,9 @@ set in the RTL and never overridden. Section 2.2 gives the choice.
 Each unit is one module in one file. SRAMs, clock gates, clock muxes and
 synchronizers stand behind the wrappers ``bank_sram``, ``clock_gate``,
 ``clock_mux`` and ``reset_sync``. The units are listed below with their cell
-counts from the synthesis of the netlist that runs place_07 to route_03
-placed (73,072 cells, 11,388 registers), and with the estimates made before
-the first synthesis. The ``clock_reset`` count is that of the gated divided
-clocks (route_07), which replaced two dividers and two clock muxes.
+counts from the synthesis of release 2.0's netlist, which run route_11
+placed (92,908 cells with the twelve SRAMs, 11,400 registers), and with the
+estimates made before the first synthesis.
 
 .. table:: Units
 
@@ -67,33 +66,37 @@ clocks (route_07), which replaced two dividers and two clock muxes.
    ``clock_reset``       1     clock mux, reset synchronizer, phase count and the    clk_core,    7       100
                                two divided-clock gates                               scan_clk
    ``phase_clock_gates`` 1     the three clock gates of the decode and parse phases  clk_core     18      none
-   ``ldpc_port``         1     input registers, two-entry skid buffer,               clk_div2     74      300
+   ``ldpc_port``         1     input registers, two-entry skid buffer,               clk_div2     68      300
                                ``ldpc_ready``
-   ``config_regs``       1     decodes configuration packets into the pending        clk_core     399     1,200
+   ``config_regs``       1     decodes configuration packets into the pending        clk_core     400     1,200
                                descriptor
-   ``deinterleaver``     1     frame position in blocks, column-major write order,   clk_core     1,460   2,500
+   ``deinterleaver``     1     frame position in blocks, column-major write order,   clk_core     1,475   2,500
                                bank map, column erasure flags, frame phase, fence
-   ``bank_slice``        9     request queues with credits, lane merge, three-way    clk_core     6,760   8,100
+   ``bank_slice``        9     request queues with credits, lane merge, three-way    clk_core     6,660   8,100
                                arbiter, port-0 drive, read data register and tag
-   ``rs_erasure``        1     erasure count and locator, once per frame             erasure_clk  5,830   8,000
-   ``rs_scheduler``      1     dispatches rows to lanes, counts, frame completion    clk_core     386     300
-   ``rs_lane``           1     syndromes, key equation, Chien search and Forney,     lane_clk     50,737  39,000
+   ``rs_erasure``        1     erasure count and locator, once per frame             erasure_clk  5,845   8,000
+   ``rs_scheduler``      1     dispatches rows to lanes, counts, frame completion    clk_core     385     300
+   ``rs_lane``           1     syndromes, key equation, Chien search and Forney,     lane_clk     70,138  39,000
                                write-back
-   ``parser``            1     column reads, CRC-32, headers, unit extraction,       parser_clk   6,007   4,000
+   ``parser``            1     column reads, CRC-32, headers, unit extraction,       parser_clk   5,990   4,000
                                service filter, status unit
-   ``unit_fifo``         3     512 x 32 SRAM FIFO per unit type                      clk_core     876     1,200
-   ``transport_port``    1     unit selection, byte hand-off, output registers       clk_core,    376     400
+   ``unit_fifo``         3     512 x 32 SRAM FIFO per unit type                      clk_core     1,417   1,200
+   ``transport_port``    1     unit selection, byte hand-off, output registers       clk_core,    370     400
                                                                                      clk_div4
-   top level and SRAMs   n/a   ties and the SRAM port inverters                      n/a          129     n/a
-   total                                                                                          73,072  65,100
+   top level and SRAMs   n/a   ties and the SRAM port inverters                      n/a          135     n/a
+   total                                                                                          92,908  65,100
    ===================== ===== ===================================================== ============ ======= ==========
 
-Counts of units with several instances are totals. The lane is 30% above
-its estimate and the parser 50%, while the erasure locator, which needs only
-constant multipliers, and the slices came in below theirs. The block is 17%
-below the planned 88,000 cells. It is held near that size and not grown for
-timing, because mapping for delay can raise a count by up to 1.8 times on
-sky130hd.
+Counts of units with several instances are totals, and each FIFO's count
+includes its SRAM. The sign-off command counts the standard cells alone,
+92,896. The lane is 80% above its estimate, because the key equation of
+release 2.0 (section 5.7.1) holds two multipliers in each of its 129
+processing elements, and the parser is 50% above its own. The erasure
+locator, which needs only constant multipliers, and the slices came in
+below theirs. The block is 6% above the planned 88,000 cells, where release
+1.0, with the former key equation, was 17% below it at 73,148 cells.
+Mapping for delay can raise a count by up to 1.8 times on sky130hd, so the
+block is not grown for timing beyond the array.
 
 2.2 Number of lanes
 -------------------
@@ -101,7 +104,8 @@ sky130hd.
 The lane count sets both the cell count and the decode time of a 72-row
 frame (section 11.2). The first synthesis was made for one and two lanes,
 and the testbench's ``workload`` run was made with each, as recorded in run
-record rs_lanes. The figures are given below.
+record rs_lanes. The cell counts of that synthesis and the cycle counts of
+release 2.0 are given below.
 
 .. table:: Lane count
 
@@ -109,21 +113,24 @@ record rs_lanes. The figures are given below.
    ``RS_LANES`` Cells               ``bench_row_cycles``     ``bench_ready_low_cycles`` Decode time
                                                                                         (cycles)
    ============ =================== ======================== ========================== =================
-   1            71,808              244                      18,432                     18,369
-   2            124,632             244                      9,650                      9,587
-   3            177,456 (estimate)  244                      6,724                      6,662
+   1            71,808              244                      18,302                     18,239
+   2            124,632             244                      9,520                      9,457
+   3            177,456 (estimate)  244                      6,594                      6,533
    ============ =================== ======================== ========================== =================
 
 The cell counts are those of the first synthesis (the three-lane count adds
 one lane to the two-lane count, so it is an estimate). The other figures
-come from the ``workload`` run of the RTL of run record lanes_01, built
-with each count.
+come from the ``workload`` run of release 2.0's RTL, built with each count.
+The one-lane figures are those of the recording runs rec108 and rec120 on
+route_11, and the two- and three-lane figures those of ``make lanes-check``.
 
 One lane is used. It is the count nearest the planned 88,000 cells, and it
 meets both throughput limits, with 8% of margin on the ``ldpc_ready`` low
-time of 20,000 cycles. A lane costs 52,824 cells, against an estimate of
-39,000, and the rest of the block about 19,000. Three lanes would pass the
-cell ceiling of 176,000 in the specification's limits.
+time of 20,000 cycles. In the first synthesis a lane cost 52,824 cells,
+against an estimate of 39,000, and the rest of the block about 19,000.
+With the key equation of release 2.0 a lane holds 70,138 cells (section
+2.1), so two lanes would come to about 163,000 cells, and three lanes would
+pass the cell ceiling of 176,000 in the specification's limits.
 
 Two and three lanes first missed the row interval limit of 256 cycles in
 72-row frames (276 and 329 cycles). A row with zero syndromes left the key
@@ -793,7 +800,9 @@ top edge is the whole row at which the north SRAM row's top edge lies within
 0.2 um of 0.8 um above a multiple of 6.9 um, where sky130hd SRAM pins route
 cleanly. Run place_08 placed the same netlist on this outline at 54.4%, and
 after the clock tree and routing (run route_03) the cells take 796,241 um2,
-54.9% of the core.
+54.9% of the core. Release 2.0 keeps the outline. On its layout route_11
+the standard cells take 924,502 um2 after routing, 56.5% of the core by
+the sign-off command's count (run rec108).
 
 The macros stand in three rows of four, flush with the east core edge, with
 60 um between the macros of a row. Four macros and three gaps take
@@ -895,7 +904,8 @@ and each port beside its pins.
 
 Global routing leaves no edge above its capacity (run route_03). The
 tightest place is the gap between B4 and B5, at 117% of the adjusted
-capacity.
+capacity. On route_11 global routing leaves 326 congested gcell edges, none
+of them short of tracks, and detailed routing ends with no violation.
 
 6.4 Pins
 --------
@@ -946,7 +956,7 @@ about 1 mm costs about 0.5 ns. Each sink is joined to its nearest tap, and
 the tree builder builds only below the taps.
 
 The three phase clock gates of section 10 are copied once for each tap under
-which their registers lie (3, 2 and 6 copies on route_07, as placement
+which their registers lie (2, 3 and 5 copies on route_11, as placement
 puts them), and each copy stands beside its spine cell. No branch therefore
 passes more than one clock gate. ``clk_core`` carries no added delay. The
 stage budget
@@ -963,7 +973,7 @@ measured result.
    tree below a tap, at most 1 mm across                1.0
    one clock gate                                       0.5
    total (design target)                                4.0
-   latest register, release 1.0 (run route_09)          4.21
+   latest register, release 2.0 (run route_11)          4.28
    ==================================================== =====
 
 7.3 Divided trees
@@ -1007,40 +1017,55 @@ The target is the lowest latency that every tree reaches with its own
 delay cells taken out. A late tree gives up delay cells, its shortest one
 too if it is still late, and is filled again with smaller cells, and an
 early tree gets delay cells. The changed nets are routed again, and a
-second pass mends what the cell delays mispredicted. On release 1.0's
-layout route_09 the target was 4.01 ns, and the tree means came to 3.91 to
-4.08 ns (run record clock_02_gated).
+second pass mends what the cell delays mispredicted. On route_11 the target
+was 4.165 ns, and after the second pass the tree means came to 4.03 to
+4.31 ns (the flow's trim log of route_11).
 
 7.6 Measured insertion
 ----------------------
 
-The clock arrivals at ss and ff on release 1.0's layout route_09, from the
-project's clock report on sign-off's parasitics, are given below. Insertion
-is judged without the OCV derate, because it is a property of the tree at
-the slow corner, while the derate is a margin that each timing check applies
-to both of its paths. The latest latency with the constraints' 5% late
-derate is given beside it, and meets the same limits.
+The clock arrivals at ss and ff on release 2.0's layout route_11 are given
+below, from the project's clock report on sign-off's parasitics of run
+so120_run1 in func mode. The latencies are the same under the constraints
+of both grades. Insertion is judged without the OCV derate, because it is a
+property of the tree at the slow corner, while the derate is a margin that
+each timing check applies to both of its paths. The latest latency with the
+constraints' 5% late derate is given beside it, and meets the same limits.
 
-.. table:: Clock arrival, release 1.0 (run route_09)
+.. table:: Clock arrival, release 2.0 (run route_11)
 
-   ================================== ============== ============== ========== ==========
-   Point                              ss (ns)        ss, derated    ff (ns)    Limit (ns)
-   ================================== ============== ============== ========== ==========
-   ``clk_core`` registers and SRAMs   3.79 to 4.21   4.42           1.39-1.54  4.5
-   ``clk_div2`` registers             3.87           4.07           1.40       5.0
-   ``clk_div4`` registers             3.91 to 3.92   4.11           1.42-1.43  5.0
-   ``ldpc_clk`` pin                   4.17           4.37           1.52       5.0
-   ``tp_clk`` pin                     4.24           4.45           1.55       5.0
-   ================================== ============== ============== ========== ==========
+   ================================== ============== ============== ============== ==========
+   Point                              ss (ns)        ss, derated    ff (ns)        Limit (ns)
+   ================================== ============== ============== ============== ==========
+   ``clk_core`` registers and SRAMs   3.88 to 4.28   4.495          1.44 to 1.59   4.5
+   ``clk_div2`` registers             3.86           4.05           1.40           5.0
+   ``clk_div4`` registers             4.02           4.22           1.47           5.0
+   ``ldpc_clk`` pin                   4.15           4.35           1.51           5.0
+   ``tp_clk`` pin                     4.35           4.57           1.59           5.0
+   ================================== ============== ============== ============== ==========
 
-On route_09, skew within ``clk_core`` is 0.43 ns at ss and 0.15 ns at ff.
+On route_11, skew within ``clk_core`` is 0.40 ns at ss and 0.15 ns at ff.
 With the forwarded clock pins counted in their domains, skew within
 ``clk_div2`` is 0.29 ns and within ``clk_div4`` 0.33 ns at ss, and within
-``scan_clk`` in shift 0.45 ns. Crossing flop pairs lie within 0.29 ns for
-every clock pair at both corners. At 108 MHz the high time at the
-forwarded clock pins is 4.99 and 4.88 ns at ss, and 4.71 and 4.70 ns at ff,
-against a ``clk_core`` high phase of 4.63 ns. Figures that involve an SRAM
-clock pin rest on its typical-only view.
+``scan_clk`` in shift 0.49 ns. In shift the trees carry ``scan_clk`` about
+0.02 ns later, so the latest derated latency there is 4.51 ns, above
+4.5 ns, while its insertion of 4.30 ns meets the limit.
+Crossing flop pairs lie within 0.32 ns for every clock pair at both
+corners. The high time at the forwarded clock pins is given below for each
+grade, against a ``clk_core`` high phase of 4.63 ns at 108 MHz and 4.17 ns
+at 120 MHz.
+
+.. table:: High time at the forwarded clock pins, release 2.0 (run route_11)
+
+   ============ ============== ============== ============== ==============
+   Pin          108 MHz, ss    108 MHz, ff    120 MHz, ss    120 MHz, ff
+                (ns)           (ns)           (ns)           (ns)
+   ============ ============== ============== ============== ==============
+   ``ldpc_clk`` 4.99           4.71           4.53           4.25
+   ``tp_clk``   4.89           4.70           4.43           4.24
+   ============ ============== ============== ============== ==============
+
+Figures that involve an SRAM clock pin rest on its typical-only view.
 
 8. Power grid
 =============
@@ -1059,10 +1084,11 @@ at its ends, and the straps run out to the west and east die edges for it.
 The drop is counted from both ends of every strap, 346 feed points, which
 ``make power-sources`` writes from the final DEF for the sign-off run. The
 cells' power comes from each grade's sign-off run on the workload's
-activity. On release 1.0's layout route_09, at 108 MHz, the drop is
-8.61 mV (0.48%) on VDD and 8.27 mV (0.46%) on VSS at 181.1 mW, an estimate
-because the SRAM power rests on their typical view (Weathervane-DMX
-integration notes, section 6).
+activity, which gives 179.8 mW at 108 MHz and 199.9 mW at 120 MHz on
+route_11 (runs rec108 and rec120). The drop of release 2.0 at each grade
+is measured by its release runs and given in the Weathervane-DMX release
+2.0 notes. Every drop is an estimate, because the SRAM power rests on
+their typical view (Weathervane-DMX integration notes, section 6).
 
 9. Timing budgets
 =================
@@ -1152,11 +1178,11 @@ derate. What remains for the wire and the register's setup is below, with
 
 The figures count the falling edge at the SRAM clock pin one high phase
 after the rising edge. If it lags there as at the forwarded clock pins,
-where release 1.0's layout route_09 shows a high time of 4.99 ns at ss
-against a high phase of 4.63 ns, the figures are nearer 3.0 and 2.6 ns.
-Both rest on the typical-only SRAM view and are estimates. Each
-``dout0`` pin drives one buffer, since about 200 um of wire alone would be
-30 to 40 fF against its 27.6 fF limit.
+where route_11 shows a high time at ss of 4.99 ns against a high phase of
+4.63 ns at 108 MHz and 4.53 ns against 4.17 ns at 120 MHz, the figures are
+nearer 3.0 and 2.6 ns. Both rest on the typical-only SRAM view and are
+estimates. Each ``dout0`` pin drives one buffer, since about 200 um of wire
+alone would be 30 to 40 fF against its 27.6 fF limit.
 
 A crossing budget subtracts the capture clock's own setup uncertainty and the
 crossing skew limit from the edge pair, one ``clk_core`` period apart. The
@@ -1164,9 +1190,10 @@ FIFO read data is registered on ``clk_core`` before it crosses, because at
 108 MHz its 5.2 ns arrival would leave about 2.2 ns of the 7.45 ns budget.
 The divided registers hang at the same tree depth as the ``clk_core``
 registers, so a same-edge hold check into a divided clock sees the
-crossing skew alone (0.29 ns at most on release 1.0's layout route_09). At
-ff the port registers are clocked at about 1.4 ns and switch about 0.25 ns
-later, which leaves about zero output hold slack before padding.
+crossing skew alone (0.32 ns at most on route_11, by the project's clock
+report). At ff the port registers are clocked at about 1.4 ns and switch
+about 0.25 ns later, which leaves about zero output hold slack before
+padding.
 
 Run route_03 meets setup at ss with 0.45 ns of slack and hold at ff with
 0.087 ns, by the flow's own extraction (run record clock_01_trunk). Paths
@@ -1178,8 +1205,38 @@ also the worst path of release 1.0, which meets 108 MHz on route_09 with
 +0.095 ns of setup slack at ss. At 120 MHz the period is 0.926 ns shorter
 and the uncertainty 0.028 ns smaller, so the same path would miss by about
 0.80 ns. Release 2.0 therefore takes the discrepancy and the evaluator from
-the processing element array. The slack of the release 2.0 layout at each
-grade is given in the Weathervane-DMX 2.0 release notes.
+the processing element array.
+
+The worst slack of release 2.0's layout route_11 in each grade is given
+below, from the sign-off command's slack check on its own extraction (runs
+so108_run1 and so120_run1). Figures marked (estimate) end at the read data
+of an SRAM.
+
+.. table:: Worst slack, release 2.0 (run route_11)
+
+   ============================ ====================== ======================
+   Check                        108 MHz (ns)           120 MHz (ns)
+   ============================ ====================== ======================
+   setup, func, ss              +1.244 (estimate)      +0.446
+   setup, func, ff              +3.155 (estimate)      +2.720 (estimate)
+   hold, func, ss               +0.417                 +0.417
+   hold, func, ff               +0.099                 +0.099
+   recovery, func, ss           +2.613                 +1.743
+   removal, func, ff            +0.486                 +0.486
+   output setup, func, ss       +2.119                 +1.499
+   output hold, func, ff        +0.351                 +0.351
+   setup, shift, ss             +15.709 (estimate)     +15.709 (estimate)
+   hold, shift, ff              +0.099                 +0.099
+   ============================ ====================== ======================
+
+At 120 MHz the worst setup path runs through the syndrome accumulators
+(``u_syndrome.consume_half`` to ``syndromes[98]``). At 108 MHz it is the
+read of FIFO F1's SRAM into its register. The worst path of the key
+equation keeps +0.641 ns at ss at 120 MHz, and the worst slack of each
+class of path is given in run record speed_01. The recovery figure is the
+release of the internal reset into ``ldpc_ready``, the one-cycle path that
+the testbench fixes. With ideal clocks the placement of route_11 read
+-0.41 ns, and the flow's timing after global routing read +0.43 ns.
 
 10. Scan and clock gating
 =========================
@@ -1193,8 +1250,9 @@ stitched by location after global placement. The stitch script groups the
 flops by clock branch and puts a lockup latch where a chain passes from one
 branch to another, but with the gated divided clocks every flop hangs
 below the one clock mux, so the chains form one branch and need no latch.
-No chain ends on a synchronizer's first stage. On run route_07 the chains
-held 11,392 scan flops, up to 712 to a chain, with no lockup latch.
+No chain ends on a synchronizer's first stage. On route_11 the chains hold
+11,400 scan flops, 705 to 713 to a chain, with no lockup latch (the flow's
+scan chain report).
 
 10.2 Phase clock gates
 ----------------------
@@ -1328,31 +1386,31 @@ The testbench prints the figures below, which the sign-off command reads
 from the ``workload`` run as ``bench_ready_low_cycles``,
 ``bench_row_cycles`` and ``bench_decode_cycles``. Both grades hold the
 same limits, in cycles. The measured values are those of the ``workload``
-run on the RTL of release 1.0, with one lane and the phase clock gates.
+run on release 2.0's RTL with one lane, the same in the recording runs
+rec108 and rec120.
 
 .. table:: Measured figures
 
    ============================= ========================================================= ======== ========
    Line                          How the testbench obtains it                              Measured Limit
    ============================= ========================================================= ======== ========
-   ``FIGURE ready_low_cycles N`` counts the ``clk_core`` cycles with ``ldpc_ready`` low in 18,432   20,000
+   ``FIGURE ready_low_cycles N`` counts the ``clk_core`` cycles with ``ldpc_ready`` low in 18,302   20,000
                                  each frame interval (from one frame's first data byte to
                                  the next), and prints the largest over the run
    ``FIGURE row_cycles N``       reads bytes 6 and 7 of each status unit (the longest gap  244      256
                                  between two row completions of one lane), and prints the
                                  largest over the run
-   ``FIGURE decode_cycles N``    reads bytes 4 and 5 of each status unit (the length of    18,369   none
+   ``FIGURE decode_cycles N``    reads bytes 4 and 5 of each status unit (the length of    18,239   none
                                  the frame's Decode phase), and prints the largest over
                                  the run
    ============================= ========================================================= ======== ========
 
-Run record rs_lanes gives 18,430 and 244 for the same run on the RTL before
-the clock gates were added. The margin on the ``ldpc_ready`` low time is
-8%. The workload's selected sub-frames come to about 2,900 bytes a frame,
-below 2 C, so its ``ready_low_cycles`` measures the decode time D and not
-the fence's worst case, which rests on the derivation of section 11.3. The
-``worst_rows`` run holds its row interval to 256 cycles as well, on the rows
-that load stage 4 most, without printing the figure.
+The margin on the ``ldpc_ready`` low time is 8%. The workload's selected
+sub-frames come to about 2,900 bytes a frame, below 2 C, so its
+``ready_low_cycles`` measures the decode time D and not the fence's worst
+case, which rests on the derivation of section 11.3. The ``worst_rows`` run
+holds its row interval to 256 cycles as well, on the rows that load stage 4
+most, without printing the figure.
 
 12. Verification
 ================
@@ -1480,31 +1538,38 @@ placed design, and equivalence checking of the flow's last netlist against
 the RTL. The full sign-off run rebuilds every level
 from a clean checkout and runs outside CI.
 
-The checks recorded for release 1.0, at 108 MHz, are given below. The
-runs of release 2.0 at both grades are named in the Weathervane-DMX 2.0
-release notes.
+The checks recorded for release 2.0 on its layout route_11 are given below,
+for both grades. The release runs of both grades, with the function checks,
+coverage and mutants, equivalence, antennas, the power grid and static IR
+drop, DRC and LVS, and their verdicts, are given in the Weathervane-DMX
+release 2.0 notes. The release runs of release 1.0 are recorded in run
+record signoff_02.
 
-.. table:: Recorded checks, release 1.0
+.. table:: Recorded checks, release 2.0 (run route_11)
 
-   ============================== ============== ===============================================
-   Check                          Run            Result
-   ============================== ============== ===============================================
-   early sign-off, both modes     place_08       lock, constrained, exceptions, sdc and
-                                                 placement pass (SIGNOFF PARTIAL, 5 passed)
-   floorplan and scan check       route_09       all 13 items pass, utilization 54.5% placed
-   function checks                function_04    lock, design, bench, coverage and mutants
-                                                 pass: 12 runs, 99.86% of lines, 98.06% of
-                                                 branches, 26 of 30 and 16 of 20 mutants
-   two- and three-lane runs       lanes_01       12 of 12 runs pass on each, 244 cycles
-                                                 between rows
-   equivalence                    route_09       synthesized and layout netlists proved equal
-                                                 to the RTL (in CI)
-   full sign-off run, both modes  route_06       SIGNOFF PASS, 29 checks; setup +0.362 ns at
-                                                 ss, hold +0.063 ns at ff
-   release run, both modes        route_09       SIGNOFF PASS under ``--release``, 31 checks
-                                                 and 6 faults caught (run record signoff_02);
-                                                 setup +0.095 ns at ss, hold +0.118 ns at ff
-   ============================== ============== ===============================================
+   ============================== ================ ===============================================
+   Check                          Run              Result
+   ============================== ================ ===============================================
+   testbench and size             rec108, rec120   pass at both grades, 12 of 12 runs, 92,896
+                                                   cells by sign-off's count
+   placement and routing          rec108, rec120   pass, 56.5% utilization, no open net and no
+                                                   router violation
+   power on the workload          rec108, rec120   179.8 mW at 108 MHz and 199.9 mW at 120 MHz
+                                                   (estimates)
+   sdc, constrained, exceptions   rec108, rec120   pass, 9 exceptions with their reasons, 48,030
+                                                   timed endpoints
+   slack, 108 MHz                 so108_run1       pass, setup +1.244 ns at ss (estimate), hold
+                                                   +0.099 ns at ff
+   slack, 120 MHz                 so120_run1       pass, setup +0.446 ns at ss, hold +0.099 ns
+                                                   at ff
+   clocks and electrical          so108_run1,      pass at both grades, mean clock latency
+                                  so120_run1       4.15 ns, clock skew 0.43 ns, port skew
+                                                   0.28 ns, clock slew 101 ps
+   clock and exit reports         project reports  CLOCK REPORT PASS and EXIT REPORT PASS at both
+                                  on route_11      grades, in both modes at ss and ff
+   two- and three-lane runs       lanes-check      12 of 12 runs pass with two lanes, 244 cycles
+                                                   between rows with two and three lanes
+   ============================== ================ ===============================================
 
 12.5 Project scripts
 --------------------
@@ -1515,10 +1580,13 @@ check_floorplan, checks_01_bringup and verification_02), and each has a
 fault entry in the sign-off configuration that the release run plants and
 must see it catch. The clock and exit-criteria reports run once with each
 grade's functional constraints (``make clock-report-120`` and ``make
-exit-report-120`` for the 120 MHz grade). On release 1.0's layout route_09
-every one of them passes at 108 MHz, in both modes at ss and ff where it
-times the layout. The clock and exit-criteria reports of that layout are
-kept in ``runs/reports/``.
+exit-report-120`` for the 120 MHz grade). On release 2.0's layout route_11
+the clock and exit-criteria reports pass at both grades, in both modes at
+ss and ff, with sign-off's parasitics of run so120_run1, and the two- and
+three-lane runs hold the row interval to 244 cycles. The results of the
+other project checks on release 2.0 are given in the Weathervane-DMX
+release 2.0 notes. The reports kept in ``runs/reports/`` are those of
+release 1.0's layout route_09.
 
 .. table:: Project checks
 
@@ -1547,4 +1615,4 @@ Flat timing across a hierarchy does not apply, since the block is one level.
 The constraints set no slew limit on clock paths. The clock report reads the
 slew at every pin of the clock tree and would judge it against such a
 limit. Each miss of a target stands in the pending list with its figure
-until it is met. The list is empty on release 1.0's layout route_09.
+until it is met. The list is empty on route_11.
