@@ -598,8 +598,10 @@ below.
        three-way select on its D. A copy of ``theta`` from the ``delta`` register one cycle
        later would take the stage from n - k + 3 to n - k + 4 cycles
        without changing the row interval.
-     - the 120 MHz placement and sign-off slack, still to be reported,
-       with the ``theta`` and ``swap`` endpoints not among the worst
+     - sign-off's parasitics of route_11 at ss, 120 MHz (run record
+       speed_01): ``theta`` keeps +0.765 ns, ``swap`` +0.962 ns and
+       ``delta`` +0.941 ns, against +0.446 ns for the block's worst path
+       in the syndrome accumulators, so no change was made
 
 Checked and found met by the same reading: every k, with 520 rows equal to
 the model, zero syndromes, errata at capacity for many pairs of errors and

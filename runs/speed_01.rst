@@ -94,9 +94,12 @@ fix are marked.
    =================================== ========= ================================================================
 
 No class misses, so no further RTL change was made for timing. The array
-itself (delta and theta) is not among the worst paths of the key
-equation, whose worst endpoint is the length register loaded with the
-zero-syndrome test at the row's start. Every crossing between the three
+itself is not among the worst paths of the key equation, whose worst
+endpoint is the length register loaded with the zero-syndrome test at the
+row's start. Into the array's registers the worst slack is +0.765 ns at
+``theta`` (from ``broadcast[5]``, the last seeding cycle's copy),
++0.941 ns at ``delta``, +0.962 ns at ``swap`` and +0.675 ns at
+``broadcast``. Every crossing between the three
 functional clocks keeps at least 1.737 ns at ss in the project's exit
 report, and crossing skew is at most 0.148 ns.
 
