@@ -290,8 +290,9 @@ The chip is assumed to join each strap at both ends and nowhere else, 346
 points in all, half on each edge, each a 1.6 um square at the die edge. The
 points are written by ``make power-sources`` from the final DEF into the
 file that the sign-off configuration includes, and the script lists any end
-that signal metal cuts off from the edge. Its list for route_11 is written
-by the release runs and given in the Weathervane-DMX release 2.0 notes.
+that signal metal cuts off from the edge. On route_11, in the build of the
+release runs, it wrote all 172 VDD and 174 VSS points and listed no end
+cut off, and the file equalled the committed one.
 
 6.2 Static drop
 ---------------
@@ -309,11 +310,21 @@ is scaled with the clock, as given below.
    120 MHz        8.9 mW         106.8 mW
    ============== ============== ===================
 
-The drops of release 2.0 are measured by its release runs in each grade, at
-the power of that grade's workload run on route_11 (179.8 mW at 108 MHz
-and 199.9 mW at 120 MHz, runs rec108 and rec120), and are given in the
-Weathervane-DMX release 2.0 notes. The choice of feed points rests on the
-drops of release 1.0 at 108 MHz below. They were measured by the release
+The drops of release 2.0 were measured by its release runs in each grade
+(run record signoff_03), at the power of that grade's workload run on
+route_11, and are given below.
+
+.. table:: Static IR drop, release 2.0, both ends of each strap
+
+   ========= ============== ================= ================= ==========
+   Grade     Power          VDD               VSS               Run
+   ========= ============== ================= ================= ==========
+   108 MHz   179.8 mW       8.60 mV (0.48%)   8.26 mV (0.46%)   route_11
+   120 MHz   199.9 mW       9.56 mV (0.53%)   9.18 mV (0.51%)   route_11
+   ========= ============== ================= ================= ==========
+
+The choice of feed points rests on the drops of release 1.0 at 108 MHz
+below. They were measured by the release
 run of the sign-off command on route_09, at the power of its workload run
 (181.1 mW at tt_025C_1v80). The SRAM power rests on the typical Liberty
 view and the SRAM power model, so every drop is an estimate.
@@ -340,9 +351,8 @@ The worst points lie on the SRAMs. Both edges are needed to keep the
 block's share small. The block is one level, so the whole 3% is its own,
 but drops in the chip grid up to the strap ends add to it. With both ends
 fed on release 1.0's layout route_09 at 108 MHz, about 2.5% of the supply
-was left for the chip's share if the whole path is to stay within 3%. The
-share that release 2.0 leaves in each grade follows from its drops in the
-release 2.0 notes.
+was left for the chip's share if the whole path is to stay within 3%. On
+release 2.0's layout about 2.5% is left at 108 MHz and 2.47% at 120 MHz.
 
 7. SRAM antenna model
 =====================
@@ -444,22 +454,17 @@ Crossing flop pairs lie within 0.32 ns of skew for every clock pair at both
 corners, against the limit of 0.7 ns. In shift mode, which both grades
 share, ``scan_clk`` keeps 15.711 ns of setup at ss (an estimate, through
 an SRAM) and 0.099 ns of hold at ff. The reports kept in ``runs/reports/``
-are those of release 1.0's layout route_09.
+are those of the release runs of route_11.
 
 9. Status
 =========
 
-The block is signed off as release 1.0, the layout route_09 of commit
-73a05f2: the release run of the sign-off command, rebuilt from a clean
-clone, ends in SIGNOFF PASS in both modes, and the project's scan shift
-simulation, clock report, exit-criteria report and four-state run pass on
-the same layout. The RTL holds one RS lane. The SRAMs have a typical-only
-timing view, so their timing, their power and the IR drop stay estimates.
-
-Release 2.0 closes one new layout, route_11, at 120 MHz and is judged on
-it twice, at 108 MHz with the limits of release 1.0 and at 120 MHz with its
-own. On route_11 the sign-off command's routing, slack, clock and
-electrical checks pass in both grades (runs so108_run1 and so120_run1),
-and so do the project's clock and exit-criteria reports. The release runs
-of both grades and their verdicts are given in the Weathervane-DMX release
-2.0 notes.
+The block is signed off as release 2.0, the layout route_11 of commit
+c835f52, in both speed grades. The release runs of the sign-off command at
+108 MHz and at 120 MHz, rebuilt from a clean clone with the lock compared,
+end in SIGNOFF PASS, and the project's scan shift simulation, clock and
+exit-criteria reports at both grades and four-state run pass on the same
+layout (run record signoff_03). The RTL holds one RS lane. The SRAMs have a
+typical-only timing view, so their timing, their power and the IR drop
+stay estimates. Release 1.0, the 108 MHz layout route_09 of commit
+73a05f2, remains signed off under its own notes.

@@ -1085,9 +1085,9 @@ The drop is counted from both ends of every strap, 346 feed points, which
 ``make power-sources`` writes from the final DEF for the sign-off run. The
 cells' power comes from each grade's sign-off run on the workload's
 activity, which gives 179.8 mW at 108 MHz and 199.9 mW at 120 MHz on
-route_11 (runs rec108 and rec120). The drop of release 2.0 at each grade
-is measured by its release runs and given in the Weathervane-DMX release
-2.0 notes. Every drop is an estimate, because the SRAM power rests on
+route_11 (runs rec108 and rec120). The release runs of route_11 measured
+a worst drop of 0.48% on VDD and 0.46% on VSS at 108 MHz, and 0.53% and
+0.51% at 120 MHz (run record signoff_03). Every drop is an estimate, because the SRAM power rests on
 their typical view (Weathervane-DMX integration notes, section 6).
 
 9. Timing budgets
@@ -1539,10 +1539,11 @@ the RTL. The full sign-off run rebuilds every level
 from a clean checkout and runs outside CI.
 
 The checks recorded for release 2.0 on its layout route_11 are given below,
-for both grades. The release runs of both grades, with the function checks,
-coverage and mutants, equivalence, antennas, the power grid and static IR
-drop, DRC and LVS, and their verdicts, are given in the Weathervane-DMX
-release 2.0 notes. The release runs of release 1.0 are recorded in run
+for both grades. The release runs of both grades on route_11, from a
+clean clone with the lock compared, ended in SIGNOFF PASS with 32 checks
+passed each, the function checks, coverage and mutants, equivalence,
+antennas, the power grid and static IR drop, DRC and LVS among them (run
+record signoff_03). The release runs of release 1.0 are recorded in run
 record signoff_02.
 
 .. table:: Recorded checks, release 2.0 (run route_11)
@@ -1583,10 +1584,11 @@ grade's functional constraints (``make clock-report-120`` and ``make
 exit-report-120`` for the 120 MHz grade). On release 2.0's layout route_11
 the clock and exit-criteria reports pass at both grades, in both modes at
 ss and ff, with sign-off's parasitics of run so120_run1, and the two- and
-three-lane runs hold the row interval to 244 cycles. The results of the
-other project checks on release 2.0 are given in the Weathervane-DMX
-release 2.0 notes. The reports kept in ``runs/reports/`` are those of
-release 1.0's layout route_09.
+three-lane runs hold the row interval to 244 cycles. After the release
+runs the scan shift simulation passed through all 16 chains (11,400
+flops), and the clock and exit-criteria reports at both grades and the
+four-state run passed again (run record signoff_03). The reports kept in
+``runs/reports/`` are those of the release runs.
 
 .. table:: Project checks
 

@@ -4,18 +4,32 @@
    ==========================================================================
 
 =========================================
-Clock and exit-criteria reports, route_09
+Clock and exit-criteria reports, route_11
 =========================================
 
-The reports in ``clock/`` and ``exit/`` are generated, not written. They
-were made by ``make clock-report`` (``scripts/clock_report.tcl``) and
-``make exit-report`` (``scripts/exit_timing.tcl``), which ``make signoff``
-runs after the sign-off command, in release run 2 of run record
-signoff_02: the layout route_09 of commit 73a05f2, built from a clean
-clone, with the sign-off run's parasitics. Each file holds one mode at one
-corner, named MODE.CORNER.rpt.
+The reports in these folders are generated, not written. They were made by
+``make clock-report`` and ``make exit-report`` (``scripts/clock_report.tcl``
+and ``scripts/exit_timing.tcl``) under the 108 MHz functional constraints,
+and by ``make clock-report-120`` and ``make exit-report-120`` under the
+120 MHz ones, which ``make signoff`` runs after the sign-off command. They
+come from the release runs of run record signoff_03: the layout route_11,
+built from a clean clone, with the 108 MHz release run's parasitics, which
+equal the 120 MHz run's. Each file holds one mode at one corner, named
+MODE.CORNER.rpt.
+
+.. table:: Folders
+
+   ============= ===================================================
+   Folder        Reports
+   ============= ===================================================
+   ``clock``     clock report, 108 MHz grade (``constraints/func.sdc``)
+   ``exit``      exit-criteria report, 108 MHz grade
+   ``clock_120`` clock report, 120 MHz grade (``constraints/func_120.sdc``)
+   ``exit_120``  exit-criteria report, 120 MHz grade
+   ============= ===================================================
 
 The exit-criteria reports give setup and hold slack for each ordered pair
 of clocks and the skew on crossing flop pairs for each clock pair. The
-clock reports give insertion, the forwarded clock pins, skew within each
-domain, crossing skew and clock slew. Every report ends in PASS.
+clock reports give insertion, the forwarded clock pins with their high
+time, skew within each domain, crossing skew and clock slew. Shift mode
+reads the same constraints in both grades. Every report ends in PASS.
