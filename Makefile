@@ -240,6 +240,7 @@ eco: $(ECO_INPUT) $(SRAM_LIB) flow/eco.tcl
 include tests/tests.mk
 CI_TARGETS += route-check early check-floorplan equivalence
 
+include eco/eco.mk
 include tools/flow.mk
 -include scripts/checks.mk
 include scripts/power.mk
