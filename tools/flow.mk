@@ -139,3 +139,29 @@ equiv-layout: $(SYNTH_NETLIST) $(SRAM_LIB)
 	$(call equiv_run,layout)
 	$(call equiv_run,gate_copies)
 
+
+# ---------------------------------------------------------------------------
+# Functional ECO synthesis
+# ---------------------------------------------------------------------------
+# The patched RTL of the ECO, synthesized by the same script, libraries and
+# constraints as the released netlist
+ECO_SYNTH_DIR     ?= $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST  = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_FILES      = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/patched tools/synth.tcl $(LAYOUT_SDC) $(SRAM_LIB) $(SRAM_LEF) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_RTL_FILES) tools/synth.tcl $(LAYOUT_SDC) $(SRAM_LIB) $(SRAM_LEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIB)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
+	SYNTH_UNITS="$(UNITS)" SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(LAYOUT_SDC) \
+	$(GATESYN) tools/synth.tcl > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|ERROR" $(ECO_SYNTH_DIR)/synth.log || true
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
