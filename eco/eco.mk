@@ -28,3 +28,39 @@ $(ECO_SRC)/patched: $(ECO_DIR)/sources.sha256
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
+
+# ---------------------------------------------------------------------------
+# ECO stage: netlist
+# ---------------------------------------------------------------------------
+# The start is release 2.0's routed layout as make rebuilds it, recognised
+# by the checksum of its final DEF.
+ECO_FLOW      := $(ECO_DIR)/flow
+ECO_START_DEF := $(FINAL_DEF)
+ECO_START_ODB := $(RESULTS)/6_final.odb
+ECO_START_SHA := ea1b021eeb7304d6867995645b7d00255e1c104de814d19065c0e790ee9643cf
+ECO_NETLIST   := $(ECO_DIR)/synth/$(TOP).v
+ECO_EDITS     := $(ECO_FLOW)/e1_edits.tcl
+ECO_CHANGED   := $(ECO_FLOW)/e1_changed.txt
+
+$(ECO_FLOW)/start.checked: $(ECO_START_DEF)
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if [ "$$(cat $@.new)" != "$(ECO_START_SHA)" ]; then \
+	  echo "ECO: $< is not the released layout (sha256 $$(cat $@.new))"; rm -f $@.new; exit 1; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "ECO: start layout $< has the released sha256 $(ECO_START_SHA)"
+
+$(ECO_FLOW)/e1.sha256: $(ECO_FLOW)/start.checked $(SYNTH_NETLIST) $(ECO_NETLIST) $(SRAM_LIB) \
+                       flow/eco_diff.py flow/eco_netlist.tcl FORCE
+	$(content_stamp)
+
+$(ECO_FLOW)/e1_netlist.odb: $(ECO_FLOW)/e1.sha256
+	python3 flow/eco_diff.py --base $(SYNTH_NETLIST) --new $(ECO_NETLIST) --start-def $(ECO_START_DEF) \
+	  --lib $(SLOW_LIB) --lib $(SRAM_LIB) --tcl $(ECO_EDITS) --report $(ECO_FLOW)/e1_diff.rpt
+	ECO_INPUT=$(abspath $(ECO_START_ODB)) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_CHANGED=$(abspath $(ECO_CHANGED)) \
+	ECO_OUTPUT=$(abspath $@) $(ROUTER) -exit flow/eco_netlist.tcl > $(ECO_FLOW)/e1.log 2>&1 \
+	  || { tail -5 $(ECO_FLOW)/e1.log; exit 1; }
+	grep FLW $(ECO_FLOW)/e1.log
+
+.PHONY: eco-netlist
+eco-netlist: $(ECO_FLOW)/e1_netlist.odb
