@@ -165,3 +165,15 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# The ECO layout against the patched RTL, by the layout jobs above: the
+# RTL, its synthesis stages and the database are the ECO's
+ECO_EQUIV_WORK ?= $(ECO_DIR)/equiv
+ECO_EQUIV_DB   ?= $(lastword $(wildcard $(addprefix $(ECO_DIR)/flow/,e1_netlist.odb e2_place.odb e3_repair.odb 6_eco.odb)))
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SYNTH_NETLIST)
+	@[ -n "$(ECO_EQUIV_DB)" ] || (echo "equivalence ECO: no database in $(ECO_DIR)/flow"; exit 1)
+	@$(MAKE) --no-print-directory -o $(ECO_SYNTH_NETLIST) equiv-layout EQUIV_WORK=$(ECO_EQUIV_WORK) \
+	  EQUIV_LAYOUT_DB=$(ECO_EQUIV_DB) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
