@@ -3,7 +3,8 @@
 # ===========================================================================
 
 include = ["signoff/weathervane_dmx.limits.toml", "signoff/weathervane_dmx_eco.common.toml",
-           "signoff/power_sources.toml"]
+           "signoff/weathervane_dmx_eco.frozen.toml",
+           "signoff/power_sources_eco.toml"]
 design  = "eco/design.json"
 
 # ---------------------------------------------------------------------------
