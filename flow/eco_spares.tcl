@@ -1,0 +1,262 @@
+# ===========================================================================
+# eco_spares.tcl : spare cell clusters for later metal-only changes
+# ===========================================================================
+
+source [file join $::env(FLOW_DIR) eco_clock.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set core  [$block getCoreArea]
+
+# ---------------------------------------------------------------------------
+# Registers
+# ---------------------------------------------------------------------------
+set registers {}
+set slices {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} continue
+  lassign [inst_centre $inst] x y
+  lappend registers [list [$inst getName] $x $y]
+  if {[regexp {^(.*\.u_slice)\.} [$inst getName] -> slice]} {
+    dict lappend slices $slice [list $x $y]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Cluster sites
+# ---------------------------------------------------------------------------
+# Every register must lie within 150 um (Manhattan) of a cluster. Sites are
+# chosen on 140 um, since legalization moved cluster centres up to 9 um
+# from their sites on route_11. There the slices and clock corner take 10
+# clusters, the 200 um grid 86 and the farthest-register pass 46, and the
+# 142 clusters of fifteen cells come to 2.1% of its 101,980 cells without
+# fill and taps.
+set radius [ord::microns_to_dbu 140]
+set pitch  [ord::microns_to_dbu 200]
+set sites {}
+
+# The register of a group nearest the group's mean
+proc central_point {points} {
+  set sx 0
+  set sy 0
+  foreach point $points {
+    lassign $point x y
+    incr sx $x
+    incr sy $y
+  }
+  set mx [expr {$sx / [llength $points]}]
+  set my [expr {$sy / [llength $points]}]
+  set best ""
+  foreach point $points {
+    lassign $point x y
+    set distance [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The clock corner holds no register, so its cluster stands at the core
+# clock mux. Its flop hangs on a leaf about 0.8 mm away, the nearest
+# ungated one.
+lappend sites [inst_centre [$block findInst u_clock_reset.u_core_mux.u_cell]]
+
+# Bank slices
+dict for {slice points} $slices {
+  lappend sites [central_point $points]
+}
+set seeded [llength $sites]
+
+# Grid squares that hold registers
+set squares {}
+foreach register $registers {
+  lassign $register name x y
+  set column [expr {($x - [$core xMin]) / $pitch}]
+  set row    [expr {($y - [$core yMin]) / $pitch}]
+  dict lappend squares "$column $row" [list $x $y]
+}
+dict for {square points} $squares {
+  lappend sites [central_point $points]
+}
+set gridded [expr {[llength $sites] - $seeded}]
+
+# Farthest registers
+set nearest [lrepeat [llength $registers] ""]
+set new_sites $sites
+while {1} {
+  set farthest -1
+  set position 0
+  foreach register $registers distance $nearest {
+    lassign $register name x y
+    foreach site $new_sites {
+      lassign $site sx sy
+      set d [expr {abs($x - $sx) + abs($y - $sy)}]
+      if {$distance eq "" || $d < $distance} { set distance $d }
+    }
+    lset nearest $position $distance
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far_register $register
+    }
+    incr position
+  }
+  if {$farthest <= $radius} break
+  set new_sites [list [lrange $far_register 1 2]]
+  lappend sites [lindex $new_sites 0]
+}
+utl::info FLW 991 "[llength $sites] spare clusters for [llength $registers] registers\
+  ($seeded clock corner and slices, $gridded grid, [expr {[llength $sites] - $seeded - $gridded}] farthest),\
+  farthest register [format %.1f [ord::dbu_to_microns $farthest]] um from a site"
+
+# ---------------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------------
+# Smallest drive of each function. The flop is the design's scan flop with
+# asynchronous reset. Every input is tied low but the reset, tied high.
+set cluster_cells {
+  flop   sky130_fd_sc_hd__sdfrtp_1  1
+  nand2  sky130_fd_sc_hd__nand2_1   2
+  nor2   sky130_fd_sc_hd__nor2_1    2
+  and2   sky130_fd_sc_hd__and2_0    1
+  or2    sky130_fd_sc_hd__or2_0     1
+  xor2   sky130_fd_sc_hd__xor2_1    1
+  inv    sky130_fd_sc_hd__inv_1     2
+  buf    sky130_fd_sc_hd__buf_1     1
+  mux2   sky130_fd_sc_hd__mux2_1    1
+  aoi21  sky130_fd_sc_hd__a21oi_1   1
+  oai21  sky130_fd_sc_hd__o21ai_0   1
+}
+set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
+
+set spares {}
+set spare_nets {}
+set flops {}
+set number 0
+foreach site $sites {
+  lassign $site x y
+  set cluster [format spare_%03d $number]
+  incr number
+
+  set tie  [odb::dbInst_create $block $tie_master ${cluster}_tie]
+  set low  [odb::dbNet_create $block ${cluster}_tie_lo]
+  set high [odb::dbNet_create $block ${cluster}_tie_hi]
+  [$tie findITerm LO] connect $low
+  [$tie findITerm HI] connect $high
+  lappend spare_nets $low $high
+  set cells [list $tie]
+
+  foreach {kind master_name count} $cluster_cells {
+    set master [$db findMaster $master_name]
+    for {set i 0} {$i < $count} {incr i} {
+      set name [expr {$count > 1 ? "${cluster}_${kind}_$i" : "${cluster}_$kind"}]
+      set inst [odb::dbInst_create $block $master $name]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        switch [[$iterm getMTerm] getName] {
+          CLK     { lappend flops $inst }
+          RESET_B { $iterm connect $high }
+          default { $iterm connect $low }
+        }
+      }
+      lappend cells $inst
+    }
+  }
+
+  foreach inst $cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend spares $inst
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+# Every other cell is locked, so that the placer moves the spares alone.
+# The flow's tie cell padding holds for this step and is cleared after it,
+# because eleven antenna diodes and loads of route_11 abut tie cells and
+# would fail any later placement check made with the padding in force.
+# The spares themselves are left placed, not locked, because the placement
+# sub-stage locks every cell that its scripts place.
+source [file join $::env(FLOW_DIR) padding.tcl]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [string match spare_* [$inst getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------------------
+# Clock
+# ---------------------------------------------------------------------------
+# Spare flops hang on the nearest leaf of the ungated clk_core tree, since
+# a register clock pin without a clock fails the check for unclocked
+# registers. A leaf is ungated when its buffers lead back to the core
+# clock mux with no clock gate between.
+set core_clock [[[$block findInst u_clock_reset.u_core_mux.u_cell] findITerm X] getNet]
+set ::ungated_nets [dict create [$core_clock getName] 1]
+proc ungated_leaf {net} {
+  set path {}
+  set result 0
+  while {1} {
+    set name [$net getName]
+    if {[dict exists $::ungated_nets $name]} {
+      set result [dict get $::ungated_nets $name]
+      break
+    }
+    lappend path $name
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} break
+  }
+  foreach name $path {
+    dict set ::ungated_nets $name $result
+  }
+  return $result
+}
+
+# One register clock pin for each ungated leaf
+set leaf_pins {}
+set seen_leaves {}
+foreach register $registers {
+  set pin [[$block findInst [lindex $register 0]] findITerm CLK]
+  if {$pin eq "NULL"} continue
+  set net [$pin getNet]
+  if {$net eq "NULL" || [dict exists $seen_leaves [$net getName]]} continue
+  dict set seen_leaves [$net getName] 1
+  if {[ungated_leaf $net]} {
+    lappend leaf_pins "[lindex $register 0]/CLK"
+  }
+}
+utl::info FLW 992 "[llength $leaf_pins] leaves of the ungated clk_core tree"
+
+foreach inst $flops {
+  set net [nearest_clock_leaf $inst $leaf_pins]
+  [$inst findITerm CLK] connect $net
+}
+
+# ---------------------------------------------------------------------------
+# Supplies and protection
+# ---------------------------------------------------------------------------
+# The clock leaves stay free of dont_touch, since they belong to the tree
+global_connect
+set_dont_touch [concat [lmap inst $spares { $inst getName }] [lmap net $spare_nets { $net getName }]]
+
+set area 0
+foreach inst $spares {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+}
+utl::info FLW 993 "[llength $spares] spare cells in [llength $sites] clusters,\
+  [format %.0f [expr {$area / 1e6}]] um2"
