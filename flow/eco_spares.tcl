@@ -241,9 +241,26 @@ foreach register $registers {
 }
 utl::info FLW 992 "[llength $leaf_pins] leaves of the ungated clk_core tree"
 
+# A leaf takes two spare flops at most, to spread the added load. The
+# lanes' gated trees leave few ungated leaves in the north channel, and
+# the nearest of them would otherwise take up to seven, each with 100 to
+# 300 um of wire.
+set spare_sinks {}
 foreach inst $flops {
-  set net [nearest_clock_leaf $inst $leaf_pins]
+  set free {}
+  foreach pin $leaf_pins {
+    if {[dict exists $spare_sinks $pin] && [dict get $spare_sinks $pin] >= 2} continue
+    lappend free $pin
+  }
+  set net [nearest_clock_leaf $inst $free]
   [$inst findITerm CLK] connect $net
+  foreach pin $free {
+    set register [$block findInst [file dirname $pin]]
+    if {[[$register findITerm CLK] getNet] eq $net} {
+      dict incr spare_sinks $pin
+      break
+    }
+  }
 }
 
 # ---------------------------------------------------------------------------
