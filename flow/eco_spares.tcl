@@ -246,6 +246,7 @@ utl::info FLW 992 "[llength $leaf_pins] leaves of the ungated clk_core tree"
 # the nearest of them would otherwise take up to seven, each with 100 to
 # 300 um of wire.
 set spare_sinks {}
+set loaded {}
 foreach inst $flops {
   set free {}
   foreach pin $leaf_pins {
@@ -254,6 +255,7 @@ foreach inst $flops {
   }
   set net [nearest_clock_leaf $inst $free]
   [$inst findITerm CLK] connect $net
+  dict set loaded [$net getName] 1
   foreach pin $free {
     set register [$block findInst [file dirname $pin]]
     if {[[$register findITerm CLK] getNet] eq $net} {
@@ -269,6 +271,19 @@ foreach inst $flops {
 # The clock leaves stay free of dont_touch, since they belong to the tree
 global_connect
 set_dont_touch [concat [lmap inst $spares { $inst getName }] [lmap net $spare_nets { $net getName }]]
+
+# The stage's change list, where the stage provides it
+if {[info commands append_change] ne ""} {
+  foreach inst $spares {
+    append_change added_cell [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach net $spare_nets {
+    append_change added_net [$net getName]
+  }
+  foreach name [dict keys $loaded] {
+    append_change loaded_net $name
+  }
+}
 
 set area 0
 foreach inst $spares {
