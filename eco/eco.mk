@@ -66,23 +66,92 @@ $(ECO_FLOW)/e1_netlist.odb: $(ECO_FLOW)/e1.sha256
 eco-netlist: $(ECO_FLOW)/e1_netlist.odb
 
 # ---------------------------------------------------------------------------
-# Spare cells
+# ECO layout under sign-off
 # ---------------------------------------------------------------------------
-# Clusters, their regions and the farthest register from each kind of
-# spare, on the ECO layout unless SPARE_DEF names another
-SPARE_DEF    ?= $(ECO_DIR)/flow/6_eco.def
-SPARE_DIR    ?= $(ECO_DIR)/spares
-SPARE_REPORT  = $(SPARE_DIR)/spare_report.rpt
-SPARE_LOG     = $(SPARE_DIR)/spare_report.log
+# The files that the stage leaves, and the target that makes them. Naming
+# route_11's files and an empty ECO_LAYOUT_TARGET runs everything below on
+# the released layout.
+ECO_LAYOUT_TARGET   ?= eco-layout
+ECO_LAYOUT_DEF      ?= $(ECO_DIR)/flow/6_eco.def
+ECO_LAYOUT_ODB      ?= $(ECO_DIR)/flow/6_eco.odb
+ECO_LAYOUT_GDS      ?= $(ECO_DIR)/flow/$(TOP).gds
+ECO_LAYOUT_CHAINS   ?= $(ECO_DIR)/flow/scan_chains.tsv
+ECO_LAYOUT_CHANGES  ?= $(ECO_DIR)/flow/eco_changes.log
+ECO_SIGNOFF_OUT     ?= build/signoff_eco
+ECO_SIGNOFF_OUT_120 ?= build/signoff_eco_120
+ECO_SPARE_CELLS     ?= spare_*
+ECO_NEW_REGISTERS   ?= u_config_regs.next_new* u_deinterleaver.frame_new* u_parser.status_new*
 
-.PHONY: spare-report
-spare-report:
-	@mkdir -p $(SPARE_DIR)
-	@rm -f $(SPARE_REPORT)
-	@test -f $(SPARE_DEF) || { echo "SPARE REPORT ERROR: $(SPARE_DEF) does not exist"; exit 1; }
-	@SPARE_DEF=$(SPARE_DEF) SPARE_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" SPARE_REPORT=$(SPARE_REPORT) \
-	  $(TIMING_SHELL) -exit -no_init -threads 1 scripts/spare_report.tcl > $(SPARE_LOG) 2>&1; code=$$?; \
-	  verdict=$$(grep -E '^SPARE REPORT (PASS|FAIL)' $(SPARE_REPORT) 2>/dev/null); \
-	  if [ -n "$$verdict" ]; then cat $(SPARE_REPORT); \
-	  else tail -5 $(SPARE_LOG); echo "SPARE REPORT ERROR: no verdict, exit $$code, see $(SPARE_LOG)"; fi; \
-	  case "$$code:$$verdict" in "0:SPARE REPORT PASS"*) ;; *) exit 1 ;; esac
+.PHONY: eco-frozen eco-power-sources
+
+# Exceptions of the frozen table: the spares, the new flops and every cell
+# that the stage's change log gives as removed
+ECO_FROZEN ?= signoff/$(TOP)_eco.frozen.toml
+
+eco-frozen: $(ECO_LAYOUT_TARGET)
+	python3 scripts/eco_frozen.py --log $(ECO_LAYOUT_CHANGES) --out $(ECO_FROZEN) \
+	  --spares '$(ECO_SPARE_CELLS)' --registers $(foreach pattern,$(ECO_NEW_REGISTERS),'$(pattern)')
+
+# The grid is release 2.0's, but rerouted signal metal on met5 can stand
+# between a strap end and the die edge, so the ECO DEF is read again.
+ECO_POWER_SOURCES ?= signoff/power_sources_eco.toml
+
+eco-power-sources: $(ECO_LAYOUT_TARGET)
+	python3 scripts/power_sources.py $(ECO_LAYOUT_DEF) $(ECO_POWER_SOURCES) eco-power-sources
+	@sed -n '/^\[power\]/,$$p' $(POWER_SOURCES) > $(ECO_DIR)/power_sources.released
+	@if sed -n '/^\[power\]/,$$p' $(ECO_POWER_SOURCES) | cmp -s - $(ECO_DIR)/power_sources.released; \
+	then echo "feed points equal those of $(POWER_SOURCES)"; \
+	else echo "feed points differ from those of $(POWER_SOURCES)"; fi
+
+# ---------------------------------------------------------------------------
+# Project checks of the ECO layout
+# ---------------------------------------------------------------------------
+# The release checks of scripts/checks.mk, on the ECO layout, its chain
+# report and the parasitics of its own sign-off runs. The layout's files go
+# by absolute path, so that make takes them as they are and never runs the
+# stage for them, which a fault's copy of the project cannot do.
+ECO_CHECK_DIR ?= $(ECO_DIR)/checks
+ECO_CHECK      = $(MAKE) --no-print-directory CHECK_DEF=$(abspath $(ECO_LAYOUT_DEF)) \
+                 CHECK_CHAINS=$(abspath $(ECO_LAYOUT_CHAINS)) CHECK_TREE=1
+
+.PHONY: eco-scan-shift eco-clock-report eco-exit-report eco-clock-report-120 eco-exit-report-120 \
+        eco-four-state eco-lanes-check eco-check-floorplan
+
+eco-scan-shift:
+	@$(ECO_CHECK) CHECK_DIR=$(ECO_CHECK_DIR) scan-shift
+
+eco-clock-report:
+	@$(ECO_CHECK) CHECK_DIR=$(ECO_CHECK_DIR) CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics clock-report
+
+eco-exit-report:
+	@$(ECO_CHECK) CHECK_DIR=$(ECO_CHECK_DIR) CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics exit-report
+
+eco-clock-report-120:
+	@$(ECO_CHECK) CHECK_DIR=$(ECO_CHECK_DIR)_120 CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT_120)/parasitics \
+	  CHECK_SDC_func=$(FUNC_120_SDC) clock-report
+
+eco-exit-report-120:
+	@$(ECO_CHECK) CHECK_DIR=$(ECO_CHECK_DIR)_120 CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT_120)/parasitics \
+	  CHECK_SDC_func=$(FUNC_120_SDC) exit-report
+
+# Four-state reset run and the two- and three-lane builds, on the patched
+# RTL with the patched cases
+eco-four-state: eco-sources
+	@$(MAKE) --no-print-directory sim-four-state BENCH_DIR=$(ECO_DIR)/bench \
+	  BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ARGS=+cases=$(ECO_SRC)/tests/cases
+
+eco-lanes-check: eco-sources
+	@$(MAKE) --no-print-directory lanes-check LANES_SOURCE=$(ECO_SRC)/rtl LANES_DESIGN=eco/design.json \
+	  LANES_DIR=$(ECO_DIR)/lanes
+
+# Floorplan and scan targets on the ECO layout, which holds every cell that
+# the stage placed: new cells, spares and repair buffers. Spare flops have
+# their scan data tied, so they stand in no chain.
+eco-check-floorplan:
+	@test -f $(ECO_LAYOUT_DEF) || { echo "FAIL $(ECO_LAYOUT_DEF) does not exist"; exit 1; }
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) CHECKED_DEF=$(ECO_LAYOUT_DEF) \
+	FLOW_CONFIG=flow/config.mk SPARE_CELLS='$(ECO_SPARE_CELLS)' \
+	$(TIMING_SHELL) -exit scripts/check_floorplan.tcl
+
+ECO_SIGNOFF_CHECKS ?= eco-scan-shift eco-clock-report eco-exit-report eco-clock-report-120 eco-exit-report-120 \
+                      eco-four-state eco-check-floorplan

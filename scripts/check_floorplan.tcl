@@ -259,17 +259,20 @@ verdict grid_layers [expr {$found eq $grid_layers && [dict keys $pin_layers] eq 
 # ---------------------------------------------------------------------------
 # Each chain is traced from its scan_in port through buffers and lockup
 # latches to a flop's SCD, and on from that flop's Q, to its scan_out port.
+# After routing, repair can add inverter pairs, so inverters are followed
+# too and a flop or port reached through an odd number of them counts as
+# inverted.
 proc scan_successors {net} {
   set found {}
-  set queue [list $net]
+  set queue [list [list $net 0]]
   set seen {}
   while {[llength $queue]} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net inverted
     set queue [lrange $queue 1 end]
     if {[dict exists $seen $net]} continue
     dict set seen $net 1
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -277,20 +280,31 @@ proc scan_successors {net} {
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
       if {$pin eq "SCD"} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_} $master] || ([string match *__dlxtn_* $master] && $pin eq "D")} {
+        lappend found [list flop $inst $inverted]
+      } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_} $master] || ([string match *__dlxtn_* $master] && $pin eq "D")} {
         set out [$inst findITerm X]
         if {$out eq "NULL"} { set out [$inst findITerm Q] }
-        if {[$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        if {[$out getNet] ne "NULL"} { lappend queue [list [$out getNet] $inverted] }
+      } elseif {[regexp {__(inv|clkinv)_} $master]} {
+        set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} { lappend queue [list [$out getNet] [expr {!$inverted}]] }
       }
     }
   }
   return $found
 }
 
+# Spare flops have their scan data tied and stand in no chain
+set spare_pattern [expr {[info exists ::env(SPARE_CELLS)] ? $::env(SPARE_CELLS) : ""}]
 set flops {}
+set spare_flops 0
 foreach cell $cells {
-  if {[$cell findITerm SCD] ne "NULL"} { dict set flops $cell 0 }
+  if {[$cell findITerm SCD] eq "NULL"} continue
+  if {$spare_pattern ne "" && [string match $spare_pattern [$cell getName]]} {
+    incr spare_flops
+    continue
+  }
+  dict set flops $cell 0
 }
 # First stages of the reset synchronizer: flops whose D reaches rst_n
 # through buffers and inverters alone
@@ -329,9 +343,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend chain_faults "chain $chain forks or stops after $length flops"
       break
     }
-    lassign [lindex $next 0] kind item
+    lassign [lindex $next 0] kind item inverted
+    if {$inverted} {
+      lappend chain_faults "chain $chain reaches [expr {$kind eq "port" ? $item : [$item getName]}] inverted"
+      break
+    }
     if {$kind eq "port"} {
       if {$item ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends on $item" }
+      break
+    }
+    if {![dict exists $flops $item]} {
+      lappend chain_faults "chain $chain meets the spare flop [$item getName]"
       break
     }
     if {[dict get $flops $item]} {
@@ -352,7 +374,7 @@ set left_out [llength [lsearch -all [dict values $flops] 0]]
 if {$left_out} { lappend chain_faults "$left_out scan flops are in no chain" }
 if {![llength $first_stages]} { lappend chain_faults "no synchronizer first stage found behind rst_n" }
 verdict scan_chains [expr {![llength $chain_faults]}] \
-  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "$chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops cover all [dict size $flops] scan flops"}]
+  [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "$chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops cover all [dict size $flops] scan flops[expr {$spare_flops ? ", $spare_flops spare flops aside" : ""}]"}]
 
 # ---------------------------------------------------------------------------
 # Verdict

@@ -140,13 +140,14 @@ needs   = ["build/eco/flow/6_eco.def",
            "build/eco/views/weathervane_dmx_ss_100C_1v60.spef", "build/eco/views/weathervane_dmx_ff_n40C_1v95.spef"]
 release = true
 
-# An LDPC pin placed on the east edge of the ECO's placed design
+# An LDPC pin placed on the east edge. The ECO places cells in the routed
+# layout, so its floorplan check reads the ECO DEF.
 [[fault]]
 name    = "ldpc_pin_off_west_edge"
-build   = "python3 tests/faults/layout_fault.py --def build/eco/flow/e2_place.def move-pin --pin ldpc_valid"
+build   = "python3 tests/faults/layout_fault.py --def build/eco/flow/6_eco.def move-pin --pin ldpc_valid"
 command = "make eco-check-floorplan"
 says    = "FAIL pin_sides: ldpc_valid not on the west edge"
-needs   = ["build/eco/flow/e2_place.def"]
+needs   = ["build/eco/flow/6_eco.def"]
 
 # Lane 1 loses read credits, which only the two- and three-lane builds
 # have. The patch reaches the patched copy, which leaves bank_slice.sv as

@@ -12,6 +12,7 @@ LANES_DIR       ?= build/lanes
 LANES_JOBS      ?= 4
 LANES_SECONDS   ?= 120
 LANES_FLAGS     ?=
+LANES_DESIGN    ?= design.json
 LANES_ROW_LIMIT := 256
 VERILATE        ?= verilator
 
@@ -38,11 +39,11 @@ $(LANES_RUNS): lanes-run-%:
 	  || { echo "RS_LANES $*: the top's default could not be set in $(LANES_DIR)/rtl_$*"; exit 1; }
 
 # Runs as the sign-off bench takes them, which must be the bench's own list
-	@python3 -c 'import json; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	@python3 -c 'import json; [print(entry) for entry in json.load(open("$(LANES_DESIGN)"))["bench"]["plusargs"]]' \
 	  > $(LANES_DIR)/bench_$*/runs.txt
 	@listed=$$(sed -n 's/.*+test=\([^ ]*\).*/\1/p' $(LANES_DIR)/bench_$*/runs.txt | LC_ALL=C sort -u | tr '\n' ' '); \
 	  test "$$listed" = "$(sort $(BENCH_TESTS)) " \
-	  || { echo "RS_LANES $*: design.json runs ($$listed) differ from BENCH_TESTS"; exit 1; }
+	  || { echo "RS_LANES $*: $(LANES_DESIGN) runs ($$listed) differ from BENCH_TESTS"; exit 1; }
 
 # Build
 	@$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -56,7 +57,7 @@ $(LANES_RUNS): lanes-run-%:
 # print the row interval, within its limit, and the decode time.
 	@work=$(LANES_DIR)/bench_$*; status=0; runs=0; passed=0; \
 	while read -r plusargs; do \
-	  name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	  name=test=$$(echo $$plusargs | sed 's/.*+test=\([^ ]*\).*/\1/'); \
 	  log=$$work/run.$$name.log; \
 	  timeout $(LANES_SECONDS) $$work/obj/bench $$plusargs +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1; \
 	  code=$$?; \
