@@ -155,3 +155,59 @@ eco-check-floorplan:
 
 ECO_SIGNOFF_CHECKS ?= eco-scan-shift eco-clock-report eco-exit-report eco-clock-report-120 eco-exit-report-120 \
                       eco-four-state eco-check-floorplan
+
+# ---------------------------------------------------------------------------
+# Hand-off views of the ECO layout
+# ---------------------------------------------------------------------------
+# Built by scripts/views.mk into their own folder. The small ones are kept
+# in views/eco, and release 2.0's in views/ stay as they are.
+ECO_VIEWS_WORK ?= $(ECO_DIR)/views
+ECO_VIEWS_OUT  ?= views/eco
+ECO_VIEWS       = $(MAKE) --no-print-directory VIEWS_WORK=$(ECO_VIEWS_WORK) VIEWS_OUT=$(ECO_VIEWS_OUT) \
+                  VIEWS_DEF=$(abspath $(ECO_LAYOUT_DEF)) VIEWS_ODB=$(abspath $(ECO_LAYOUT_ODB)) \
+                  VIEWS_GDS=$(abspath $(ECO_LAYOUT_GDS)) VIEWS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+                  VIEWS_LAYOUT= VIEWS_TARGET=eco-views
+
+.PHONY: eco-views eco-views-check eco-views-update eco-pins-check
+
+eco-views: $(ECO_LAYOUT_TARGET)
+	@$(ECO_VIEWS) views
+
+eco-views-check:
+	@$(ECO_VIEWS) views-check
+
+eco-views-update: eco-views
+	@$(ECO_VIEWS) views-update
+
+# The ECO keeps release 2.0's pins: the written pin order and the
+# abstract's pin shapes must equal those committed for it.
+ECO_PINS_RELEASED ?= views
+
+eco-pins-check:
+	python3 scripts/views/compare_pins.py \
+	  --pin-order $(ECO_PINS_RELEASED)/pin_order.rst $(ECO_VIEWS_WORK)/pin_order.rst \
+	  --lef $(ECO_PINS_RELEASED)/$(TOP).lef $(ECO_VIEWS_WORK)/$(TOP).lef
+
+ECO_SIGNOFF_CHECKS += eco-pins-check
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Clusters, their regions and the farthest register from each kind of
+# spare, on the ECO layout unless SPARE_DEF names another
+SPARE_DEF    ?= $(ECO_DIR)/flow/6_eco.def
+SPARE_DIR    ?= $(ECO_DIR)/spares
+SPARE_REPORT  = $(SPARE_DIR)/spare_report.rpt
+SPARE_LOG     = $(SPARE_DIR)/spare_report.log
+
+.PHONY: spare-report
+spare-report:
+	@mkdir -p $(SPARE_DIR)
+	@rm -f $(SPARE_REPORT)
+	@test -f $(SPARE_DEF) || { echo "SPARE REPORT ERROR: $(SPARE_DEF) does not exist"; exit 1; }
+	@SPARE_DEF=$(SPARE_DEF) SPARE_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" SPARE_REPORT=$(SPARE_REPORT) \
+	  $(TIMING_SHELL) -exit -no_init -threads 1 scripts/spare_report.tcl > $(SPARE_LOG) 2>&1; code=$$?; \
+	  verdict=$$(grep -E '^SPARE REPORT (PASS|FAIL)' $(SPARE_REPORT) 2>/dev/null); \
+	  if [ -n "$$verdict" ]; then cat $(SPARE_REPORT); \
+	  else tail -5 $(SPARE_LOG); echo "SPARE REPORT ERROR: no verdict, exit $$code, see $(SPARE_LOG)"; fi; \
+	  case "$$code:$$verdict" in "0:SPARE REPORT PASS"*) ;; *) exit 1 ;; esac

@@ -9,6 +9,7 @@ VIEWS_MODES      ?= func func_120 shift
 VIEWS_SDC_DIR    ?= constraints
 VIEWS_SDC_CORNER ?= ss_100C_1v60
 VIEWS_MODEL_MODE ?= func
+VIEWS_TARGET     ?= views
 
 # ---------------------------------------------------------------------------
 # Final layout
@@ -61,7 +62,8 @@ endef
 
 # Header of generated view $(1) in comment style $(2), about $(3), from script $(4), sources $(5), notes $(6)
 define stamp
-	python3 scripts/views/stamp.py --style $(2) --about "$(3)" --script $(4) $(addprefix --source ,$(5)) $(6) $< $(1)
+	python3 scripts/views/stamp.py --style $(2) --about "$(3)" --target $(VIEWS_TARGET) --script $(4) \
+	  $(addprefix --source ,$(5)) $(6) $< $(1)
 endef
 
 VIEWS_SDC_NOTE = --note "Port budgets that follow the clock tree are resolved at $(VIEWS_SDC_CORNER)." \
@@ -211,8 +213,8 @@ views-check:
 	(cd $(VIEWS_WORK) && sha256sum $(VIEWS_SMALL) $(VIEWS_LARGE) > checksums.txt) || status=1; \
 	for view in $(VIEWS_SMALL); do \
 	  if cmp -s $(VIEWS_WORK)/$$view $(VIEWS_OUT)/$$view; then echo "same      $(VIEWS_OUT)/$$view"; \
-	  elif [ -f $(VIEWS_OUT)/$$view ]; then echo "differs   $(VIEWS_OUT)/$$view (make views-update)"; \
-	  else echo "missing   $(VIEWS_OUT)/$$view (make views-update)"; fi; \
+	  elif [ -f $(VIEWS_OUT)/$$view ]; then echo "differs   $(VIEWS_OUT)/$$view (make $(VIEWS_TARGET)-update)"; \
+	  else echo "missing   $(VIEWS_OUT)/$$view (make $(VIEWS_TARGET)-update)"; fi; \
 	done; \
 	echo "VIEWS $$([ $$status -eq 0 ] && echo PASS || echo FAIL): $(VIEWS_WORK), checksums in $(VIEWS_WORK)/checksums.txt"; \
 	exit $$status
