@@ -1,5 +1,5 @@
 diff --git a/rtl/config_regs.sv b/rtl/config_regs.sv
-index 9d07769..49140d3 100644
+index 9d07769..586d612 100644
 --- a/rtl/config_regs.sv
 +++ b/rtl/config_regs.sv
 @@ -12,6 +12,9 @@ module config_regs (
@@ -12,7 +12,7 @@ index 9d07769..49140d3 100644
    output logic        frame_start
  );
  
-@@ -141,4 +144,19 @@ module config_regs (
+@@ -141,4 +144,18 @@ module config_regs (
      end
    end
  
@@ -20,8 +20,7 @@ index 9d07769..49140d3 100644
 +  // New setup mark
 +  // -------------------------------------------------------------------------
 +
-+  // Reset counts as a setup. A setup in the cycle that the writer takes the
-+  // mark leaves it set for the next frame.
++  // Reset counts as a setup
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n)
 +      next_new <= 1'b1;
@@ -33,7 +32,7 @@ index 9d07769..49140d3 100644
 +
  endmodule
 diff --git a/rtl/deinterleaver.sv b/rtl/deinterleaver.sv
-index 0d88c66..f1c4561 100644
+index 0d88c66..766ae40 100644
 --- a/rtl/deinterleaver.sv
 +++ b/rtl/deinterleaver.sv
 @@ -21,6 +21,9 @@ module deinterleaver
@@ -58,11 +57,11 @@ index 0d88c66..f1c4561 100644
      end
    end
  
-+  // New setup mark of the frame. A frame start returns the mark of a begun
-+  // frame, which is never parsed. The copy is cleared at the end of decode,
-+  // when the parser takes it.
++  // New setup mark of the frame. The copy is set only in a begun frame and
++  // cleared at the end of decode, when the parser takes it, so a frame start
++  // that finds it set abandons a frame that is never parsed.
 +  assign new_taken    = first_byte;
-+  assign new_returned = frame_start && frame_begun && frame_new;
++  assign new_returned = frame_start && frame_new;
 +
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n)
