@@ -152,14 +152,18 @@ Before the fix the stage resized 9 cells, rerouted 34 nets and read
 ============================
 
 The clock trim (``flow/clock_trim.tcl``) and the flow's final report
-extract with the router and ``RCX_RULES``, so they carry the same bias.
+extract with the router, so they carry the same bias. Run record
+clock_03_extraction later found that they read the platform's own rules
+file, which the platform's settings put in place of the kit's
+``RCX_RULES`` of ``flow/config.mk``, and that the error between trees is
+0.225 ns at ss.
 On the paths above the router's extraction reads setup at ss 0.03 to
 0.15 ns below sign-off, and it was never seen above sign-off's figure, so
 no margin is needed for safety. A post-route miss of up to 0.15 ns on the
 flow's own extraction must be judged by sign-off before it is repaired.
 The trunk and spine stages read 0.004 to 0.024 ns early each in the
 router's file. Trees under one spine share that error, so the trim does
-not see it, and the error between trees was not measured. The cut resistances in the router's
+not see it, and the error between trees was not measured here. The cut resistances in the router's
 database would match sign-off's with ``set_layer_rc -via via3 -resistance
 3.41e-3`` and ``set_layer_rc -via via4 -resistance 0.38e-3`` after the
 platform's file in ``flow/wire_rc.tcl``. That is worth 2 ps here and was
