@@ -211,3 +211,12 @@ spare-report:
 	  if [ -n "$$verdict" ]; then cat $(SPARE_REPORT); \
 	  else tail -5 $(SPARE_LOG); echo "SPARE REPORT ERROR: no verdict, exit $$code, see $(SPARE_LOG)"; fi; \
 	  case "$$code:$$verdict" in "0:SPARE REPORT PASS"*) ;; *) exit 1 ;; esac
+
+# ---------------------------------------------------------------------------
+# Function checks of the change
+# ---------------------------------------------------------------------------
+.PHONY: eco-model-test
+
+# Reference model with the mark
+eco-model-test: $(ECO_SRC)/patched
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model/tests
