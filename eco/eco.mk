@@ -6,7 +6,7 @@
 # layout. The change is kept as patches, applied here to a copy.
 ECO_DIR       ?= build/eco
 ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := eco/new_setup_rtl.patch eco/new_setup_model.patch
+ECO_PATCHES   := eco/new_setup_rtl.patch eco/new_setup_model.patch eco/new_setup_doc.patch
 ECO_BASE_DIRS := rtl model doc tests/cases
 ECO_BASE      := $(shell find $(ECO_BASE_DIRS) -type f -not -path '*__pycache__*' -not -name '*.pyc' | sort)
 
