@@ -6,7 +6,8 @@
 # layout. The change is kept as patches, applied here to a copy.
 ECO_DIR       ?= build/eco
 ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := eco/new_setup_rtl.patch eco/new_setup_model.patch eco/new_setup_doc.patch
+ECO_PATCHES   := eco/new_setup_rtl.patch eco/new_setup_model.patch eco/new_setup_doc.patch \
+                 eco/new_setup_cases.patch
 ECO_BASE_DIRS := rtl model doc tests/cases
 ECO_BASE      := $(shell find $(ECO_BASE_DIRS) -type f -not -path '*__pycache__*' -not -name '*.pyc' | sort)
 
@@ -215,8 +216,30 @@ spare-report:
 # ---------------------------------------------------------------------------
 # Function checks of the change
 # ---------------------------------------------------------------------------
-.PHONY: eco-model-test
+ECO_CASES        := $(ECO_SRC)/tests/cases
+ECO_RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_BENCH_DIR    ?= $(ECO_DIR)/function_bench
+ECO_BENCH_PERIOD ?= 9.259
+
+.PHONY: eco-model-test eco-case-check eco-bench
 
 # Reference model with the mark
 eco-model-test: $(ECO_SRC)/patched
 	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model/tests
+
+# Patched cases against the locked ones
+eco-case-check: $(ECO_SRC)/patched
+	python3 eco/compare_cases.py tests/cases $(ECO_CASES)
+
+# The twelve runs on the patched RTL and cases. They are built by Verilator,
+# as the sign-off bench check builds them, so that the total compares with
+# its 40 s.
+eco-bench: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_BENCH_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory -f tb/bench.mk bench VERILATE=verilator BENCH_DIR=$(ECO_BENCH_DIR) \
+	  BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ARGS=+cases=$(ECO_CASES) BENCH_PERIOD=$(ECO_BENCH_PERIOD) \
+	  > $(ECO_BENCH_DIR)/runs.txt 2>&1 || status=1; \
+	cat $(ECO_BENCH_DIR)/runs.txt; \
+	awk '$$3 == "s" { total += $$2 } END { printf "%-20s %6.3f s\n", "total", total }' $(ECO_BENCH_DIR)/runs.txt; \
+	exit $$status
