@@ -40,7 +40,7 @@ RESULTS        = $(FLOW_WORK)/results/sky130hd/$(TOP)/base
 REPORTS        = $(FLOW_WORK)/reports/sky130hd/$(TOP)/base
 PLACED_DEF     = $(FLOW_WORK)/3_place.def
 
-.PHONY: all synth floorplan place cts route gds picture early check-floorplan equivalence route-check signoff ci FORCE
+.PHONY: all synth floorplan place cts route gds picture early check-floorplan equivalence route-check signoff signoff-2.0 ci FORCE
 all: place
 
 # A stamp is rewritten only when the content of its inputs changes, so a
@@ -187,14 +187,39 @@ SIGNOFF_OUT_120 ?= build/signoff_full_120
 SIGNOFF_CHECKS ?=
 
 # The release run judges the layout, its feed points and the hand-off views
-# as built here, and the placed DEF that a fault of the floorplan check
-# damages. SIGNOFF_FLAGS may add --record.
+# as built here. SIGNOFF_FLAGS may add --record; each configuration has its
+# own rows in runs/signoff.csv, under its file's name.
 SIGNOFF_FLAGS ?=
 
-signoff: place gds power-sources views
+# One release run of configuration $(1) into folder $(2). The checksum of
+# the DEF that it reads, $(3), is kept beside the parasitics that it
+# extracts, so that a later step can tell which layout they belong to.
+define release_run
+def_sum=$$(sha256sum $(3)); \
+signoff run signoff/$(1).toml --release $(SIGNOFF_FLAGS) --out $(2) || status=1; \
+if [ -d $(2)/parasitics ]; then echo "$$def_sum" > $(2)/parasitics/def.sha256; fi
+endef
+
+# Release 2.1, the functional ECO on route_11. route_11 is rebuilt first,
+# since the ECO stage starts from it, and each step waits for the one
+# before it, also under -j.
+.NOTPARALLEL: signoff signoff-2.0
+
+signoff: place gds power-sources views eco-layout eco-frozen eco-power-sources eco-views
 	@status=0; \
-	signoff run signoff/$(TOP).toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	signoff run signoff/$(TOP)_120.toml --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_120) || status=1; \
+	$(call release_run,$(TOP)_eco,$(ECO_SIGNOFF_OUT),$(ECO_LAYOUT_DEF)); \
+	$(call release_run,$(TOP)_eco_120,$(ECO_SIGNOFF_OUT_120),$(ECO_LAYOUT_DEF)); \
+	for target in $(ECO_SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# Release 2.0, route_11 at both grades, with the placed DEF that a fault of
+# the floorplan check damages
+signoff-2.0: place gds power-sources views
+	@status=0; \
+	$(call release_run,$(TOP),$(SIGNOFF_OUT),$(FINAL_DEF)); \
+	$(call release_run,$(TOP)_120,$(SIGNOFF_OUT_120),$(FINAL_DEF)); \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
