@@ -229,7 +229,7 @@ signoff-2.0: place gds power-sources views
 # ECO
 # ---------------------------------------------------------------------------
 # Setup and hold repair on the routed database at both corners, with the
-# sign-off run's parasitics where they are newer than the database
+# sign-off run's parasitics where they were extracted from this database
 ECO_WORK         ?= $(FLOW_WORK)/eco
 ECO_INPUT        ?= $(RESULTS)/6_final.odb
 ECO_SPEF_DIR     ?= $(SIGNOFF_OUT)/parasitics

@@ -48,16 +48,29 @@ proc extract_corner {corner def spef} {
   read_spef -corner $corner $spef
 }
 
-# Sign-off's parasitics serve only if they were extracted from this database
+# Sign-off's parasitics serve only if they were extracted from this
+# database. The sign-off run keeps the checksum of the DEF that it read in
+# def.sha256 beside them, and the DEF written above from the input must
+# have the same checksum. A file date would also pass a database copied
+# or restored after the run.
+set input_sum [lindex [exec sha256sum $output_def] 0]
+set recorded [file join $::env(ECO_SPEF_DIR) def.sha256]
+set signoff_sum ""
+if {[file exists $recorded]} {
+  set file [open $recorded]
+  set signoff_sum [lindex [read $file] 0]
+  close $file
+}
+note "input DEF sha256 [string range $input_sum 0 11], sign-off's [expr {$signoff_sum eq "" ? "not recorded" : [string range $signoff_sum 0 11]}]"
 foreach corner $corners {
   set spef [file join $::env(ECO_SPEF_DIR) $corner.spef]
-  if {[file exists $spef] && [file mtime $spef] >= [file mtime $input]} {
+  if {[file exists $spef] && $signoff_sum eq $input_sum} {
     read_spef -corner $corner $spef
     note "parasitics $corner: $spef"
   } else {
     file mkdir [file join $work input_parasitics]
     extract_corner $corner $output_def [file join $work input_parasitics $corner.spef]
-    note "parasitics $corner: extracted, since $spef is missing or older than the input"
+    note "parasitics $corner: extracted, since $spef is missing or not from this database"
   }
 }
 
