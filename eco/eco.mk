@@ -189,7 +189,7 @@ eco-pins-check:
 	  --pin-order $(ECO_PINS_RELEASED)/pin_order.rst $(ECO_VIEWS_WORK)/pin_order.rst \
 	  --lef $(ECO_PINS_RELEASED)/$(TOP).lef $(ECO_VIEWS_WORK)/$(TOP).lef
 
-ECO_SIGNOFF_CHECKS += eco-pins-check
+ECO_SIGNOFF_CHECKS += eco-pins-check spare-report
 
 # ---------------------------------------------------------------------------
 # Spare cells
