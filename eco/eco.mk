@@ -221,7 +221,7 @@ ECO_RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(op
 ECO_BENCH_DIR    ?= $(ECO_DIR)/function_bench
 ECO_BENCH_PERIOD ?= 9.259
 
-.PHONY: eco-model-test eco-case-check eco-bench
+.PHONY: eco-model-test eco-case-check eco-bench eco-function-check eco-function-check-120
 
 # Reference model with the mark
 eco-model-test: $(ECO_SRC)/patched
@@ -243,3 +243,13 @@ eco-bench: $(ECO_SRC)/patched
 	cat $(ECO_BENCH_DIR)/runs.txt; \
 	awk '$$3 == "s" { total += $$2 } END { printf "%-20s %6.3f s\n", "total", total }' $(ECO_BENCH_DIR)/runs.txt; \
 	exit $$status
+
+# Sign-off function checks of the ECO configurations: the 108 MHz one with
+# coverage and mutants, the 120 MHz one with its bench runs at that period
+eco-function-check: $(ECO_SRC)/patched
+	signoff run signoff/weathervane_dmx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+eco-function-check-120: $(ECO_SRC)/patched
+	signoff run signoff/weathervane_dmx_eco_120.toml --only lock,design,bench --out build/signoff/eco_function_120
+
+CI_TARGETS += eco-model-test eco-case-check eco-function-check eco-function-check-120
