@@ -26,33 +26,38 @@ reason = "release 2.1 is an ECO on release 2.0's routed layout, which keeps its 
 # ---------------------------------------------------------------------------
 # ECO figures
 # ---------------------------------------------------------------------------
-# No start cell may move. The other figures are recorded without a bound
-# until the stage's first run gives them.
+# No start cell may move. The spares are about 2% of the 104,124 instances
+# (2,145 cells in 143 clusters), and the change adds 3 flops, 10 gates of
+# its cones and 14 repair buffers, so 2,172 cells in all. The bounds leave
+# about 5% over that, and room for a few removed or resized gates. The
+# clusters' tie nets (286), the clock leaves that new and spare flops join
+# (103) and the change's own nets give about 445 rerouted nets.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
+max    = 2300
 
 [[goal]]
 figure = "cells_removed"
+max    = 10
 
 [[goal]]
 figure = "cells_resized"
+max    = 10
 
 [[goal]]
 figure = "nets_rerouted"
+max    = 470
 
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
-# Unloaded outputs are not among the structure check's findings, so only
-# the constant outputs are listed.
-[[allow]]
-what   = "constant_output"
-names  = ["spare_*"]
-reason = "every input of a spare cell is tied by its cluster's tie cell until a metal-only change uses it, so its outputs are constant"
+# The structure check finds nothing in the spare clusters: their tied
+# inputs and unloaded outputs are none of its findings, and an [[allow]]
+# entry that matches no finding fails, so none is listed.
 
 # ---------------------------------------------------------------------------
 # SRAM
