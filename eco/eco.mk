@@ -67,6 +67,86 @@ $(ECO_FLOW)/e1_netlist.odb: $(ECO_FLOW)/e1.sha256
 eco-netlist: $(ECO_FLOW)/e1_netlist.odb
 
 # ---------------------------------------------------------------------------
+# ECO stage: placement, repair, routing and GDS
+# ---------------------------------------------------------------------------
+# Each sub-stage reads the database and change list of the one before and
+# runs again only when the content of its inputs or settings changes.
+ECO_LAYOUT_WORK    ?= $(ECO_FLOW)
+ECO_PLACE_INPUT    ?= $(ECO_FLOW)/e1_netlist.odb
+ECO_PLACE_CHANGED  ?= $(ECO_CHANGED)
+ECO_STITCH_TCL     ?= flow/eco_stitch.tcl
+ECO_SPARES_TCL     ?= flow/eco_spares.tcl
+ECO_CHAINS_START   ?= $(REPORTS)/scan_chains.tsv
+ECO_START_SPEF_DIR ?= build/views
+ECO_LAYOUT_THREADS ?= 8
+
+# Settings by sub-stage. The repair keeps margins on estimated wires, in
+# percent of the slew and load limits and in ns of setup and hold slack.
+ECO_PLACE_MAX_PINS   ?= 16
+ECO_REPAIR_CORNERS   := ss_100C_1v60 ff_n40C_1v95
+ECO_REPAIR_MODES     := func shift
+ECO_SDC_func         := $(FUNC_120_SDC)
+ECO_SDC_shift        := $(SHIFT_SDC)
+ECO_CORNER_LIBS       = $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)
+ECO_REPAIR_DONT_USE  := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+ECO_SLEW_MARGIN      ?= 10
+ECO_CAP_MARGIN       ?= 10
+ECO_REPAIR_SETUP     ?= 0.1
+ECO_REPAIR_HOLD      ?= 0.05
+ECO_ISOLATE_DISTANCE ?= 100
+ECO_ISOLATE_BUFFER   := sky130_fd_sc_hd__buf_2
+ECO_ROUTE_LAYERS     := met1 met5
+ECO_ROUTE_DIODE      := sky130_fd_sc_hd__diode_2
+ECO_ROUTE_FILL       := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# The base flow's GDS merge: the kit's cells and flow/config.mk's SRAM
+ECO_PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+ECO_GDS_FILES    := $(wildcard $(ECO_PLATFORM_DIR)/gds/*.gds) \
+                    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+
+ECO_W      = $(ECO_LAYOUT_WORK)
+ECO_SPEFS  = $(foreach corner,$(ECO_REPAIR_CORNERS),$(ECO_START_SPEF_DIR)/$(TOP)_$(corner).spef)
+
+# Settings file of sub-stage $(1) with lines $(2), rewritten only on change
+define eco_settings
+	@mkdir -p $(ECO_W)
+	@printf '%s\n' $(2) > $(ECO_W)/$(1).settings.new
+	@if cmp -s $(ECO_W)/$(1).settings.new $(ECO_W)/$(1).settings; then rm $(ECO_W)/$(1).settings.new; \
+	else mv $(ECO_W)/$(1).settings.new $(ECO_W)/$(1).settings; fi
+endef
+
+# Sub-stage $(1): script $(2) from $(3) to $(4), with environment $(5)
+define eco_substage
+	@rm -f $(4)
+	@echo "ECO $(1): $(2)"
+	@start=$$(date +%s); \
+	ECO_INPUT=$(abspath $(3)) ECO_OUTPUT=$(abspath $(4)) ECO_WORK=$(abspath $(ECO_W)) \
+	ECO_LOG=$(abspath $(ECO_W))/$(1).log FLOW_DIR=$(abspath flow) PLATFORM_DIR=$(ECO_PLATFORM_DIR) $(5) \
+	$(ROUTER) -threads $(ECO_LAYOUT_THREADS) -exit $(2) > $(ECO_W)/$(1).run.log 2>&1 \
+	  || { tail -20 $(ECO_W)/$(1).run.log; exit 1; }; \
+	echo "ECO $(1): $$(( $$(date +%s) - start )) s"
+	@grep -E "error|warning" $(ECO_W)/$(1).log || true
+endef
+
+# ---------------------------------------------------------------------------
+# e2 placement
+# ---------------------------------------------------------------------------
+$(ECO_W)/e2.settings: FORCE
+	$(call eco_settings,e2,max_pins=$(ECO_PLACE_MAX_PINS) stitch=$(ECO_STITCH_TCL) spares=$(ECO_SPARES_TCL))
+
+$(ECO_W)/e2.sha256: $(ECO_PLACE_INPUT) $(ECO_PLACE_CHANGED) $(ECO_CHAINS_START) $(ECO_W)/e2.settings \
+                    flow/eco_place.tcl flow/eco_record.tcl flow/padding.tcl \
+                    $(wildcard $(ECO_STITCH_TCL) $(ECO_SPARES_TCL) flow/eco_clock.tcl) FORCE
+	$(content_stamp)
+
+$(ECO_W)/e2_place.odb: $(ECO_W)/e2.sha256
+	$(call eco_substage,e2_place,flow/eco_place.tcl,$(ECO_PLACE_INPUT),$@,\
+	  ECO_CHANGED_IN=$(abspath $(ECO_PLACE_CHANGED)) ECO_CHANGED=$(abspath $(ECO_W))/e2_changed.txt \
+	  ECO_STITCH_TCL=$(ECO_STITCH_TCL) ECO_SPARES_TCL=$(ECO_SPARES_TCL) ECO_PLACE_MAX_PINS=$(ECO_PLACE_MAX_PINS) \
+	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_CHAINS_IN=$(abspath $(ECO_CHAINS_START)) \
+	  ECO_CHAINS_OUT=$(abspath $(ECO_W))/scan_chains.tsv)
+
+# ---------------------------------------------------------------------------
 # ECO layout under sign-off
 # ---------------------------------------------------------------------------
 # The files that the stage leaves, and the target that makes them. Naming
