@@ -147,6 +147,29 @@ $(ECO_W)/e2_place.odb: $(ECO_W)/e2.sha256
 	  ECO_CHAINS_OUT=$(abspath $(ECO_W))/scan_chains.tsv)
 
 # ---------------------------------------------------------------------------
+# e3 repair
+# ---------------------------------------------------------------------------
+$(ECO_W)/e3.settings: FORCE
+	$(call eco_settings,e3,slew=$(ECO_SLEW_MARGIN) cap=$(ECO_CAP_MARGIN) setup=$(ECO_REPAIR_SETUP) \
+	  hold=$(ECO_REPAIR_HOLD) isolate=$(ECO_ISOLATE_DISTANCE) $(ECO_ISOLATE_BUFFER) '$(ECO_REPAIR_DONT_USE)')
+
+$(ECO_W)/e3.sha256: $(ECO_W)/e2_place.odb $(ECO_SPEFS) $(ECO_SDC_func) $(ECO_SDC_shift) $(SRAM_LIB) \
+                    $(ECO_W)/e3.settings flow/eco_repair.tcl flow/eco_record.tcl flow/wire_rc.tcl \
+                    flow/padding.tcl FORCE
+	$(content_stamp)
+
+$(ECO_W)/e3_repair.odb: $(ECO_W)/e3.sha256
+	$(call eco_substage,e3_repair,flow/eco_repair.tcl,$(ECO_W)/e2_place.odb,$@,\
+	  ECO_CHANGED_IN=$(abspath $(ECO_W))/e2_changed.txt ECO_CHANGED=$(abspath $(ECO_W))/e3_changed.txt \
+	  ECO_CORNERS="$(ECO_REPAIR_CORNERS)" ECO_MODES="$(ECO_REPAIR_MODES)" \
+	  $(foreach corner,$(ECO_REPAIR_CORNERS),ECO_LIBS_$(corner)="$(call ECO_CORNER_LIBS,$(corner))" \
+	    ECO_SPEF_$(corner)=$(abspath $(ECO_START_SPEF_DIR)/$(TOP)_$(corner).spef)) \
+	  $(foreach mode,$(ECO_REPAIR_MODES),ECO_SDC_$(mode)=$(abspath $(ECO_SDC_$(mode)))) \
+	  ECO_DONT_USE="$(ECO_REPAIR_DONT_USE)" ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_REPAIR_SETUP) ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD) \
+	  ECO_ISOLATE_DISTANCE=$(ECO_ISOLATE_DISTANCE) ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER))
+
+# ---------------------------------------------------------------------------
 # ECO layout under sign-off
 # ---------------------------------------------------------------------------
 # The files that the stage leaves, and the target that makes them. Naming
