@@ -170,6 +170,29 @@ $(ECO_W)/e3_repair.odb: $(ECO_W)/e3.sha256
 	  ECO_ISOLATE_DISTANCE=$(ECO_ISOLATE_DISTANCE) ECO_ISOLATE_BUFFER=$(ECO_ISOLATE_BUFFER))
 
 # ---------------------------------------------------------------------------
+# e4 routing and fill
+# ---------------------------------------------------------------------------
+$(ECO_W)/e4.settings: FORCE
+	$(call eco_settings,e4,'$(ECO_ROUTE_LAYERS)' $(ECO_ROUTE_DIODE) '$(ECO_ROUTE_FILL)')
+
+$(ECO_W)/e4.sha256: $(ECO_W)/e3_repair.odb $(ECO_W)/e4.settings flow/eco_route.tcl flow/eco_record.tcl \
+                    flow/global_route.tcl flow/padding.tcl FORCE
+	$(content_stamp)
+
+$(ECO_W)/6_eco.odb: $(ECO_W)/e4.sha256
+	$(call eco_substage,e4_route,flow/eco_route.tcl,$(ECO_W)/e3_repair.odb,$@,\
+	  ECO_CHANGED_IN=$(abspath $(ECO_W))/e3_changed.txt ECO_CHANGED=$(abspath $(ECO_W))/e4_changed.txt \
+	  ECO_CHANGES_LOG=$(abspath $(ECO_W))/eco_changes.log \
+	  ECO_BOTTOM_LAYER=$(firstword $(ECO_ROUTE_LAYERS)) ECO_TOP_LAYER=$(lastword $(ECO_ROUTE_LAYERS)) \
+	  ECO_DIODE=$(ECO_ROUTE_DIODE) ECO_FILL_CELLS="$(ECO_ROUTE_FILL)")
+
+$(ECO_W)/6_eco.def: $(ECO_W)/6_eco.odb flow/write_def.tcl
+	@start=$$(date +%s); \
+	DEF_FROM=$(abspath $<) DEF_TO=$(abspath $@) $(ROUTER) -exit flow/write_def.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; rm -f $@; exit 1; }; \
+	echo "ECO DEF: $$(( $$(date +%s) - start )) s"
+
+# ---------------------------------------------------------------------------
 # ECO layout under sign-off
 # ---------------------------------------------------------------------------
 # The files that the stage leaves, and the target that makes them. Naming
