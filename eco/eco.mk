@@ -193,6 +193,37 @@ $(ECO_W)/6_eco.def: $(ECO_W)/6_eco.odb flow/write_def.tcl
 	echo "ECO DEF: $$(( $$(date +%s) - start )) s"
 
 # ---------------------------------------------------------------------------
+# e5 GDS
+# ---------------------------------------------------------------------------
+# The base flow's finish stage, as its log shows: the DEF streamed by
+# KLayout with the kit's cell and SRAM GDS, then the pins copied to metal
+# as for release 2.0's GDS. The technology file names its LEF files from
+# the DEF's folder, so the ECO gets its own.
+$(ECO_W)/klayout.lyt: $(ECO_PLATFORM_DIR)/sky130hd.lyt $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) --reference-dir $(ECO_W)
+
+$(ECO_W)/e5.sha256: $(ECO_W)/6_eco.def $(ECO_W)/klayout.lyt $(ECO_GDS_FILES) $(FLOW_HOME)/util/def2stream.py \
+                    flow/gds_pins.py FORCE
+	$(content_stamp)
+
+$(ECO_W)/$(TOP).gds: $(ECO_W)/e5.sha256
+	@rm -f $@
+	@start=$$(date +%s); \
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$(abspath $(ECO_W))/6_eco.def \
+	  -rd in_files="$(ECO_GDS_FILES)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(abspath $(ECO_W))/6_eco_merged.gds -rd tech_file=$(abspath $(ECO_W))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_W)/e5_merge.log 2>&1 || { tail -5 $(ECO_W)/e5_merge.log; exit 1; }; \
+	klayout -b -r flow/gds_pins.py -rd source=$(abspath $(ECO_W))/6_eco_merged.gds -rd target=$(abspath $@) \
+	  > $@.log 2>&1 || { tail $@.log; exit 1; }; \
+	echo "ECO e5_gds: $$(( $$(date +%s) - start )) s"
+	@grep -E "ERROR|orphan|matching" $(ECO_W)/e5_merge.log; cat $@.log
+
+.PHONY: eco-layout
+eco-layout: $(ECO_W)/6_eco.def $(ECO_W)/$(TOP).gds
+	@cat $(ECO_W)/e2_place.log $(ECO_W)/e3_repair.log $(ECO_W)/e4_route.log | grep -E "^(placed|slack|repair|router|wires|nets to|wall)"
+
+# ---------------------------------------------------------------------------
 # ECO layout under sign-off
 # ---------------------------------------------------------------------------
 # The files that the stage leaves, and the target that makes them. Naming
