@@ -613,3 +613,141 @@ L, the Forney factor alpha^-(n-k)s with s = 239 - c, a common scale that is
 never 0 but through K1, a reset in mid-decode (the load clears delta),
 about 4.8 ns of arrival in a speed-mapped synthesis, and an area about
 equal to release 1.0's key equation (40,308 against 40,136 cells).
+
+7. Review of the functional ECO
+===============================
+
+Release 2.1 adds the status unit's new setup bit as an ECO on the routed
+layout of release 2.0. The plan of the change was reviewed first, from the
+requirements, the plan, the released specification, the RTL of the
+configuration registers, the writer and the parser, and the ECO stage and
+configurations (E1 to E5). A second reviewer, who had no part in the
+change, then worked cases through the RTL patch and the reference model
+patch cycle by cycle, with simulations of its own on the patched RTL (N1 to
+N5). The findings of both are listed below.
+
+.. list-table:: Findings E1 to E5 and N1 to N5
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The sign-off command allows twelve testbench runs and the design
+       file lists twelve, so a thirteenth run fails the design check. In
+       the existing ``blocks`` data every abandoned frame is followed by a
+       fresh setup, so the mark's return never decides a status bit.
+     - serious
+     - No run is added. The change's cases are frames appended to the
+       patched copies of ``blocks`` and ``mid_reset``, generated from the
+       patched model. A script holds release 2.0's frames to a change of
+       status byte 3 bit 1 alone. Frames that reach the bank 7 write
+       queue overflow are appended too.
+     - ``make eco-case-check``, seen to fail on five bad copies, and the
+       function checks of both ECO configurations (run record
+       verification_04): 12 of 12 runs, mutants 26 of 30 and 17 of 20,
+       the bank 7 credit mutant caught
+   * - E2
+     - About 130 spare flops with their clock pins tied are register clock
+       pins with no clock, which the sign-off command's constrained check
+       reports in every mode at both grades.
+     - serious
+     - Spare flops hang on the nearest ungated ``clk_core`` leaf, at most
+       two on one leaf, with D, scan data and scan enable tied and Q open.
+       They are named in the frozen table's exceptions with their reason.
+     - the constrained, clocks and frozen checks of both ECO release runs,
+       and the project's clock report on the ECO layout (run record
+       eco_02)
+   * - E3
+     - The mark crosses from the writer in the west strip to the parser in
+       the south channel, 1.5 to 2.5 mm. A flop that drives about 400 fF
+       of wire breaks its capacitance limit and the 1.5 ns slew limit, and
+       new scan stitches between leaves need hold repair at ff.
+     - serious
+     - The ECO stage repairs new and changed nets for slew, capacitance,
+       setup and hold in func and shift at ss and ff under the 120 MHz
+       constraints, sizing and buffering new and changed cells alone.
+     - the electrical and slack checks of both ECO release runs (run
+       record eco_02)
+   * - E4
+     - The scan shift simulation reads chain lengths from the base flow's
+       chain report, and the clock and exit reports and their faults read
+       the base DEF and parasitics, so they would judge ``route_11`` and
+       pass.
+     - serious
+     - The ECO stage writes its own chain report. The project's checks and
+       their faults read the ECO layout, its chain report and the
+       parasitics of the ECO release runs, and the ECO configurations take
+       their file entries from a file of their own.
+     - the scan shift simulation, clock report and exit report of the ECO
+       release (run record eco_02), and the faults of both ECO
+       configurations
+   * - E5
+     - A setup marks frame N, N completes and its parse begins, and a
+       frame start arrives before the first byte of N + 1. If the mark
+       returned on every frame start while the writer still held N's
+       mark, N + 1 would report a setup that never came.
+     - serious
+     - The writer's copy of the mark is cleared when the parser takes it,
+       and a frame start returns only a mark that the writer still holds,
+       which exists only in a begun frame.
+     - the patched ``blocks`` case, whose first appended frame follows
+       such a frame start and reports 0, and the model test of the rule
+   * - N1
+     - Reset sets the pending mark, but every stream, and every stream
+       after a reset, opens with a setup that sets it anyway. A copy of
+       the RTL whose mark resets to 0 passes all twelve runs, and fails
+       only where the first frame after a reset has no setup before it.
+     - serious
+     - Not fixed in the bench. The locked cases open every stream and
+       every stream after a reset with a setup, and frames may only be
+       appended, so no run can show the reset value. The rule is held by
+       the reference model's test and by the RTL's reset value, which
+       equivalence checking carries to the layout. Listed as a gap in the
+       release notes.
+     - the model test of reset as a setup (``make eco-model-test``) and
+       the equivalence of the ECO layout with the patched RTL; no
+       testbench run
+   * - N2
+     - The first patch set changed the RTL and the model but not the
+       datasheet, whose section 8.4 still said that bits 3:1 of byte 3
+       are 0.
+     - serious
+     - The documents patch gives the bit and its rule in the datasheet's
+       status unit section and the mark's registers in the specification.
+     - the patched documents of ``make eco-sources``
+   * - N3
+     - The writer's copy of the mark is set only in a begun frame and is
+       cleared with the frame's begun flag, so the return's begun term
+       and the copy's clear each hide the other: a copy of the RTL without
+       either passes every run.
+     - minor
+     - The return takes the writer's copy alone, with no begun term (RTL
+       patch of commit 61ac327), and the case of a frame start between
+       two complete frames follows a frame that carried the mark.
+     - the patched ``blocks`` case
+   * - N4
+     - No listed case abandons a frame that carries no mark, so a return
+       on every abandon of a begun frame passes.
+     - minor
+     - A frame with no mark is abandoned in the patched ``blocks`` case,
+       and the frame after it reports 0.
+     - the patched ``blocks`` case
+   * - N5
+     - Four of the model's own tests still expected byte 3 at 0, and no
+       model test covered the bit.
+     - minor
+     - The model patch updates them and adds ten tests of the mark.
+     - ``make eco-model-test`` (81 tests), in CI
+
+Checked and found met by the second reading: setups in Fill, after a
+frame's last byte (held through Decode and committed in Parse), two in one
+frame and with unchanged fields, an abandon with and without a newer setup,
+an invalid frame header, no selected service, frames dropped before
+alignment, short and long blocks, and resets in Fill, Decode and Parse. A
+setup commit, a first data byte, a frame start and the end of decode never
+fall in one cycle, and the parser's clock gate is open in the cycle that
+it takes the mark. The model and the RTL agree in every case.
