@@ -89,8 +89,8 @@ ECO_SDC_func         := $(FUNC_120_SDC)
 ECO_SDC_shift        := $(SHIFT_SDC)
 ECO_CORNER_LIBS       = $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)
 ECO_REPAIR_DONT_USE  := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
-ECO_SLEW_MARGIN      ?= 10
-ECO_CAP_MARGIN       ?= 10
+ECO_SLEW_MARGIN      ?= 30
+ECO_CAP_MARGIN       ?= 30
 ECO_REPAIR_SETUP     ?= 0.1
 ECO_REPAIR_HOLD      ?= 0.05
 ECO_ISOLATE_DISTANCE ?= 100
