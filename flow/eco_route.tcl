@@ -123,28 +123,35 @@ if {[llength $unguided]} {
   exit 1
 }
 
+# The router cures antennas with metal bridges alone. Left to itself it
+# also hangs load gates with open outputs on long nets.
 set bottom_layer $::env(ECO_BOTTOM_LAYER)
 set top_layer    $::env(ECO_TOP_LAYER)
 set drc_report   [file join $::env(ECO_WORK) e4_drc.rpt]
+set before [snapshot]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $drc_report -verbose 1
+  -output_drc $drc_report -verbose 1 -bridge_antennas
 
-# Rerouted long nets can break the antenna rules again
+# Diodes where bridges were not enough
 for {set round 1} {1} {incr round} {
   set violations [check_antennas -report_file [file join $::env(ECO_WORK) e4_antenna_$round.rpt]]
   note "antenna check $round: $violations violations"
   if {$violations == 0 || $round > 3} break
-  set before [snapshot]
   repair_antennas $::env(ECO_DIODE) -ratio_margin 30
-  foreach item [difference $before] {
-    lassign $item kind name detail
-    append_change $kind $name $detail
-    if {$kind eq "added_cell"} {
-      note "antenna diode $name $detail"
-    }
-  }
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $drc_report -verbose 1
+    -output_drc $drc_report -verbose 1 -bridge_antennas
+}
+
+# Cells that routing added, and the nets that they changed
+foreach item [difference $before] {
+  lassign $item kind name detail
+  if {$kind in {added_cell removed_cell resized_cell}} {
+    note "$kind $name $detail"
+  }
+  append_change $kind $name $detail
+  if {[string match *_net $kind] && $kind ne "removed_net" && [$block findNet $name] ne "NULL"} {
+    dict set routed $name [$block findNet $name]
+  }
 }
 
 # The router writes its report also when it is empty
