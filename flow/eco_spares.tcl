@@ -134,28 +134,29 @@ set spares {}
 set spare_nets {}
 set flops {}
 set number 0
-foreach site $sites {
-  lassign $site x y
-  set cluster [format spare_%03d $number]
-  incr number
 
-  set tie  [odb::dbInst_create $block $tie_master ${cluster}_tie]
+proc make_cluster {x y} {
+  set block $::block
+  set cluster [format spare_%03d $::number]
+  incr ::number
+
+  set tie  [odb::dbInst_create $block $::tie_master ${cluster}_tie]
   set low  [odb::dbNet_create $block ${cluster}_tie_lo]
   set high [odb::dbNet_create $block ${cluster}_tie_hi]
   [$tie findITerm LO] connect $low
   [$tie findITerm HI] connect $high
-  lappend spare_nets $low $high
+  lappend ::spare_nets $low $high
   set cells [list $tie]
 
-  foreach {kind master_name count} $cluster_cells {
-    set master [$db findMaster $master_name]
+  foreach {kind master_name count} $::cluster_cells {
+    set master [$::db findMaster $master_name]
     for {set i 0} {$i < $count} {incr i} {
       set name [expr {$count > 1 ? "${cluster}_${kind}_$i" : "${cluster}_$kind"}]
       set inst [odb::dbInst_create $block $master $name]
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         switch [[$iterm getMTerm] getName] {
-          CLK     { lappend flops $inst }
+          CLK     { lappend ::flops $inst }
           RESET_B { $iterm connect $high }
           default { $iterm connect $low }
         }
@@ -167,8 +168,15 @@ foreach site $sites {
   foreach inst $cells {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    lappend spares $inst
+    lappend ::spares $inst
   }
+  return $cells
+}
+
+set clusters {}
+foreach site $sites {
+  lassign $site x y
+  lappend clusters [make_cluster $x $y]
 }
 
 # ---------------------------------------------------------------------------
@@ -178,20 +186,128 @@ foreach site $sites {
 # The flow's tie cell padding holds for this step and is cleared after it,
 # because eleven antenna diodes and loads of route_11 abut tie cells and
 # would fail any later placement check made with the padding in force.
-# The spares themselves are left placed, not locked, because the placement
-# sub-stage locks every cell that its scripts place.
+# Where the rows near a site are full, the placer can carry a cluster's
+# cells far from it. The reach is therefore measured again from the
+# legalized cells, and a further cluster is made at the farthest register
+# until every register is within 145 um of a cluster's centre. The spares
+# are left placed, not locked, because the placement sub-stage locks every
+# cell that its scripts place.
 source [file join $::env(FLOW_DIR) padding.tcl]
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [string match spare_* [$inst getName]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
+
+proc legalize_spares {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match spare_* [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
-detailed_placement
+
+proc cluster_centre {cells} {
+  set sx 0
+  set sy 0
+  foreach inst $cells {
+    lassign [inst_centre $inst] x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $cells]}] [expr {$sy / [llength $cells]}]]
+}
+
+proc farthest_register {} {
+  set centres [lmap cells $::clusters { cluster_centre $cells }]
+  set farthest -1
+  foreach register $::registers {
+    lassign $register name x y
+    set distance ""
+    foreach centre $centres {
+      lassign $centre cx cy
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance eq "" || $d < $distance} { set distance $d }
+    }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far $register
+    }
+  }
+  return [list $farthest $far]
+}
+
+# A further cluster is tried at the farthest register and at points around
+# it, 60 and 110 um away in eight directions, and the one that brings it
+# nearest is kept. The search ends when none brings it nearer.
+proc drop_cluster {cells} {
+  foreach inst $cells {
+    set ::spares [lsearch -all -inline -not -exact $::spares $inst]
+    set ::flops [lsearch -all -inline -not -exact $::flops $inst]
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  regexp {^(spare_\d+)_} $name -> cluster
+  foreach suffix {tie_lo tie_hi} {
+    set net [$::block findNet ${cluster}_$suffix]
+    set ::spare_nets [lsearch -all -inline -not -exact $::spare_nets $net]
+    odb::dbNet_destroy $net
+  }
+}
+
+set reach [ord::microns_to_dbu 145]
+set limit [ord::microns_to_dbu 200]
+set offsets {{0 0}}
+foreach step {60 110} {
+  foreach {dx dy} {1 0 -1 0 0 1 0 -1 1 1 1 -1 -1 1 -1 -1} {
+    lappend offsets [list [ord::microns_to_dbu [expr {$dx * $step}]] [ord::microns_to_dbu [expr {$dy * $step}]]]
+  }
+}
+legalize_spares
+lassign [farthest_register] farthest far_register
+while {$farthest > $reach} {
+  utl::info FLW 994 "[lindex $far_register 0] lies\
+    [format %.1f [ord::dbu_to_microns $farthest]] um from the nearest legalized cluster"
+  foreach cells $clusters {
+    foreach inst $cells { $inst setPlacementStatus LOCKED }
+  }
+  lassign $far_register far_name fx fy
+  set best ""
+  foreach offset $offsets {
+    lassign $offset dx dy
+    set x [expr {min(max($fx + $dx, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($fy + $dy, [$core yMin]), [$core yMax])}]
+    set cells [make_cluster $x $y]
+    lappend clusters $cells
+    legalize_spares
+    lassign [farthest_register] next next_register
+    set clusters [lrange $clusters 0 end-1]
+    if {$best eq "" || $next < [lindex $best 0]} {
+      if {$best ne ""} { drop_cluster [lindex $best 2] }
+      set best [list $next $next_register $cells]
+      foreach inst $cells { $inst setPlacementStatus LOCKED }
+    } else {
+      drop_cluster $cells
+    }
+  }
+  if {[lindex $best 0] >= $farthest} {
+    drop_cluster [lindex $best 2]
+    utl::info FLW 996 "no further cluster brings it nearer"
+    break
+  }
+  lappend clusters [lindex $best 2]
+  set farthest [lindex $best 0]
+  set far_register [lindex $best 1]
+}
+foreach cells $clusters {
+  foreach inst $cells { $inst setPlacementStatus PLACED }
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+if {$farthest > $limit} {
+  utl::error FLW 995 "spare clusters reach no nearer than [format %.1f [ord::dbu_to_microns $farthest]] um"
 }
+utl::info FLW 997 "farthest register [format %.1f [ord::dbu_to_microns $farthest]] um from a legalized cluster"
+set sites $clusters
 
 # ---------------------------------------------------------------------------
 # Clock
