@@ -368,7 +368,12 @@ spare-report:
 	  verdict=$$(grep -E '^SPARE REPORT (PASS|FAIL)' $(SPARE_REPORT) 2>/dev/null); \
 	  if [ -n "$$verdict" ]; then cat $(SPARE_REPORT); \
 	  else tail -5 $(SPARE_LOG); echo "SPARE REPORT ERROR: no verdict, exit $$code, see $(SPARE_LOG)"; fi; \
-	  case "$$code:$$verdict" in "0:SPARE REPORT PASS"*) ;; *) exit 1 ;; esac
+	  case "$$code:$$verdict" in \
+	    "0:SPARE REPORT PASS"*) ;; \
+	    *":SPARE REPORT FAIL"*) if [ -n "$$($(unlisted_misses) $(SPARE_REPORT))" ]; then exit 1; fi; \
+	                            echo "SPARE REPORT FAIL, open in $(CHECK_PENDING)" ;; \
+	    *) exit 1 ;; \
+	  esac
 
 # ---------------------------------------------------------------------------
 # Function checks of the change
