@@ -415,3 +415,31 @@ eco-function-check-120: $(ECO_SRC)/patched
 	signoff run signoff/weathervane_dmx_eco_120.toml --only lock,design,bench --out build/signoff/eco_function_120
 
 CI_TARGETS += eco-model-test eco-case-check eco-function-check eco-function-check-120
+
+# ---------------------------------------------------------------------------
+# Continuous integration of the ECO layout
+# ---------------------------------------------------------------------------
+# The ECO stage on the rebuilt route_11, the router's rules and slack of
+# both grades on its layout with the pending list, the floorplan and scan
+# targets, the spare cluster report and equivalence with the patched RTL
+.PHONY: eco-route-check
+
+eco-route-check: eco-layout eco-frozen
+	@status=0; for config in $(TOP)_eco $(TOP)_eco_120; do \
+	  signoff run signoff/$$config.toml --only routing,slack,frozen --out build/signoff/ci_route_$$config || status=1; \
+	done; exit $$status
+
+CI_TARGETS += eco-route-check eco-check-floorplan spare-report eco-equiv
+
+# ---------------------------------------------------------------------------
+# Picture of the ECO layout
+# ---------------------------------------------------------------------------
+# The README shows the layout of the current release, reduced to 64 colours
+.PHONY: eco-picture
+
+$(ECO_FLOW)/layout.png: $(ECO_LAYOUT_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS=$(SRAM_LEF) \
+	PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) openroad -gui -exit flow/picture.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
+
+eco-picture: $(ECO_FLOW)/layout.png
+	convert $< -colors 64 PNG8:runs/layout.png
