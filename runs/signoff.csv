@@ -31,3 +31,35 @@ weathervane_dmx_120,setup_slack_ns,0.445845
 weathervane_dmx_120,synth_cells,92896
 weathervane_dmx_120,timed_endpoints,48030
 weathervane_dmx_120,wire_length_um,4.94104e+06
+weathervane_dmx_eco,bench_decode_cycles,18239
+weathervane_dmx_eco,bench_ready_low_cycles,18302
+weathervane_dmx_eco,bench_row_cycles,244
+weathervane_dmx_eco,cell_area_um2,939686
+weathervane_dmx_eco,core_area_um2,7.80148e+06
+weathervane_dmx_eco,die_area_um2,8.02095e+06
+weathervane_dmx_eco,excepted_endpoints,4
+weathervane_dmx_eco,exceptions,9
+weathervane_dmx_eco,hold_slack_ns,0.085939
+weathervane_dmx_eco,max_delays_ns,49.259
+weathervane_dmx_eco,period_ns,9.259
+weathervane_dmx_eco,power_mw,182.349
+weathervane_dmx_eco,setup_slack_ns,1.25379
+weathervane_dmx_eco,synth_cells,93206
+weathervane_dmx_eco,timed_endpoints,48045
+weathervane_dmx_eco,wire_length_um,4.98415e+06
+weathervane_dmx_eco_120,bench_decode_cycles,18239
+weathervane_dmx_eco_120,bench_ready_low_cycles,18302
+weathervane_dmx_eco_120,bench_row_cycles,244
+weathervane_dmx_eco_120,cell_area_um2,939686
+weathervane_dmx_eco_120,core_area_um2,7.80148e+06
+weathervane_dmx_eco_120,die_area_um2,8.02095e+06
+weathervane_dmx_eco_120,excepted_endpoints,4
+weathervane_dmx_eco_120,exceptions,9
+weathervane_dmx_eco_120,hold_slack_ns,0.085939
+weathervane_dmx_eco_120,max_delays_ns,48.333
+weathervane_dmx_eco_120,period_ns,8.333
+weathervane_dmx_eco_120,power_mw,202.721
+weathervane_dmx_eco_120,setup_slack_ns,0.447169
+weathervane_dmx_eco_120,synth_cells,93206
+weathervane_dmx_eco_120,timed_endpoints,48045
+weathervane_dmx_eco_120,wire_length_um,4.98415e+06
