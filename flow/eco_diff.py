@@ -309,7 +309,7 @@ class Copy:
             else:
                 ref = "new:" + database_name(net)
                 self.refs[net] = ref
-                for pin in self.new.cells[master].inputs:
+                for pin in sorted(self.new.cells[master].inputs):
                     if pin in pins:
                         self.reference(pins[pin])
                 self.gates.append(inst)
