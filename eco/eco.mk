@@ -318,12 +318,15 @@ ECO_SIGNOFF_CHECKS ?= eco-scan-shift eco-clock-report eco-exit-report eco-clock-
 # Hand-off views of the ECO layout
 # ---------------------------------------------------------------------------
 # Built by scripts/views.mk into their own folder. The small ones are kept
-# in views/eco, and release 2.0's in views/ stay as they are.
+# in views/eco, and release 2.0's in views/ stay as they are. Their headers
+# name the ECO DEF, whose content repeats from run to run, where the
+# router's database holds its objects in an order that does not.
 ECO_VIEWS_WORK ?= $(ECO_DIR)/views
 ECO_VIEWS_OUT  ?= views/eco
 ECO_VIEWS       = $(MAKE) --no-print-directory VIEWS_WORK=$(ECO_VIEWS_WORK) VIEWS_OUT=$(ECO_VIEWS_OUT) \
                   VIEWS_DEF=$(abspath $(ECO_LAYOUT_DEF)) VIEWS_ODB=$(abspath $(ECO_LAYOUT_ODB)) \
                   VIEWS_GDS=$(abspath $(ECO_LAYOUT_GDS)) VIEWS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+                  VIEWS_STAMP_SOURCE=$(abspath $(ECO_LAYOUT_DEF)) \
                   VIEWS_LAYOUT= VIEWS_TARGET=eco-views
 
 .PHONY: eco-views eco-views-check eco-views-update eco-pins-check

@@ -19,6 +19,8 @@ VIEWS_TARGET     ?= views
 VIEWS_LAYOUT   ?= gds
 VIEWS_DEF      ?= $(FINAL_DEF)
 VIEWS_ODB      ?= $(FINAL_ODB)
+# The layout file that a view's header names with its checksum
+VIEWS_STAMP_SOURCE ?= $(VIEWS_ODB)
 VIEWS_GDS      ?= $(FINAL_GDS)
 VIEWS_SPEF_DIR ?= $(or $(SIGNOFF_OUT),build/signoff_full)/parasitics
 VIEWS_LEFS     ?= $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
@@ -97,7 +99,7 @@ $(VIEWS_RAW)/$(TOP).lef $(VIEWS_WORK)/$(TOP).v $(VIEWS_WORK)/$(TOP)_physical.v &
 	  VIEWS_LEF=$(VIEWS_RAW)/$(TOP).lef,$(VIEWS_RAW)/layout_views.log)
 
 $(VIEWS_WORK)/$(TOP).lef: $(VIEWS_RAW)/$(TOP).lef scripts/views/stamp.py
-	$(call stamp,$@,hash,abstract of the routed block,scripts/views/layout_views.tcl,$(VIEWS_ODB))
+	$(call stamp,$@,hash,abstract of the routed block,scripts/views/layout_views.tcl,$(VIEWS_STAMP_SOURCE))
 
 # ---------------------------------------------------------------------------
 # Parasitics
@@ -132,7 +134,7 @@ $(VIEWS_RAW)/$(TOP)_%.sdc $(VIEWS_CHECKS)/%.written.slack: $(VIEWS_ODB) $(VIEWS_
 	  VIEWS_SDC_OUT=$(VIEWS_RAW)/$(TOP)_$*.sdc VIEWS_PORT_SLACK=$(VIEWS_CHECKS)/$*.written.slack,$(VIEWS_RAW)/$*.sdc.log)
 
 $(VIEWS_WORK)/$(TOP)_%.sdc: $(VIEWS_RAW)/$(TOP)_%.sdc scripts/views/stamp.py
-	$(call stamp,$@,hash,constraints of the $* mode,scripts/views/constraints.tcl,$(VIEWS_ODB) $(VIEWS_SDC_DIR)/$*.sdc,$(VIEWS_SDC_NOTE))
+	$(call stamp,$@,hash,constraints of the $* mode,scripts/views/constraints.tcl,$(VIEWS_STAMP_SOURCE) $(VIEWS_SDC_DIR)/$*.sdc,$(VIEWS_SDC_NOTE))
 
 # ---------------------------------------------------------------------------
 # Timing models
@@ -149,7 +151,7 @@ $(VIEWS_RAW)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_RAW)/model.sdc $(VIEWS_WORK)/$(T
 	  VIEWS_LIB_OUT=$@,$(VIEWS_RAW)/$*.lib.log)
 
 $(VIEWS_WORK)/$(TOP)_%.lib: $(VIEWS_RAW)/$(TOP)_%.lib scripts/views/stamp.py
-	$(call stamp,$@,c,timing model at $*,scripts/views/timing_model.tcl,$(VIEWS_ODB),$(VIEWS_LIB_NOTE))
+	$(call stamp,$@,c,timing model at $*,scripts/views/timing_model.tcl,$(VIEWS_STAMP_SOURCE),$(VIEWS_LIB_NOTE))
 
 # ---------------------------------------------------------------------------
 # Pin order
