@@ -59,8 +59,9 @@ proc central_point {points} {
 }
 
 # The clock corner holds no register, so its cluster stands at the core
-# clock mux. Its flop hangs on a leaf about 0.8 mm away, the nearest
-# ungated one.
+# clock mux. It has no flop, because the nearest leaf of the clk_core tree
+# lies 0.76 mm away and that much wire on a leaf breaks the clock slew
+# limit at the leaf's registers.
 lappend sites [inst_centre [$block findInst u_clock_reset.u_core_mux.u_cell]]
 
 # Bank slices
@@ -135,7 +136,7 @@ set spare_nets {}
 set flops {}
 set number 0
 
-proc make_cluster {x y} {
+proc make_cluster {x y {flop 1}} {
   set block $::block
   set cluster [format spare_%03d $::number]
   incr ::number
@@ -149,6 +150,7 @@ proc make_cluster {x y} {
   set cells [list $tie]
 
   foreach {kind master_name count} $::cluster_cells {
+    if {$kind eq "flop" && !$flop} continue
     set master [$::db findMaster $master_name]
     for {set i 0} {$i < $count} {incr i} {
       set name [expr {$count > 1 ? "${cluster}_${kind}_$i" : "${cluster}_$kind"}]
@@ -176,7 +178,7 @@ proc make_cluster {x y} {
 set clusters {}
 foreach site $sites {
   lassign $site x y
-  lappend clusters [make_cluster $x $y]
+  lappend clusters [make_cluster $x $y [expr {[llength $clusters] > 0}]]
 }
 
 # ---------------------------------------------------------------------------
@@ -312,19 +314,23 @@ set sites $clusters
 # ---------------------------------------------------------------------------
 # Clock
 # ---------------------------------------------------------------------------
-# Spare flops hang on the nearest leaf of the ungated clk_core tree, since
-# a register clock pin without a clock fails the check for unclocked
-# registers. A leaf is ungated when its buffers lead back to the core
-# clock mux with no clock gate between.
+# Spare flops hang on a leaf of the clk_core tree, since a register clock
+# pin without a clock fails the check for unclocked registers. The leaves
+# of the phase clock gates count, since their branches run at clk_core,
+# but not those of the divided clocks. A leaf is taken by the least wire:
+# the distance from the spare flop to the nearest pin of the leaf, its
+# driver or a register. Each leaf takes one spare flop at most. The
+# ungated leaves alone, two to a leaf, left up to 450 um of wire on some
+# leaves and 439 register clock pins over the 150 ps slew limit at tt.
 set core_clock [[[$block findInst u_clock_reset.u_core_mux.u_cell] findITerm X] getNet]
-set ::ungated_nets [dict create [$core_clock getName] 1]
-proc ungated_leaf {net} {
+set ::core_nets [dict create [$core_clock getName] 1]
+proc core_leaf {net} {
   set path {}
   set result 0
   while {1} {
     set name [$net getName]
-    if {[dict exists $::ungated_nets $name]} {
-      set result [dict get $::ungated_nets $name]
+    if {[dict exists $::core_nets $name]} {
+      set result [dict get $::core_nets $name]
       break
     }
     lappend path $name
@@ -332,54 +338,61 @@ proc ungated_leaf {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match *sdlclkp* $master] && [string match u_phase_clock_gates.* [$driver getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
     if {$net eq "NULL"} break
   }
   foreach name $path {
-    dict set ::ungated_nets $name $result
+    dict set ::core_nets $name $result
   }
   return $result
 }
 
-# One register clock pin for each ungated leaf
-set leaf_pins {}
-set seen_leaves {}
+# Pin places of each clk_core leaf: its driver and its registers
+set leaves [dict create]
 foreach register $registers {
-  set pin [[$block findInst [lindex $register 0]] findITerm CLK]
+  lassign $register name x y
+  set pin [[$block findInst $name] findITerm CLK]
   if {$pin eq "NULL"} continue
   set net [$pin getNet]
-  if {$net eq "NULL" || [dict exists $seen_leaves [$net getName]]} continue
-  dict set seen_leaves [$net getName] 1
-  if {[ungated_leaf $net]} {
-    lappend leaf_pins "[lindex $register 0]/CLK"
+  if {$net eq "NULL" || ![core_leaf $net]} continue
+  set leaf [$net getName]
+  if {![dict exists $leaves $leaf]} {
+    dict set leaves $leaf [list [net_source $net]]
   }
+  dict lappend leaves $leaf [list $x $y]
 }
-utl::info FLW 992 "[llength $leaf_pins] leaves of the ungated clk_core tree"
+utl::info FLW 992 "[dict size $leaves] leaves of the clk_core tree, gated by phase or not"
 
-# A leaf takes two spare flops at most, to spread the added load. The
-# lanes' gated trees leave few ungated leaves in the north channel, and
-# the nearest of them would otherwise take up to seven, each with 100 to
-# 300 um of wire.
-set spare_sinks {}
 set loaded {}
+set longest 0
 foreach inst $flops {
-  set free {}
-  foreach pin $leaf_pins {
-    if {[dict exists $spare_sinks $pin] && [dict get $spare_sinks $pin] >= 2} continue
-    lappend free $pin
-  }
-  set net [nearest_clock_leaf $inst $free]
-  [$inst findITerm CLK] connect $net
-  dict set loaded [$net getName] 1
-  foreach pin $free {
-    set register [$block findInst [file dirname $pin]]
-    if {[[$register findITerm CLK] getNet] eq $net} {
-      dict incr spare_sinks $pin
-      break
+  lassign [inst_centre $inst] x y
+  set best ""
+  dict for {leaf points} $leaves {
+    if {[dict exists $loaded $leaf]} continue
+    foreach point $points {
+      lassign $point px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
   }
+  [$inst findITerm CLK] connect [$block findNet $best]
+  dict set loaded $best 1
+  set longest [expr {max($longest, $best_distance)}]
 }
+utl::info FLW 998 "spare flops on [dict size $loaded] leaves, at most\
+  [format %.1f [ord::dbu_to_microns $longest]] um from a pin of their leaf"
 
 # ---------------------------------------------------------------------------
 # Supplies and protection
