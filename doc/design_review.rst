@@ -655,9 +655,12 @@ N5). The findings of both are listed below.
        pins with no clock, which the sign-off command's constrained check
        reports in every mode at both grades.
      - serious
-     - Spare flops hang on the nearest ungated ``clk_core`` leaf, at most
-       two on one leaf, with D, scan data and scan enable tied and Q open.
-       They are named in the frozen table's exceptions with their reason.
+     - Spare flops hang on a ``clk_core`` leaf, gated by a phase clock
+       gate or not, the one that needs the least wire, one to a leaf, with
+       D, scan data and scan enable tied and Q open. They are named in the
+       frozen table's exceptions with their reason. Ungated leaves alone
+       put 439 register clock pins over the clock slew limit (run record
+       eco_02).
      - the constrained, clocks and frozen checks of both ECO release runs,
        and the project's clock report on the ECO layout (run record
        eco_02)

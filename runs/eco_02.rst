@@ -90,16 +90,31 @@ with 11,403 flops in 16 chains of 705 to 714.
 4. Spare cells
 ==============
 
-144 clusters of fifteen cells are placed in free sites, 2,160 cells and
-14,954 um2, 2.12% of the 102,007 other cells. A cluster holds the
+144 clusters of fifteen cells are placed in free sites, 2,159 cells and
+14,923 um2, 2.12% of the 102,007 other cells. A cluster holds the
 design's scan flop with asynchronous reset (``sdfrtp_1``), two NAND2, two
 NOR2, AND2, OR2, XOR2, two inverters, a buffer, a MUX2, an AOI21, an OAI21
 and the tie cell whose outputs hold every input (reset high, the rest low).
 Outputs are open and every cell and tie net is dont_touch. Sites come from
 the bank slices, the clock corner, a 200 um grid over the registers and
 the register farthest from any site, which leaves every register within
-140 um of a site. Each spare flop hangs on the nearest ungated
-``clk_core`` leaf, two at most on one leaf.
+140 um of a site. Each spare flop hangs on the ``clk_core`` leaf, gated
+by a phase clock gate or not, that needs the least wire (the distance to
+the nearest pin of the leaf), one to a leaf, at most 180.5 um from it.
+The clock corner holds no register and the nearest leaf lies 0.76 mm from
+it, so its cluster has no flop.
+
+The first layout hung the spare flops on the nearest ungated leaf, two to
+a leaf. Ungated leaves are few in the north channel, where the lanes'
+trees are gated, so some leaves took up to 450 um of wire, the clock
+corner's flop 0.76 mm, and the clean clone's 108 MHz release run failed
+sign-off's clock check::
+
+   fail slew/func/tt_025C_1v80: 210.18 ps (at most 150), spare_139_flop/CLK; 439 of 11547 pins over
+
+With the leaves of the phase clock gates counted, 821 leaves in all, the
+check passes (``--only clocks,electrical`` on the 120 MHz configuration,
+16 of 16 and 19 of 19 items).
 
 ``make spare-report`` lists the clusters by region and, for each kind, the
 farthest register from its nearest instance. It fails on release 2.0's
@@ -122,7 +137,7 @@ the figures below, in um.
    MUX2      144    192.8    ``gen_bank[6].u_slice.tail[47]``
    AND2      144    208.5    ``gen_bank[5].u_slice.ret_data[8]``
    XOR2      144    215.3    ``gen_bank[6].u_slice.tail[68]``
-   flop      144    231.5    ``gen_bank[5].u_slice.rs_mask[0]``
+   flop      143    231.5    ``gen_bank[5].u_slice.rs_mask[0]``
    NOR2      288    247.3    ``gen_bank[5].u_slice.head[34]``
    AOI21     144    285.6    ``gen_bank[5].u_slice.tail_valid[2]``
    ========= ====== ======== ===========================================
@@ -209,8 +224,8 @@ configurations, bounded from what the change and the spares need.
    ================= ============================================ ========= ========
    Figure            What it holds                                Stage     Goal
    ================= ============================================ ========= ========
-   cells_added       3 flops, 10 cone gates, 16 repair buffers,   2,189     <= 2,300
-                     2,160 spares
+   cells_added       3 flops, 10 cone gates, 16 repair buffers,   2,188     <= 2,300
+                     2,159 spares
    cells_removed     2 dead gates of the changed cone             2         <= 10
    cells_resized     start cells resized                          0         <= 10
    cells_moved       start cells moved                            0         0
