@@ -27,11 +27,12 @@ reason = "release 2.1 is an ECO on release 2.0's routed layout, which keeps its 
 # ECO figures
 # ---------------------------------------------------------------------------
 # No start cell may move. The spares are about 2% of the 104,124 instances
-# (2,145 cells in 143 clusters), and the change adds 3 flops, 10 gates of
-# its cones and 14 repair buffers, so 2,172 cells in all. The bounds leave
+# (2,159 cells in 144 clusters), and the change adds 3 flops, 10 gates of
+# its cones and 16 repair buffers, so 2,188 cells in all. The bounds leave
 # about 5% over that, and room for a few removed or resized gates. The
-# clusters' tie nets (286), the clock leaves that new and spare flops join
-# (103) and the change's own nets give about 445 rerouted nets.
+# clusters' tie nets (288), the clock leaves that the spare flops join, one
+# to a leaf (143), and the change's own nets and the start nets that gain
+# a load (about 58) come to 489 rerouted nets; the bound leaves about 6%.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -50,7 +51,7 @@ max    = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 470
+max    = 520
 
 # ---------------------------------------------------------------------------
 # Spare cells
