@@ -33,8 +33,8 @@ run, on 8 threads, from ``make eco-layout``.
                  their nearest leaves and chains, 144 spare clusters
    e3 repair     13 limit violations to 0, 16 buffers added, setup at ss from     20
                  -2.555 ns to +0.446 ns (func, 120 MHz)
-   e4 routing    447 nets routed, 0 router violations, 0 antenna violations,       6
-                 102,230 start nets' wires kept, fill placed again
+   e4 routing    487 nets routed, 0 router violations, 0 antenna violations,       6
+                 102,189 start nets' wires kept, fill placed again
    e5 GDS        merged GDS of ``6_eco.def``, pins copied to metal                22
    ============= =============================================================== ========
 
@@ -202,9 +202,9 @@ sinks carry estimates.
 6. Routing and GDS
 ==================
 
-Only the 447 new and changed nets are routed, incrementally in global and
+Only the 487 new and changed nets are routed, incrementally in global and
 detailed routing, with every other wire fixed. The stage checks after
-routing that all 102,230 other nets keep their wires unchanged. Antennas
+routing that all 102,189 other nets keep their wires unchanged. Antennas
 are cured by metal jumpers alone. Fill is then placed again, and the
 start cells and wires get back their own placement and wire states. The
 GDS merge repeats the base flow's finish step, and the same steps run on
@@ -217,7 +217,13 @@ The stage logs every cell added, removed and resized and every net routed
 in ``build/eco/flow/eco_changes.log``, from which ``make eco-frozen``
 writes the frozen table's exceptions (the 2 removed gates, the 3 new flops
 and the spares). The ECO's own figures are goals in its sign-off
-configurations, bounded from what the change and the spares need.
+configurations, bounded from what the change and the spares need. The
+figures below are sign-off's, from the release build, which counts two
+more rerouted nets than the stage's 487. The bound on rerouted nets was
+first 470, set on a layout whose spare flops shared ungated leaves two to
+one. With one spare flop to a leaf (section 4) the first release run
+counted 489 and failed that goal alone, and the bound was raised to 520
+from the count above.
 
 .. table:: ECO figures and goals
 
@@ -229,7 +235,9 @@ configurations, bounded from what the change and the spares need.
    cells_removed     2 dead gates of the changed cone             2         <= 10
    cells_resized     start cells resized                          0         <= 10
    cells_moved       start cells moved                            0         0
-   nets_rerouted     new and changed nets                         447       <= 470
+   nets_rerouted     new and changed nets: 288 spare tie nets,    489       <= 520
+                     143 clock leaves of spare flops, and the
+                     change's own and loaded nets
    ================= ============================================ ========= ========
 
 8. Parasitics by content
