@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   README.rst : clock and exit-criteria reports of the release layout
+   README.rst : clock and exit-criteria reports of the release layouts
    ==========================================================================
 
-=========================================
-Clock and exit-criteria reports, route_11
-=========================================
+=====================================================
+Clock and exit-criteria reports, route_11 and its ECO
+=====================================================
 
 The reports in these folders are generated, not written. They were made by
 ``make clock-report`` and ``make exit-report`` (``scripts/clock_report.tcl``
@@ -27,6 +27,23 @@ MODE.CORNER.rpt.
    ``clock_120`` clock report, 120 MHz grade (``constraints/func_120.sdc``)
    ``exit_120``  exit-criteria report, 120 MHz grade
    ============= ===================================================
+
+The folders below hold the same reports of the ECO layout of release 2.1,
+made by ``make eco-clock-report``, ``eco-exit-report``,
+``eco-clock-report-120`` and ``eco-exit-report-120`` after the release runs
+of run record signoff_04, each with the parasitics of its own grade's
+release run, from the clean clone's build.
+
+.. table:: Folders of the ECO layout
+
+   ================= ===================================================
+   Folder            Reports
+   ================= ===================================================
+   ``eco_clock``     clock report, 108 MHz grade
+   ``eco_exit``      exit-criteria report, 108 MHz grade
+   ``eco_clock_120`` clock report, 120 MHz grade
+   ``eco_exit_120``  exit-criteria report, 120 MHz grade
+   ================= ===================================================
 
 The exit-criteria reports give setup and hold slack for each ordered pair
 of clocks and the skew on crossing flop pairs for each clock pair. The
