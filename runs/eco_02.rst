@@ -159,7 +159,7 @@ attempts were made:
    again.
 3. The spares legalized with the start wires as routed metal and fixed
    again after. Every register was then within 141 um, but the router
-   found no access point for 777 spare pins (``DRT-0073``), so this was
+   found no access point for 777 spare pins, so this was
    dropped.
 
 The miss is listed in the pending list under ``spare_reach`` with its
