@@ -177,3 +177,41 @@ eco-equiv: $(ECO_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory -o $(ECO_SYNTH_NETLIST) equiv-layout EQUIV_WORK=$(ECO_EQUIV_WORK) \
 	  EQUIV_LAYOUT_DB=$(ECO_EQUIV_DB) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Metal-only ECO synthesis
+# ---------------------------------------------------------------------------
+# Release 2.2's patched RTL, synthesized as release 2.1's. The stage compares
+# this netlist with release 2.1's to find the changed endpoints, and sign-off
+# proves the metal layout against it.
+METAL_SYNTH_DIR     ?= $(METAL_DIR)/synth
+METAL_SYNTH_NETLIST  = $(METAL_SYNTH_DIR)/$(TOP).v
+METAL_SYNTH_FILES    = $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+
+$(METAL_SYNTH_DIR)/inputs.sha256: $(METAL_SRC)/patched tools/synth.tcl $(LAYOUT_SDC) $(SRAM_LIB) $(SRAM_LEF) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_SYNTH_FILES) tools/synth.tcl $(LAYOUT_SDC) $(SRAM_LIB) $(SRAM_LEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_SYNTH_NETLIST): $(METAL_SYNTH_DIR)/inputs.sha256
+	rm -rf $(METAL_SYNTH_DIR)/stages
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(METAL_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIB)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
+	SYNTH_UNITS="$(UNITS)" SYNTH_FILES="$(METAL_SYNTH_FILES)" SYNTH_SDC=$(LAYOUT_SDC) \
+	$(GATESYN) tools/synth.tcl > $(METAL_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(METAL_SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|ERROR" $(METAL_SYNTH_DIR)/synth.log || true
+
+.PHONY: metal-synth
+metal-synth: $(METAL_SYNTH_NETLIST)
+
+# The metal layout against release 2.2's RTL, by the layout jobs above
+METAL_EQUIV_WORK ?= $(METAL_DIR)/equiv
+METAL_EQUIV_DB   ?= $(METAL_DIR)/flow/6_metal.odb
+
+.PHONY: metal-equiv
+metal-equiv: $(METAL_SYNTH_NETLIST)
+	@[ -f "$(METAL_EQUIV_DB)" ] || (echo "equivalence metal: $(METAL_EQUIV_DB) does not exist"; exit 1)
+	@$(MAKE) --no-print-directory -o $(METAL_SYNTH_NETLIST) equiv-layout EQUIV_WORK=$(METAL_EQUIV_WORK) \
+	  EQUIV_LAYOUT_DB=$(METAL_EQUIV_DB) RTL_FILES="$(METAL_SYNTH_FILES)" SYNTH_DIR=$(METAL_SYNTH_DIR) \
+	  SYNTH_NETLIST=$(METAL_SYNTH_NETLIST)
