@@ -266,6 +266,8 @@ include tests/tests.mk
 CI_TARGETS += route-check early check-floorplan equivalence
 
 include eco/eco.mk
+include eco/metal_sources.mk
+include eco/metal.mk
 include tools/flow.mk
 -include scripts/checks.mk
 include scripts/power.mk
