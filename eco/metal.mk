@@ -157,3 +157,133 @@ $(METAL_FLOW)/scan_chains.tsv: $(ECO_DIR)/flow/scan_chains.tsv $(METAL_FLOW)/6_m
 .PHONY: metal-layout
 metal-layout: $(METAL_FLOW)/6_metal.def $(METAL_FLOW)/m2_layers.rpt $(METAL_FLOW)/m3_timing.ok \
               $(METAL_FLOW)/$(TOP).gds $(METAL_FLOW)/scan_chains.tsv
+
+# ---------------------------------------------------------------------------
+# Metal layout under sign-off
+# ---------------------------------------------------------------------------
+METAL_LAYOUT_DEF     ?= $(METAL_FLOW)/6_metal.def
+METAL_LAYOUT_ODB     ?= $(METAL_FLOW)/6_metal.odb
+METAL_LAYOUT_GDS     ?= $(METAL_FLOW)/$(TOP).gds
+METAL_LAYOUT_CHAINS  ?= $(METAL_FLOW)/scan_chains.tsv
+METAL_SIGNOFF_OUT    ?= build/signoff_metal
+METAL_SIGNOFF_OUT_120 ?= build/signoff_metal_120
+
+# The grid is release 2.1's and met4 and met5 stay as they are, but the
+# feed points are read again from the metal DEF and compared
+METAL_POWER_SOURCES ?= signoff/power_sources_metal.toml
+
+.PHONY: metal-power-sources
+metal-power-sources: metal-layout
+	python3 scripts/power_sources.py $(METAL_LAYOUT_DEF) $(METAL_POWER_SOURCES) metal-power-sources
+	@sed -n '/^\[power\]/,$$p' $(ECO_POWER_SOURCES) > $(METAL_DIR)/power_sources.released
+	@if sed -n '/^\[power\]/,$$p' $(METAL_POWER_SOURCES) | cmp -s - $(METAL_DIR)/power_sources.released; \
+	then echo "feed points equal those of $(ECO_POWER_SOURCES)"; \
+	else echo "feed points differ from those of $(ECO_POWER_SOURCES)"; fi
+
+# ---------------------------------------------------------------------------
+# Project checks of the metal layout
+# ---------------------------------------------------------------------------
+# As release 2.1's: the checks of scripts/checks.mk on the metal layout,
+# its chain report and the parasitics of its own sign-off runs
+METAL_CHECK_DIR ?= $(METAL_DIR)/checks
+METAL_CHECK      = $(MAKE) --no-print-directory CHECK_DEF=$(abspath $(METAL_LAYOUT_DEF)) \
+                   CHECK_CHAINS=$(abspath $(METAL_LAYOUT_CHAINS)) CHECK_TREE=1
+
+.PHONY: metal-scan-shift metal-clock-report metal-exit-report metal-clock-report-120 metal-exit-report-120 \
+        metal-check-floorplan metal-spare-report
+
+metal-scan-shift:
+	@$(METAL_CHECK) CHECK_DIR=$(METAL_CHECK_DIR) scan-shift
+
+metal-clock-report:
+	@$(METAL_CHECK) CHECK_DIR=$(METAL_CHECK_DIR) CHECK_SPEF_DIR=$(METAL_SIGNOFF_OUT)/parasitics clock-report
+
+metal-exit-report:
+	@$(METAL_CHECK) CHECK_DIR=$(METAL_CHECK_DIR) CHECK_SPEF_DIR=$(METAL_SIGNOFF_OUT)/parasitics exit-report
+
+metal-clock-report-120:
+	@$(METAL_CHECK) CHECK_DIR=$(METAL_CHECK_DIR)_120 CHECK_SPEF_DIR=$(METAL_SIGNOFF_OUT_120)/parasitics \
+	  CHECK_SDC_func=$(FUNC_120_SDC) clock-report
+
+metal-exit-report-120:
+	@$(METAL_CHECK) CHECK_DIR=$(METAL_CHECK_DIR)_120 CHECK_SPEF_DIR=$(METAL_SIGNOFF_OUT_120)/parasitics \
+	  CHECK_SDC_func=$(FUNC_120_SDC) exit-report
+
+metal-check-floorplan:
+	@test -f $(METAL_LAYOUT_DEF) || { echo "FAIL $(METAL_LAYOUT_DEF) does not exist"; exit 1; }
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) CHECKED_DEF=$(METAL_LAYOUT_DEF) \
+	FLOW_CONFIG=flow/config.mk SPARE_CELLS='$(ECO_SPARE_CELLS)' \
+	$(TIMING_SHELL) -exit scripts/check_floorplan.tcl
+
+# Used spares and the reach of those left
+metal-spare-report:
+	@$(MAKE) --no-print-directory spare-report SPARE_DEF=$(METAL_LAYOUT_DEF) SPARE_DIR=$(METAL_DIR)/spares
+
+METAL_SIGNOFF_CHECKS ?= metal-scan-shift metal-clock-report metal-exit-report metal-clock-report-120 \
+                        metal-exit-report-120 metal-four-state metal-check-floorplan metal-pins-check \
+                        metal-spare-report mask-list
+
+# ---------------------------------------------------------------------------
+# Hand-off views of the metal layout
+# ---------------------------------------------------------------------------
+METAL_VIEWS_WORK ?= $(METAL_DIR)/views
+METAL_VIEWS_OUT  ?= views/metal
+METAL_VIEWS       = $(MAKE) --no-print-directory VIEWS_WORK=$(METAL_VIEWS_WORK) VIEWS_OUT=$(METAL_VIEWS_OUT) \
+                    VIEWS_DEF=$(abspath $(METAL_LAYOUT_DEF)) VIEWS_ODB=$(abspath $(METAL_LAYOUT_ODB)) \
+                    VIEWS_GDS=$(abspath $(METAL_LAYOUT_GDS)) VIEWS_SPEF_DIR=$(METAL_SIGNOFF_OUT)/parasitics \
+                    VIEWS_STAMP_SOURCE=$(abspath $(METAL_LAYOUT_DEF)) \
+                    VIEWS_LAYOUT= VIEWS_TARGET=metal-views
+
+.PHONY: metal-views metal-views-check metal-views-update metal-pins-check
+
+metal-views: metal-layout
+	@$(METAL_VIEWS) views
+
+metal-views-check:
+	@$(METAL_VIEWS) views-check
+
+metal-views-update: metal-views
+	@$(METAL_VIEWS) views-update
+
+# The pins stay release 2.1's: the written pin order and the abstract's pin
+# shapes must equal those committed for it
+metal-pins-check:
+	python3 scripts/views/compare_pins.py \
+	  --pin-order $(ECO_VIEWS_OUT)/pin_order.rst $(METAL_VIEWS_WORK)/pin_order.rst \
+	  --lef $(ECO_VIEWS_OUT)/$(TOP).lef $(METAL_VIEWS_WORK)/$(TOP).lef
+
+# ---------------------------------------------------------------------------
+# Continuous integration of the metal layout
+# ---------------------------------------------------------------------------
+# The stage on the rebuilt release 2.1 layout, the router's rules, slack
+# and frozen tables of both grades, the used spares and equivalence with
+# the patched RTL
+.PHONY: metal-route-check
+
+metal-route-check: metal-layout
+	@status=0; for config in $(TOP)_metal $(TOP)_metal_120; do \
+	  signoff run signoff/$$config.toml --only routing,slack,frozen --out build/signoff/ci_route_$$config || status=1; \
+	done; exit $$status
+
+CI_TARGETS += metal-route-check metal-spare-report metal-equiv
+
+# ---------------------------------------------------------------------------
+# Picture of the metal layout
+# ---------------------------------------------------------------------------
+.PHONY: metal-picture
+
+$(METAL_FLOW)/layout.png: $(METAL_LAYOUT_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS=$(SRAM_LEF) \
+	PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) openroad -gui -exit flow/picture.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
+
+metal-picture: $(METAL_FLOW)/layout.png
+	convert $< -colors 64 PNG8:runs/layout.png
+
+# The layers of the rerouted nets, on the files as they are, for a copy of
+# the project that cannot run the stage
+.PHONY: metal-layers-check
+metal-layers-check:
+	@mkdir -p $(METAL_DIR)/checks
+	@python3 flow/metal_layers.py --old $(abspath $(METAL_START_DEF)) --new $(abspath $(METAL_LAYOUT_DEF)) \
+	  --changes $(abspath $(METAL_FLOW))/metal_changes.log --tech-lef $(TECH_LEF) \
+	  --report $(METAL_DIR)/checks/layers.rpt; status=$$?; cat $(METAL_DIR)/checks/layers.rpt 2>/dev/null; exit $$status

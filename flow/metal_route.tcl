@@ -91,6 +91,7 @@ foreach cell $metal_cells {
     $net setDoNotTouch 0
     $term connect $net
     $net setDoNotTouch $held
+    append_change connected_pin $name/$pin $net_name
     note "connect $name/$pin $net_name"
   }
   append_change used_spare $name $master
@@ -106,8 +107,29 @@ foreach endpoint $metal_endpoints {
   dict set touched $old_name [$term getNet]
   $term disconnect
   $term connect [change_net $net_name]
+  append_change connected_pin $name/$pin "$net_name (was $old_name)"
   note "connect $name/$pin $net_name (was $old_name)"
 }
+
+# A start gate whose output the change leaves without loads stays placed,
+# with its inputs connected
+set unloaded {}
+dict for {name net} $touched {
+  set loads 0
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [[$term getInst] getName]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver ne "" && !$loads && ![llength [$net getBTerms]] && ![string match spare_* $driver]} {
+    lappend unloaded $driver
+    append_change unloaded_gate $driver $name
+  }
+}
+note "start gates left without loads: [expr {[llength $unloaded] ? $unloaded : "none"}]"
 
 foreach item [difference $before] {
   append_change {*}$item

@@ -94,19 +94,15 @@ close $file
 set violations [regexp -all -line {\(VIOLATED\)} $text]
 note "limits: $violations violations in the design, see $limits"
 
-# Slew and load at each changed net's driver and loads, against their limits
+# The worst slew on each changed net, for the record. The check of the
+# whole design above holds the limits.
 foreach net $nets {
   set worst_slew 0
-  set worst_ratio 0
-  foreach pin [get_pins -quiet -of_objects $net] {
-    foreach scene $scenes {
-      set slew [get_property $pin slew_max]
-      if {$slew > $worst_slew} {
-        set worst_slew $slew
-      }
-    }
+  set pins [get_pins -quiet -of_objects $net]
+  foreach pin $pins {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
   }
-  note [format "net %-40s pins %3d  slew %6.3f ns" [get_full_name $net] [llength [get_pins -quiet -of_objects $net]] $worst_slew]
+  note [format "net %-40s pins %3d  slew %6.3f ns" [get_full_name $net] [llength $pins] $worst_slew]
 }
 if {$violations} {
   set failed 1

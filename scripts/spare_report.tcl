@@ -25,7 +25,19 @@ proc centre {inst} {
 # ---------------------------------------------------------------------------
 # Spare names are spare_CLUSTER_KIND, with an index after the kind where a
 # cluster holds more than one
+# A spare is used once its output drives a net, which no spare's does
+# when it is placed
+proc spare_output {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return [[$term getNet] getName]
+    }
+  }
+  return ""
+}
+
 set registers {}
+set used {}
 set slices {}
 set clusters {}
 set kinds {}
@@ -39,8 +51,12 @@ foreach inst [$block getInsts] {
   lassign [centre $inst] x y
   if {[regexp {^(spare_\d+)_([a-z0-9]+)(_\d+)?$} $name -> cluster kind]} {
     dict lappend clusters $cluster $inst
-    dict lappend kinds $kind [list $x $y]
     set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight]}]
+    if {$kind ne "tie" && [spare_output $inst] ne ""} {
+      lappend used [list $name $kind [spare_output $inst]]
+      continue
+    }
+    dict lappend kinds $kind [list $x $y]
     continue
   }
   if {![regexp {^sky130_fd_sc_hd__s?e?df} [$master getName]]} continue
@@ -157,7 +173,14 @@ proc farthest {registers points} {
   return [list $worst $worst_name]
 }
 
-puts $report "Table 3: farthest register from the nearest spare of each kind (um)"
+puts $report "Table 3: used spares"
+puts $report [format "%-24s %-8s %s" Cell Kind Output]
+foreach item [lsort -index 0 $used] {
+  puts $report [format "%-24s %-8s %s" {*}$item]
+}
+puts $report ""
+
+puts $report "Table 4: farthest register from the nearest free spare of each kind (um)"
 puts $report [format "%-8s %6s %9s  %s" Kind Cells Distance Register]
 dict for {kind points} [lsort -stride 2 $kinds] {
   lassign [farthest $registers $points] worst name
@@ -178,6 +201,7 @@ set others [expr {$cells - $spares}]
 puts $report [format "Spares    %d cells in %d clusters, %.2f%% of %d other cells, %.0f um2" \
                 $spares [dict size $clusters] [expr {$others ? 100.0 * $spares / $others : 0}] $others \
                 [expr {$spare_area / 1e6}]]
+puts $report [format "Used      %d spare cells, %d left" [llength $used] [expr {$spares - [llength $used]}]]
 puts $report [format "Registers %d" [llength $registers]]
 
 set misses {}
