@@ -126,6 +126,23 @@ says    = "METAL LAYERS FAIL"
 needs   = ["build/eco/flow/6_eco.def", "build/metal/flow/6_metal.def", "build/metal/flow/metal_changes.log"]
 release = true
 
+# Status byte 3 bits 3:2 taken from the parser's unlatched k code input,
+# and forced to 0 on an invalid frame header. Each patch changes release
+# 2.2's RTL patch, and the patched copy is made again.
+[[fault]]
+name    = "k_code_unlatched"
+patch   = "tests/faults/k_code_unlatched.patch"
+command = "make metal-bench"
+says    = "BENCH FAIL"
+release = true
+
+[[fault]]
+name    = "k_code_invalid_zero"
+patch   = "tests/faults/k_code_invalid_zero.patch"
+command = "make metal-bench"
+says    = "BENCH FAIL"
+release = true
+
 # A flop's scan input moved onto another chain's scan_in port
 [[fault]]
 name    = "scan_input_reconnected"
