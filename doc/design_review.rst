@@ -754,3 +754,140 @@ alignment, short and long blocks, and resets in Fill, Decode and Parse. A
 setup commit, a first data byte, a frame start and the end of decode never
 fall in one cycle, and the parser's clock gate is open in the cycle that
 it takes the mark. The model and the RTL agree in every case.
+
+8. Review of the metal-only ECO
+===============================
+
+Release 2.2 adds the frame's k code to status byte 3 as a change in the
+interconnect of release 2.1's layout, made on its spare cells. The plan of
+the change was reviewed first, from the requirements, the plan and the
+released layout (M1 to M4). A second reviewer, who had no part in the
+change, then read the RTL patch, the patched cases, the spare mapping and
+its connections, and the stage's reports, and evaluated the mapping's
+select over every value of its register inputs (K1 to K7). The findings of
+both are listed below.
+
+.. list-table:: Findings M1 to M4 and K1 to K7
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - A used spare's output gains its first li1-to-met1 via. If the front
+       end that must not change takes in mcon, every correct layout fails
+       the mask comparison; if it means licon1 alone, no interconnect layer
+       is compared and the mask list leaves out mcon and met1.
+     - serious
+     - Every layer and datatype of both flattened GDS files is compared.
+       The front end is every layer below li1, named from the kit's layer
+       map, and must not differ. The interconnect layers that differ form
+       the mask list, which must hold mcon and met1.
+     - ``make mask-list`` on the release 2.2 GDS, and ``make
+       mask-list-fault``, which moves one spare in a copy of the GDS and
+       must fail
+   * - M2
+     - A rerouted net loses all of its wires, so a touched net that release
+       2.1 routed partly on met4 changes via3 and met4 even when its new
+       route stays on met3, and the frozen layers fail.
+     - serious
+     - The frozen layers are via3, met4, via4 and met5 from the start. The
+       mapping takes sources only from nets with nothing above met3 and
+       lists the layers of every touched net, the routing stops at met3,
+       and the stage fails if a rerouted net has a wire or via on via3 or
+       above.
+     - the frozen check of both metal configurations, ``m2_layers.rpt``
+       (run record eco_03), and its fault, which adds a met4 net to the
+       change log
+   * - M3
+     - No spare output had a net in release 2.1, so other nets' fixed met1
+       can cover it, and routing with every other wire fixed fails.
+     - serious
+     - Before any spare is assigned, every spare output is checked in the
+       2.1 DEF for a free li1-to-met1 access point with a way out on met1
+       or met2. Spares are ranked by access first and distance second, and
+       those passed over are listed. 155 of 1,872 outputs have no free
+       point; none of them was nearer than a chosen spare.
+     - the stage's routing (0 router violations, no open net) and the
+       routing check of both metal configurations
+   * - M4
+     - A patch that takes bits 3:2 from the pending k, or zeroes them on an
+       invalid header, passes every case if k changes only between frames.
+     - serious
+     - Six frames are appended to ``blocks``: every k code is reported, a
+       setup changes k in a frame's Fill and others in its Parse, and an
+       invalid header comes at k = 176. The comparison with release 2.1's
+       cases covers 2.1's frames only and lists the appended ones. Hand
+       faults showed that the existing data also catch such patches, since
+       several cases change k inside a frame.
+     - ``make metal-case-check``, the bench runs of both metal
+       configurations, and the faults ``k_code_unlatched`` and
+       ``k_code_invalid_zero`` (run record verification_05)
+   * - K1
+     - No RTL with a wrong source of the code had been run against the
+       cases, so M4's cover rested on reasoning and the mutant draw.
+     - minor
+     - Four hand faults were run on the twelve runs (pending code,
+       unlatched code, zero on an invalid header, bits swapped). Two of
+       them stand as faults of both metal configurations.
+     - run record verification_05, and the faults of both configurations
+   * - K2
+     - The cases' description said that both setups of the frame after the
+       8-row frame are taken in its parse, which is a close race that no
+       run shows.
+     - minor
+     - The row now names the setups without their timing. The frame's
+       reported code is checked either way.
+     - the patched cases' README
+   * - K3
+     - The mask comparison would pass a GDS whose via3, met4, via4 or met5
+       differs, which the DEF-level frozen check cannot see.
+     - minor
+     - Those four layers fail the comparison as the front end does.
+     - ``make mask-list``
+   * - K4
+     - The mask list, the k code comparison and the layer check of the
+       stage had no failure on record in a release run.
+     - minor
+     - The mask list and the layer check have faults in both metal
+       configurations. The k code comparison failed on eight bad copies,
+       recorded in run record verification_05.
+     - the fault check of both configurations
+   * - K5
+     - The bound of the rerouted nets was 40 and was not derived.
+     - minor
+     - The change needs 18 rerouted nets, derived in run record eco_03 and
+       in the configuration. The bound is 20, room for two blocking nets.
+     - the goal check of both configurations
+   * - K6
+     - No review section, run record or release notes of release 2.2.
+     - minor
+     - This section, run record eco_03 and the release notes.
+     - the documents
+   * - K7
+     - The stage's per-net slew report looped over scenes without using
+       them, kept an unused figure and promised a load check that it did
+       not make.
+     - minor
+     - The report gives each changed net's worst slew for the record, and
+       the check of the whole design's slew, capacitance and fanout limits
+       holds them.
+     - m3 of the stage (run record eco_03)
+
+Checked and found met by the second reading: the parser loads its copy of
+k when the frame's decode ends, and nothing can change it before the status
+unit is written, since the writer stays below column 239 while the parser
+is busy; the frame's own k is reported after an invalid header, with no
+selected service, for setups in Fill, Decode and Parse, an abandoned frame,
+a frame start between complete frames, back-to-back frames, reset in any
+phase and a FIFO stall in the first status word. The mapping's select
+equals the STATUS_FIRST load condition (state 18 with ``out_ready``) over
+all 2,048 values of its eleven register inputs, unreachable state codes
+included, and the old functions of both bits are 0 wherever it is high, so
+the AND-OR form is exact. Equivalence from reset covers the select, the
+polarity of the data and every endpoint; it does not cover whether the RTL
+is right, scan shift, the geometry, timing or states that reset never
+reaches.
