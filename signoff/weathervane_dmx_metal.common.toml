@@ -143,6 +143,16 @@ command = "make metal-bench"
 says    = "BENCH FAIL"
 release = true
 
+# A spare cell moved by 5 um in the metal GDS, which the mask list must
+# fail on with the front-end layers named
+[[fault]]
+name    = "gds_cell_moved"
+build   = "klayout -b -r tests/faults/gds_fault.py -rd source=build/metal/flow/weathervane_dmx.gds -rd target=build/metal/flow/weathervane_dmx.gds -rd layout_def=build/metal/flow/6_metal.def -rd 'instance=spare_*' -rd shift=5"
+command = "make mask-list"
+says    = "MASK LIST FAIL: front-end layers differ"
+needs   = ["build/eco/flow/weathervane_dmx.gds", "build/metal/flow/weathervane_dmx.gds", "build/metal/flow/6_metal.def"]
+release = true
+
 # A flop's scan input moved onto another chain's scan_in port
 [[fault]]
 name    = "scan_input_reconnected"
