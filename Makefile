@@ -40,7 +40,7 @@ RESULTS        = $(FLOW_WORK)/results/sky130hd/$(TOP)/base
 REPORTS        = $(FLOW_WORK)/reports/sky130hd/$(TOP)/base
 PLACED_DEF     = $(FLOW_WORK)/3_place.def
 
-.PHONY: all synth floorplan place cts route gds picture early check-floorplan equivalence route-check signoff signoff-2.0 ci FORCE
+.PHONY: all synth floorplan place cts route gds picture early check-floorplan equivalence route-check signoff signoff-2.1 signoff-2.0 ci FORCE
 all: place
 
 # A stamp is rewritten only when the content of its inputs changes, so a
@@ -200,12 +200,23 @@ signoff run signoff/$(1).toml --release $(SIGNOFF_FLAGS) --out $(2) || status=1;
 if [ -d $(2)/parasitics ]; then echo "$$def_sum" > $(2)/parasitics/def.sha256; fi
 endef
 
-# Release 2.1, the functional ECO on route_11. route_11 is rebuilt first,
-# since the ECO stage starts from it, and each step waits for the one
-# before it, also under -j.
-.NOTPARALLEL: signoff signoff-2.0
+# Release 2.2, the metal-only ECO on release 2.1's layout. route_11 and
+# release 2.1's ECO layout are rebuilt first, since each stage starts from
+# the one before, and each step waits for the one before it, also under -j.
+.NOTPARALLEL: signoff signoff-2.1 signoff-2.0
 
-signoff: place gds power-sources views eco-layout eco-frozen eco-power-sources eco-views
+signoff: place gds power-sources views eco-layout eco-frozen eco-power-sources eco-views \
+         metal-layout metal-power-sources metal-views
+	@status=0; \
+	$(call release_run,$(TOP)_metal,$(METAL_SIGNOFF_OUT),$(METAL_LAYOUT_DEF)); \
+	$(call release_run,$(TOP)_metal_120,$(METAL_SIGNOFF_OUT_120),$(METAL_LAYOUT_DEF)); \
+	for target in $(METAL_SIGNOFF_CHECKS) $(SIGNOFF_OLDER_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# Release 2.1, the functional ECO on route_11
+signoff-2.1: place gds power-sources views eco-layout eco-frozen eco-power-sources eco-views
 	@status=0; \
 	$(call release_run,$(TOP)_eco,$(ECO_SIGNOFF_OUT),$(ECO_LAYOUT_DEF)); \
 	$(call release_run,$(TOP)_eco_120,$(ECO_SIGNOFF_OUT_120),$(ECO_LAYOUT_DEF)); \
@@ -272,10 +283,22 @@ include tools/flow.mk
 -include scripts/checks.mk
 include scripts/power.mk
 include scripts/views.mk
+include scripts/masks.mk
 include tb/bench.mk
 -include tools/sim.mk
 include tests/lanes.mk
 -include model/murphi/model.mk
+
+# The whole list took 50 minutes on a kept build folder before release
+# 2.2's checks joined it, and the flow from an empty folder comes on top,
+# so CI keeps the checks of the newest release, release 2.2, with the model
+# and unit tests and the early run of the shared constraints, and make
+# signoff runs the older releases' checks after its own
+CI_OLDER := function-check function-check-120 route-check check-floorplan equivalence four-state lanes-check \
+            eco-model-test eco-case-check eco-function-check eco-function-check-120 eco-route-check \
+            eco-check-floorplan spare-report eco-equiv
+SIGNOFF_OLDER_CHECKS := $(filter $(CI_OLDER),$(CI_TARGETS))
+CI_TARGETS := $(filter-out $(CI_OLDER),$(CI_TARGETS)) metal-four-state metal-lanes-check metal-check-floorplan
 
 # Every target runs, even after a failure, and the last line counts them
 ci:
