@@ -255,12 +255,13 @@ metal-pins-check:
 # ---------------------------------------------------------------------------
 # Continuous integration of the metal layout
 # ---------------------------------------------------------------------------
-# The stage on the rebuilt release 2.1 layout, the router's rules, slack
-# and frozen tables of both grades, the used spares and equivalence with
-# the patched RTL
+# The flow to route_11, release 2.1's ECO stage and the metal stage, then
+# the router's rules, slack and frozen tables of both grades, the used
+# spares and equivalence with the patched RTL. The later targets read the
+# layout that this one builds.
 .PHONY: metal-route-check
 
-metal-route-check: metal-layout
+metal-route-check: gds metal-layout
 	@status=0; for config in $(TOP)_metal $(TOP)_metal_120; do \
 	  signoff run signoff/$$config.toml --only routing,slack,frozen --out build/signoff/ci_route_$$config || status=1; \
 	done; exit $$status
