@@ -63,3 +63,35 @@ weathervane_dmx_eco_120,setup_slack_ns,0.447169
 weathervane_dmx_eco_120,synth_cells,93206
 weathervane_dmx_eco_120,timed_endpoints,48045
 weathervane_dmx_eco_120,wire_length_um,4.98415e+06
+weathervane_dmx_metal,bench_decode_cycles,18239
+weathervane_dmx_metal,bench_ready_low_cycles,18302
+weathervane_dmx_metal,bench_row_cycles,244
+weathervane_dmx_metal,cell_area_um2,939655
+weathervane_dmx_metal,core_area_um2,7.80148e+06
+weathervane_dmx_metal,die_area_um2,8.02095e+06
+weathervane_dmx_metal,excepted_endpoints,4
+weathervane_dmx_metal,exceptions,9
+weathervane_dmx_metal,hold_slack_ns,0.09839
+weathervane_dmx_metal,max_delays_ns,49.259
+weathervane_dmx_metal,period_ns,9.259
+weathervane_dmx_metal,power_mw,180.38
+weathervane_dmx_metal,setup_slack_ns,1.24475
+weathervane_dmx_metal,synth_cells,92489
+weathervane_dmx_metal,timed_endpoints,48045
+weathervane_dmx_metal,wire_length_um,4.96752e+06
+weathervane_dmx_metal_120,bench_decode_cycles,18239
+weathervane_dmx_metal_120,bench_ready_low_cycles,18302
+weathervane_dmx_metal_120,bench_row_cycles,244
+weathervane_dmx_metal_120,cell_area_um2,939655
+weathervane_dmx_metal_120,core_area_um2,7.80148e+06
+weathervane_dmx_metal_120,die_area_um2,8.02095e+06
+weathervane_dmx_metal_120,excepted_endpoints,4
+weathervane_dmx_metal_120,exceptions,9
+weathervane_dmx_metal_120,hold_slack_ns,0.09839
+weathervane_dmx_metal_120,max_delays_ns,48.333
+weathervane_dmx_metal_120,period_ns,8.333
+weathervane_dmx_metal_120,power_mw,200.533
+weathervane_dmx_metal_120,setup_slack_ns,0.449746
+weathervane_dmx_metal_120,synth_cells,92489
+weathervane_dmx_metal_120,timed_endpoints,48045
+weathervane_dmx_metal_120,wire_length_um,4.96752e+06
