@@ -120,7 +120,7 @@ built     = "build/metal/views/pin_order.rst"
 # change log
 [[fault]]
 name    = "rerouted_net_above_met3"
-build   = "printf 'rerouted_net\\t_0001_\\t\\tm2\\n' >> build/metal/flow/metal_changes.log"
+build   = "python3 -c \"open('build/metal/flow/metal_changes.log', 'a').write('rerouted_net\\t_0001_\\t\\tm2\\n')\""
 command = "make metal-layers-check"
 says    = "METAL LAYERS FAIL"
 needs   = ["build/eco/flow/6_eco.def", "build/metal/flow/6_metal.def", "build/metal/flow/metal_changes.log"]
