@@ -298,11 +298,11 @@ def on_tracks(low, high, track):
     return range(first, high + 1, pitch)
 
 
-def access_points(pin_rects, own_net, shapes):
+def access_points(pin_rects, shapes):
     """Free li1-to-met1 access points of a pin, with room to leave on met1
     or met2, where the rest of the layout stays as it is."""
-    met1 = [rect for net, layer, rect in shapes if layer == "met1" and net != own_net]
-    met2 = [rect for net, layer, rect in shapes if layer == "met2" and net != own_net]
+    met1 = [rect for _, layer, rect in shapes if layer == "met1"]
+    met2 = [rect for _, layer, rect in shapes if layer == "met2"]
     free = []
     for x0, y0, x1, y1 in pin_rects:
         xs = sorted(set(on_tracks(x0 + MCON_HALF, x1 - MCON_HALF, MET2_TRACK))
@@ -486,10 +486,6 @@ def main():
     def net_points(net):
         return [centre[inst] for inst, _ in layout.nets[net] if inst in centre]
 
-    def nearest_net(value, point):
-        options = by_value[value]
-        return min(options, key=lambda net: (min([distance(point, p) for p in net_points(net)] or [10 ** 9]), net))
-
     end_net = {}
     for end, _, _ in ends:
         inst, pin = end.split("/")
@@ -545,7 +541,7 @@ def main():
                 max(r[2] for r in pin_rects[inst]) + 1000, max(r[3] for r in pin_rects[inst]) + 1000)
                for inst in names]
     shapes = layout.shapes(windows, tech_vias)
-    access = {inst: access_points(pin_rects[inst], None, found) for inst, found in zip(names, shapes)}
+    access = {inst: access_points(pin_rects[inst], found) for inst, found in zip(names, shapes)}
     blocked = sum(1 for inst in names if not access[inst])
     say("spare outputs        %d, %d of them without a free access point" % (len(names), blocked))
     for kind in sorted(spares):
