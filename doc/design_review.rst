@@ -824,8 +824,9 @@ both are listed below.
        faults showed that the existing data also catch such patches, since
        several cases change k inside a frame.
      - ``make metal-case-check``, the bench runs of both metal
-       configurations, and the faults ``k_code_unlatched`` and
-       ``k_code_invalid_zero`` (run record verification_05)
+       configurations, the hand faults of run record verification_05, and
+       the faults ``k_code_unlatched`` and ``k_code_invalid_zero`` of both
+       configurations (run record signoff_05)
    * - K1
      - No RTL with a wrong source of the code had been run against the
        cases, so M4's cover rested on reasoning and the mutant draw.

@@ -87,20 +87,23 @@ two inverters of cluster 088 in series and the buffer of cluster 043.
 
 .. table:: Connections made
 
-   =================== ============== ========================================= ===============================
-   Spare               Cell           Inputs                                    Output
-   =================== ============== ========================================= ===============================
-   spare_088_inv_0     inv_1          ``u_parser.frame_kcode[1]``               metal_spare_088_inv_0
-   spare_088_inv_1     inv_1          metal_spare_088_inv_0                     metal_spare_088_inv_1
-   spare_043_buf       buf_1          metal_spare_088_inv_1                     metal_spare_043_buf
-   spare_088_buf       buf_1          ``u_parser.frame_kcode[0]``               metal_spare_088_buf
-   spare_086_buf       buf_1          metal_spare_088_buf                       metal_spare_086_buf
-   spare_087_buf       buf_1          metal_spare_086_buf                       metal_spare_087_buf
-   spare_087_mux2      mux2_1         A0 ``u_parser._04710_``, A1               ``fifo_wr_data[26]`` D
-                                      metal_spare_087_buf, S ``u_parser._02962_``
-   spare_087_and2      and2_0         ``u_parser._02962_``, metal_spare_043_buf metal_spare_087_and2
-   spare_087_or2       or2_0          ``u_parser._04711_``, metal_spare_087_and2 ``fifo_wr_data[27]`` D
-   =================== ============== ========================================= ===============================
+   =================== ============== ============================== ===============================
+   Spare               Cell           Inputs                         Output
+   =================== ============== ============================== ===============================
+   spare_088_inv_0     inv_1          ``u_parser.frame_kcode[1]``    metal_spare_088_inv_0
+   spare_088_inv_1     inv_1          metal_spare_088_inv_0          metal_spare_088_inv_1
+   spare_043_buf       buf_1          metal_spare_088_inv_1          metal_spare_043_buf
+   spare_088_buf       buf_1          ``u_parser.frame_kcode[0]``    metal_spare_088_buf
+   spare_086_buf       buf_1          metal_spare_088_buf            metal_spare_086_buf
+   spare_087_buf       buf_1          metal_spare_086_buf            metal_spare_087_buf
+   spare_087_mux2      mux2_1         A0 ``u_parser._04710_``,       ``fifo_wr_data[26]`` D
+                                      A1 metal_spare_087_buf,
+                                      S ``u_parser._02962_``
+   spare_087_and2      and2_0         ``u_parser._02962_``,          metal_spare_087_and2
+                                      metal_spare_043_buf
+   spare_087_or2       or2_0          ``u_parser._04711_``,          ``fifo_wr_data[27]`` D
+                                      metal_spare_087_and2
+   =================== ============== ============================== ===============================
 
 The flops' D pins leave their old nets ``u_parser._04710_`` and
 ``_04711_``, which now feed the MUX2 and the OR2, so no start gate is left
@@ -228,7 +231,39 @@ also feeds the payload size, so setup of ``payload_blocks`` fell. A buffer
 beside the register isolates the register's loads, and a second and third
 buffer keep each buf_1 within its load.
 
-8. Not covered here
+8. Mask list
+============
+
+``make mask-list`` compares every layer and datatype of the flattened GDS
+of release 2.1's ECO layout and of the metal layout in 200 um tiles, and
+the texts by count and digest, with the layer names of the kit's layer map
+(``scripts/mask_list.py``). The front end must not change, nor may via3,
+met4, via4 and met5, and mcon and met1 must be on the list. Layer 14/0,
+which holds the soft placement blockages between the SRAMs as the DEF
+streams them and which the map does not name, is compared as a non-mask
+layer and must not change either. Each comparison takes about six minutes
+on 4 threads.
+
+.. table:: Mask comparisons
+
+   ============================================ ============================================
+   Comparison                                   Verdict
+   ============================================ ============================================
+   release 2.1 against the metal layout         PASS: mcon, met1, met2, met3, via, via2
+   a copy with one spare moved by 5 um          FAIL: 15 front-end layers differ
+   release 2.1 against itself, mcon and met1    FAIL: required masks unchanged
+   required
+   a copy of release 2.1 with one met4 square   FAIL: kept masks differ: met4
+   ``route_11`` against release 2.1             FAIL: front-end layers differ
+   ============================================ ============================================
+
+The copy with a moved spare is made by ``tests/faults/gds_fault.py`` and is
+a fault of both metal configurations. The met4 square was added by a
+scratch script to a copy of release 2.1's GDS, in an empty corner of the
+die, since a square drawn over an existing strap leaves the mask as it is
+and the comparison rightly passes it.
+
+9. Not covered here
 ===================
 
 The stage's own timing uses its own extraction and STA and is not the

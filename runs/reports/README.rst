@@ -3,9 +3,9 @@
    README.rst : clock and exit-criteria reports of the release layouts
    ==========================================================================
 
-=====================================================
-Clock and exit-criteria reports, route_11 and its ECO
-=====================================================
+======================================================
+Clock and exit-criteria reports of the release layouts
+======================================================
 
 The reports in these folders are generated, not written. They were made by
 ``make clock-report`` and ``make exit-report`` (``scripts/clock_report.tcl``
@@ -44,6 +44,27 @@ release run, from the clean clone's build.
    ``eco_clock_120`` clock report, 120 MHz grade
    ``eco_exit_120``  exit-criteria report, 120 MHz grade
    ================= ===================================================
+
+The folders below hold the same reports of the metal layout of release
+2.2, made by ``make metal-clock-report``, ``metal-exit-report``,
+``metal-clock-report-120`` and ``metal-exit-report-120`` after the release
+runs of run record signoff_05, each with the parasitics of its own grade's
+release run, from the clean clone's build.
+
+.. table:: Folders of the metal layout
+
+   =================== ===================================================
+   Folder              Reports
+   =================== ===================================================
+   ``metal_clock``     clock report, 108 MHz grade
+   ``metal_exit``      exit-criteria report, 108 MHz grade
+   ``metal_clock_120`` clock report, 120 MHz grade
+   ``metal_exit_120``  exit-criteria report, 120 MHz grade
+   =================== ===================================================
+
+``metal_masks.rpt`` is the report of ``make mask-list`` (``scripts/mask_list.py``)
+from the same clean clone: every layer and datatype of the flattened GDS
+of release 2.1 against that of release 2.2.
 
 The exit-criteria reports give setup and hold slack for each ordered pair
 of clocks and the skew on crossing flop pairs for each clock pair. The
