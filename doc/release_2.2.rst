@@ -15,7 +15,7 @@ as a change in the interconnect of release 2.1's layout alone. Every cell,
 tap, tie and fill cell of release 2.1 keeps its place and size, nine of
 its spare cells take new connections where they stand, and only wires and
 vias change, on met3 and below, so that a chip revision needs new masks
-from mcon to via2 only (section 5). The metal layout is that of commit
+from mcon to met3 only (section 5). The metal layout is that of commit
 f1724a9, with a final DEF of sha256 93d29eba42bc, and it is signed off at
 both grades: ``signoff/weathervane_dmx_metal.toml`` under the 108 MHz
 limits and ``signoff/weathervane_dmx_metal_120.toml`` under the 120 MHz

@@ -21,7 +21,7 @@ gds   = "build/metal/flow/weathervane_dmx.gds"
 start  = "build/eco/flow/6_eco.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["via3", "met4", "via4", "met5"]
-reason = "release 2.2 changes only wires and vias of release 2.1's ECO layout, on met3 and below, so that a revision needs new masks from li1 to via2 only"
+reason = "release 2.2 changes only wires and vias of release 2.1's ECO layout, on met3 and below, so that a revision needs new masks of met3 and below only"
 
 # ---------------------------------------------------------------------------
 # ECO figures
