@@ -40,7 +40,7 @@ RESULTS        = $(FLOW_WORK)/results/sky130hd/$(TOP)/base
 REPORTS        = $(FLOW_WORK)/reports/sky130hd/$(TOP)/base
 PLACED_DEF     = $(FLOW_WORK)/3_place.def
 
-.PHONY: all synth floorplan place cts route gds picture early check-floorplan equivalence route-check signoff signoff-2.1 signoff-2.0 ci FORCE
+.PHONY: all synth floorplan place cts route gds picture early check-floorplan equivalence pins-check route-check signoff ci FORCE
 all: place
 
 # A stamp is rewritten only when the content of its inputs changes, so a
@@ -164,11 +164,27 @@ check-floorplan: place
 
 equivalence: equiv-check
 
+# The revision keeps release 2.2's pins: the written pin order and the
+# abstract's pin shapes of the built views must equal those kept for it
+PINS_RELEASED ?= views/release_2.2
+
+pins-check:
+	python3 scripts/views/compare_pins.py \
+	  --pin-order $(PINS_RELEASED)/pin_order.rst $(VIEWS_WORK)/pin_order.rst \
+	  --lef $(PINS_RELEASED)/$(TOP).lef $(VIEWS_WORK)/$(TOP).lef
+
 # The routed layout against the router's rules and slack at both corners,
-# with the pending list
+# with the pending list. The two grades read the same files and write to
+# folders of their own, so they run side by side.
 route-check: gds
-	@status=0; for config in $(GRADE_CONFIGS); do \
-	  signoff run signoff/$$config.toml --only routing,slack --out build/signoff/ci_route_$$config || status=1; \
+	@mkdir -p build/signoff
+	@for config in $(GRADE_CONFIGS); do \
+	  ( signoff run signoff/$$config.toml --only routing,slack --out build/signoff/ci_route_$$config \
+	      > build/signoff/ci_route_$$config.log 2>&1; echo $$? > build/signoff/ci_route_$$config.status ) & \
+	done; wait; status=0; \
+	for config in $(GRADE_CONFIGS); do \
+	  cat build/signoff/ci_route_$$config.log; \
+	  [ "$$(cat build/signoff/ci_route_$$config.status)" = 0 ] || status=1; \
 	done; exit $$status
 
 # ---------------------------------------------------------------------------
@@ -200,34 +216,12 @@ signoff run signoff/$(1).toml --release $(SIGNOFF_FLAGS) --out $(2) || status=1;
 if [ -d $(2)/parasitics ]; then echo "$$def_sum" > $(2)/parasitics/def.sha256; fi
 endef
 
-# Release 2.2, the metal-only ECO on release 2.1's layout. route_11 and
-# release 2.1's ECO layout are rebuilt first, since each stage starts from
-# the one before, and each step waits for the one before it, also under -j.
-.NOTPARALLEL: signoff signoff-2.1 signoff-2.0
+# Release 3.0: the flow's layout, its feed points and views, the release
+# runs of both grades, and then the project's own checks. Each step waits
+# for the one before it, also under -j.
+.NOTPARALLEL: signoff
 
-signoff: place gds power-sources views eco-layout eco-frozen eco-power-sources eco-views \
-         metal-layout metal-power-sources metal-views
-	@status=0; \
-	$(call release_run,$(TOP)_metal,$(METAL_SIGNOFF_OUT),$(METAL_LAYOUT_DEF)); \
-	$(call release_run,$(TOP)_metal_120,$(METAL_SIGNOFF_OUT_120),$(METAL_LAYOUT_DEF)); \
-	for target in $(METAL_SIGNOFF_CHECKS) $(SIGNOFF_OLDER_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	exit $$status
-
-# Release 2.1, the functional ECO on route_11
-signoff-2.1: place gds power-sources views eco-layout eco-frozen eco-power-sources eco-views
-	@status=0; \
-	$(call release_run,$(TOP)_eco,$(ECO_SIGNOFF_OUT),$(ECO_LAYOUT_DEF)); \
-	$(call release_run,$(TOP)_eco_120,$(ECO_SIGNOFF_OUT_120),$(ECO_LAYOUT_DEF)); \
-	for target in $(ECO_SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	exit $$status
-
-# Release 2.0, route_11 at both grades, with the placed DEF that a fault of
-# the floorplan check damages
-signoff-2.0: place gds power-sources views
+signoff: place gds power-sources views
 	@status=0; \
 	$(call release_run,$(TOP),$(SIGNOFF_OUT),$(FINAL_DEF)); \
 	$(call release_run,$(TOP)_120,$(SIGNOFF_OUT_120),$(FINAL_DEF)); \
@@ -272,12 +266,13 @@ eco: $(ECO_INPUT) $(SRAM_LIB) flow/eco.tcl
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# Each include may add its own checks to CI_TARGETS before the rule below.
+# Each include may add its own checks to CI_TARGETS or CI_LAYOUT_TARGETS
+# before the rule below.
 include tests/tests.mk
-CI_TARGETS += route-check early check-floorplan equivalence
+CI_LAYOUT_TARGETS += route-check early check-floorplan equivalence
+SIGNOFF_CHECKS    += check-floorplan pins-check
 
 include eco/eco.mk
-include eco/metal_sources.mk
 include eco/metal.mk
 include tools/flow.mk
 -include scripts/checks.mk
@@ -289,25 +284,39 @@ include tb/bench.mk
 include tests/lanes.mk
 -include model/murphi/model.mk
 
-# The whole list took 50 minutes on a kept build folder before release
-# 2.2's checks joined it, and the flow from an empty folder comes on top,
-# so CI keeps the checks of the newest release, release 2.2, with the model
-# and unit tests and the early run of the shared constraints, and make
-# signoff runs the older releases' checks after its own
-CI_OLDER := function-check function-check-120 route-check check-floorplan equivalence four-state lanes-check \
-            eco-model-test eco-case-check eco-function-check eco-function-check-120 eco-route-check \
-            eco-check-floorplan spare-report eco-equiv
-SIGNOFF_OLDER_CHECKS := $(filter $(CI_OLDER),$(CI_TARGETS))
-CI_TARGETS := $(filter-out $(CI_OLDER),$(CI_TARGETS)) metal-four-state metal-lanes-check metal-check-floorplan
+# The function checks and the layout checks share no file, so the two
+# lists run side by side, each at its own pinned thread count, and each
+# list runs every target even after a failure. The layout list starts
+# with the flow itself, which the later targets read.
+CI_LOG_DIR    ?= build/ci
+CI_LAYOUT_ENV ?= LAYOUT_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=4
+CI_LISTS      := function layout
+CI_function    = $(CI_TARGETS)
+CI_layout      = $(CI_LAYOUT_TARGETS)
 
-# Every target runs, even after a failure, and the last line counts them
+define ci_list
+passed=0; failed=0; failures=""; \
+for target in $(2); do \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(3) $$target > $(CI_LOG_DIR)/$$target.log 2>&1; then \
+    passed=$$((passed + 1)); verdict=passed; \
+  else failed=$$((failed + 1)); failures="$$failures $$target"; verdict=FAILED; fi; \
+  echo "$(1): $$target $$verdict in $$(( $$(date +%s) - start )) s"; \
+done; \
+echo "$$passed $$failed$$failures" > $(CI_LOG_DIR)/$(1).result
+endef
+
 ci:
+	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR)
+	@( $(call ci_list,function,$(CI_function),) ) & \
+	( $(call ci_list,layout,$(CI_layout),$(CI_LAYOUT_ENV)) ) & \
+	wait
 	@passed=0; failed=0; failures=""; \
-	for target in $(CI_TARGETS); do \
-	  echo "=== $$target"; \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
+	for list in $(CI_LISTS); do \
+	  read count_passed count_failed names < $(CI_LOG_DIR)/$$list.result; \
+	  passed=$$((passed + count_passed)); failed=$$((failed + count_failed)); failures="$$failures $$names"; \
 	done; \
-	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	for target in $$failures; do echo "=== $$target"; tail -40 $(CI_LOG_DIR)/$$target.log; done; \
+	if [ -n "$$(echo $$failures)" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

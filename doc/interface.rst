@@ -299,7 +299,8 @@ The frame setup packet has the fields below.
    4..11  service selection; byte 4 + n, bit m selects service 8 n + m
    ====== ========================================================
 
-The fields form the pending descriptor. The writer latches the pending
+The fields form the pending descriptor, and the packet marks it as a new
+setup (section 8.4). The writer latches the pending
 descriptor into the frame's own descriptor when the first data byte of a
 frame arrives, so a packet never changes a frame that has begun. The lanes
 use that frame's rows and k, and the parser its rows, k and selection.
@@ -481,13 +482,49 @@ and 8 bytes through F2, also when the frame header was invalid.
    0      rows failed (left as received)
    1      rows corrected
    2      erased columns f, 0 to 240
-   3      bit 0: frame header invalid; bits 7:4: invalid sub-frame headers,
-          saturating at 15; bits 3:1 are 0
+   3      bit 0: frame header invalid; bit 1: new setup; bits 3:2: k code
+          of the frame; bits 7:4: invalid sub-frame headers, saturating at
+          15
    4, 5   decode cycles (byte 4 most significant): ``clk_core`` cycles from the end of the frame's
           fill to the end of its decode, saturating at 65,535
    6, 7   (byte 6 most significant) longest interval in ``clk_core`` cycles between two consecutive
           row completions of one lane in the frame, saturating at 65,535
    ====== ===================================================================
+
+The k code is that of the frame's own descriptor, which the writer latched
+at the frame's first data byte (section 5.2), so the rows failed and
+corrected can be read against t = (240 - k) / 2 without following the
+setups. A setup that arrives during the frame's fill or parse does not
+change it, and a frame whose header is invalid reports it too. The codes
+are given below.
+
+.. table:: k code
+
+   ==== ===
+   Code k
+   ==== ===
+   0    240
+   1    224
+   2    192
+   3    176
+   ==== ===
+
+The new setup bit is 1 in the status unit of the first frame parsed under a
+descriptor that no earlier status unit has reported. It is kept as a mark on
+the pending descriptor, which is set by reset (the reset descriptor counts
+as a setup) and by every accepted frame setup packet, also when the packet's
+fields equal the present ones. The writer takes the mark together with the
+descriptor at a frame's first data byte, and the mark travels with that
+frame through Decode to Parse. A setup that arrives after a frame's first
+data byte therefore marks the next frame.
+
+A frame start packet that abandons a begun frame returns that frame's mark
+to the pending descriptor, since the frame is never parsed. The pending
+descriptor stays marked if a newer setup has marked it already, and one
+status unit reports both. A frame start packet between two complete frames
+abandons nothing and returns no mark. The writer's copy of the mark is
+cleared when the parser takes it at the start of Parse. The bit is reported
+in the same way when the frame header is invalid or no service is selected.
 
 9. Frame phases and contention
 ==============================

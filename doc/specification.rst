@@ -451,15 +451,48 @@ lost or taken twice, and the full rate is one byte per ``clk_div2`` cycle.
 
 Bytes with ``ldpc_ptype`` = 1 go to ``config_regs``, with a pulse on each
 byte and a mark on the last one. It decodes the packets of the interface
-datasheet, section 5, into the pending descriptor (rows, k code, LDPC rate
-and the 64 service selection bits) and pulses ``frame_start`` when a valid
-frame-start packet ends. After reset the pending descriptor is 72 rows,
-k = 240, rate code 0 and no service.
+datasheet, section 5, into the pending descriptor (rows, k code as in the
+datasheet's section 8.4, LDPC rate and the 64 service selection bits) and
+pulses ``frame_start`` when a valid frame-start packet ends. After reset
+the pending descriptor is 72 rows, k = 240, rate code 0 and no service.
 
 The writer copies the pending descriptor into the frame's own descriptor at
 the frame's first data byte. The lanes use that copy during Decode, and the
 parser latches it at the start of Parse together with the frame's counts.
 A configuration change therefore never reaches a frame that has begun.
+
+The new setup mark of the interface datasheet, section 8.4, follows the same
+path in the three registers below.
+
+.. table:: New setup registers
+
+   ============== ================= ========================================== ======================================
+   Register       Unit              Set                                        Cleared
+   ============== ================= ========================================== ======================================
+   ``next_new``   ``config_regs``   by reset, by a committed frame setup       when the writer takes it at a frame's
+                                    packet, and by ``new_returned``            first data byte (``new_taken``)
+   ``frame_new``  ``deinterleaver`` loaded from ``next_new`` at the frame's    by reset, a frame-start packet and
+                                    first data byte                            ``decode_done``
+   ``status_new`` ``parser``        loaded from ``frame_new`` at the parser's  by reset
+                                    start, and sent as bit 1 of status byte 3
+   ============== ================= ========================================== ======================================
+
+``new_returned`` is the ``frame_start`` pulse while ``frame_new`` is 1.
+``frame_new`` is loaded only at a first data byte and is cleared with
+``frame_begun``, so it is 1 only in a begun frame. The writer takes no byte
+from the end of a frame's fill to ``decode_done``, so no frame-start packet
+can act between them, and in the cycle of ``decode_done`` the parser takes
+``frame_new`` while the writer clears it. A frame-start packet after a
+complete frame therefore finds the copy clear and returns no mark. Set
+takes priority over clear in ``next_new``. A commit and a first data byte
+never fall in one cycle, because the writer takes a configuration byte and
+a data byte at least one ``clk_div2`` cycle apart.
+
+The status unit reports the k code from the parser's own copy of the
+descriptor, ``frame_kcode`` in ``parser``, which is loaded at the parser's
+start and holds until the next start. ``next_kcode`` and the writer's
+``frame_kcode`` cannot stand in for it, because a setup or the next frame's
+first data byte can change them while the frame is parsed.
 
 5.3 Frame phases and the fence
 ------------------------------
@@ -744,8 +777,9 @@ The parser reads one payload byte per read in column order, and skips
 unselected sub-frames and padding without reading, at one position per
 cycle or faster. It writes each unit as a header word followed by its data
 words into the FIFO of its type, and the status unit into F2 at the end of
-the parse. A FIFO takes a word in any cycle where the parser's valid and its
-ready are both 1.
+the parse, with ``status_new`` of section 5.2 in bit 1 of its byte 3 and
+the parser's ``frame_kcode`` in bits 3:2. A FIFO takes a word in any cycle
+where the parser's valid and its ready are both 1.
 
 Each ``unit_fifo`` is a circular buffer on one ``bank_sram``, which serves
 one access per cycle shared between the parser's writes and the read

@@ -1,13 +1,14 @@
 # ===========================================================================
-# eco.mk : patched sources of the release 2.1 functional ECO
+# eco.mk : functional ECO stage on the released layout
 # ===========================================================================
 
-# Release 2.0's sources stay as they are, so that make still rebuilds its
-# layout. The change is kept as patches, applied here to a copy.
+# The released sources stay as they are, so that make still rebuilds the
+# released layout. A change asked for as an ECO is kept as patches in eco/,
+# listed in ECO_PATCHES and applied here to a copy. With no patch listed the
+# copy equals the head.
 ECO_DIR       ?= build/eco
 ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCHES   := eco/new_setup_rtl.patch eco/new_setup_model.patch eco/new_setup_doc.patch \
-                 eco/new_setup_cases.patch
+ECO_PATCHES   ?=
 ECO_BASE_DIRS := rtl model doc tests/cases
 ECO_BASE      := $(shell find $(ECO_BASE_DIRS) -type f -not -path '*__pycache__*' -not -name '*.pyc' | sort)
 
@@ -33,12 +34,13 @@ eco-sources: $(ECO_SRC)/patched
 # ---------------------------------------------------------------------------
 # ECO stage: netlist
 # ---------------------------------------------------------------------------
-# The start is release 2.0's routed layout as make rebuilds it, recognised
-# by the checksum of its final DEF.
+# The start is the released routed layout as make rebuilds it, recognised
+# by the checksum of its final DEF. A change sets ECO_START_SHA to the
+# release record's checksum; with none set, the stage refuses to start.
 ECO_FLOW      := $(ECO_DIR)/flow
 ECO_START_DEF := $(FINAL_DEF)
 ECO_START_ODB := $(RESULTS)/6_final.odb
-ECO_START_SHA := ea1b021eeb7304d6867995645b7d00255e1c104de814d19065c0e790ee9643cf
+ECO_START_SHA ?=
 ECO_NETLIST   := $(ECO_DIR)/synth/$(TOP).v
 ECO_EDITS     := $(ECO_FLOW)/e1_edits.tcl
 ECO_CHANGED   := $(ECO_FLOW)/e1_changed.txt
@@ -46,6 +48,7 @@ ECO_CHANGED   := $(ECO_FLOW)/e1_changed.txt
 $(ECO_FLOW)/start.checked: $(ECO_START_DEF)
 	@mkdir -p $(@D)
 	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if [ -z "$(ECO_START_SHA)" ]; then echo "ECO: ECO_START_SHA names no released layout"; rm -f $@.new; exit 1; fi
 	@if [ "$$(cat $@.new)" != "$(ECO_START_SHA)" ]; then \
 	  echo "ECO: $< is not the released layout (sha256 $$(cat $@.new))"; rm -f $@.new; exit 1; fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -197,7 +200,7 @@ $(ECO_W)/6_eco.def: $(ECO_W)/6_eco.odb flow/write_def.tcl
 # ---------------------------------------------------------------------------
 # The base flow's finish stage, as its log shows: the DEF streamed by
 # KLayout with the kit's cell and SRAM GDS, then the pins copied to metal
-# as for release 2.0's GDS. The technology file names its LEF files from
+# as for the released GDS. The technology file names its LEF files from
 # the DEF's folder, so the ECO gets its own.
 $(ECO_W)/klayout.lyt: $(ECO_PLATFORM_DIR)/sky130hd.lyt $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -227,8 +230,8 @@ eco-layout: $(ECO_W)/6_eco.def $(ECO_W)/$(TOP).gds
 # ECO layout under sign-off
 # ---------------------------------------------------------------------------
 # The files that the stage leaves, and the target that makes them. Naming
-# route_11's files and an empty ECO_LAYOUT_TARGET runs everything below on
-# the released layout.
+# the released layout's files and an empty ECO_LAYOUT_TARGET runs everything
+# below on the released layout.
 ECO_LAYOUT_TARGET   ?= eco-layout
 ECO_LAYOUT_DEF      ?= $(ECO_DIR)/flow/6_eco.def
 ECO_LAYOUT_ODB      ?= $(ECO_DIR)/flow/6_eco.odb
@@ -238,7 +241,8 @@ ECO_LAYOUT_CHANGES  ?= $(ECO_DIR)/flow/eco_changes.log
 ECO_SIGNOFF_OUT     ?= build/signoff_eco
 ECO_SIGNOFF_OUT_120 ?= build/signoff_eco_120
 ECO_SPARE_CELLS     ?= spare_*
-ECO_NEW_REGISTERS   ?= u_config_regs.next_new* u_deinterleaver.frame_new* u_parser.status_new*
+# The change's new flops, as patterns, for the frozen table's exceptions
+ECO_NEW_REGISTERS   ?=
 
 .PHONY: eco-frozen eco-power-sources
 
@@ -250,7 +254,7 @@ eco-frozen: $(ECO_LAYOUT_TARGET)
 	python3 scripts/eco_frozen.py --log $(ECO_LAYOUT_CHANGES) --out $(ECO_FROZEN) \
 	  --spares '$(ECO_SPARE_CELLS)' --registers $(foreach pattern,$(ECO_NEW_REGISTERS),'$(pattern)')
 
-# The grid is release 2.0's, but rerouted signal metal on met5 can stand
+# The grid is the released one, but rerouted signal metal on met5 can stand
 # between a strap end and the die edge, so the ECO DEF is read again.
 ECO_POWER_SOURCES ?= signoff/power_sources_eco.toml
 
@@ -299,7 +303,7 @@ eco-four-state: eco-sources
 	  BENCH_RTL="$(ECO_RTL_FILES)" BENCH_ARGS=+cases=$(ECO_SRC)/tests/cases
 
 eco-lanes-check: eco-sources
-	@$(MAKE) --no-print-directory lanes-check LANES_SOURCE=$(ECO_SRC)/rtl LANES_DESIGN=eco/design.json \
+	@$(MAKE) --no-print-directory lanes-check LANES_SOURCE=$(ECO_SRC)/rtl LANES_DESIGN=design.json \
 	  LANES_DIR=$(ECO_DIR)/lanes
 
 # Floorplan and scan targets on the ECO layout, which holds every cell that
@@ -318,7 +322,7 @@ ECO_SIGNOFF_CHECKS ?= eco-scan-shift eco-clock-report eco-exit-report eco-clock-
 # Hand-off views of the ECO layout
 # ---------------------------------------------------------------------------
 # Built by scripts/views.mk into their own folder. The small ones are kept
-# in views/eco, and release 2.0's in views/ stay as they are. Their headers
+# in views/eco, and the released ones in views/ stay as they are. Their headers
 # name the ECO DEF, whose content repeats from run to run, where the
 # router's database holds its objects in an order that does not.
 ECO_VIEWS_WORK ?= $(ECO_DIR)/views
@@ -340,7 +344,7 @@ eco-views-check:
 eco-views-update: eco-views
 	@$(ECO_VIEWS) views-update
 
-# The ECO keeps release 2.0's pins: the written pin order and the
+# The ECO keeps the released pins: the written pin order and the
 # abstract's pin shapes must equal those committed for it.
 ECO_PINS_RELEASED ?= views
 
@@ -382,19 +386,14 @@ spare-report:
 # Function checks of the change
 # ---------------------------------------------------------------------------
 ECO_CASES        := $(ECO_SRC)/tests/cases
-ECO_RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_BENCH_DIR    ?= $(ECO_DIR)/function_bench
 ECO_BENCH_PERIOD ?= 9.259
 
-.PHONY: eco-model-test eco-case-check eco-bench eco-function-check eco-function-check-120
+.PHONY: eco-model-test eco-bench eco-function-check eco-function-check-120
 
-# Reference model with the mark
+# Reference model of the change
 eco-model-test: $(ECO_SRC)/patched
 	python3 -m pytest -q -p no:cacheprovider $(ECO_SRC)/model/tests
-
-# Patched cases against the locked ones
-eco-case-check: $(ECO_SRC)/patched
-	python3 eco/compare_cases.py tests/cases $(ECO_CASES)
 
 # The twelve runs on the patched RTL and cases. They are built by Verilator,
 # as the sign-off bench check builds them, so that the total compares with
@@ -409,7 +408,8 @@ eco-bench: $(ECO_SRC)/patched
 	awk '$$3 == "s" { total += $$2 } END { printf "%-20s %6.3f s\n", "total", total }' $(ECO_BENCH_DIR)/runs.txt; \
 	exit $$status
 
-# Sign-off function checks of the ECO configurations: the 108 MHz one with
+# Sign-off function checks of the ECO configurations, which a change adds
+# for each grade with the locked limits unchanged: the 108 MHz one with
 # coverage and mutants, the 120 MHz one with its bench runs at that period
 eco-function-check: $(ECO_SRC)/patched
 	signoff run signoff/weathervane_dmx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
@@ -417,14 +417,14 @@ eco-function-check: $(ECO_SRC)/patched
 eco-function-check-120: $(ECO_SRC)/patched
 	signoff run signoff/weathervane_dmx_eco_120.toml --only lock,design,bench --out build/signoff/eco_function_120
 
-CI_TARGETS += eco-model-test eco-case-check eco-function-check eco-function-check-120
 
 # ---------------------------------------------------------------------------
 # Continuous integration of the ECO layout
 # ---------------------------------------------------------------------------
-# The ECO stage on the rebuilt route_11, the router's rules and slack of
-# both grades on its layout with the pending list, the floorplan and scan
-# targets, the spare cluster report and equivalence with the patched RTL
+# The ECO stage on the rebuilt released layout, then the router's rules,
+# slack and frozen table of both grades on the ECO layout with the pending
+# list. A change adds these targets and the ECO's floorplan check and
+# equivalence to CI.
 .PHONY: eco-route-check
 
 eco-route-check: eco-layout eco-frozen
@@ -432,7 +432,6 @@ eco-route-check: eco-layout eco-frozen
 	  signoff run signoff/$$config.toml --only routing,slack,frozen --out build/signoff/ci_route_$$config || status=1; \
 	done; exit $$status
 
-CI_TARGETS += eco-route-check eco-check-floorplan spare-report eco-equiv
 
 # ---------------------------------------------------------------------------
 # Picture of the ECO layout

@@ -1,17 +1,42 @@
 # ===========================================================================
-# metal.mk : release 2.2 metal-only ECO on release 2.1's spare cells
+# metal.mk : metal-only ECO stage on the released spare cells
 # ===========================================================================
 
-# Release 2.1's patches, stage and configurations stay as they are. The
-# stage starts from its ECO layout, recognised by the checksum of its DEF,
-# and connects spare cells where they stand.
+# The stage starts from the released routed layout, recognised by the
+# checksum of its final DEF, and connects spare cells where they stand. A
+# change sets METAL_START_SHA to the release record's checksum and lists
+# its patches in METAL_PATCHES; with no checksum set, the stage refuses to
+# start.
 METAL_DIR        ?= build/metal
 METAL_FLOW       := $(METAL_DIR)/flow
-METAL_START_DEF  := $(ECO_DIR)/flow/6_eco.def
-METAL_START_ODB  := $(ECO_DIR)/flow/6_eco.odb
-METAL_START_SHA  := f8e437b82d3ff40352bf86e29c21d97ce5de2c6f30342eccc9803c9bd5ba5d31
+METAL_START_DEF  := $(FINAL_DEF)
+METAL_START_ODB  := $(RESULTS)/6_final.odb
+METAL_START_SHA  ?=
+METAL_BASE_NETLIST := $(SYNTH_NETLIST)
 METAL_NETLIST    := $(METAL_DIR)/synth/$(TOP).v
 METAL_THREADS    ?= 8
+
+# ---------------------------------------------------------------------------
+# Patched copy
+# ---------------------------------------------------------------------------
+METAL_SRC     := $(METAL_DIR)/src
+METAL_PATCHES ?=
+
+$(METAL_DIR)/sources.sha256: $(METAL_PATCHES) $(ECO_BASE) FORCE
+	$(content_stamp)
+
+$(METAL_SRC)/patched: $(METAL_DIR)/sources.sha256
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)/tests
+	cp -r rtl model doc $(METAL_SRC)/
+	cp -r tests/cases $(METAL_SRC)/tests/
+	for patch in $(METAL_PATCHES); do \
+	  patch -d $(METAL_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: metal-sources
+metal-sources: $(METAL_SRC)/patched
 
 # Settings by sub-stage: routing layers of the change, corners and modes
 # of its timing check
@@ -31,10 +56,11 @@ METAL_REJECT       ?=
 $(METAL_FLOW)/start.checked: $(METAL_START_DEF)
 	@mkdir -p $(@D)
 	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if [ -z "$(METAL_START_SHA)" ]; then echo "METAL: METAL_START_SHA names no released layout"; rm -f $@.new; exit 1; fi
 	@if [ "$$(cat $@.new)" != "$(METAL_START_SHA)" ]; then \
-	  echo "METAL: $< is not release 2.1's layout (sha256 $$(cat $@.new))"; rm -f $@.new; exit 1; fi
+	  echo "METAL: $< is not the released layout (sha256 $$(cat $@.new))"; rm -f $@.new; exit 1; fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@echo "METAL: start layout $< has release 2.1's sha256 $(METAL_START_SHA)"
+	@echo "METAL: start layout $< has the released sha256 $(METAL_START_SHA)"
 
 # ---------------------------------------------------------------------------
 # m1 mapping onto spares
@@ -50,12 +76,12 @@ endef
 $(METAL_FLOW)/m1.settings: FORCE
 	$(call metal_settings,m1,'reject=$(METAL_REJECT)')
 
-$(METAL_FLOW)/m1.sha256: $(METAL_FLOW)/start.checked $(ECO_NETLIST) $(METAL_NETLIST) $(SRAM_LIB) \
+$(METAL_FLOW)/m1.sha256: $(METAL_FLOW)/start.checked $(METAL_BASE_NETLIST) $(METAL_NETLIST) $(SRAM_LIB) \
                          $(METAL_FLOW)/m1.settings flow/metal_map.py flow/eco_diff.py FORCE
 	$(content_stamp)
 
 $(METAL_FLOW)/m1_edits.tcl: $(METAL_FLOW)/m1.sha256
-	python3 flow/metal_map.py --base $(ECO_NETLIST) --new $(METAL_NETLIST) --def $(METAL_START_DEF) \
+	python3 flow/metal_map.py --base $(METAL_BASE_NETLIST) --new $(METAL_NETLIST) --def $(METAL_START_DEF) \
 	  --lib $(SLOW_LIB) --lib $(SRAM_LIB) --lef $(SC_LEF) --tech-lef $(TECH_LEF) \
 	  $(addprefix --reject ,$(METAL_REJECT)) --tcl $@ --report $(METAL_FLOW)/m1_map.rpt > $(METAL_FLOW)/m1.log 2>&1 \
 	  || { tail -5 $(METAL_FLOW)/m1.log; rm -f $@; exit 1; }
@@ -90,7 +116,7 @@ $(METAL_FLOW)/6_metal.def: $(METAL_FLOW)/6_metal.odb flow/write_def.tcl
 	DEF_FROM=$(abspath $<) DEF_TO=$(abspath $@) $(ROUTER) -exit flow/write_def.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; rm -f $@; exit 1; }
 
-# The routes of the changed nets, against release 2.1's layers
+# The routes of the changed nets, against the released layers
 $(METAL_FLOW)/m2_layers.rpt: $(METAL_FLOW)/6_metal.def $(METAL_START_DEF) flow/metal_layers.py
 	python3 flow/metal_layers.py --old $(METAL_START_DEF) --new $(METAL_FLOW)/6_metal.def \
 	  --changes $(METAL_FLOW)/metal_changes.log --tech-lef $(TECH_LEF) --report $@.new \
@@ -127,7 +153,7 @@ $(METAL_FLOW)/m3_timing.ok: $(METAL_FLOW)/6_metal.odb $(foreach corner,$(METAL_C
 # ---------------------------------------------------------------------------
 # m4 GDS
 # ---------------------------------------------------------------------------
-# As release 2.1's e5: the DEF streamed with the kit's cell and SRAM GDS,
+# As the functional stage's e5: the DEF streamed with the kit's cell and SRAM GDS,
 # then the pins copied to metal
 $(METAL_FLOW)/klayout.lyt: $(ECO_PLATFORM_DIR)/sky130hd.lyt $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 	@mkdir -p $(@D)
@@ -150,13 +176,59 @@ $(METAL_FLOW)/$(TOP).gds: $(METAL_FLOW)/m4.sha256
 	echo "METAL m4_gds: $$(( $$(date +%s) - start )) s"
 	@grep -E "ERROR|orphan|matching" $(METAL_FLOW)/m4_merge.log; cat $@.log
 
-# Scan chains are release 2.1's, since no flop changed
-$(METAL_FLOW)/scan_chains.tsv: $(ECO_DIR)/flow/scan_chains.tsv $(METAL_FLOW)/6_metal.odb
+# Scan chains are the released layout's, since no flop changes
+$(METAL_FLOW)/scan_chains.tsv: $(REPORTS)/scan_chains.tsv $(METAL_FLOW)/6_metal.odb
 	cp $< $@
 
 .PHONY: metal-layout
 metal-layout: $(METAL_FLOW)/6_metal.def $(METAL_FLOW)/m2_layers.rpt $(METAL_FLOW)/m3_timing.ok \
               $(METAL_FLOW)/$(TOP).gds $(METAL_FLOW)/scan_chains.tsv
+
+# ---------------------------------------------------------------------------
+# Function checks of the change
+# ---------------------------------------------------------------------------
+METAL_CASES        := $(METAL_SRC)/tests/cases
+METAL_RTL_FILES    := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+METAL_BENCH_DIR    ?= $(METAL_DIR)/function_bench
+METAL_BENCH_PERIOD ?= $(ECO_BENCH_PERIOD)
+
+.PHONY: metal-model-test metal-bench metal-function-check metal-function-check-120 \
+        metal-four-state metal-lanes-check
+
+# Reference model of the change
+metal-model-test: $(METAL_SRC)/patched
+	python3 -m pytest -q -p no:cacheprovider $(METAL_SRC)/model/tests
+
+# The twelve runs on the patched RTL and cases, built as eco-bench builds them
+metal-bench: $(METAL_SRC)/patched
+	@mkdir -p $(METAL_BENCH_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory -f tb/bench.mk bench VERILATE=verilator BENCH_DIR=$(METAL_BENCH_DIR) \
+	  BENCH_RTL="$(METAL_RTL_FILES)" BENCH_ARGS=+cases=$(METAL_CASES) BENCH_PERIOD=$(METAL_BENCH_PERIOD) \
+	  > $(METAL_BENCH_DIR)/runs.txt 2>&1 || status=1; \
+	cat $(METAL_BENCH_DIR)/runs.txt; \
+	awk '$$3 == "s" { total += $$2 } END { printf "%-20s %6.3f s\n", "total", total }' $(METAL_BENCH_DIR)/runs.txt; \
+	exit $$status
+
+# Sign-off function checks of the metal configurations, which a change
+# adds for each grade: the 108 MHz one with
+# coverage and mutants, the 120 MHz one with its bench runs at that period
+metal-function-check: $(METAL_SRC)/patched
+	signoff run signoff/weathervane_dmx_metal.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/metal_function
+
+metal-function-check-120: $(METAL_SRC)/patched
+	signoff run signoff/weathervane_dmx_metal_120.toml --only lock,design,bench --out build/signoff/metal_function_120
+
+# Four-state reset run and the two- and three-lane builds, on the patched
+# RTL with the patched cases
+metal-four-state: metal-sources
+	@$(MAKE) --no-print-directory sim-four-state BENCH_DIR=$(METAL_DIR)/bench \
+	  BENCH_RTL="$(METAL_RTL_FILES)" BENCH_ARGS=+cases=$(METAL_CASES)
+
+metal-lanes-check: metal-sources
+	@$(MAKE) --no-print-directory lanes-check LANES_SOURCE=$(METAL_SRC)/rtl LANES_DESIGN=design.json \
+	  LANES_DIR=$(METAL_DIR)/lanes
 
 # ---------------------------------------------------------------------------
 # Metal layout under sign-off
@@ -168,22 +240,22 @@ METAL_LAYOUT_CHAINS  ?= $(METAL_FLOW)/scan_chains.tsv
 METAL_SIGNOFF_OUT    ?= build/signoff_metal
 METAL_SIGNOFF_OUT_120 ?= build/signoff_metal_120
 
-# The grid is release 2.1's and met4 and met5 stay as they are, but the
+# The grid is the released one and met4 and met5 stay as they are, but the
 # feed points are read again from the metal DEF and compared
 METAL_POWER_SOURCES ?= signoff/power_sources_metal.toml
 
 .PHONY: metal-power-sources
 metal-power-sources: metal-layout
 	python3 scripts/power_sources.py $(METAL_LAYOUT_DEF) $(METAL_POWER_SOURCES) metal-power-sources
-	@sed -n '/^\[power\]/,$$p' $(ECO_POWER_SOURCES) > $(METAL_DIR)/power_sources.released
+	@sed -n '/^\[power\]/,$$p' $(POWER_SOURCES) > $(METAL_DIR)/power_sources.released
 	@if sed -n '/^\[power\]/,$$p' $(METAL_POWER_SOURCES) | cmp -s - $(METAL_DIR)/power_sources.released; \
-	then echo "feed points equal those of $(ECO_POWER_SOURCES)"; \
-	else echo "feed points differ from those of $(ECO_POWER_SOURCES)"; fi
+	then echo "feed points equal those of $(POWER_SOURCES)"; \
+	else echo "feed points differ from those of $(POWER_SOURCES)"; fi
 
 # ---------------------------------------------------------------------------
 # Project checks of the metal layout
 # ---------------------------------------------------------------------------
-# As release 2.1's: the checks of scripts/checks.mk on the metal layout,
+# As for the released layout: the checks of scripts/checks.mk on the metal layout,
 # its chain report and the parasitics of its own sign-off runs
 METAL_CHECK_DIR ?= $(METAL_DIR)/checks
 METAL_CHECK      = $(MAKE) --no-print-directory CHECK_DEF=$(abspath $(METAL_LAYOUT_DEF)) \
@@ -245,20 +317,19 @@ metal-views-check:
 metal-views-update: metal-views
 	@$(METAL_VIEWS) views-update
 
-# The pins stay release 2.1's: the written pin order and the abstract's pin
-# shapes must equal those committed for it
+# The pins stay the released ones: the written pin order and the
+# abstract's pin shapes must equal those committed for the release
 metal-pins-check:
 	python3 scripts/views/compare_pins.py \
-	  --pin-order $(ECO_VIEWS_OUT)/pin_order.rst $(METAL_VIEWS_WORK)/pin_order.rst \
-	  --lef $(ECO_VIEWS_OUT)/$(TOP).lef $(METAL_VIEWS_WORK)/$(TOP).lef
+	  --pin-order $(VIEWS_OUT)/pin_order.rst $(METAL_VIEWS_WORK)/pin_order.rst \
+	  --lef $(VIEWS_OUT)/$(TOP).lef $(METAL_VIEWS_WORK)/$(TOP).lef
 
 # ---------------------------------------------------------------------------
 # Continuous integration of the metal layout
 # ---------------------------------------------------------------------------
-# The flow to route_11, release 2.1's ECO stage and the metal stage, then
-# the router's rules, slack and frozen tables of both grades, the used
-# spares and equivalence with the patched RTL. The later targets read the
-# layout that this one builds.
+# The flow, then the metal stage on its layout, then the router's rules,
+# slack and frozen tables of both grades. A change adds this target, the
+# used spares and equivalence with the patched RTL to CI.
 .PHONY: metal-route-check
 
 metal-route-check: gds metal-layout
@@ -266,7 +337,6 @@ metal-route-check: gds metal-layout
 	  signoff run signoff/$$config.toml --only routing,slack,frozen --out build/signoff/ci_route_$$config || status=1; \
 	done; exit $$status
 
-CI_TARGETS += metal-route-check metal-spare-report metal-equiv
 
 # ---------------------------------------------------------------------------
 # Picture of the metal layout

@@ -12,6 +12,9 @@ module config_regs (
   output logic [1:0]  next_kcode,
   output logic        next_rate,
   output logic [63:0] next_services,
+  output logic        next_new,
+  input  logic        new_taken,
+  input  logic        new_returned,
   output logic        frame_start
 );
 
@@ -139,6 +142,20 @@ module config_regs (
         next_services <= {cfg_data, services_field[55:0]};
       end
     end
+  end
+
+  // -------------------------------------------------------------------------
+  // New setup mark
+  // -------------------------------------------------------------------------
+
+  // Reset counts as a setup
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      next_new <= 1'b1;
+    else if (setup_done || new_returned)
+      next_new <= 1'b1;
+    else if (new_taken)
+      next_new <= 1'b0;
   end
 
 endmodule

@@ -21,6 +21,9 @@ module deinterleaver
   input  logic [1:0]         next_kcode,
   input  logic               next_rate,
   input  logic [63:0]        next_services,
+  input  logic               next_new,
+  output logic               new_taken,
+  output logic               new_returned,
   input  logic               frame_start,
   output logic               w_req_valid,
   output logic [3:0]         w_req_bank,
@@ -35,6 +38,7 @@ module deinterleaver
   output logic [6:0]         frame_rows,
   output logic [1:0]         frame_kcode,
   output logic [63:0]        frame_services,
+  output logic               frame_new,
   output logic [COLUMNS-1:0] erased_columns
 );
 
@@ -285,6 +289,21 @@ module deinterleaver
       frame_kcode <= next_kcode;
       frame_rate  <= next_rate;
     end
+  end
+
+  // New setup mark of the frame. The copy is set only in a begun frame and
+  // cleared at the end of decode, when the parser takes it, so a frame start
+  // that finds it set abandons a frame that is never parsed.
+  assign new_taken    = first_byte;
+  assign new_returned = frame_start && frame_new;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      frame_new <= 1'b0;
+    else if (frame_reset)
+      frame_new <= 1'b0;
+    else if (first_byte)
+      frame_new <= next_new;
   end
 
   // The service selection is latched a cycle after the first byte to keep

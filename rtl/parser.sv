@@ -12,6 +12,7 @@ module parser
   input  logic [6:0]             rows,
   input  logic [1:0]             kcode,
   input  logic [63:0]            services,
+  input  logic                   setup_new,
   input  logic [6:0]             rows_failed,
   input  logic [6:0]             rows_corrected,
   input  logic [7:0]             erase_count,
@@ -84,6 +85,7 @@ module parser
   logic [7:0]  status_erased;
   logic [15:0] status_cycles;
   logic [15:0] status_interval;
+  logic        status_new;
   logic [10:0] payload_blocks;
 
   always_ff @(posedge clk) begin
@@ -97,6 +99,13 @@ module parser
       status_cycles    <= decode_cycles;
       status_interval  <= row_interval;
     end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      status_new <= 1'b0;
+    else if (start)
+      status_new <= setup_new;
   end
 
   // Payload size R k in units of 16 bytes (every k is a multiple of 16),
@@ -684,7 +693,7 @@ module parser
       STATUS_FIRST: begin
         out_load = out_ready;
         out_fifo = 2'd2;
-        out_word = {invalid_count, 3'd0, frame_invalid, status_erased, 1'b0, status_corrected, 1'b0, status_failed};
+        out_word = {invalid_count, frame_kcode, status_new, frame_invalid, status_erased, 1'b0, status_corrected, 1'b0, status_failed};
       end
       STATUS_SECOND: begin
         out_load = out_ready;

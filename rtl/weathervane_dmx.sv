@@ -106,6 +106,9 @@ module weathervane_dmx #(
   logic [1:0]  next_kcode;
   logic        next_rate;
   logic [63:0] next_services;
+  logic        next_new;
+  logic        new_taken;
+  logic        new_returned;
   logic        frame_start;
 
   config_regs u_config_regs (
@@ -118,6 +121,9 @@ module weathervane_dmx #(
     .next_kcode    (next_kcode),
     .next_rate     (next_rate),
     .next_services (next_services),
+    .next_new      (next_new),
+    .new_taken     (new_taken),
+    .new_returned  (new_returned),
     .frame_start   (frame_start)
   );
 
@@ -137,6 +143,7 @@ module weathervane_dmx #(
   logic [6:0]         frame_rows;
   logic [1:0]         frame_kcode;
   logic [63:0]        frame_services;
+  logic               frame_new;
   logic [COLUMNS-1:0] erased_columns;
 
   logic               parse_busy;
@@ -159,6 +166,9 @@ module weathervane_dmx #(
     .next_kcode     (next_kcode),
     .next_rate      (next_rate),
     .next_services  (next_services),
+    .next_new       (next_new),
+    .new_taken      (new_taken),
+    .new_returned   (new_returned),
     .frame_start    (frame_start),
     .w_req_valid    (w_req_valid),
     .w_req_bank     (w_req_bank),
@@ -173,6 +183,7 @@ module weathervane_dmx #(
     .frame_rows     (frame_rows),
     .frame_kcode    (frame_kcode),
     .frame_services (frame_services),
+    .frame_new      (frame_new),
     .erased_columns (erased_columns)
   );
 
@@ -411,6 +422,7 @@ module weathervane_dmx #(
     .rows           (frame_rows),
     .kcode          (frame_kcode),
     .services       (frame_services),
+    .setup_new      (frame_new),
     .rows_failed    (rows_failed),
     .rows_corrected (rows_corrected),
     .erase_count    (erase_count),

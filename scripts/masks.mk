@@ -3,8 +3,8 @@
 # ===========================================================================
 
 MASK_DIR      ?= build/masks
-MASK_OLD      ?= build/eco/flow/weathervane_dmx.gds
-MASK_OLD_DEF  ?= build/eco/flow/6_eco.def
+MASK_OLD      ?= $(FINAL_GDS)
+MASK_OLD_DEF  ?= $(FINAL_DEF)
 MASK_NEW      ?= build/metal/flow/weathervane_dmx.gds
 MASK_REPORT   ?= $(MASK_DIR)/mask_list.rpt
 MASK_REQUIRE  ?= mcon,met1

@@ -105,6 +105,23 @@ command = "make -o place check-floorplan"
 says    = "FAIL pin_sides: ldpc_valid not on the west edge"
 needs   = ["build/flow/3_place.def"]
 
+# Status byte 3 bits 3:2 taken from the parser's unlatched k code input,
+# and forced to 0 on an invalid frame header. These are the k code's only
+# guard in the draw, since no drawn mutant lies in the status word.
+[[fault]]
+name    = "k_code_unlatched"
+patch   = "tests/faults/k_code_unlatched.patch"
+command = "make bench"
+says    = "BENCH FAIL"
+release = true
+
+[[fault]]
+name    = "k_code_invalid_zero"
+patch   = "tests/faults/k_code_invalid_zero.patch"
+command = "make bench"
+says    = "BENCH FAIL"
+release = true
+
 # Lane 1 loses read credits, which only the two- and three-lane builds have
 [[fault]]
 patch   = "tests/faults/lost_credit.patch"

@@ -21,10 +21,12 @@ unit-core:
 	VERILATE="$(VERILATE)" SEEDS="$(UNIT_SEEDS)" BUILD_DIR="$(abspath $(UNIT_CORE_DIR))" \
 	  bash tests/unit/core/run.sh
 
+# The output and gate order benches also run their deliberately broken
+# builds, each of which must fail
 unit-test: unit-core
 	$(MAKE) -C tests/unit/rs VERILATE="$(VERILATE)"
-	$(MAKE) -C tests/unit/output VERILATE="$(VERILATE)"
-	$(MAKE) -C tests/unit/gate_order VERILATE="$(VERILATE)"
+	$(MAKE) -C tests/unit/output VERILATE="$(VERILATE)" all broken
+	$(MAKE) -C tests/unit/gate_order VERILATE="$(VERILATE)" all broken
 
 # Sign-off function checks on the RTL
 function-check:

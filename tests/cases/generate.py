@@ -206,7 +206,8 @@ class Stream:
         tail is "short" (last block ends at the frame's last position) or
         "full" (the last block is sent whole, its tail dropped by the block).
         stop_after cuts the frame off inside that block, which is closed as a
-        short block when end_block is set.
+        short block when end_block is set. A frame cut without its block end
+        can be completed later by resume.
         """
         changes = changes or {}
         between = between or {}
@@ -223,6 +224,7 @@ class Stream:
                 else:
                     for byte in frame.data[start:start + cut]:
                         self._beat(byte)
+                    self.cut = (frame, start + cut)
                 return
             start = block * size
             data = frame.data[start:start + size]
@@ -240,6 +242,33 @@ class Stream:
                 erasure = erasure + [self.rng.random() < 0.3 for _ in range(extra)]
             self.block(data, erasure)
         self.frames.append(frame)
+
+    def resume(self, between=None):
+        """Send the rest of the frame that stop_after cut off inside a block."""
+        frame, position = self.cut
+        between = between or {}
+        size = frame.descriptor.block_size
+        first = position // size
+        end = min((first + 1) * size, len(frame.data))
+        self.block(frame.data[position:end], frame.erasure[position:end])
+        for block in range(first + 1, frame.descriptor.blocks):
+            if block in between:
+                between[block]()
+            start = block * size
+            self.block(frame.data[start:start + size], frame.erasure[start:start + size])
+        self.frames.append(frame)
+
+    def fill_to(self, frame, lines):
+        """Send a frame's bytes until the stream holds the given line count."""
+        size = frame.descriptor.block_size
+        for position, byte in enumerate(frame.data):
+            if len(self.words) >= lines:
+                return
+            word = byte | (ERASURE if frame.erasure[position] else 0)
+            if position % size == size - 1:
+                word |= BLOCK_END
+            self._beat(word)
+        raise ValueError("frame ends before line %d" % lines)
 
 
 # ---------------------------------------------------------------------------
@@ -532,6 +561,111 @@ def case_blocks():
     for row in range(6):
         add_row_errors(frame, rng, row, rng.randrange(0, 33))
     stream.frame(frame, changes={0: 870})
+
+    # Frame start between two complete frames: no mark returns, so the next
+    # frame is not new. Its fill carries a setup with unchanged fields.
+    stream.frame_start()
+    frame = make_frame(rng, third, small_content(rng, 6 * 176, (3, 9, 12), 4))
+    stream.frame(frame, between={1: lambda: stream.frame_setup(6, 176, 1, third.services)})
+
+    # Two setups in one fill
+    def two_setups():
+        stream.frame_setup(24, 176, 0, selection(3, 9))
+        stream.frame_setup(24, 176, 0, selection(3, 12))
+
+    frame = make_frame(rng, third, small_content(rng, 6 * 176, (3, 9, 12), 5))
+    stream.frame(frame, between={1: two_setups})
+
+    # A marked frame abandoned with no newer setup returns its mark
+    fourth = Descriptor(24, 176, 0, selection(3, 12))
+    abandoned = make_frame(rng, fourth, small_content(rng, 24 * 176, (3, 12, 20), 6))
+    stream.frame(abandoned, stop_after=0)
+    stream.frame_start()
+    frame = make_frame(rng, fourth, small_content(rng, 24 * 176, (3, 12, 20), 7))
+    stream.frame(frame)
+
+    # A setup after the next frame's first block, while the parser still
+    # reads the frame before, marks the frame after it
+    fifth = Descriptor(5, 224, 0, selection(3, 12))
+    frame = make_frame(rng, fourth, small_content(rng, 24 * 176, (3, 12, 20), 8))
+    stream.frame(frame, between={1: lambda: stream.frame_setup(5, 224, 0, fifth.services)})
+
+    # Invalid frame header on a new setup
+    content = small_content(rng, 5 * 224, (3, 12, 20), 9)
+    content.bad_crc = True
+    stream.frame(make_frame(rng, fifth, content, check=False))
+
+    # An abandoned frame with no mark returns none
+    abandoned = make_frame(rng, fifth, small_content(rng, 5 * 224, (3, 12, 20), 10))
+    stream.frame(abandoned, stop_after=1)
+    stream.frame_start()
+    stream.frame(make_frame(rng, fifth, small_content(rng, 5 * 224, (3, 12, 20), 11)))
+
+    # One-row frames, announced by a setup that waits through a decode.
+    # Each pair pads the second frame's short block at one write a cycle
+    # while the parser reads the first frame 36 columns ahead, so both meet
+    # in one bank. The parser skips the sub-frame that it would read on the
+    # writer's previous visit to that bank, so the writer holds the
+    # arbiter's turn there and the parser is granted first.
+    stream.frame_setup(1, 240, 0, selection(3))
+    one = Descriptor(1, 240, 0, selection(3))
+    for number, (read, skipped, sent) in enumerate(((17, 54, 42), (10, 47, 56))):
+        content = FrameContent([
+            SubFrame(3, [Unit(VIDEO, random_bytes(rng, read))]),
+            SubFrame(5, [Unit(VIDEO, random_bytes(rng, skipped))]),
+            SubFrame(3, [Unit(DATA, random_bytes(rng, 199 - read - skipped))]),
+        ], sequence=12 + 2 * number)
+        stream.frame(make_frame(rng, one, content))
+        content = FrameContent([SubFrame(3, [Unit(AUDIO, random_bytes(rng, 200))])],
+                               sequence=13 + 2 * number)
+        stream.frame(make_frame(rng, one, content, check=False), changes={0: sent})
+
+    # No service selected on a new setup
+    stream.frame_setup(2, 240, 0, 0)
+    stream.frame(make_frame(rng, Descriptor(2, 240, 0, 0), small_content(rng, 2 * 240, (3, 12), 20)))
+
+    # k codes. Each frame but the last meets a setup of another k in its
+    # fill or its parse, so that its own code differs from the pending one
+    # and the writer's when its status unit is written. The setup of k = 192
+    # after the first frame's last block is taken while that frame is parsed.
+    coded = Descriptor(6, 224, 0, selection(3, 12))
+    stream.frame_setup(6, 224, 0, coded.services)
+    frame = make_frame(rng, coded, small_content(rng, 6 * 224, (3, 12, 20), 21))
+    for row in range(6):
+        add_row_errors(frame, rng, row, rng.randrange(0, 9))
+    stream.frame(frame)
+
+    # Setup of k = 176 before the last block, long after the frame before
+    # has been parsed
+    filled = Descriptor(12, 192, 0, selection(3, 12))
+    parsed = Descriptor(4, 176, 0, selection(3, 12))
+    stream.frame_setup(12, 192, 0, filled.services)
+    frame = make_frame(rng, filled, small_content(rng, 12 * 192, (3, 12, 20), 22))
+    for row in range(12):
+        add_row_errors(frame, rng, row, rng.randrange(0, 25))
+    stream.frame(frame, between={filled.blocks - 1: lambda: stream.frame_setup(4, 176, 0, parsed.services)})
+
+    # A setup of k = 240 right after the last block of a k = 176 frame waits
+    # through its decode and is taken while the frame is parsed. Every
+    # service of the frame is selected, so that its parse is long.
+    following = Descriptor(8, 240, 0, selection(3, 12))
+    frame = make_frame(rng, parsed, small_content(rng, 4 * 176, (3, 12), 23))
+    for row in range(4):
+        add_row_errors(frame, rng, row, rng.randrange(0, 33))
+    stream.frame(frame)
+    stream.frame_setup(8, 240, 0, following.services)
+    stream.frame(make_frame(rng, following, small_content(rng, 8 * 240, (3, 12, 20), 24)))
+
+    # The k = 240 frame is parsed while the next setup and the one inside
+    # the next frame are taken. Invalid frame header at k = 176.
+    invalid = Descriptor(5, 176, 0, selection(3, 12))
+    last = Descriptor(3, 224, 0, selection(3, 12))
+    stream.frame_setup(5, 176, 0, invalid.services)
+    content = small_content(rng, 5 * 176, (3, 12), 25)
+    content.bad_crc = True
+    frame = make_frame(rng, invalid, content, check=False)
+    stream.frame(frame, between={1: lambda: stream.frame_setup(3, 224, 0, last.services)})
+    stream.frame(make_frame(rng, last, small_content(rng, 3 * 224, (3, 12), 26)))
     return [stream]
 
 
@@ -543,6 +677,12 @@ def small_content(rng, size, services, sequence):
         subframes.append(random_subframe(rng, service, budget // len(services) - 5 - 3 * units,
                                          units))
     return FrameContent(subframes, sequence=sequence)
+
+
+# Idle lines after the frame that the mid-traffic reset meets in its decode.
+# The testbench takes one idle line every two clk_core cycles, so the reset
+# comes about DECODE_IDLE clk_core cycles after the frame's last byte.
+DECODE_IDLE = 600
 
 
 def case_mid_reset():
@@ -571,6 +711,25 @@ def case_mid_reset():
         for row in range(6):
             add_row_errors(frame, rng, row, rng.randrange(0, 33))
         resumed.frame(frame)
+
+    # The first part goes on after the second part is drawn, so that the
+    # second part's draws stay as they were. The cut frame is completed,
+    # with a setup before its last block, and a 4-row frame follows. The
+    # testbench resets once half the input lines and half the output bytes
+    # have passed, so the idle run after that frame holds the middle of the
+    # input, and the reset falls in its decode. A 72-row frame that is never
+    # sent makes up the second half.
+    later = Descriptor(4, 176, 0, selection(12, 13))
+    stream.resume(between={3: lambda: stream.frame_setup(4, 176, 0, later.services)})
+    frame = make_frame(rng, later, small_content(rng, 4 * 176, (14, 20), 4))
+    for row in range(4):
+        add_row_errors(frame, rng, row, rng.randrange(0, 25))
+    stream.frame(frame)
+    middle = len(stream.words) + DECODE_IDLE // 2
+    stream.idle(DECODE_IDLE)
+    stream.frame_setup(72, 176, 0, later.services)
+    stream.fill_to(make_frame(rng, Descriptor(72, 176, 0, later.services),
+                              small_content(rng, 72 * 176, (12, 13), 5)), 2 * middle)
     return [stream, resumed]
 
 

@@ -101,12 +101,15 @@ for seed in $seeds; do
   run config_regs
   refuse config_regs rows 'descriptor .*, expected'
   refuse config_regs start 'frame starts seen'
+  refuse config_regs mark 'new setup mark [01], expected'
 
   run deinterleaver
   refuse deinterleaver map 'byte \([0-9]+, [0-9]+\) wrong'
   refuse deinterleaver erase 'erased columns'
   refuse deinterleaver fence 'of the frame under parse overwritten'
   refuse deinterleaver phase 'byte_accept changed on a clk_div2 edge'
+  refuse deinterleaver return 'new setup mark [01], expected'
+  refuse deinterleaver clear 'new setup mark still set after the parser took it'
 
   run bank_slice
   refuse bank_slice tag 'return id'

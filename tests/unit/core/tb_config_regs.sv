@@ -13,6 +13,9 @@ module tb_config_regs;
   logic [1:0]  next_kcode;
   logic        next_rate;
   logic [63:0] next_services;
+  logic        next_new;
+  logic        new_taken    = 1'b0;
+  logic        new_returned = 1'b0;
   logic        frame_start;
 
   always #5ns clk = ~clk;
@@ -27,6 +30,9 @@ module tb_config_regs;
     .next_kcode    (next_kcode),
     .next_rate     (next_rate),
     .next_services (next_services),
+    .next_new      (next_new),
+    .new_taken     (new_taken),
+    .new_returned  (new_returned),
     .frame_start   (frame_start)
   );
 
@@ -51,6 +57,7 @@ module tb_config_regs;
   logic [1:0]  model_kcode    = 2'd0;
   logic        model_rate     = 1'b0;
   logic [63:0] model_services = 64'd0;
+  logic        model_new      = 1'b1;
   int          starts_seen    = 0;
   int          starts_sent    = 0;
 
@@ -69,11 +76,19 @@ module tb_config_regs;
                      model_rows, model_kcode, model_rate, model_services));
   endtask
 
+  task automatic check_mark(input string label);
+    if (next_new !== model_new)
+      fail($sformatf("%s: new setup mark %0b, expected %0b", label, next_new, model_new));
+  endtask
+
   // -------------------------------------------------------------------------
   // Packets
   // -------------------------------------------------------------------------
 
-  // Bytes arrive at most every other cycle, as from the deinterleaver
+  // Bytes arrive at most every other cycle, as from the deinterleaver. With
+  // take_at_last the writer takes the mark in the cycle of the last byte.
+  bit take_at_last = 1'b0;
+
   task automatic send(input logic [7:0] bytes [$]);
     foreach (bytes[i]) begin
       @(posedge clk);
@@ -81,8 +96,10 @@ module tb_config_regs;
       cfg_valid = 1'b1;
       cfg_data  = bytes[i];
       cfg_last  = (i == bytes.size() - 1);
+      new_taken = take_at_last && cfg_last;
       @(posedge clk);
       #1;
+      new_taken = 1'b0;
       cfg_valid = 1'b0;
       cfg_data  = 8'($urandom);
       cfg_last  = 1'($urandom);
@@ -117,8 +134,10 @@ module tb_config_regs;
       model_kcode    = (k == 8'd224) ? 2'd1 : (k == 8'd192) ? 2'd2 : (k == 8'd176) ? 2'd3 : 2'd0;
       model_rate     = rate[0];
       model_services = services;
+      model_new      = 1'b1;
     end
     check_descriptor($sformatf("setup rows %0d k %0d rate %0d length %0d", rows, k, rate, length));
+    check_mark($sformatf("setup rows %0d k %0d rate %0d length %0d", rows, k, rate, length));
   endtask
 
   task automatic frame_start_packet(input int length, input logic [7:0] command);
@@ -133,6 +152,35 @@ module tb_config_regs;
       starts_sent++;
     if (starts_seen != starts_sent)
       fail($sformatf("%0d frame starts seen, %0d expected", starts_seen, starts_sent));
+    check_mark($sformatf("frame start length %0d command %h", length, command));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Mark pulses from the writer
+  // -------------------------------------------------------------------------
+
+  task automatic take();
+    new_taken = 1'b1;
+    @(posedge clk);
+    #1;
+    new_taken = 1'b0;
+    model_new = 1'b0;
+    check_mark("taken");
+    repeat ($urandom_range(0, 2)) @(posedge clk);
+    #1;
+  endtask
+
+  // The injected model forgets that an abandoned frame returns its mark
+  task automatic give_back();
+    new_returned = 1'b1;
+    @(posedge clk);
+    #1;
+    new_returned = 1'b0;
+    if (inject != "mark")
+      model_new = 1'b1;
+    check_mark("returned");
+    repeat ($urandom_range(0, 2)) @(posedge clk);
+    #1;
   endtask
 
   initial begin
@@ -140,12 +188,29 @@ module tb_config_regs;
     #1;
     reset_n = 1'b1;
     check_descriptor("reset");
+    check_mark("reset");
 
-    // Good packets
+    // Good packets, each marking the descriptor again
+    take();
     setup(36, 8'd176, 8'd1, 64'h0123_4567_89ab_cdef, 12, 1'b1);
     setup(1, 8'd224, 8'd0, 64'h8000_0000_0000_0001, 12, 1'b1);
+    take();
     setup(72, 8'd192, 8'd1, 64'hffff_ffff_ffff_ffff, 12, 1'b1);
+    take();
     frame_start_packet(1, 8'h02);
+
+    // Returned and taken marks, and a return while marked
+    give_back();
+    give_back();
+    take();
+    give_back();
+    take();
+
+    // A commit wins over a take in the same cycle
+    take_at_last = 1'b1;
+    setup(72, 8'd192, 8'd1, 64'hffff_ffff_ffff_ffff, 12, 1'b1);
+    take_at_last = 1'b0;
+    take();
 
     // Packets ignored as a whole
     setup(20, 8'd224, 8'd0, 64'h1111, 11, 1'b0);
@@ -165,6 +230,7 @@ module tb_config_regs;
 
     // A good packet after bad ones, then random good settings
     setup(5, 8'd240, 8'd0, 64'h00ff_00ff_00ff_00ff, 12, 1'b1);
+    take();
     for (int i = 0; i < 20; i++) begin
       logic [1:0] kcode;
       kcode = 2'($urandom);
@@ -172,6 +238,19 @@ module tb_config_regs;
             {$urandom, $urandom}, 12, 1'b1);
       if (i % 5 == 0)
         frame_start_packet(1, 8'h02);
+      case ($urandom_range(0, 3))
+        0:       take();
+        1:       begin
+          take();
+          give_back();
+        end
+        2:       begin
+          take();
+          setup(20, 8'd224, 8'd0, 64'h8888, 13, 1'b0);
+        end
+        default: begin
+        end
+      endcase
     end
 
     // Reset returns the defaults
@@ -181,7 +260,9 @@ module tb_config_regs;
     model_kcode    = 2'd0;
     model_rate     = 1'b0;
     model_services = 64'd0;
+    model_new      = 1'b1;
     check_descriptor("second reset");
+    check_mark("second reset");
     if (frame_start)
       fail("frame_start high in reset");
 

@@ -80,6 +80,9 @@ module tb_deinterleaver;
   logic [1:0]  next_kcode;
   logic        next_rate;
   logic [63:0] next_services;
+  logic        next_new;
+  logic        new_taken;
+  logic        new_returned;
   logic        frame_start;
 
   config_regs u_config_regs (
@@ -92,6 +95,9 @@ module tb_deinterleaver;
     .next_kcode    (next_kcode),
     .next_rate     (next_rate),
     .next_services (next_services),
+    .next_new      (next_new),
+    .new_taken     (new_taken),
+    .new_returned  (new_returned),
     .frame_start   (frame_start)
   );
 
@@ -108,6 +114,7 @@ module tb_deinterleaver;
   logic [6:0]         frame_rows;
   logic [1:0]         frame_kcode;
   logic [63:0]        frame_services;
+  logic               frame_new;
   logic [COLUMNS-1:0] erased_columns;
 
   deinterleaver dut (
@@ -127,6 +134,9 @@ module tb_deinterleaver;
     .next_kcode     (next_kcode),
     .next_rate      (next_rate),
     .next_services  (next_services),
+    .next_new       (next_new),
+    .new_taken      (new_taken),
+    .new_returned   (new_returned),
     .frame_start    (frame_start),
     .w_req_valid    (w_req_valid),
     .w_req_bank     (w_req_bank),
@@ -141,6 +151,7 @@ module tb_deinterleaver;
     .frame_rows     (frame_rows),
     .frame_kcode    (frame_kcode),
     .frame_services (frame_services),
+    .frame_new      (frame_new),
     .erased_columns (erased_columns)
   );
 
@@ -176,6 +187,7 @@ module tb_deinterleaver;
     logic [1:0]  kcode;
     logic        rate;
     logic [63:0] services;
+    bit          new_setup;
     logic [7:0]  data [MAX_ROWS][COLUMNS];
     logic [COLUMNS-1:0] erased;
     int          writes;
@@ -190,6 +202,7 @@ module tb_deinterleaver;
   logic [1:0]  pend_kcode    = 2'd0;
   logic        pend_rate     = 1'b0;
   logic [63:0] pend_services = 64'd0;
+  bit          pend_new      = 1'b1;
   frame_t      building;
   bit          building_open = 1'b0;
   int          base          = 0;
@@ -216,10 +229,16 @@ module tb_deinterleaver;
     pend_kcode    = kcode;
     pend_rate     = rate;
     pend_services = services;
+    pend_new      = 1'b1;
   endtask
 
+  // A begun frame is abandoned and returns its mark
   task automatic gen_start();
     stream.push_back({1'b0, 1'b1, 1'b1, 1'b0, 8'h02});
+    if (building_open) begin
+      if (building.new_setup)
+        pend_new = 1'b1;
+    end
     aligned  = 1'b1;
     building_open = 1'b0;
     base          = 0;
@@ -234,14 +253,16 @@ module tb_deinterleaver;
     // A flag, not a null handle, marks the open frame: the simulator
     // mis-evaluated the handle test inside this condition.
     if (aligned && !building_open) begin
-      building_open     = 1'b1;
-      building          = new;
-      building.rows     = pend_rows;
-      building.kcode    = pend_kcode;
-      building.rate     = pend_rate;
-      building.services = pend_services;
-      building.erased   = '0;
-      base              = 0;
+      building_open      = 1'b1;
+      building           = new;
+      building.rows      = pend_rows;
+      building.kcode     = pend_kcode;
+      building.rate      = pend_rate;
+      building.services  = pend_services;
+      building.new_setup = pend_new;
+      building.erased    = '0;
+      base               = 0;
+      pend_new           = 1'b0;
     end
 
     size  = (building_open && building.rate) ? 864 : 576;
@@ -464,6 +485,17 @@ module tb_deinterleaver;
     end
   endtask
 
+  // The parser takes the writer's copy of the mark with decode_done
+  int marked_frames = 0;
+
+  task automatic check_mark(input frame_t frame);
+    if (frame != null && frame.new_setup)
+      marked_frames++;
+    if (frame != null && frame_new !== frame.new_setup)
+      fail($sformatf("frame %0d new setup mark %0b, expected %0b", frames_checked - 1,
+                     frame_new, frame.new_setup));
+  endtask
+
   task automatic check_column(input frame_t frame, input int c);
     int word;
     word = c / 4;
@@ -494,9 +526,17 @@ module tb_deinterleaver;
         repeat ($urandom_range(5, 300)) @(posedge clk);
         #1;
         decode_done = 1'b1;
+        check_mark(parsing);
         @(posedge clk);
         #1;
         decode_done  = 1'b0;
+
+        // A copy left set would be returned by a frame start during Parse
+        if (inject == "clear" && frames_checked == 3)
+          dut.frame_new = 1'b1;
+        if (frame_new)
+          fail($sformatf("frame %0d new setup mark still set after the parser took it",
+                         frames_checked - 1));
         in_decode    = 1'b0;
         parse_busy   = 1'b1;
         parse_column = 8'd0;
@@ -515,6 +555,12 @@ module tb_deinterleaver;
         parse_busy = 1'b0;
       end
     end
+  end
+
+  // An abandoned frame that keeps its mark must show in the next frame
+  initial begin
+    if (inject == "return")
+      force new_returned = 1'b0;
   end
 
   // A byte_accept change on a clk_div2 edge must trip the phase assertion
@@ -600,6 +646,24 @@ module tb_deinterleaver;
     gen_block(240, 1'b0);
     gen_block(576, 1'b1);
 
+    // New setup marks: a frame start between complete frames returns
+    // nothing, and neither does an abandoned frame without a mark
+    gen_setup(4, 2'd1, 1'b0, 64'h6);
+    gen_frame(99, 99);
+    gen_start();
+    gen_frame(99, 99);
+    gen_block(576, 1'b0);
+    gen_start();
+    gen_frame(99, 99);
+
+    // An abandon after a newer setup: one frame reports both setups
+    gen_setup(3, 2'd2, 1'b0, 64'h7);
+    gen_block(576, 1'b0);
+    gen_setup(4, 2'd3, 1'b0, 64'h8);
+    gen_start();
+    gen_frame(99, 99);
+    gen_frame(99, 99);
+
     // Full size with the parser slow enough to hold the writer
     gen_setup(72, 2'd2, 1'b0, 64'hffff_0000_ffff_0000);
     gen_frame(5, 9);
@@ -631,9 +695,13 @@ module tb_deinterleaver;
     pend_kcode    = 2'd0;
     pend_rate     = 1'b0;
     pend_services = 64'd0;
+    pend_new      = 1'b1;
     writes_at_last = writes_seen;
     gen_block(300, 1'b0);
     gen_start();
+
+    // Reset counts as a setup
+    gen_frame(99, 99);
     gen_setup(2, 2'd3, 1'b0, 64'h5);
     gen_frame(99, 0);
     gen_frame(0, 99);
@@ -644,12 +712,12 @@ module tb_deinterleaver;
                      fence_waits, credit_waits));
     if (expected.size() != 0)
       fail($sformatf("%0d frames never completed", expected.size()));
-    if (frames_checked != 10)
-      fail($sformatf("%0d frames checked, 10 expected", frames_checked));
+    if (frames_checked != 16)
+      fail($sformatf("%0d frames checked, 16 expected", frames_checked));
     if (errors != 0)
       $fatal(1, "tb_deinterleaver: %0d errors", errors);
-    $display("tb_deinterleaver: PASS (%0d frames, %0d writes, %0d fence and %0d credit waits)",
-             frames_checked, writes_seen, fence_waits, credit_waits);
+    $display("tb_deinterleaver: PASS (%0d frames, %0d of them new setups, %0d writes, %0d fence and %0d credit waits)",
+             frames_checked, marked_frames, writes_seen, fence_waits, credit_waits);
     $finish;
   end
 

@@ -25,9 +25,10 @@ SEEDS   ?= 1 2 3
 
 # Each broken run must fail; BENCH:INJECT pairs
 BROKEN := parser:word parser:crc parser:fence parser:stray parser:start parser:reads parser:credit \
+          parser:kcode parser:new parser:headers \
           unit_fifo:data unit_fifo:capacity unit_fifo:pop unit_fifo:latency \
           transport_port:order transport_port:hold transport_port:rate transport_port:robin transport_port:edge \
-          output_path:byte output_path:start
+          output_path:byte output_path:start output_path:status
 
 .PHONY: all broken clean $(BENCHES)
 

@@ -25,7 +25,8 @@ package frame_model;
   int           expect_frame_invalid;
   int           expect_sub_invalid;
 
-  // Status figures offered with the start pulse
+  // Status figures and new setup mark offered with the start pulse
+  logic         setup_new;
   logic [6:0]   status_failed;
   logic [6:0]   status_corrected;
   logic [7:0]   status_erased;
@@ -43,6 +44,9 @@ package frame_model;
   int           made_empty_units;
   int           made_status_units;
   int           made_long_units;
+  int           made_kcodes [4];
+  int           made_new_setups;
+  int           made_invalid_nonzero_k;
   int           emitted_units;
   int           emitted_long_units;
 
@@ -165,6 +169,9 @@ package frame_model;
     end
   endfunction
 
+  // Cleared only to show that the invalid-header count is checked
+  bit           header_faults = 1'b1;
+
   // A frame of the given rows and k code. Style 0: small frame, many
   // sub-frames; 1: any size; 2: full frame with units over 2,048 bytes.
   function automatic void make_frame(input int style);
@@ -222,6 +229,8 @@ package frame_model;
 
     // Frame header faults
     fault = $urandom_range(0, 15);
+    if (!header_faults)
+      fault = 15;
     if (fault == 0 && count > 0) begin
       index_length[count - 1] += room - used + 1 + $urandom_range(0, 3);
       frame_header[3 * count] = 8'(index_length[count - 1] >> 8);
@@ -245,7 +254,11 @@ package frame_model;
     status_erased    = 8'($urandom);
     status_cycles    = 16'($urandom);
     status_interval  = 16'($urandom);
+    setup_new        = 1'($urandom);
     made_frames++;
+    made_kcodes[kcode]++;
+    if (setup_new)
+      made_new_setups++;
   endfunction
 
   // Frame bytes into the banks; every word outside the payload is random
@@ -388,10 +401,12 @@ package frame_model;
       position += sub_length;
     end
 
-    // Status unit
+    // Status unit. The k code is the frame's own, also under an invalid header.
+    if (expect_frame_invalid && kcode != 0)
+      made_invalid_nonzero_k++;
     expect_push(2, 32'h0003_0008);
-    expect_push(2, {4'(expect_sub_invalid > 15 ? 15 : expect_sub_invalid), 3'd0, 1'(expect_frame_invalid),
-                               status_erased, 1'b0, status_corrected, 1'b0, status_failed});
+    expect_push(2, {4'(expect_sub_invalid > 15 ? 15 : expect_sub_invalid), 2'(kcode), 1'(setup_new),
+                    1'(expect_frame_invalid), status_erased, 1'b0, status_corrected, 1'b0, status_failed});
     expect_push(2, {status_interval[7:0], status_interval[15:8], status_cycles[7:0], status_cycles[15:8]});
   endfunction
 

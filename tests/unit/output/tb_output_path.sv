@@ -19,6 +19,7 @@ module tb_output_path;
   logic [6:0]        rows_in;
   logic [1:0]        kcode_in;
   logic [63:0]       services_in;
+  logic              new_in;
   logic [6:0]        failed_in;
   logic [6:0]        corrected_in;
   logic [7:0]        erased_in;
@@ -80,6 +81,7 @@ module tb_output_path;
     .rows           (rows_in),
     .kcode          (kcode_in),
     .services       (services_in),
+    .setup_new      (new_in),
     .rows_failed    (failed_in),
     .rows_corrected (corrected_in),
     .erase_count    (erased_in),
@@ -193,6 +195,8 @@ module tb_output_path;
           entry[0] = !entry[0];
         if (inject == "start" && units_expected == 4 && i == 0)
           entry[16] = 1'b0;
+        if (inject == "status" && header[17:16] == 2'd3 && i == 3)
+          entry[3:1] = ~entry[3:1];
         case (fifo)
           0:       bytes0.push_back(entry);
           1:       bytes1.push_back(entry);
@@ -272,6 +276,7 @@ module tb_output_path;
       rows_in      = 7'(rows);
       kcode_in     = 2'(kcode);
       services_in  = services;
+      new_in       = setup_new;
       failed_in    = status_failed;
       corrected_in = status_corrected;
       erased_in    = status_erased;

@@ -15,6 +15,7 @@ module tb_parser;
   logic [6:0]        rows_in;
   logic [1:0]        kcode_in;
   logic [63:0]       services_in;
+  logic              new_in;
   logic [6:0]        failed_in;
   logic [6:0]        corrected_in;
   logic [7:0]        erased_in;
@@ -49,6 +50,7 @@ module tb_parser;
     .rows           (rows_in),
     .kcode          (kcode_in),
     .services       (services_in),
+    .setup_new      (new_in),
     .rows_failed    (failed_in),
     .rows_corrected (corrected_in),
     .erase_count    (erased_in),
@@ -220,6 +222,10 @@ module tb_parser;
       frame_bank[0][0] ^= 32'h0000_0001;
     if (inject == "reads")
       expect_reads++;
+    if (inject == "kcode")
+      expect_data[expect_data.size() - 2] ^= 32'h0400_0000;
+    if (inject == "new")
+      expect_data[expect_data.size() - 2] ^= 32'h0200_0000;
 
     reads_seen   = 0;
     fence_high   = 0;
@@ -228,6 +234,7 @@ module tb_parser;
     rows_in      = 7'(rows);
     kcode_in     = 2'(kcode);
     services_in  = services;
+    new_in       = setup_new;
     failed_in    = status_failed;
     corrected_in = status_corrected;
     erased_in    = status_erased;
@@ -238,6 +245,7 @@ module tb_parser;
     rows_in      = 7'($urandom);
     kcode_in     = 2'($urandom);
     services_in  = {$urandom, $urandom};
+    new_in       = 1'($urandom);
     failed_in    = 7'($urandom);
     corrected_in = 7'($urandom);
     erased_in    = 8'($urandom);
@@ -304,6 +312,8 @@ module tb_parser;
       force column = 8'd239;
     if (inject == "credit")
       force dut.credit[1] = 2'd2;
+    if (inject == "headers")
+      header_faults = 1'b0;
 
     for (int n = 0; n < frames; n++) begin
       ready_mode = (n < 4) ? 0 : $urandom_range(0, 2);
@@ -323,6 +333,12 @@ module tb_parser;
              made_frames, made_bad_frame_crc, made_bad_frame_sum, made_bad_sub_crc, made_bad_sub_sum, made_short_sub, made_wide_sub);
     $display("units: empty %0d, type 3 %0d, over 2048 bytes %0d; sent %0d, of them over 2048 bytes %0d",
              made_empty_units, made_status_units, made_long_units, emitted_units, emitted_long_units);
+    $display("status: k codes 0 to 3 in %0d, %0d, %0d and %0d frames, new setup in %0d, invalid header at k code above 0 in %0d",
+             made_kcodes[0], made_kcodes[1], made_kcodes[2], made_kcodes[3], made_new_setups, made_invalid_nonzero_k);
+
+    // A k code zeroed under an invalid header shows only at k codes above 0
+    if (made_invalid_nonzero_k == 0)
+      fail("no invalid frame header at a k code above 0");
     if (errors == 0)
       $display("BENCH PASS");
     else
