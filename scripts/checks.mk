@@ -114,6 +114,23 @@ clock-report: $(CLOCK_REPORTS)
 	$(call timing_verdicts,CLOCK REPORT,$^)
 
 # ---------------------------------------------------------------------------
+# Clock budget
+# ---------------------------------------------------------------------------
+# Stages of the latest clk_core path at ss in both modes. A session that
+# ends without its report fails.
+CLOCK_BUDGETS = $(addprefix $(CHECK_DIR)/clock_budget/,$(addsuffix .ss_100C_1v60.rpt,$(CHECK_MODES)))
+
+$(CHECK_DIR)/clock_budget/%.rpt: $(CHECK_DEF) FORCE
+	$(call timing_session,$(call session_mode,$*),$(call session_corner,$*),scripts/clock_budget.tcl)
+
+clock-budget: $(CLOCK_BUDGETS)
+	@for report in $^; do \
+	  if [ "$$(cat $${report%.rpt}.status)" != 0 ] || [ ! -s $$report ]; then \
+	    echo "CLOCK BUDGET ERROR: see $${report%.rpt}.log"; tail -3 $${report%.rpt}.log; exit 1; fi; \
+	  cat $$report; echo; \
+	done
+
+# ---------------------------------------------------------------------------
 # Exit-criteria timing report
 # ---------------------------------------------------------------------------
 EXIT_REPORTS = $(addprefix $(CHECK_DIR)/exit/,$(addsuffix .rpt,$(SESSIONS)))
@@ -137,5 +154,5 @@ clock-report-120:
 exit-report-120:
 	@$(CHECK_120) exit-report
 
-.PHONY: scan-shift clock-report exit-report clock-report-120 exit-report-120 FORCE
+.PHONY: scan-shift clock-report clock-budget exit-report clock-report-120 exit-report-120 FORCE
 SIGNOFF_CHECKS += scan-shift clock-report exit-report clock-report-120 exit-report-120
