@@ -39,7 +39,9 @@ proc tree_roots {block} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match clock_tap_* [$inst getName]]} {
-      dict set roots [[$inst findITerm X] getNet] [$inst findITerm A]
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} { set output [$inst findITerm Y] }
+      dict set roots [$output getNet] [$inst findITerm A]
     } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
       dict set roots [[$inst findITerm GCLK] getNet] [$inst findITerm CLK]
     }

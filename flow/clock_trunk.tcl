@@ -8,7 +8,16 @@ set core  [$block getCoreArea]
 proc um {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }
 
-set trunk_cell [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+# Trunk cells by kind. At ss a clkbuf_16 driving a millimetre of trunk
+# takes about 0.55 ns and a clkinv_16 about 0.27 ns, so the north trunk
+# and spines, which lead to the latest trees, are inverters. The south and
+# west trunks keep buffers, because their trees are early and an inverter's
+# input would load the clock mux.
+set trunk_masters {
+  buffer   sky130_fd_sc_hd__clkbuf_16
+  inverter sky130_fd_sc_hd__clkinv_16
+  gates    sky130_fd_sc_hd__clkinv_8
+}
 
 # ---------------------------------------------------------------------------
 # Channels from the SRAM rows
@@ -60,25 +69,40 @@ set south_y [um $south_y]
 set north_y [um $north_y]
 set west_y  [um $west_y]
 set trunk [list \
-  [list trunk_north root [expr {$mux_x + 10}] [expr {$mux_y + 10}]] \
-  [list trunk_south root [expr {$mux_x + 20}] [expr {$mux_y + 10}]] \
-  [list trunk_west  root [expr {$mux_x + 30}] [expr {$mux_y + 10}]] \
-  [list tap_west trunk_west $strip_x $west_y] \
-  [list trunk_north_0 trunk_north $strip_x [expr {[um [lindex $row_tops 1]] + 60}]]]
+  [list trunk_north root [expr {$mux_x + 10}] [expr {$mux_y + 10}] inverter] \
+  [list trunk_south root [expr {$mux_x + 20}] [expr {$mux_y + 10}] buffer] \
+  [list trunk_west  root [expr {$mux_x + 30}] [expr {$mux_y + 10}] buffer] \
+  [list tap_west trunk_west $strip_x $west_y buffer] \
+  [list trunk_north_0 trunk_north $strip_x [expr {[um [lindex $row_tops 1]] + 60}] inverter]]
 set taps {tap_west}
 set span [expr {[um [$core xMax]] - [um $strip_east]}]
 set count [expr {int(ceil($span / 1000.0))}]
 set pitch [expr {$span / $count}]
-foreach channel {south north} y [list $south_y $north_y] {
+foreach channel {south north} y [list $south_y $north_y] kind {buffer inverter} {
   set parent [expr {$channel eq "south" ? "trunk_south" : "trunk_north_0"}]
   for {set i 0} {$i < $count} {incr i} {
     set x [expr {[um $strip_east] + $pitch * ($i + 0.5)}]
-    lappend trunk [list spine_${channel}_$i $parent $x $y]
-    lappend trunk [list tap_${channel}_$i spine_${channel}_$i $x [expr {$y + 20}]]
+    lappend trunk [list spine_${channel}_$i $parent $x $y $kind]
+    lappend trunk [list tap_${channel}_$i spine_${channel}_$i $x [expr {$y + 20}] tap]
     lappend taps tap_${channel}_$i
     set parent spine_${channel}_$i
   }
 }
+
+# Polarity of each trunk net. A tap on an inverted net is an inverter, so
+# that every tap net and every gate input carries the clock true.
+set inverted [dict create root 0]
+set resolved {}
+foreach entry $trunk {
+  lassign $entry name parent x y kind
+  set flip [dict get $inverted $parent]
+  if {$kind eq "tap"} {
+    set kind [expr {$flip ? "inverter" : "buffer"}]
+  }
+  dict set inverted $name [expr {$kind eq "inverter" ? !$flip : $flip}]
+  lappend resolved [list $name $parent $x $y $kind]
+}
+set trunk $resolved
 
 # ---------------------------------------------------------------------------
 # Sinks by tap
@@ -122,6 +146,7 @@ foreach iterm $sinks {
 # output from the tap nearest to them, so that the constraints can name the
 # gate that sources each forwarded clock.
 set gate_nets {}
+set gate_drivers {}
 foreach gate $gated {
   set output [[$gate findITerm GCLK] getNet]
   set groups {}
@@ -159,10 +184,19 @@ foreach gate $gated {
       }
     }
     # The copy stands beside the spine cell that feeds the tap, in
-    # parallel with the tap cell, so that it is not a sink of the tap's tree
+    # parallel with the tap cell, so that it is not a sink of the tap's tree.
+    # On an inverted spine net the copies hang behind an inverter of their own.
     foreach entry $trunk {
       lassign $entry name parent
       if {$name eq $tap} { set spine $parent }
+    }
+    if {[dict get $inverted $spine]} {
+      if {![dict exists $gate_drivers $tap]} {
+        foreach {name x y} $tap_points {
+          if {$name eq $tap} { dict set gate_drivers $tap [list gates_$tap $spine [um [expr {$x + [dbu 10]}]] [um [expr {$y - [dbu 10]}]] gates] }
+        }
+      }
+      set spine gates_$tap
     }
     foreach {name x y} $tap_points {
       if {$name eq $tap} { $copy setLocation [expr {$x + [dbu 20]}] [expr {$y - [dbu 20]}] }
@@ -177,17 +211,28 @@ foreach gate $gated {
 # ---------------------------------------------------------------------------
 # Trunk cells and nets
 # ---------------------------------------------------------------------------
+lappend trunk {*}[dict values $gate_drivers]
 set driver_of [dict create root $root_net]
 foreach entry $trunk {
-  lassign $entry name parent x y
-  set inst [odb::dbInst_create $block $trunk_cell clock_$name]
+  lassign $entry name parent x y kind
+  set master [$db findMaster [dict get $trunk_masters $kind]]
+  set inst [odb::dbInst_create $block $master clock_$name]
   set net [odb::dbNet_create $block clock_net_$name]
   $net setSigType CLOCK
-  [$inst findITerm X] connect $net
+  set output [expr {$kind eq "buffer" ? "X" : "Y"}]
+  [$inst findITerm $output] connect $net
   [$inst findITerm A] connect [dict get $driver_of $parent]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   dict set driver_of $name $net
+}
+
+# The trunk is held as built: the inverter repair before the tree would
+# otherwise copy each tap inverter out to its sinks, and timing repair would
+# resize the trunk.
+foreach entry $trunk {
+  set inst [$block findInst clock_[lindex $entry 0]]
+  if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
 }
 
 foreach iterm $sinks {

@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The tap cells take delay cells at their inputs, so they are freed again
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+
 # Trees below the taps to one latency
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_balance.tcl
