@@ -31,6 +31,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
+# The tree balance after the tree estimates wires from the kit's rules
+export CLOCK_ESTIMATE_TCL := $(abspath tools/clock_estimate.tcl)
+
 # The flow's stock synthesis step is bypassed: make gets the netlist and its
 # constraints as finished files (-o), and the stages after them are cleared
 # here whenever their inputs change.
