@@ -147,6 +147,7 @@ foreach iterm $sinks {
 # gate that sources each forwarded clock.
 set gate_nets {}
 set gate_drivers {}
+set gate_sinks 1000
 foreach gate $gated {
   set output [[$gate findITerm GCLK] getNet]
   set groups {}
@@ -164,18 +165,45 @@ foreach gate $gated {
   if {[regexp {^u_clock_reset\.u_div[24]_gate\.} [$gate getName]]} {
     set groups [dict create [nearest [expr {$xs / $count}] [expr {$ys / $count}] $tap_points] {}]
   }
-  set first 1
+
+  # A group of more than gate_sinks registers is split along the long side
+  # of its box into parts of equal count, each with a copy of its own. At
+  # ss a tree of 3,600 registers below one gate took 1.35 ns and eight
+  # levels, one of 1,000 about 1.05 ns.
+  set parts {}
   dict for {tap pins} $groups {
+    set split [expr {max(1, int(ceil([llength $pins] / double($gate_sinks))))}]
+    if {$split == 1} {
+      lappend parts [list $tap $tap $pins]
+      continue
+    }
+    set points [lmap iterm $pins { concat $iterm [lrange [$iterm getAvgXY] 1 2] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set size [expr {int(ceil([llength $points] / double($split)))}]
+    for {set part 0} {$part < $split} {incr part} {
+      set chunk [lrange $points [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      set suffix [expr {$part ? "${tap}_$part" : $tap}]
+      lappend parts [list $tap $suffix [lmap point $chunk { lindex $point 0 }]]
+    }
+  }
+
+  set first 1
+  foreach item $parts {
+    lassign $item tap suffix pins
     if {$first} {
       set copy $gate
       set net $output
       set first 0
     } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$tap"]
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$suffix"]
       foreach pin {GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block "[$output getName]_$tap"]
+      set net [odb::dbNet_create $block "[$output getName]_$suffix"]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
       foreach iterm $pins {
@@ -205,7 +233,7 @@ foreach gate $gated {
     dict lappend members $spine [$copy findITerm CLK]
     lappend gate_nets [$net getName]
   }
-  utl::info FLW 952 "[$gate getName]: [dict size $groups] copies"
+  utl::info FLW 952 "[$gate getName]: [llength $parts] copies"
 }
 
 # ---------------------------------------------------------------------------
