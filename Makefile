@@ -95,9 +95,9 @@ $(FLOW_WORK)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(content_stamp)
 $(FLOW_WORK)/place.sha256: flow/scan_stitch.tcl flow/release_fences.tcl flow/padding.tcl FORCE
 	$(content_stamp)
-$(FLOW_WORK)/cts.sha256: flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_trees.tcl flow/post_cts.tcl flow/sram_outputs.tcl FORCE
+$(FLOW_WORK)/cts.sha256: flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_trees.tcl flow/post_cts.tcl flow/sram_outputs.tcl tools/clock_estimate.tcl FORCE
 	$(content_stamp)
-$(FLOW_WORK)/route.sha256: flow/global_route.tcl flow/post_global_route.tcl flow/clock_trim.tcl flow/clock_trees.tcl FORCE
+$(FLOW_WORK)/route.sha256: flow/global_route.tcl flow/post_global_route.tcl flow/clock_trim.tcl flow/clock_trees.tcl scripts/views/extract.tcl FORCE
 	$(content_stamp)
 
 $(RESULTS)/1_2_yosys.v: $(FLOW_WORK)/floorplan.sha256

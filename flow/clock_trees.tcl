@@ -2,8 +2,10 @@
 # clock_trees.tcl : latency of the trees below the taps and gates
 # ===========================================================================
 
-proc clock_arrival {pin} {
-  set value [get_property [get_pins $pin] arrival_max_rise]
+# A pin ahead of an inverting tap carries the registers' rising edge as a
+# fall, so such pins are read on the falling edge.
+proc clock_arrival {pin {edge rise}} {
+  set value [get_property [get_pins $pin] arrival_max_$edge]
   return [expr {$value eq "" ? 0.0 : $value}]
 }
 
@@ -24,7 +26,8 @@ proc tree_sinks {net} {
         set output [$inst findITerm X]
         if {$output eq "NULL"} { set output [$inst findITerm Y] }
         lappend queue [$output getNet]
-      } else {
+      } elseif {![string match *__dl* $master]} {
+        # Lockup latches close on the other edge and do not count
         lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
