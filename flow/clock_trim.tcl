@@ -3,30 +3,67 @@
 # ===========================================================================
 
 # The trees are padded after the tree is built, on wires estimated from
-# placement. Routed and extracted, the trees under the north spine's first
-# tap came out about 0.25 ns later than the rest, and the south trees
-# about 0.5 ns earlier than estimated (run route_07). Here each tree is
-# measured again on extracted wires and its delay cells are taken out or
-# added, so that the trees meet at the lowest common latency.
+# placement. Here each tree is measured again on extracted wires and its
+# delay cells are taken out or added, so that the trees meet at the lowest
+# common latency.
 
 source $::env(FLOW_DIR)/clock_trees.tcl
 
 set block     [ord::get_db_block]
 set tolerance 0.06
-set spef      $::env(RESULTS_DIR)/5_2_trim.spef
 set log       [open $::env(REPORTS_DIR)/clock_trim.log w]
 
 # ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
-proc extract_slow {spef} {
-  if {![info exists ::trim_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::trim_corner_defined 1
+# The trees are judged on sign-off's extraction: the layout is written as
+# DEF and extracted in OpenROAD by the hand-off views' script, with the
+# kit's rules file and cut resistances. The router's own extraction read
+# the far trees up to 0.24 ns early and the near ones 0.02 ns early at ss
+# (run record clock_03_extraction), and the platform's settings replace
+# RCX_RULES, so neither is used here.
+set ::trim_def     $::env(RESULTS_DIR)/5_2_trim.def
+set ::trim_lefs    [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set ::trim_extract [file join [file dirname $::env(FLOW_DIR)] scripts views extract.tcl]
+
+proc extract_corner {corner rules} {
+  set spef $::env(RESULTS_DIR)/5_2_trim_$corner.spef
+  write_def $::trim_def
+  if {[catch {exec env VIEWS_LEFS=$::trim_lefs VIEWS_DEF=$::trim_def VIEWS_RC_RULES=$rules \
+                VIEWS_SPEF_OUT=$spef openroad -no_init -threads 1 -exit $::trim_extract >& $spef.log} message]} {
+    utl::error FLW 982 "extraction of $::trim_def at $corner failed: $message"
   }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef -corner slow $spef
+  read_spef -corner $corner $spef
+}
+
+proc extract_slow {} {
+  extract_corner slow $::env(CLOCK_TRIM_RULES_SLOW)
+}
+
+# The clk_core to clk_div2 crossing holds the thinnest hold margin, so hold
+# between the clocks is read at ff after every trim. A session with both
+# corners gives a divided clock the slow corner's latency up to its gate,
+# so the reading comes from the exit report's own session at ff alone.
+proc crossing_hold {log} {
+  set spef $::env(RESULTS_DIR)/5_2_trim_fast.spef
+  set work $::env(REPORTS_DIR)/clock_trim_hold
+  file mkdir $work
+  extract_corner fast $::env(CLOCK_TRIM_RULES_FAST)
+  set project [file dirname $::env(FLOW_DIR)]
+  if {[catch {exec env CHECK_DEF=$::trim_def CHECK_LEFS=$::trim_lefs CHECK_LIBS=$::env(FAST_LIB_FILES) \
+                CHECK_SPEF=$spef CHECK_WIRE_RC=$::env(LAYER_PARASITICS_FILE) CHECK_SDC=$project/constraints/func.sdc \
+                CHECK_MODE=func CHECK_CORNER=ff CHECK_TREE=1 CHECK_WORK=$work CHECK_REPORT=$work/exit.rpt \
+                openroad -no_init -threads 1 -exit $project/scripts/exit_timing.tcl >& $work/exit.log} message]
+      && ![file exists $work/exit.rpt]} {
+    utl::error FLW 983 "hold session at ff failed: $message"
+  }
+  set report [open $work/exit.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^clk_\S+\s+clk_\S+\s+hold\s} $line] && [lindex $line 0] ne [lindex $line 1]} {
+      puts $log "hold at ff  $line"
+    }
+  }
+  close $report
 }
 
 # ---------------------------------------------------------------------------
@@ -63,9 +100,14 @@ proc pad_chain {iterm} {
   return $chain
 }
 
-proc pad_delay {cell} {
+proc pad_delay {cell edge} {
   set name [$cell getName]
-  expr {[clock_arrival $name/X] - [clock_arrival $name/A]}
+  expr {[clock_arrival $name/X $edge] - [clock_arrival $name/A $edge]}
+}
+
+# The registers' rising edge is a fall ahead of an inverting root
+proc root_edge {input} {
+  expr {[string match *__*inv_* [[[$input getInst] getMaster] getName]] ? "fall" : "rise"}
 }
 
 # The resizer's buffer removal left some delay cells in place, so a cell
@@ -95,7 +137,8 @@ proc measure {block log title} {
       utl::error FLW 981 "clock tree root [[$input getInst] getName] drives no net"
     }
     set pads [pad_chain $input]
-    set delays [lmap pad $pads { pad_delay $pad }]
+    set edge [root_edge $input]
+    set delays [lmap pad $pads { pad_delay $pad $edge }]
     set latency [tree_latency $net]
     dict set trees [$net getName] [list $latency $pads $delays $input]
     puts $log [format "%-8s %-45s %6.3f ns, %d delay cells (%s)" $title [$net getName] $latency \
@@ -109,7 +152,7 @@ proc measure {block log title} {
 # ---------------------------------------------------------------------------
 # The lowest latency that every tree can reach with its own delay cells
 # taken out
-extract_slow $spef
+extract_slow
 set trees [measure $block $log before]
 set target 0.0
 dict for {name entry} $trees {
@@ -132,6 +175,42 @@ dict for {master values} $type_delays {
   lappend pad_types [list $master [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 set pad_types [lsort -real -decreasing -index 1 $pad_types]
+
+# Places the new or resized delay cells with every other cell held, and
+# routes again every net from a spine cell down to each changed tree root.
+# Returns the count of nets routed again.
+proc settle {block moved touched} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $moved} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set rerouted {}
+  foreach input $touched {
+    set iterm $input
+    while {1} {
+      set net [$iterm getNet]
+      if {[lsearch -exact $rerouted [$net getName]] < 0} {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend rerouted [$net getName]
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_pad* [[$driver getInst] getName]]} break
+      set iterm [[$driver getInst] findITerm A]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_trim_drc.rpt -verbose 0
+  llength $rerouted
+}
 
 # ---------------------------------------------------------------------------
 # Passes
@@ -199,40 +278,77 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     remove_pad [$block findInst $name]
   }
 
-  # Only the new cells move
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getName] in $added} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  set rerouted [settle $block $added $touched]
+  puts $log "pass $pass: removed [llength $removed], added [llength $added] delay cells, $rerouted nets routed again"
 
-  # Every net from a spine cell down to a changed tree root is routed again
-  set rerouted {}
-  foreach input $touched {
-    set iterm $input
-    while {1} {
-      set net [$iterm getNet]
-      if {[lsearch -exact $rerouted [$net getName]] < 0} {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        lappend rerouted [$net getName]
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match clock_pad* [[$driver getInst] getName]]} break
-      set iterm [[$driver getInst] findITerm A]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_trim_drc.rpt -verbose 0
-  puts $log "pass $pass: removed [llength $removed], added [llength $added] delay cells, [llength $rerouted] nets routed again"
-
-  extract_slow $spef
+  extract_slow
   set trees [measure $block $log "pass $pass"]
 }
+# ---------------------------------------------------------------------------
+# Fine trim
+# ---------------------------------------------------------------------------
+# Delay cells come in steps of about 0.2 ns, coarser than the tolerance. A
+# tree still more than half the tolerance from the target has each of its
+# delay cells tried in every size below, and keeps the one change that
+# brings it nearest the target, as the timer reads it on the extracted
+# wires. An early tree without delay cells first gets the smallest.
+set fine_masters {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+set db [ord::get_db]
+global_route -start_incremental
+set moved {}
+set touched {}
+dict for {name entry} $trees {
+  lassign $entry latency pads delays input
+  if {abs($latency - $target) <= $tolerance / 2} continue
+  set net [$block findNet $name]
+  set best [list [expr {abs([tree_latency $net] - $target)}] "" ""]
+  set inserted ""
+  if {![llength $pads] && $latency < $target} {
+    set root [$input getInst]
+    set location [lmap value [$root getLocation] { ord::dbu_to_microns $value }]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+      -load_pins [get_pins [$root getName]/[[$input getMTerm] getName]] \
+      -location $location -buffer_name clock_pad -net_name clock_pad_net]
+    set_dont_touch $buffer
+    set inserted [$block findInst [get_full_name $buffer]]
+    set pads [list $inserted]
+  }
+  foreach pad $pads {
+    set original [[$pad getMaster] getName]
+    $pad setDoNotTouch 0
+    foreach master $fine_masters {
+      if {$master eq $original && $pad ne $inserted} continue
+      $pad swapMaster [$db findMaster $master]
+      set miss [expr {abs([tree_latency $net] - $target)}]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $pad $master]
+      }
+    }
+    $pad swapMaster [$db findMaster $original]
+    $pad setDoNotTouch 1
+  }
+  lassign $best miss pad master
+  if {$pad eq ""} {
+    if {$inserted ne ""} { remove_pad $inserted }
+    puts $log [format "keep     %-45s %.3f ns" $name $latency]
+    continue
+  }
+  puts $log [format "%-8s %-45s %s %s to %s, %.3f ns off the target" [expr {$pad eq $inserted ? "add" : "resize"}] \
+    $name [$pad getName] [[$pad getMaster] getName] $master $miss]
+  $pad setDoNotTouch 0
+  $pad swapMaster [$db findMaster $master]
+  $pad setDoNotTouch 1
+  lappend moved [$pad getName]
+  lappend touched $input
+}
+set rerouted [settle $block $moved $touched]
+puts $log "fine trim: [llength $touched] delay cells added or resized, $rerouted nets routed again"
+extract_slow
+set trees [measure $block $log fine]
+
+crossing_hold $log
 close $log

@@ -89,8 +89,12 @@ export MAX_ROUTING_LAYER     = met5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
-# The tree padding is trimmed on extracted wires after detailed routing
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_trim.tcl
+# The tree padding is trimmed on extracted wires after detailed routing,
+# with sign-off's rules files. The platform's settings replace RCX_RULES,
+# so the trim has names of its own.
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/clock_trim.tcl
+export CLOCK_TRIM_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export CLOCK_TRIM_RULES_FAST  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # Antenna repair after global routing runs in the hook above, with a ratio
 # margin, in place of the stage's own.
