@@ -11,6 +11,10 @@ set insertion_limit {clk_core 4.5 clk_div2 5.0 clk_div4 5.0}
 set skew_limit      0.6
 set crossing_limit  0.7
 
+# Clock slew at every pin of the clock network, at both corners. See the
+# slew table below for the value.
+set slew_limit      0.40
+
 set report [open $::env(CHECK_REPORT) w]
 set misses {}
 
@@ -22,9 +26,9 @@ puts $report ""
 # ---------------------------------------------------------------------------
 # Insertion delay
 # ---------------------------------------------------------------------------
-# Insertion delay and skew are judged on latencies without derates, as a
-# property of the tree. The late latency with the constraints' derates is
-# shown beside them, since every timing check holds that OCV on its own.
+# Insertion delay is judged on the latest latency with the constraints'
+# late derate, so that the limit holds with or without it. Skew is judged
+# without derates, as a property of the tree.
 trace_clock_network
 if {![dict size $clock_sinks]} {
   error "no register clock pin found on the clock network"
@@ -87,9 +91,9 @@ dict for {key pins} [lsort -stride 2 -index 0 $rows] {
   set latest_derated [lindex [spread [lmap pin $pins { dict get $derated $clock $pin }]] 1]
   set limit [dict get $insertion_limit $tree]
   set result pass
-  if {$last > $limit} {
+  if {$latest_derated > $limit} {
     set result FAIL
-    lappend misses "insertion_$tree insertion of $clock through the $tree tree is [format %.3f $last] ns"
+    lappend misses "insertion_$tree insertion of $clock through the $tree tree is [format %.3f $latest_derated] ns with the late derate"
   }
   set note ""
   if {$srams} {
@@ -99,7 +103,7 @@ dict for {key pins} [lsort -stride 2 -index 0 $rows] {
   puts $report [format "%-9s %-9s %6d %5d %7.3f-%-7.3f %8.3f %6.2f %7.3f  %s%s" $tree $clock [llength $pins] $srams \
                   $first $last $latest_derated $limit [expr {$last - $first}] $result $note]
 }
-puts $report "Derated is the latest latency with the constraints' late derate."
+puts $report "Derated is the latest latency with the constraints' late derate, which is judged against the limit."
 puts $report ""
 
 # ---------------------------------------------------------------------------
@@ -117,15 +121,15 @@ foreach {port tree} $forwarded {
   dict set port_nominal $port $value
   set limit [dict get $insertion_limit $tree]
   set result pass
-  if {$value > $limit} {
+  if {[dict get $port_derated $port] > $limit} {
     set result FAIL
-    lappend misses "insertion_$port insertion at port $port is [format %.3f $value] ns"
+    lappend misses "insertion_$port insertion at port $port is [format %.3f [dict get $port_derated $port]] ns with the late derate"
   }
   puts $report [format "%-9s %-9s %9.3f %8.3f %6.2f %9.3f  %s" $port $tree $value [dict get $port_derated $port] \
                   $limit $high $result]
 }
-puts $report "High time is the port's high phase without derates: the clk_core high phase less the rise and"
-puts $report "plus the fall latency. The ports join the domain skew below."
+puts $report "Derated is judged against the limit. High time is the port's high phase without derates: the"
+puts $report "clk_core high phase less the rise and plus the fall latency. The ports join the domain skew below."
 puts $report ""
 
 # ---------------------------------------------------------------------------
@@ -184,50 +188,49 @@ lappend misses {*}[crossing_skew_table $report $crossing_limit]
 # ---------------------------------------------------------------------------
 # Clock tree slew
 # ---------------------------------------------------------------------------
+# The limit holds at every pin of the clock network, buffers, gates, muxes
+# and register clock pins alike. Sign-off allows 150 ps at register clock
+# pins at typical, which the kit's clock cells stretch to about 0.23 ns at
+# ss. The trunk's millimetre wires are given up to 0.40 ns, since a slower
+# edge there costs delay but no skew. A clock-path limit in the constraints
+# tightens it where it is lower.
 puts $report "Table 5: slew at every pin of the clock network (ns)"
-puts $report [format "%-9s %6s %8s %6s  %-6s %s" Tree Pins Worst Limit Result "Worst pin"]
+puts $report [format "%-9s %6s %8s %6s %5s  %-6s %s" Tree Pins Worst Limit Over Result "Worst pin"]
 set slews {}
 dict for {pin entry} $clock_pins {
   lassign $entry tree clocks
   set object [get_pins $pin]
-  set rise [get_property $object slew_max_rise]
-  set fall [get_property $object slew_max_fall]
-  set limit {}
+  set limit $slew_limit
   set over 0
-  foreach clock $clocks {
-    if {![dict exists $clock_slew_limits $clock]} continue
-    foreach transition {rise fall} {
-      if {![dict exists $clock_slew_limits $clock $transition]} continue
-      set bound [dict get $clock_slew_limits $clock $transition]
-      set limit [expr {[llength $limit] ? min($limit, $bound) : $bound}]
-      if {[set $transition] > $bound} { set over 1 }
+  foreach transition {rise fall} {
+    set slew [get_property $object slew_max_$transition]
+    set bound $slew_limit
+    foreach clock $clocks {
+      if {[dict exists $clock_slew_limits $clock $transition]} {
+        set bound [expr {min($bound, [dict get $clock_slew_limits $clock $transition])}]
+      }
     }
+    set limit [expr {min($limit, $bound)}]
+    if {$slew > $bound} { set over 1 }
+    set $transition $slew
   }
   dict lappend slews $tree [list [expr {max($rise, $fall)}] $pin $limit $over]
 }
 dict for {tree entries} [lsort -stride 2 $slews] {
   set ranked [lsort -real -decreasing -index 0 $entries]
   set over [lsearch -all -index 3 $ranked 1]
-  set limited [lsearch -all -not -index 2 $ranked {}]
   if {[llength $over]} {
     set result FAIL
     lappend misses "clock_slew_$tree [llength $over] pins of the $tree tree over their clock slew limit"
     set shown [lindex $ranked [lindex $over 0]]
   } else {
-    set result [expr {[llength $limited] ? "pass" : "none"}]
+    set result pass
     set shown [lindex $ranked 0]
   }
   lassign $shown slew pin limit
-  if {$limit eq ""} {
-    set limit "-"
-  } else {
-    set limit [format %.2f $limit]
-  }
-  puts $report [format "%-9s %6d %8.3f %6s  %-6s %s" $tree [llength $entries] $slew $limit $result $pin]
+  puts $report [format "%-9s %6d %8.3f %6.2f %5d  %-6s %s" $tree [llength $entries] $slew $limit [llength $over] $result $pin]
 }
-if {![dict size $clock_slew_limits]} {
-  puts $report "The constraints of this mode set no clock-path slew limit, so slew is shown and not judged."
-}
+puts $report "Every pin of the clock network is held to $slew_limit ns, or to the constraints' clock-path limit where lower."
 puts $report ""
 
 # ---------------------------------------------------------------------------
