@@ -77,11 +77,24 @@ needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "buil
            "build/flow/reports/sky130hd/weathervane_dmx/base/scan_chains.tsv"]
 release = true
 
-# A delay cell in place of a clk_core tap buffer
+# A delay cell in place of a clk_core tap buffer. The north taps on
+# inverted spine nets are inverters, so the buffer tap is named.
 [[fault]]
 name    = "clock_tap_delay_cell"
-build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def swap-master --instance 'clock_tap_north_*' --master sky130_fd_sc_hd__clkdlybuf4s50_1"
+build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def swap-master --instance clock_tap_north_1 --master sky130_fd_sc_hd__clkdlybuf4s50_1"
 command = "mkdir -p build/fault/parasitics && cp build/views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef && cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && make clock-report SIGNOFF_OUT=build/fault"
+says    = "MISS insertion_clk_core"
+needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
+           "build/views/weathervane_dmx_ss_100C_1v60.spef", "build/views/weathervane_dmx_ff_n40C_1v95.spef"]
+release = true
+
+# 0.33 pF more on the clk_core root net at ss, which puts the latest clk_core
+# register between 4.29 and 4.5 ns without derate and over 4.5 ns with the
+# late derate, so that only the derated figure fails
+[[fault]]
+name    = "clock_root_derated_late"
+build   = "mkdir -p build/fault/parasitics && python3 tests/faults/spef_fault.py --spef build/views/weathervane_dmx_ss_100C_1v60.spef --out build/fault/parasitics/ss_100C_1v60.spef add-cap --driver u_clock_reset.u_core_mux.u_cell/X --pf 0.33"
+command = "cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && make clock-report SIGNOFF_OUT=build/fault CHECK_CORNERS=ss_100C_1v60"
 says    = "MISS insertion_clk_core"
 needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
            "build/views/weathervane_dmx_ss_100C_1v60.spef", "build/views/weathervane_dmx_ff_n40C_1v95.spef"]
