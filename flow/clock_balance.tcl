@@ -6,7 +6,7 @@
 # own, so the trees differ by the trunk before them. Each early tree gets
 # delay cells at the input of its root cell until its mean register latency
 # at ss lies within a step of the latest tree's. The divided clocks hang on
-# gates like the phase gates, so they are aimed at the same latency.
+# gates like the phase gates and are aimed a little earlier.
 
 set block [ord::get_db_block]
 set tolerance    0.08
@@ -28,14 +28,15 @@ foreach name $::clock_tree_nets {
 
 set target 0.0
 dict for {name pin} $roots {
-  set target [expr {max($target, [tree_latency [$block findNet $name]])}]
+  set lead [tree_lead [file dirname $pin]]
+  set target [expr {max($target, [tree_latency [$block findNet $name]] + $lead)}]
 }
 utl::info FLW 961 [format "clk_core trees padded to %.3f ns" $target]
 
 # Cells are tried from the longest delay down, and one that overshoots
 # the aim is taken out again.
 dict for {name pin} $roots {
-  set aim $target
+  set aim [expr {$target - [tree_lead [file dirname $pin]]}]
   set net [$block findNet $name]
   set root [$block findInst [file dirname $pin]]
   lassign [$root getLocation] x y

@@ -43,3 +43,12 @@ proc tree_latency {net} {
   }
   return [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}]
 }
+
+# The divided trees are aimed earlier than the rest, because their
+# forwarded clock pins lie 0.3 ns after their registers, and because the
+# clk_core to clk_div2 crossing holds the thinnest hold margin at ff.
+set ::divided_lead 0.10
+
+proc tree_lead {root_name} {
+  expr {[regexp {^u_clock_reset\.u_div[24]_gate\.} $root_name] ? $::divided_lead : 0.0}
+}

@@ -156,9 +156,9 @@ extract_slow
 set trees [measure $block $log before]
 set target 0.0
 dict for {name entry} $trees {
-  lassign $entry latency pads delays
+  lassign $entry latency pads delays input
   set bare [expr {$latency - [tcl::mathop::+ 0.0 {*}$delays]}]
-  set target [expr {max($target, $bare)}]
+  set target [expr {max($target, $bare + [tree_lead [[$input getInst] getName]])}]
 }
 puts $log [format "target %.3f ns" $target]
 
@@ -227,6 +227,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     lassign $entry latency pads delays input
     set root [$input getInst]
     set changes [expr {[llength $removed] + [llength $added]}]
+    set aim [expr {$target - [tree_lead [$root getName]]}]
 
     # Late tree: take delay cells out, longest first, without passing below
     # the target. If it is still late, the shortest cell left goes too, and
@@ -235,7 +236,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set kept {}
     foreach item $ranked {
       lassign $item pad delay
-      if {$latency - $target > $tolerance && $latency - $delay >= $target - $tolerance} {
+      if {$latency - $aim > $tolerance && $latency - $delay >= $aim - $tolerance} {
         lappend removed [$pad getName]
         set latency [expr {$latency - $delay}]
         puts $log [format "remove   %-45s %s (%.3f ns)" $name [$pad getName] $delay]
@@ -243,7 +244,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         lappend kept $item
       }
     }
-    if {$latency - $target > $tolerance && [llength $kept]} {
+    if {$latency - $aim > $tolerance && [llength $kept]} {
       lassign [lindex $kept end] pad delay
       lappend removed [$pad getName]
       set latency [expr {$latency - $delay}]
@@ -254,7 +255,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set location [lmap value [$root getLocation] { ord::dbu_to_microns $value }]
     foreach item $pad_types {
       lassign $item master delay
-      while {$target - $latency > $tolerance && $latency + $delay <= $target + $tolerance} {
+      while {$aim - $latency > $tolerance && $latency + $delay <= $aim + $tolerance} {
         set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins [$root getName]/[[$input getMTerm] getName]] \
           -location $location -buffer_name clock_pad -net_name clock_pad_net]
         set_dont_touch $buffer
@@ -288,9 +289,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # Fine trim
 # ---------------------------------------------------------------------------
 # Delay cells come in steps of about 0.2 ns, coarser than the tolerance. A
-# tree still more than half the tolerance from the target has each of its
+# tree still more than half the tolerance from its aim has each of its
 # delay cells tried in every size below, and keeps the one change that
-# brings it nearest the target, as the timer reads it on the extracted
+# brings it nearest the aim, as the timer reads it on the extracted
 # wires. An early tree without delay cells first gets the smallest.
 set fine_masters {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
@@ -303,11 +304,12 @@ set moved {}
 set touched {}
 dict for {name entry} $trees {
   lassign $entry latency pads delays input
-  if {abs($latency - $target) <= $tolerance / 2} continue
+  set aim [expr {$target - [tree_lead [[$input getInst] getName]]}]
+  if {abs($latency - $aim) <= $tolerance / 2} continue
   set net [$block findNet $name]
-  set best [list [expr {abs([tree_latency $net] - $target)}] "" ""]
+  set best [list [expr {abs([tree_latency $net] - $aim)}] "" ""]
   set inserted ""
-  if {![llength $pads] && $latency < $target} {
+  if {![llength $pads] && $latency < $aim} {
     set root [$input getInst]
     set location [lmap value [$root getLocation] { ord::dbu_to_microns $value }]
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
@@ -323,7 +325,7 @@ dict for {name entry} $trees {
     foreach master $fine_masters {
       if {$master eq $original && $pad ne $inserted} continue
       $pad swapMaster [$db findMaster $master]
-      set miss [expr {abs([tree_latency $net] - $target)}]
+      set miss [expr {abs([tree_latency $net] - $aim)}]
       if {$miss < [lindex $best 0]} {
         set best [list $miss $pad $master]
       }
@@ -337,7 +339,7 @@ dict for {name entry} $trees {
     puts $log [format "keep     %-45s %.3f ns" $name $latency]
     continue
   }
-  puts $log [format "%-8s %-45s %s %s to %s, %.3f ns off the target" [expr {$pad eq $inserted ? "add" : "resize"}] \
+  puts $log [format "%-8s %-45s %s %s to %s, %.3f ns off the aim" [expr {$pad eq $inserted ? "add" : "resize"}] \
     $name [$pad getName] [[$pad getMaster] getName] $master $miss]
   $pad setDoNotTouch 0
   $pad swapMaster [$db findMaster $master]
