@@ -11,8 +11,7 @@ set insertion_limit {clk_core 4.5 clk_div2 5.0 clk_div4 5.0}
 set skew_limit      0.6
 set crossing_limit  0.7
 
-# Clock slew at every pin of the clock network, at both corners. See the
-# slew table below for the value.
+# Clock slew at every pin of the clock network, at both corners
 set slew_limit      0.40
 
 set report [open $::env(CHECK_REPORT) w]
@@ -188,12 +187,13 @@ lappend misses {*}[crossing_skew_table $report $crossing_limit]
 # ---------------------------------------------------------------------------
 # Clock tree slew
 # ---------------------------------------------------------------------------
-# The limit holds at every pin of the clock network, buffers, gates, muxes
-# and register clock pins alike. Sign-off allows 150 ps at register clock
-# pins at typical, which the kit's clock cells stretch to about 0.23 ns at
-# ss. The trunk's millimetre wires are given up to 0.40 ns, since a slower
-# edge there costs delay but no skew. A clock-path limit in the constraints
-# tightens it where it is lower.
+# One limit holds at every pin of the clock network, buffers, gates, muxes
+# and register clock pins alike, at both corners. The slowest pins are the
+# trunk inputs at the far ends of millimetre wires, where an edge of
+# 0.40 ns adds at most about 0.15 ns to the next trunk cell's delay at ss.
+# Register clock pins lie far below it, since sign-off allows them 150 ps
+# at typical. A clock-path limit in the constraints tightens it where it
+# is lower.
 puts $report "Table 5: slew at every pin of the clock network (ns)"
 puts $report [format "%-9s %6s %8s %6s %5s  %-6s %s" Tree Pins Worst Limit Over Result "Worst pin"]
 set slews {}
