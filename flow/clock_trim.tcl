@@ -292,7 +292,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # tree still more than half the tolerance from its aim has each of its
 # delay cells tried in every size below, and keeps the one change that
 # brings it nearest the aim, as the timer reads it on the extracted
-# wires. An early tree without delay cells first gets the smallest.
+# wires. An early tree without delay cells first gets the smallest. No
+# change may leave a tree later than half the tolerance past its aim, since
+# the latest tree sets the insertion delay.
 set fine_masters {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1
@@ -307,7 +309,9 @@ dict for {name entry} $trees {
   set aim [expr {$target - [tree_lead [[$input getInst] getName]]}]
   if {abs($latency - $aim) <= $tolerance / 2} continue
   set net [$block findNet $name]
-  set best [list [expr {abs([tree_latency $net] - $aim)}] "" ""]
+  set now [tree_latency $net]
+  set ceiling [expr {max($aim + $tolerance / 2, $now)}]
+  set best [list [expr {abs($now - $aim)}] "" ""]
   set inserted ""
   if {![llength $pads] && $latency < $aim} {
     set root [$input getInst]
@@ -325,8 +329,9 @@ dict for {name entry} $trees {
     foreach master $fine_masters {
       if {$master eq $original && $pad ne $inserted} continue
       $pad swapMaster [$db findMaster $master]
-      set miss [expr {abs([tree_latency $net] - $aim)}]
-      if {$miss < [lindex $best 0]} {
+      set trial [tree_latency $net]
+      set miss [expr {abs($trial - $aim)}]
+      if {$miss < [lindex $best 0] && $trial <= $ceiling} {
         set best [list $miss $pad $master]
       }
     }
