@@ -40,6 +40,8 @@ RESULTS        = $(FLOW_WORK)/results/sky130hd/$(TOP)/base
 REPORTS        = $(FLOW_WORK)/reports/sky130hd/$(TOP)/base
 PLACED_DEF     = $(FLOW_WORK)/3_place.def
 
+include scripts/spares.mk
+
 .PHONY: all synth floorplan place cts route gds picture early check-floorplan equivalence pins-check route-check signoff ci FORCE
 all: place
 
@@ -87,7 +89,7 @@ $(SYNTH_DIR)/unit_cells.txt: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(LAYOUT_SDC) flow/repair.sdc $(SRAM_LIB) $(SRAM_LEF) flow/config.mk \
+FLOORPLAN_INPUTS = $(SPARE_NETLIST) $(LAYOUT_SDC) flow/repair.sdc $(SRAM_LIB) $(SRAM_LEF) flow/config.mk \
                    flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/wire_rc.tcl
 
@@ -103,7 +105,7 @@ $(FLOW_WORK)/route.sha256: flow/global_route.tcl flow/post_global_route.tcl flow
 $(RESULTS)/1_2_yosys.v: $(FLOW_WORK)/floorplan.sha256
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(RESULTS)
-	cp $(SYNTH_NETLIST) $@
+	cp $(SPARE_NETLIST) $@
 	cp flow/repair.sdc $(RESULTS)/1_2_yosys.sdc
 
 $(FLOW_WORK)/place.cleared: $(FLOW_WORK)/place.sha256

@@ -7,7 +7,7 @@
 patience = 3
 
 [files]
-synth = "build/flow/synth/weathervane_dmx.v"
+synth = "build/flow/spares/weathervane_dmx.v"
 def   = "build/flow/6_final.def"
 gds   = "build/flow/weathervane_dmx.gds"
 

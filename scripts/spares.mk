@@ -1,0 +1,39 @@
+# ===========================================================================
+# spares.mk : spare clusters in the netlist, layout and report
+# ===========================================================================
+
+SPARE_WORK    ?= $(FLOW_WORK)/spares
+SPARE_NETLIST  = $(SPARE_WORK)/$(TOP).v
+SPARE_SITES    = $(SPARE_WORK)/spare_sites.tsv
+SPARE_TABLE   := flow/register_density.tsv
+
+# ---------------------------------------------------------------------------
+# Netlist
+# ---------------------------------------------------------------------------
+# The synthesized netlist with the clusters added. Sign-off, equivalence
+# and the layout read this one.
+$(SPARE_NETLIST) $(SPARE_SITES) &: $(SYNTH_NETLIST) $(SPARE_TABLE) flow/spare_cells.py
+	@mkdir -p $(SPARE_WORK)
+	python3 flow/spare_cells.py --netlist $(SYNTH_NETLIST) --table $(SPARE_TABLE) --lef $(SC_LEF) \
+	  --out $(SPARE_NETLIST) --sites $(SPARE_SITES)
+
+EQUIV_NETLIST = $(SPARE_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Register density
+# ---------------------------------------------------------------------------
+# The grid comes from the committed table, since registers have no place
+# before global placement. The table is made again from a placed layout
+# with make spare-density DENSITY_DEF=... and committed with the source
+# that it names.
+DENSITY_DEF    ?= $(PLACED_DEF)
+DENSITY_SOURCE ?= $(DENSITY_DEF)
+
+.PHONY: spare-density
+spare-density:
+	@test -f $(DENSITY_DEF) || { echo "spare-density: $(DENSITY_DEF) does not exist"; exit 1; }
+	@mkdir -p $(SPARE_WORK)
+	DENSITY_DEF=$(DENSITY_DEF) DENSITY_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DENSITY_TABLE=$(SPARE_TABLE) \
+	DENSITY_SOURCE="$(DENSITY_SOURCE)" $(TIMING_SHELL) -exit -no_init -threads 1 scripts/register_density.tcl \
+	  > $(SPARE_WORK)/density.log 2>&1 || { tail -5 $(SPARE_WORK)/density.log; exit 1; }
+	@tail -1 $(SPARE_WORK)/density.log
