@@ -161,7 +161,7 @@ early: place
 
 check-floorplan: place
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) CHECKED_DEF=$(PLACED_DEF) \
-	FLOW_CONFIG=flow/config.mk \
+	FLOW_CONFIG=flow/config.mk SPARE_CELLS='$(SPARE_CELLS)' \
 	$(TIMING_SHELL) -exit scripts/check_floorplan.tcl
 
 equivalence: equiv-check

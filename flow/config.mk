@@ -61,6 +61,13 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
+# Spare clusters come with the netlist. They are protected from the first
+# step on and fixed at their sites once rows and taps stand, before global
+# placement.
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/spare_protect.tcl
+export POST_TAPCELL_TCL     = $(FLOW_DIR)/spare_place.tcl
+export SPARE_SITES          = $(PROJECT_DIR)/build/flow/spares/spare_sites.tsv
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------

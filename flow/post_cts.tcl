@@ -5,6 +5,7 @@
 # Port budgets count from the mean clock arrival, which only the built tree
 # gives, so the constraints are read again before repair.
 set ::clock_tree_built 1
+set_dont_touch [get_cells spare_*_flop]
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 

@@ -65,9 +65,22 @@ proc drop_if_idle {net} {
 # ---------------------------------------------------------------------------
 # Flops by clock branch
 # ---------------------------------------------------------------------------
+# A flop whose scan enable a tie cell holds is a spare and joins no chain
+proc tied_off {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match sky130_fd_sc_hd__conb_* [[[$driver getInst] getMaster] getName]]}]
+}
+
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} continue
+  if {[tied_off [$inst findITerm SCE]]} {
+    incr spares
+    continue
+  }
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL"} { set clock [$inst findITerm CLK_N] }
   set root [clock_root [$clock getNet]]
@@ -101,6 +114,7 @@ foreach entry [lsort -integer -index 0 $ranked] {
   }
   utl::info FLW 932 "clock branch $root: [llength [dict get $flops $root]] flops"
 }
+utl::info FLW 936 "$spares spare flops with a tied scan enable left out of the chains"
 
 # ---------------------------------------------------------------------------
 # Chains

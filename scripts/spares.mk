@@ -6,6 +6,7 @@ SPARE_WORK    ?= $(FLOW_WORK)/spares
 SPARE_NETLIST  = $(SPARE_WORK)/$(TOP).v
 SPARE_SITES    = $(SPARE_WORK)/spare_sites.tsv
 SPARE_TABLE   := flow/register_density.tsv
+SPARE_CELLS   := spare_*
 
 # ---------------------------------------------------------------------------
 # Netlist
@@ -18,6 +19,11 @@ $(SPARE_NETLIST) $(SPARE_SITES) &: $(SYNTH_NETLIST) $(SPARE_TABLE) flow/spare_ce
 	  --out $(SPARE_NETLIST) --sites $(SPARE_SITES)
 
 EQUIV_NETLIST = $(SPARE_NETLIST)
+
+# ---------------------------------------------------------------------------
+# Layout stages
+# ---------------------------------------------------------------------------
+$(FLOW_WORK)/floorplan.sha256: $(SPARE_SITES) flow/spare_protect.tcl flow/spare_place.tcl
 
 # ---------------------------------------------------------------------------
 # Register density
