@@ -103,6 +103,12 @@ export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/clock_trim.tcl
 export CLOCK_TRIM_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export CLOCK_TRIM_RULES_FAST  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
+# Spare outputs have no net, so the router may cover them. Keep-outs hold
+# one access point of each free through detailed routing and the trim, and
+# go before fill.
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/spare_access.tcl
+export PRE_FILLCELL_TCL      = $(FLOW_DIR)/spare_release.tcl
+
 # Antenna repair after global routing runs in the hook above, with a ratio
 # margin, in place of the stage's own.
 export SKIP_ANTENNA_REPAIR   = 1

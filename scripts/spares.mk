@@ -24,6 +24,7 @@ EQUIV_NETLIST = $(SPARE_NETLIST)
 # Layout stages
 # ---------------------------------------------------------------------------
 $(FLOW_WORK)/floorplan.sha256: $(SPARE_SITES) flow/spare_protect.tcl flow/spare_place.tcl
+$(FLOW_WORK)/route.sha256: flow/spare_pins.tcl flow/spare_access.tcl flow/spare_release.tcl
 
 # ---------------------------------------------------------------------------
 # Register density
