@@ -356,33 +356,6 @@ eco-pins-check:
 ECO_SIGNOFF_CHECKS += eco-pins-check spare-report
 
 # ---------------------------------------------------------------------------
-# Spare cells
-# ---------------------------------------------------------------------------
-# Clusters, their regions and the farthest register from each kind of
-# spare, on the ECO layout unless SPARE_DEF names another
-SPARE_DEF    ?= $(ECO_DIR)/flow/6_eco.def
-SPARE_DIR    ?= $(ECO_DIR)/spares
-SPARE_REPORT  = $(SPARE_DIR)/spare_report.rpt
-SPARE_LOG     = $(SPARE_DIR)/spare_report.log
-
-.PHONY: spare-report
-spare-report:
-	@mkdir -p $(SPARE_DIR)
-	@rm -f $(SPARE_REPORT)
-	@test -f $(SPARE_DEF) || { echo "SPARE REPORT ERROR: $(SPARE_DEF) does not exist"; exit 1; }
-	@SPARE_DEF=$(SPARE_DEF) SPARE_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" SPARE_REPORT=$(SPARE_REPORT) \
-	  $(TIMING_SHELL) -exit -no_init -threads 1 scripts/spare_report.tcl > $(SPARE_LOG) 2>&1; code=$$?; \
-	  verdict=$$(grep -E '^SPARE REPORT (PASS|FAIL)' $(SPARE_REPORT) 2>/dev/null); \
-	  if [ -n "$$verdict" ]; then cat $(SPARE_REPORT); \
-	  else tail -5 $(SPARE_LOG); echo "SPARE REPORT ERROR: no verdict, exit $$code, see $(SPARE_LOG)"; fi; \
-	  case "$$code:$$verdict" in \
-	    "0:SPARE REPORT PASS"*) ;; \
-	    *":SPARE REPORT FAIL"*) if [ -n "$$($(unlisted_misses) $(SPARE_REPORT))" ]; then exit 1; fi; \
-	                            echo "SPARE REPORT FAIL, open in $(CHECK_PENDING)" ;; \
-	    *) exit 1 ;; \
-	  esac
-
-# ---------------------------------------------------------------------------
 # Function checks of the change
 # ---------------------------------------------------------------------------
 ECO_CASES        := $(ECO_SRC)/tests/cases

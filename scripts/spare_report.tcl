@@ -1,6 +1,9 @@
 # ===========================================================================
-# spare_report.tcl : spare cell clusters and their reach
+# spare_report.tcl : spare clusters, their reach and output access
 # ===========================================================================
+
+source [file join [file dirname [info script]] spare_regions.tcl]
+source [file join [file dirname [info script]] .. flow spare_pins.tcl]
 
 set reach_limit 150.0
 set layout $::env(SPARE_DEF)
@@ -69,42 +72,7 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------
-# Channels and the west strip lie between the SRAM rows. A bank slice is
-# the box of its own registers, widened by 20 um.
-set row_bottoms {}
-set row_tops {}
-set strip_east [[$block getCoreArea] xMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend row_bottoms [$box yMin]
-  lappend row_tops [$box yMax]
-  set strip_east [expr {min($strip_east, [$box xMin])}]
-}
-set row_bottoms [lsort -integer -unique $row_bottoms]
-set row_tops    [lsort -integer -unique $row_tops]
-
-set margin [ord::microns_to_dbu 20]
-set slice_boxes {}
-dict for {bank points} $slices {
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  lappend slice_boxes "bank slice B$bank" \
-    [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
-}
-
-proc region {x y} {
-  foreach {name x0 y0 x1 y1} $::slice_boxes {
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $name }
-  }
-  if {$x < $::strip_east} {
-    return [expr {$y < [lindex $::row_tops 0] ? "clock corner" : "west strip"}]
-  }
-  if {$y >= [lindex $::row_tops 0] && $y <= [lindex $::row_bottoms 1]} { return "south channel" }
-  if {$y >= [lindex $::row_tops 1] && $y <= [lindex $::row_bottoms 2]} { return "north channel" }
-  return "between SRAMs"
-}
+region_setup $block $slices
 
 # ---------------------------------------------------------------------------
 # Clusters
@@ -193,6 +161,163 @@ if {[llength $sites]} {
 puts $report ""
 
 # ---------------------------------------------------------------------------
+# Access points
+# ---------------------------------------------------------------------------
+# An output keeps a free access point where the met1 pad of a via over
+# the point (0.29 by 0.23 um, either way round) keeps the met1 spacing of
+# 0.14 um, measured as the router measures it, to every other net's met1
+# (wires, via pads and supply rails). Points are indexed in 10 um buckets.
+set bucket [ord::microns_to_dbu 10]
+set clearance [expr {$::access_pad + $::access_spacing}]
+set pads {{145 115} {115 145}}
+set points {}
+set outputs {}
+foreach iterm [spare_outputs $block] {
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set found [access_points $iterm]
+  dict set outputs $pin [llength $found]
+  foreach point $found {
+    lassign $point x y
+    set key "[expr {$x / $bucket}] [expr {$y / $bucket}]"
+    dict lappend points $key [list $pin $x $y]
+  }
+}
+
+# A shape too near the pad of each orientation blocks the point. The nets
+# found too near are kept as the cause.
+set blocked {}
+set near {}
+proc cover {x0 y0 x1 y1 net} {
+  for {set bx [expr {($x0 - $::clearance) / $::bucket}]} {$bx <= ($x1 + $::clearance) / $::bucket} {incr bx} {
+    for {set by [expr {($y0 - $::clearance) / $::bucket}]} {$by <= ($y1 + $::clearance) / $::bucket} {incr by} {
+      if {![dict exists $::points "$bx $by"]} continue
+      foreach point [dict get $::points "$bx $by"] {
+        lassign $point pin x y
+        set orientation 0
+        foreach pad $::pads {
+          lassign $pad half_x half_y
+          set dx [expr {max($x0 - $x - $half_x, $x - $half_x - $x1, 0)}]
+          set dy [expr {max($y0 - $y - $half_y, $y - $half_y - $y1, 0)}]
+          if {$dx * $dx + $dy * $dy < $::access_spacing * $::access_spacing} {
+            dict set ::blocked "$pin $x $y $orientation" 1
+            dict set ::near "$pin $x $y" $net 1
+          }
+          incr orientation
+        }
+      }
+    }
+  }
+}
+
+# The met1 pads of each via, relative to its origin, with the corner of
+# the via's box
+proc via_pads {via} {
+  if {[info exists ::via_pads($via)]} { return $::via_pads($via) }
+  set pads {}
+  set corner {}
+  foreach box [$via getBoxes] {
+    if {$corner eq ""} {
+      set corner [list [$box xMin] [$box yMin]]
+    } else {
+      lset corner 0 [expr {min([lindex $corner 0], [$box xMin])}]
+      lset corner 1 [expr {min([lindex $corner 1], [$box yMin])}]
+    }
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "met1"} {
+      lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set ::via_pads($via) [list $corner $pads]
+  return $::via_pads($via)
+}
+
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met1"} continue
+        cover [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] $name
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    set box [$shape getBox]
+    if {![$shape isVia]} {
+      if {[[$shape getTechLayer] getName] eq "met1"} {
+        cover [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name
+      }
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} { set via [$shape getVia] }
+    lassign [via_pads $via] corner pads
+    set ox [expr {[$box xMin] - [lindex $corner 0]}]
+    set oy [expr {[$box yMin] - [lindex $corner 1]}]
+    foreach pad $pads {
+      lassign $pad x0 y0 x1 y1
+      cover [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}] $name
+    }
+  }
+}
+
+# Outputs by kind, and those with no free point with the nets over them
+set free_points {}
+dict for {key items} $points {
+  foreach point $items {
+    lassign $point pin x y
+    if {![dict exists $blocked "$pin $x $y 0"] || ![dict exists $blocked "$pin $x $y 1"]} {
+      dict incr free_points $pin
+    }
+  }
+}
+set access {}
+set shortfall {}
+dict for {pin count} $outputs {
+  regexp {^spare_\d+_([a-z0-9]+)} $pin -> kind
+  set free [expr {[dict exists $free_points $pin] ? [dict get $free_points $pin] : 0}]
+  lassign [expr {[dict exists $access $kind] ? [dict get $access $kind] : {0 0}}] total good
+  dict set access $kind [list [incr total] [expr {$good + ($free > 0)}]]
+  if {!$free} {
+    set nets {}
+    dict for {point found} $near {
+      if {[lindex $point 0] ne $pin} continue
+      foreach net [dict keys $found] {
+        if {$net ni $nets} { lappend nets $net }
+      }
+    }
+    lappend shortfall [list $pin $count [expr {$count ? "covered by [join $nets {, }]" : "no place for a cut on the pin"}]]
+  }
+}
+
+puts $report "Table 5: unused spare outputs with a free access point"
+puts $report [format "%-8s %7s %7s %7s" Kind Outputs Free Share]
+set outputs_total 0
+set outputs_free 0
+dict for {kind counts} [lsort -stride 2 $access] {
+  lassign $counts total good
+  incr outputs_total $total
+  incr outputs_free $good
+  puts $report [format "%-8s %7d %7d %6.1f%%" $kind $total $good [expr {100.0 * $good / $total}]]
+}
+puts $report [format "%-8s %7d %7d %6.1f%%" all $outputs_total $outputs_free \
+                [expr {$outputs_total ? 100.0 * $outputs_free / $outputs_total : 0}]]
+puts $report ""
+
+if {[llength $shortfall]} {
+  puts $report "Table 6: outputs without a free access point"
+  puts $report [format "%-28s %6s  %s" Output Points Cause]
+  foreach item [lsort -index 0 $shortfall] {
+    puts $report [format "%-28s %6d  %s" {*}$item]
+  }
+  puts $report ""
+}
+
+# ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
 # The share is of the other cells, fill and taps left out
@@ -202,6 +327,7 @@ puts $report [format "Spares    %d cells in %d clusters, %.2f%% of %d other cell
                 $spares [dict size $clusters] [expr {$others ? 100.0 * $spares / $others : 0}] $others \
                 [expr {$spare_area / 1e6}]]
 puts $report [format "Used      %d spare cells, %d left" [llength $used] [expr {$spares - [llength $used]}]]
+puts $report [format "Access    %d of %d unused outputs with a free access point" $outputs_free $outputs_total]
 puts $report [format "Registers %d" [llength $registers]]
 
 set misses {}
@@ -212,6 +338,10 @@ if {!$spares} {
   lappend misses "spare_cells the layout has no spare cell"
 } elseif {[um $worst] > $reach_limit} {
   lappend misses [format "spare_reach %s lies %.1f um from the nearest cluster, over %.0f um" $name [um $worst] $reach_limit]
+}
+if {[llength $shortfall]} {
+  lappend misses [format "spare_access %d of %d unused spare outputs have no free access point" \
+                    [llength $shortfall] $outputs_total]
 }
 foreach miss $misses {
   puts $report "MISS $miss"

@@ -110,6 +110,15 @@ needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "buil
            "build/views/weathervane_dmx_ss_100C_1v60.spef", "build/views/weathervane_dmx_ff_n40C_1v95.spef"]
 release = true
 
+# One spare cluster taken out of the final layout
+[[fault]]
+name    = "spare_cluster_removed"
+build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def remove-cluster --cluster spare_070"
+command = "make spare-report"
+says    = "MISS spare_reach"
+needs   = ["build/flow/6_final.def"]
+release = true
+
 # An LDPC pin placed on the east edge
 [[fault]]
 name    = "ldpc_pin_off_west_edge"

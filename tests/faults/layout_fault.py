@@ -156,6 +156,42 @@ def move_pin(options):
     print(f"layout_fault: pin {options.pin} moved from x = {moved[0][0]} to {moved[0][1]} (DEF units)")
 
 
+def remove_cluster(options):
+    """Takes every cell of one spare cluster out, with its connections."""
+    prefix = options.cluster + "_"
+    removed = []
+    component = [False]
+
+    def edit(section, line):
+        words = line.split()
+        if section == "COMPONENTS":
+            if words[:1] == ["-"]:
+                component[0] = words[1].startswith(prefix)
+                if component[0]:
+                    removed.append(words[1])
+            if component[0]:
+                return ""
+            if words[:1] == ["COMPONENTS"]:
+                return line
+        if section == "NETS":
+            for inst, pin in CONNECTION.findall(line):
+                if inst.startswith(prefix):
+                    line = line.replace(f" ( {inst} {pin} )", "", 1)
+        return line
+
+    write(options.def_file, options.out, edit)
+    if not removed:
+        sys.exit(f"layout_fault: no cell of cluster {options.cluster}")
+    # The count in the COMPONENTS line is corrected after the cells went
+    with open(options.out) as layout:
+        text = layout.read()
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) - len(removed)} ;",
+                  text, count=1, flags=re.M)
+    with open(options.out, "w") as layout:
+        layout.write(text)
+    print(f"layout_fault: {len(removed)} cells of {options.cluster} removed")
+
+
 # ---------------------------------------------------------------------------
 # Command line
 # ---------------------------------------------------------------------------
@@ -186,10 +222,14 @@ def main():
     pin = faults.add_parser("move-pin")
     pin.add_argument("--pin", required=True)
 
+    cluster = faults.add_parser("remove-cluster")
+    cluster.add_argument("--cluster", required=True)
+
     options = parser.parse_args()
     options.out = options.out or options.def_file
     {"swap-master": swap_master, "swap-clock-driver": swap_clock_driver,
-     "reconnect-scan-input": reconnect_scan_input, "move-pin": move_pin}[options.fault](options)
+     "reconnect-scan-input": reconnect_scan_input, "move-pin": move_pin,
+     "remove-cluster": remove_cluster}[options.fault](options)
     for path in options.touch:
         if not os.path.isfile(path):
             sys.exit(f"layout_fault: {path} does not exist")
