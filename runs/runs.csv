@@ -25,3 +25,4 @@ route_11,92908,11400,route,0.45,0.00,0,0,0,924502,n/a,57.0,speed_01.rst
 eco_02,93206,11403,eco,0.45,0.00,0,0,0,939655,104154,56.7,eco_02.rst
 eco_03,92489,11403,metal,0.45,0.00,0,0,0,939655,104154,56.7,eco_03.rst
 clock_04_ceiling,92489,11403,route,0.43,0.00,0,0,0,n/a,n/a,56.5,clock_04_budget.rst
+spares_01,94803,11403,route,0.04,0.00,0,0,0,1009212,103931,56.3,spares_01.rst
