@@ -22,13 +22,19 @@ proc tree_sinks {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {__(clkbuf|clkinv|buf|inv)_} $master]} {
+      if {[regexp {__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv|bufbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} $master]} {
         set output [$inst findITerm X]
         if {$output eq "NULL"} { set output [$inst findITerm Y] }
         lappend queue [$output getNet]
-      } elseif {![string match *__dl* $master]} {
-        # Lockup latches close on the other edge and do not count
+      } elseif {[[$inst getMaster] isBlock] || [regexp {__(df|sdf|edf|sedf|sdlclkp|dlclkp)} $master]} {
         lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {![regexp {__(dl[a-z]*|diode)_} $master]} {
+        # The tree builder also takes inverting buffers (bufinv on run
+        # int_02), and a tree read through a cell that is missed here
+        # loses every sink behind it, so any other cell stops the flow.
+        # Lockup latches close on the other edge, and antenna diodes are
+        # loads alone, so neither counts.
+        error "clock tree reaches [$inst getName] ($master), which is neither a buffer nor a sink"
       }
     }
   }

@@ -134,13 +134,18 @@ def cluster_sites(bins):
         if others[covers[index]].all():
             kept.remove(index)
 
-    # A cluster in the clock corner has no flop, since that corner holds no
-    # register and no clk_core tap lies near it
+    # A cluster holds a flop only where the table has registers within reach
+    # of its site. A spare flop is a clock sink, and one in a stretch with
+    # no register (the clock corner, the north end of the west strip, the
+    # east ends of the channels) drew its tap's tree out by up to 1.6 mm,
+    # which left an SRAM clock pin of that tree 1.3 ns early (run int_01).
+    registers = [(item["cx"], item["cy"], item["registers"]) for item in bins if item["registers"]]
     result = []
     for index in kept:
         x, y = sites[index]
         region = str(area.regions[area.distances(x, y).argmin()])
-        result.append((x, y, region != "clock corner", region))
+        near = sum(count for rx, ry, count in registers if abs(rx - x) + abs(ry - y) <= REACH)
+        result.append((x, y, near > 0, region))
     return result, len(sites)
 
 

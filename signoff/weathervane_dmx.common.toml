@@ -119,6 +119,16 @@ says    = "MISS spare_reach"
 needs   = ["build/flow/6_final.def"]
 release = true
 
+# A met1 stripe of the ground net laid over one spare inverter, which
+# takes every access point of its output
+[[fault]]
+name    = "spare_output_covered"
+build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def cover-spare --instance spare_070_inv_0"
+command = "make spare-report"
+says    = "MISS spare_access"
+needs   = ["build/flow/6_final.def"]
+release = true
+
 # An LDPC pin placed on the east edge
 [[fault]]
 name    = "ldpc_pin_off_west_edge"

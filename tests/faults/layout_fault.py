@@ -192,6 +192,39 @@ def remove_cluster(options):
     print(f"layout_fault: {len(removed)} cells of {options.cluster} removed")
 
 
+def cover_spare(options):
+    """Lays a met1 stripe of the ground net over one spare cell, which takes
+    every access point of its output."""
+    origin = []
+    for section, line in sections(options.def_file):
+        words = line.split()
+        if section == "COMPONENTS" and words[:2] == ["-", options.instance]:
+            match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
+            if match:
+                origin.append((int(match.group(1)), int(match.group(2))))
+            break
+    if not origin:
+        sys.exit(f"layout_fault: spare {options.instance} has no placement")
+    x, y = origin[0]
+    stripe = f"      NEW met1 2720 + SHAPE STRIPE ( {x} {y + 1360} ) ( {x + 4000} {y + 1360} )\n"
+    done = [False]
+    current = [None]
+
+    def edit(section, line):
+        words = line.split()
+        if section == "SPECIALNETS" and words[:1] == ["-"]:
+            current[0] = words[1]
+        if section == "SPECIALNETS" and current[0] == "VSS" and not done[0] and "+ ROUTED" in line:
+            done[0] = True
+            return line + stripe
+        return line
+
+    write(options.def_file, options.out, edit)
+    if not done[0]:
+        sys.exit(f"layout_fault: no routed VSS special net in {options.def_file}")
+    print(f"layout_fault: met1 stripe of VSS laid over {options.instance}")
+
+
 # ---------------------------------------------------------------------------
 # Command line
 # ---------------------------------------------------------------------------
@@ -225,11 +258,14 @@ def main():
     cluster = faults.add_parser("remove-cluster")
     cluster.add_argument("--cluster", required=True)
 
+    cover = faults.add_parser("cover-spare")
+    cover.add_argument("--instance", required=True)
+
     options = parser.parse_args()
     options.out = options.out or options.def_file
     {"swap-master": swap_master, "swap-clock-driver": swap_clock_driver,
      "reconnect-scan-input": reconnect_scan_input, "move-pin": move_pin,
-     "remove-cluster": remove_cluster}[options.fault](options)
+     "remove-cluster": remove_cluster, "cover-spare": cover_spare}[options.fault](options)
     for path in options.touch:
         if not os.path.isfile(path):
             sys.exit(f"layout_fault: {path} does not exist")
