@@ -89,7 +89,7 @@ $(SYNTH_DIR)/unit_cells.txt: $(SYNTH_NETLIST)
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-FLOORPLAN_INPUTS = $(SPARE_NETLIST) $(LAYOUT_SDC) flow/repair.sdc $(SRAM_LIB) $(SRAM_LEF) flow/config.mk \
+FLOORPLAN_INPUTS = $(SPARE_NETLIST) $(LAYOUT_SDC) flow/repair.sdc $(SRAM_LIB) $(SRAM_LEF) flow/config.mk views/release_2.2/weathervane_dmx.lef \
                    flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/wire_rc.tcl
 

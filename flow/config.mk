@@ -55,6 +55,9 @@ export SOUTH_CHANNEL = 238.98
 export MACRO_PLACE_HALO = 0 0
 
 export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl
+
+# Release 3.0 keeps release 2.2's pins and pin order
+export PINS_RELEASED_LEF    = $(PROJECT_DIR)/views/release_2.2/weathervane_dmx.lef
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/floorplan.tcl

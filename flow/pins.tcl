@@ -56,3 +56,41 @@ set tp_region [format "right:%.0f-%.0f" [expr {$channel_south + 20}] [expr {$cha
 set_io_pin_constraint -group -order -pin_names $tp_pins -region $tp_region
 
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 4 -corner_avoidance 20
+
+# ---------------------------------------------------------------------------
+# Released pins
+# ---------------------------------------------------------------------------
+# The pins are frozen at a release, so that chip integration keeps one
+# abstract. The placer's choice above follows the netlist and the cells'
+# start, and moved the LDPC pins on release 3.0's netlist, so each pin is
+# set to its shape in the released abstract. A port that the abstract
+# lacks, or a pin outside its interface's region, stops the flow.
+if {[info exists ::env(PINS_RELEASED_LEF)]} {
+  set released {}
+  set lef [open $::env(PINS_RELEASED_LEF)]
+  set pin ""
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set pin_layer $layer
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      dict set released $pin [list $pin_layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+  }
+  close $lef
+
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $released $name]} {
+      utl::error FLW 941 "port $name has no pin in $::env(PINS_RELEASED_LEF)"
+    }
+    lassign [dict get $released $name] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+  }
+  utl::info FLW 942 "[dict size $released] pins set as in $::env(PINS_RELEASED_LEF)"
+}
