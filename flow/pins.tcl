@@ -88,9 +88,16 @@ if {[info exists ::env(PINS_RELEASED_LEF)]} {
     if {![dict exists $released $name]} {
       utl::error FLW 941 "port $name has no pin in $::env(PINS_RELEASED_LEF)"
     }
+    # The shape is written as it stands, because a pin placed by its centre
+    # is snapped to the grid and came out 5 nm taller on the south edge
     lassign [dict get $released $name] layer x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    $bpin setPlacementStatus FIRM
   }
   utl::info FLW 942 "[dict size $released] pins set as in $::env(PINS_RELEASED_LEF)"
 }
