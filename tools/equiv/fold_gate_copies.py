@@ -32,16 +32,25 @@ def main():
         if fnmatch.fnmatch(match.group(1), cell_pattern):
             gates[match.group(2).lstrip("\\")] = (match, dict(PIN.findall(match.group(3))))
 
-    # A copy is named after its gate with a suffix
+    # A copy is named after its gate with a suffix. A gate group split into
+    # parts gives copies of copies, so each copy goes to the gate at the
+    # root of its names, whose output stays.
+    def parent_of(name):
+        while "_" in name:
+            name = name.rsplit("_", 1)[0]
+            if name in gates:
+                return name
+        return None
+
     copies = []
     for name, (match, pins) in gates.items():
-        parent = name
-        while "_" in parent:
-            parent = parent.rsplit("_", 1)[0]
-            if parent in gates:
-                copies.append((match, pins["GCLK"], gates[parent][1]["GCLK"]))
-                print(f"fold_gate_copies.py: {name} folded into {parent}")
-                break
+        root = parent_of(name)
+        if root is None:
+            continue
+        while parent_of(root) is not None:
+            root = parent_of(root)
+        copies.append((match, pins["GCLK"], gates[root][1]["GCLK"]))
+        print(f"fold_gate_copies.py: {name} folded into {root}")
 
     # Copies go last to first, so that earlier offsets stay valid
     for match, _, _ in sorted(copies, key=lambda copy: copy[0].start(), reverse=True):
