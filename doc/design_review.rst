@@ -892,3 +892,149 @@ the AND-OR form is exact. Equivalence from reset covers the select, the
 polarity of the data and every endpoint; it does not cover whether the RTL
 is right, scan shift, the geometry, timing or states that reset never
 reaches.
+
+9. Review of the all-layer revision
+===================================
+
+Release 3.0 lays release 2.2's block out again on every layer: the
+function of release 2.2 folded into the head sources, the spare cells
+designed into the netlist and placement, and the clock distribution
+redesigned so that the derated insertion meets its limit again. The plan of
+the revision was reviewed first, from the requirements and the plan (A1 to
+A4). The findings are listed below.
+
+.. list-table:: Findings A1 to A4
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - The unit testbenches' frame model expects 0 in bits 27:25 of the
+       first status word and draws every k code, so with the folded parser
+       a frame at k = 192 sets bit 27 and the parser and output path unit
+       tests fail. The configuration, writer and parser benches leave the
+       new ports open, and the two k code faults patch a file that leaves
+       the head.
+     - serious
+     - The unit testbenches and their frame model are folded with the RTL:
+       they connect every new port, model the new-setup mark and expect
+       the frame's k code in bits 27:26 and the mark in bit 25, each new
+       check with a broken run. The faults patch ``rtl/parser.sv`` and
+       stand in both grades' configurations.
+     - ``make unit-test`` in CI, and the fault check of both release runs
+       (run record verification_06)
+   * - A2
+     - The lock now holds release 2.2's patched cases, so a sign-off run at
+       commit f1724a9, whose ``tests/cases`` hold release 2.0's data,
+       fails its lock check, and release 1.0's commit lacks the 120 MHz
+       limits file.
+     - minor
+     - None in the lock, which compares one set of paths. Older releases
+       are rebuilt at their commits and stand on their release records,
+       and the README says why a sign-off run there fails its lock check.
+     - the README's release table
+   * - A3
+     - The project's clock report passed release 2.2's latest ``clk_core``
+       register on its figure without derate (4.314 ns), while the derated
+       figure (4.530 ns) was over the 4.5 ns limit.
+     - minor
+     - The clock report judges the latest register and the forwarded pins
+       with the constraints' late derate, in both modes at both corners,
+       and a fault shows it failing on the derated figure alone.
+     - the clock report in ``make signoff``, and the fault
+       ``clock_root_derated_late`` of both configurations
+   * - A4
+     - Release 2.2's CI took 44 minutes from an empty folder, and dropping
+       the ECO and metal stages saves only about 3.
+     - minor
+     - The function list and the layout list run side by side at pinned
+       thread counts, and the two grades' route checks run together.
+     - ``.ci/run`` on a clean clone of the fold commit with an empty HOME:
+       10 passed, 0 failed, 19 min 49 s from an empty build folder, with
+       two layout runs sharing the machine
+
+The clock redesign and the spare cells were then given to a reviewer who
+had no part in them, with the requirements, the plan, the scripts, the run
+records and the layouts of each change alone and of the first run that
+joined them (int_01), before the release layout was built. The reviewer
+worked far, near and divided-clock sinks, shift mode, hold at ff, spare
+flops as sinks, clusters at SRAM edges and dense pins, and the checks'
+failure paths through them, and recomputed the figures (C1, C2 and P1 to
+P4). The findings are listed below.
+
+.. list-table:: Findings C1, C2 and P1 to P4
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - On run int_01 the clock report fails skew within ``clk_core`` at ss,
+       1.319 ns in func and 1.396 ns in shift: B2's SRAM clock pin lies at
+       2.438 ns, two levels below tap north 1, whose tree the tree builder
+       left with 1.14 ns of skew, while ``spare_048_flop`` lies at
+       3.757 ns. The balance and the trim judge only each tree's mean, in
+       which B2 is one sink of 739.
+     - serious
+     - A cluster holds a spare flop only where the register density table
+       has registers within reach of its site (P2). The trees' own skew
+       then stayed under 75 ps on every tree (run int_05). The trim's reading
+       of a tree follows every buffer and inverter kind and stops the flow
+       on any other cell, since run int_02 showed a tree read through an
+       inverting buffer that it missed.
+     - the clock report at ss and ff in both modes on the release layout
+       (run record layout_01_release_3.0)
+   * - C2
+     - The trim's coarse passes predict a delay cell from the mean of its
+       master, while the delay follows its load: ``clock_net_tap_south_0``
+       lost a ``clkdlybuf4s50_2`` of 1.046 ns and regained the same master,
+       twice, and ended 0.081 ns past its aim, outside the 0.06 ns
+       tolerance.
+     - minor
+     - None in the coarse passes. The fine pass tries each delay cell in
+       place at its own tree, and the clock report judges the result.
+     - the trim log and the clock report of the release layout
+   * - P1
+     - The 150 um reach holds only where registers land: 36 of 154
+       clusters lie more than 5 um from their sites (up to 24.6 um), and
+       some sites lie in SRAM keep-outs, so 98 row points lie beyond
+       150 um of a placed cluster, where no register stood on int_01.
+     - minor
+     - None in the grid. The spare report judges the reach from every
+       register of the final layout and fails over 150 um.
+     - the spare report in ``make signoff`` and its fault
+       ``spare_cluster_removed``
+   * - P2
+     - Spare flops in stretches without registers (the north end of the
+       west strip, the east ends of the channels) hang on taps up to
+       1.6 mm away, and drew tap trees out from 11.6 to 18.4 mm of wire.
+     - minor
+     - As C1: 103 of 154 clusters hold a flop, those with registers within
+       reach in the density table.
+     - the clock report; ``flow/spare_cells.py``'s site list
+   * - P3
+     - The access check of the spare report has no configured fault, so a
+       regression in it would pass the release runs unseen.
+     - minor
+     - The fault ``spare_output_covered`` lays a met1 stripe over one
+       spare inverter and expects ``MISS spare_access``.
+     - the fault check of both configurations
+   * - P4
+     - The grid is a uniform 140 um lattice over all row area, not one
+       derived from register density: the clock corner, with no
+       register, gets 8 clusters, and the north channel, with 60% of the
+       registers, gets 40% of the clusters.
+     - minor
+     - None in the lattice, because unfenced logic moves between
+       placements (the lane's key equation moved 1.8 mm between two runs
+       that differed only in the spares), so a density grid would lose the
+       reach. Register density decides which clusters hold a flop and
+       which redundant sites go, and the specification says so.
+     - the specification's spare section

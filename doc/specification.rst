@@ -980,22 +980,32 @@ The far ``clk_core`` sinks, at the east end of the north channel, lie about
 The ``clk_core`` tree is therefore built in two parts (run record
 clock_01_trunk).
 
-A trunk of ``clkbuf_16`` cells is placed before the tree builder runs.
-Three roots stand beside the ``clk_core`` mux, so that the mux drives no
-long wire. A spine runs along the middle of each channel, with a spine cell
-and a tap about every millimetre, three in each channel, and one tap serves
-the west strip. Each trunk cell drives one long wire at most, because at ss
-a cell driving 2.2 mm to four loads took 0.85 ns, while one long wire of
-about 1 mm costs about 0.5 ns. Each sink is joined to its nearest tap, and
-the tree builder builds only below the taps.
+A trunk is placed before the tree builder runs. Three roots stand beside
+the ``clk_core`` mux, so that the mux drives no long wire. A spine runs
+along the middle of each channel, with a spine cell and a tap about every
+millimetre, three in each channel, and one tap serves the west strip. Each
+trunk cell drives one long wire at most. Each sink is joined to its nearest
+tap, and the tree builder builds only below the taps.
 
-The three phase clock gates of section 10 are copied once for each tap under
-which their registers lie (2, 3 and 5 copies on route_11, as placement
-puts them), and each copy stands beside its spine cell. No branch therefore
-passes more than one clock gate. ``clk_core`` carries no added delay. The
-stage budget
-set as the design target for the far sinks at ss is given below, with the
-measured result.
+Each trunk stage drives about a millimetre of met3 and met4, 0.17 to
+0.25 pF, and its delay is that of the cell driving the load, with only
+0.03 to 0.05 ns in the wire. The north trunk and spines, on the far path,
+are therefore ``clkinv_16`` cells, which take 0.26 ns at 0.2 pF at ss
+against 0.48 ns for ``clkbuf_16`` (run record clock_04_budget). A tap on
+an inverted spine net is an inverter, and the gate copies on such a net
+hang behind a ``clkinv_8`` of their own, so that every tap net and every
+gate input carries the clock true. The south and west trunks keep
+``clkbuf_16`` cells, because their trees are early and every inverter
+input loads the clock mux.
+
+The three phase clock gates of section 10 are copied once for each tap
+under which their registers lie, and each copy stands beside its spine
+cell. A gate group of more than 1,000 registers is split along the long
+side of its box into parts of equal count, each with a copy of its own,
+so that no tree below a gate needs more than six levels. No branch passes
+more than one clock gate, and ``clk_core`` carries no added delay. The
+stage budget set as the design target for the far sinks at ss is given
+below, with the measured result.
 
 .. table:: Far clk_core sink budget at ss
 
@@ -1007,8 +1017,12 @@ measured result.
    tree below a tap, at most 1 mm across                1.0
    one clock gate                                       0.5
    total (design target)                                4.0
-   latest register, release 2.0 (run route_11)          4.28
+   latest register, release 2.2 (run eco_03)            4.31
+   latest register, release 3.0 (run int_05)            3.52
    ==================================================== =====
+
+``make clock-budget`` traces the latest register's path stage by stage on
+the layout's parasitics (``scripts/clock_budget.tcl``).
 
 7.3 Divided trees
 -----------------
@@ -1025,78 +1039,83 @@ gate and one local tree, and no flop stands in a clock path.
 ``ldpc_clk`` and ``tp_clk`` are leaves of the divided trees. The output
 buffer at each port is a sink of its gate's tree, so the port sees the same
 tree depth as the port registers, and the port budgets hold at the pins. In
-shift mode the same trees carry ``scan_clk``.
+shift mode the same trees carry ``scan_clk``. The divided trees are aimed
+0.10 ns before the ``clk_core`` trees, because their forwarded pins lie
+about 0.3 ns after their registers and because the ``clk_core`` to
+``clk_div2`` crossing holds the thinnest hold margin at ff.
 
 7.4 Balancing
 -------------
 
 After the tree is built, each early tree is padded with delay cells at the
 input of its root until its mean register latency lies within 80 ps of the
-latest tree's (an estimate of the flow at ss). The divided trees are aimed
-at the same latency as the ``clk_core`` trees. Cells are tried from
-``clkdlybuf4s50_2`` down to ``clkbuf_16``, and one that overshoots is taken
-out. SRAM clock pins are balanced with the flops of their slice.
+latest tree's, less the divided trees' lead. The latencies are estimated
+from placement with the kit's max rules, which came within -0.13 to
++0.06 ns of sign-off's extraction for each tree, where the flow's own wire
+values read 0.12 to 0.48 ns late (run record clock_04_budget). Cells are
+tried from ``clkdlybuf4s50_2`` down to ``clkbuf_16``, and one that
+overshoots is taken out. SRAM clock pins are balanced with the flops of
+their slice, and lockup latches, which close on the other edge, do not
+count in a tree's mean.
 
 7.5 Trim after routing
 ----------------------
 
-The balance of section 7.4 rests on wires estimated from placement. On
-route_07, the first layout of the gated clocks, the extracted trees below
-the first north tap came out about 0.25 ns later than the others, and the
-south trees about 0.5 ns earlier than estimated, while each tree itself
-stayed within 0.1 ns. The latest ``clk_core`` register read 4.56 ns at ss.
-A trim step therefore runs after detailed routing (``flow/clock_trim.tcl``).
-It extracts the wires and measures each tree's mean register latency at ss.
-The target is the lowest latency that every tree reaches with its own
-delay cells taken out. A late tree gives up delay cells, its shortest one
-too if it is still late, and is filled again with smaller cells, and an
-early tree gets delay cells. The changed nets are routed again, and a
-second pass mends what the cell delays mispredicted. On route_11 the target
-was 4.165 ns, and after the second pass the tree means came to 4.03 to
-4.31 ns (the flow's trim log of route_11).
+The balance of section 7.4 rests on wires estimated from placement, so a
+trim step runs after detailed routing (``flow/clock_trim.tcl``). It writes
+the routed layout as DEF and extracts it with sign-off's rules (the kit's
+``rules.openrcx.sky130A.max.calibre`` and cut resistances at ss, as
+``scripts/views/extract.tcl`` does), and measures each tree's mean
+register latency. The target is the lowest latency that every tree reaches
+with its own delay cells taken out. A late tree gives up delay cells, and
+an early tree gets them. The changed nets are routed again, and a second
+pass mends what the cell delays mispredicted. Delay cells come in steps of
+about 0.2 ns, three times the tolerance, so a fine pass then tries each
+delay cell of a tree still outside half the tolerance in nine sizes and
+keeps the change that brings the tree nearest its aim, without leaving any
+tree later than half the tolerance past it. The trim reads every tree
+through all buffer and inverter kinds, and stops the flow on any other
+cell in a tree. After the trim, hold between the clocks is read at ff in a
+session of its own. On run int_05 the trim's target was 3.553 ns, and
+every tree mean came within the tolerance of its aim.
 
 7.6 Measured insertion
 ----------------------
 
-The clock arrivals at ss and ff on release 2.0's layout route_11 are given
-below, from the project's clock report on sign-off's parasitics of run
-so120_run1 in func mode. The latencies are the same under the constraints
-of both grades. Insertion is judged without the OCV derate, because it is a
-property of the tree at the slow corner, while the derate is a margin that
-each timing check applies to both of its paths. The latest latency with the
-constraints' 5% late derate is given beside it, and meets the same limits.
+The clock arrivals at ss and ff on release 3.0's layout (run int_05) are
+given below, from the project's clock report on parasitics extracted as
+sign-off extracts them, in func mode. The latencies are the same under the
+constraints of both grades. From this release the latest latency is judged
+with the constraints' 5% late derate, so that the limits hold with or
+without it.
 
-.. table:: Clock arrival, release 2.0 (run route_11)
+.. table:: Clock arrival, release 3.0 (run int_05)
 
    ================================== ============== ============== ============== ==========
    Point                              ss (ns)        ss, derated    ff (ns)        Limit (ns)
    ================================== ============== ============== ============== ==========
-   ``clk_core`` registers and SRAMs   3.88 to 4.28   4.495          1.44 to 1.59   4.5
-   ``clk_div2`` registers             3.86           4.05           1.40           5.0
-   ``clk_div4`` registers             4.02           4.22           1.47           5.0
-   ``ldpc_clk`` pin                   4.15           4.35           1.51           5.0
-   ``tp_clk`` pin                     4.35           4.57           1.59           5.0
+   ``clk_core`` registers and SRAMs   3.284 to 3.522 3.698          1.197 to 1.354 4.5
+   ``clk_div2`` registers             3.270 to 3.275 3.439          1.204 to 1.207 5.0
+   ``clk_div4`` registers             3.291          3.456          1.205 to 1.206 5.0
+   ``ldpc_clk`` pin                   3.564          3.743          1.321          5.0
+   ``tp_clk`` pin                     3.623          3.805          1.331          5.0
    ================================== ============== ============== ============== ==========
 
-On route_11, skew within ``clk_core`` is 0.40 ns at ss and 0.15 ns at ff.
-With the forwarded clock pins counted in their domains, skew within
-``clk_div2`` is 0.29 ns and within ``clk_div4`` 0.33 ns at ss, and within
-``scan_clk`` in shift 0.49 ns. In shift the trees carry ``scan_clk`` about
-0.02 ns later, so the latest derated latency there is 4.51 ns, above
-4.5 ns, while its insertion of 4.30 ns meets the limit.
-Crossing flop pairs lie within 0.32 ns for every clock pair at both
-corners. The high time at the forwarded clock pins is given below for each
-grade, against a ``clk_core`` high phase of 4.63 ns at 108 MHz and 4.17 ns
-at 120 MHz.
+On run int_05, skew within ``clk_core`` is 0.238 ns at ss and 0.157 ns
+at ff, and within ``scan_clk`` in shift, with the forwarded pins, 0.353 ns
+at ss. Crossing flop pairs lie within 0.221 ns at ss and 0.126 ns at ff
+for every clock pair. The high time at the forwarded clock pins is given below
+for each grade, against a ``clk_core`` high phase of 4.63 ns at 108 MHz
+and 4.17 ns at 120 MHz.
 
-.. table:: High time at the forwarded clock pins, release 2.0 (run route_11)
+.. table:: High time at the forwarded clock pins, release 3.0 (run int_05)
 
    ============ ============== ============== ============== ==============
    Pin          108 MHz, ss    108 MHz, ff    120 MHz, ss    120 MHz, ff
                 (ns)           (ns)           (ns)           (ns)
    ============ ============== ============== ============== ==============
-   ``ldpc_clk`` 4.99           4.71           4.53           4.25
-   ``tp_clk``   4.89           4.70           4.43           4.24
+   ``ldpc_clk`` 4.80           4.65           4.34           4.18
+   ``tp_clk``   4.80           4.68           4.34           4.21
    ============ ============== ============== ============== ==============
 
 Figures that involve an SRAM clock pin rest on its typical-only view.
@@ -1327,6 +1346,63 @@ place.
 
 In the layout each gate is copied once for each clock tap under which its
 registers lie (section 7.2).
+
+10.3 Spare cells
+----------------
+
+Spare cells are designed into the layout, so that a later change can be
+made in the interconnect alone. They are added to the synthesized netlist
+by ``flow/spare_cells.py`` in clusters of the kinds below, with every
+input tied by the cluster's own tie cell (reset high, all else low) and
+every output unloaded. The clusters are kept by ``dont_touch`` from the
+first layout step on, and each is fixed at its site after the taps and
+before global placement.
+
+.. table:: Cells of a spare cluster
+
+   ============ ============================ ======
+   Kind         Cell                         Count
+   ============ ============================ ======
+   flop         ``sdfrtp_1``                 0 or 1
+   NAND2, NOR2  ``nand2_1``, ``nor2_1``      2 each
+   AND2, OR2    ``and2_0``, ``or2_0``        1 each
+   XOR2         ``xor2_1``                   1
+   inverter     ``inv_1``                    2
+   buffer       ``buf_1``                    1
+   MUX2         ``mux2_1``                   1
+   AOI21, OAI21 ``a21oi_1``, ``o21ai_0``     1 each
+   tie          ``conb_1``                   1
+   ============ ============================ ======
+
+Every register must lie within 150 um (Manhattan, cell centres) of a
+cluster. Registers of unfenced logic move between placements (the lane's
+key equation moved 1.8 mm between two runs that differed only in the
+spares), so the sites form a lattice of 140 um pitch over every stretch
+of rows, not a grid that follows the registers of one placement. The
+register density of a placed layout, kept in the generated table
+``flow/register_density.tsv`` (``make spare-density``), decides which
+redundant sites go and which clusters hold a flop: a cluster holds a flop
+only where the table has registers within reach of its site. A spare flop
+in a stretch without registers drew its tap's tree out by up to 1.6 mm and
+left an SRAM clock pin 1.3 ns early (run int_01). Release 3.0 has 154
+clusters of 2,259 cells, 2.2% of the other cells, and 103 flops (run
+int_05).
+
+A spare flop is a scan flop on ``clk_core``, with its clock pin on the
+root net of the clock mux, so that the trunk gives it to its nearest tap
+and the tree builder balances it with the other sinks. Its data, scan data
+and scan enable are tied, and it stands in no scan chain.
+
+A spare output has no net, so the router may cover it with other nets'
+metal. Before detailed routing each unused spare output gets a met1
+keep-out of one via pad over the access point farthest from the metal of
+its neighbours, which stands through detailed routing and the clock trim
+and goes before fill (``flow/spare_access.tcl``, ``flow/spare_release.tcl``).
+``make spare-report`` gives, on the final layout, the clusters, the
+farthest register from a cluster and from each kind of spare, and for
+each kind the share of unused outputs where a via pad keeps the met1
+spacing from every other net's metal. It fails on a register over 150 um
+from a cluster and on any output without a free access point.
 
 11. Throughput
 ==============

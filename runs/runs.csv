@@ -26,3 +26,8 @@ eco_02,93206,11403,eco,0.45,0.00,0,0,0,939655,104154,56.7,eco_02.rst
 eco_03,92489,11403,metal,0.45,0.00,0,0,0,939655,104154,56.7,eco_03.rst
 clock_04_ceiling,92489,11403,route,0.43,0.00,0,0,0,n/a,n/a,56.5,clock_04_budget.rst
 spares_01,94803,11403,route,0.04,0.00,0,0,0,1009212,103931,56.3,spares_01.rst
+int_01,94803,11403,route,n/a,n/a,n/a,0,0,n/a,n/a,n/a,layout_01_release_3.0.rst
+int_02,94748,11403,route,n/a,n/a,n/a,0,0,n/a,n/a,n/a,layout_01_release_3.0.rst
+int_03,94748,11403,route,0.22,0.00,0,0,0,n/a,n/a,n/a,layout_01_release_3.0.rst
+int_04,94748,11403,route,0.41,0.00,0,0,0,940755,104029,56.7,layout_01_release_3.0.rst
+int_05,94748,11403,route,0.24,0.00,0,0,0,n/a,n/a,n/a,layout_01_release_3.0.rst
