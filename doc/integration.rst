@@ -17,7 +17,7 @@ its east edge. Its behaviour at the ports is defined in the Weathervane-DMX
 interface datasheet, and its design in the Weathervane-DMX design
 specification.
 
-Release 2.0 has two speed grades on one RTL, one netlist and one layout,
+Release 3.0 has two speed grades on one RTL, one netlist and one layout,
 which is closed at 120 MHz. The chip chooses a grade by the frequency of
 ``clk_core`` and integrates the block with that grade's files, which are
 given below. Scan shift runs at 25 MHz in both grades and has one
@@ -40,29 +40,31 @@ constraint file.
 
 The hand-off constraints are those of the ``constraints/`` files with every
 value resolved on the final layout (section 8). The main figures of
-release 2.0 are given below, from the recording runs rec108 and rec120 of
-the sign-off command on its routed layout route_11. Release 2.0 keeps the
-die and core of release 1.0's outline.
+release 3.0 are given below, from the recording runs of the sign-off
+command with ``--record`` on run int_04, whose cells, area and wires
+equal those of the release layout int_05 but for the pins' shapes and a
+fresh run from the floorplan. Release 3.0 keeps the die, core, macro
+placement, power grid and pins of release 2.2.
 
-.. table:: Block figures, release 2.0 (run route_11)
+.. table:: Block figures, release 3.0 (run int_04)
 
    ======================== ===========================================
    Item                     Value
    ======================== ===========================================
    die                      3,351.0 x 2,393.6 um (1.4:1), 8.02 mm2
    core                     3,312.00 x 2,355.52 um, 7.80 mm2
-   utilization              56.5% of the core after routing
-   cells                    92,896 standard cells after synthesis,
-                            101,968 after routing, and twelve
-                            512 x 32 SRAMs
-   standard cell area       924,502 um2 after routing
+   utilization              56.7% of the core after routing
+   cells                    94,748 standard cells after synthesis, of
+                            them 2,259 spare cells, 104,029 after
+                            routing, and twelve 512 x 32 SRAMs
+   standard cell area       940,755 um2 after routing
    RS lanes                 1
    routing layers           met1 to met5, power on met4 and met5
    corners                  ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-   power at 108 MHz         179.8 mW on the workload at tt_025C_1v80,
-                            132.0 mW of it in the SRAMs (estimate)
-   power at 120 MHz         199.9 mW on the workload at tt_025C_1v80,
-                            146.8 mW of it in the SRAMs (estimate)
+   power at 108 MHz         182.3 mW on the workload at tt_025C_1v80
+                            (estimate, the SRAMs' view is typical only)
+   power at 120 MHz         202.6 mW on the workload at tt_025C_1v80
+                            (estimate)
    ======================== ===========================================
 
 The outline was recomputed at RTL freeze from the placed area of run
@@ -176,31 +178,31 @@ from ``tp_clk``. The chip needs no synchronizer on either interface.
 
 Inside the block ``clk_core`` reaches its registers within 4.5 ns of the
 pin and the divided clocks, the forwarded clock pins included, within
-5.0 ns, in both grades. The latencies of release 2.0's layout route_11
-from the ``clk_core`` pin, without derates, and the high time at the
-forwarded clock pins in each grade are given below (the project's clock
-report on sign-off's parasitics of run so120_run1). The latencies are the
-same in both grades.
+5.0 ns, in both grades, judged with the constraints' 5% late derate. The
+latencies of release 3.0's layout int_05 from the ``clk_core`` pin,
+without derates, and the high time at the forwarded clock pins in each
+grade are given below (the project's clock report on parasitics extracted
+as sign-off extracts them). The latencies are the same in both grades.
 
-.. table:: Clock latency and high time, release 2.0 (run route_11)
+.. table:: Clock latency and high time, release 3.0 (run int_05)
 
    ===================================== ============== ==============
    Point                                 ss (ns)        ff (ns)
    ===================================== ============== ==============
-   ``clk_core`` registers                3.88 to 4.28   1.44 to 1.59
-   ``clk_div2`` registers                3.86           1.40
-   ``clk_div4`` registers                4.02           1.47
-   ``ldpc_clk`` pin                      4.15           1.51
-   ``tp_clk`` pin                        4.35           1.59
-   ``ldpc_clk`` high time, 108 MHz       4.99           4.71
-   ``tp_clk`` high time, 108 MHz         4.89           4.70
-   ``ldpc_clk`` high time, 120 MHz       4.53           4.25
-   ``tp_clk`` high time, 120 MHz         4.43           4.24
+   ``clk_core`` registers                3.28 to 3.52   1.20 to 1.35
+   ``clk_div2`` registers                3.27           1.20
+   ``clk_div4`` registers                3.29           1.21
+   ``ldpc_clk`` pin                      3.56           1.32
+   ``tp_clk`` pin                        3.62           1.33
+   ``ldpc_clk`` high time, 108 MHz       4.80           4.65
+   ``tp_clk`` high time, 108 MHz         4.80           4.68
+   ``ldpc_clk`` high time, 120 MHz       4.34           4.18
+   ``tp_clk`` high time, 120 MHz         4.34           4.21
    ===================================== ============== ==============
 
-On route_11, with the constraints' 5% late derate, the latest ``clk_core``
-register lies at 4.495 ns and the forwarded clock pins at 4.35 and 4.57 ns
-at ss. The Liberty views in ``views/`` carry the arcs from ``clk_core`` to both
+With the constraints' 5% late derate, the latest ``clk_core`` register
+lies at 3.70 ns and the forwarded clock pins at 3.74 and 3.81 ns at ss.
+The Liberty views in ``views/`` carry the arcs from ``clk_core`` to both
 forwarded clock pins at each corner.
 
 4.2 Reset
@@ -256,9 +258,10 @@ not a signed-off mode.
    ====== ============= =========== ============================================
 
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. The chains hold
-every flop of the block, and no SRAM. On release 2.0's layout route_11 the
-16 chains hold 11,400 scan flops, 705 to 713 each, with no lockup latch,
-because every flop hangs below the one clock mux. ``rst_n``, ``test_mode``
+every flop of the block, and no SRAM. On release 3.0's layout int_05 the
+16 chains hold 11,403 scan flops, 708 to 713 each, with no lockup latch,
+because every flop hangs below the one clock mux. The 103 spare flops
+have their scan data and scan enable tied and stand in no chain. ``rst_n``, ``test_mode``
 and ``scan_en`` are static or asynchronous in both modes.
 
 6. Power
@@ -425,46 +428,43 @@ sign-off compares them with a fresh build. The large ones are rebuilt by
 The exit-criteria reports give setup and hold slack for each ordered pair
 of clocks and the crossing skew at ss and ff in both modes. They are made
 once with each grade's functional constraints (``make exit-report`` and
-``make exit-report-120``) and handed over with the views. On release 2.0's
-layout route_11, with sign-off's parasitics of run so120_run1, every
+``make exit-report-120``) and handed over with the views. On release 3.0's
+layout int_05, with parasitics extracted as sign-off extracts them, every
 report passes in both grades. The worst slack of each ordered pair of
 functional clocks in func mode is given below. Setup is worst at ss and
 hold at ff, and hold is the same in both grades.
 
-.. table:: Exit-criteria slack, release 2.0 (run route_11)
+.. table:: Exit-criteria slack, release 3.0 (run int_05)
 
    ============ ============ ================== ================== ============
    Launch       Capture      Setup at ss,       Setup at ss,       Hold at ff
                              108 MHz (ns)       120 MHz (ns)       (ns)
    ============ ============ ================== ================== ============
-   ``clk_core`` ``clk_core`` 1.244 (estimate)   0.446              0.099
-   ``clk_core`` ``clk_div2`` 2.619              1.749              0.206
-   ``clk_core`` ``clk_div4`` 3.130              2.315              0.273
-   ``clk_div2`` ``clk_core`` 2.635              1.737              0.265
-   ``clk_div2`` ``clk_div2`` 13.180             11.384             0.226
-   ``clk_div2`` ``ldpc_clk`` 7.297              5.501              0.574
-   ``clk_div4`` ``clk_core`` 3.644              2.746              0.492
-   ``clk_div4`` ``clk_div4`` 32.473             28.880             0.265
-   ``clk_div4`` ``tp_clk``   18.667             15.074             0.512
-   ``ldpc_clk`` ``clk_div2`` 6.161              4.365              1.247
-   ``tp_clk``   ``clk_div4`` 17.867             14.274             0.360
+   ``clk_core`` ``clk_core`` 1.155 (estimate)   0.303              0.143
+   ``clk_core`` ``clk_div2`` 3.037              2.167              0.233
+   ``clk_core`` ``clk_div4`` 2.599              1.784              0.294
+   ``clk_div2`` ``clk_core`` 2.510              1.612              0.299
+   ``clk_div2`` ``clk_div2`` 12.590             10.794             0.205
+   ``clk_div2`` ``ldpc_clk`` 7.142              5.346              0.556
+   ``clk_div4`` ``clk_core`` 3.002              2.104              0.372
+   ``clk_div4`` ``clk_div4`` 31.997             28.404             0.277
+   ``clk_div4`` ``tp_clk``   18.535             14.942             0.510
+   ``ldpc_clk`` ``clk_div2`` 5.719              3.923              1.262
+   ``tp_clk``   ``clk_div4`` 17.475             13.882             0.375
    ============ ============ ================== ================== ============
 
-Crossing flop pairs lie within 0.32 ns of skew for every clock pair at both
+Crossing flop pairs lie within 0.23 ns of skew for every clock pair at both
 corners, against the limit of 0.7 ns. In shift mode, which both grades
-share, ``scan_clk`` keeps 15.711 ns of setup at ss (an estimate, through
-an SRAM) and 0.099 ns of hold at ff. The reports kept in ``runs/reports/``
-are those of the release runs of route_11.
+share, ``scan_clk`` keeps 15.614 ns of setup at ss (an estimate, through
+an SRAM). The reports of the release layout are kept in
+``runs/reports/``.
 
 9. Status
 =========
 
-The block is signed off as release 2.0, the layout route_11 of commit
-c835f52, in both speed grades. The release runs of the sign-off command at
-108 MHz and at 120 MHz, rebuilt from a clean clone with the lock compared,
-end in SIGNOFF PASS, and the project's scan shift simulation, clock and
-exit-criteria reports at both grades and four-state run pass on the same
-layout (run record signoff_03). The RTL holds one RS lane. The SRAMs have a
+Release 3.0, the layout int_05 of commit c87e406, is not signed off yet:
+its release runs have not ended. Release 2.2, the metal layout of commit
+f1724a9, stays the signed-off release, with the same pins, pin order,
+outline and power grid. The RTL holds one RS lane. The SRAMs have a
 typical-only timing view, so their timing, their power and the IR drop
-stay estimates. Release 1.0, the 108 MHz layout route_09 of commit
-73a05f2, remains signed off under its own notes.
+stay estimates.
