@@ -1710,9 +1710,13 @@ four-state run passed again (run record signoff_03). The reports kept in
    four-state reset                   a short four-state simulation in which no control
                                       output is unknown after reset
    clock report                       insertion delay per clock and at the forwarded clock
-                                      pins, their high time, skew within each domain with
-                                      the pins, and on crossing flop pairs per clock pair,
-                                      at ss and ff, against section 7.1
+                                      pins with the late derate, their high time, skew
+                                      within each domain with the pins, on crossing flop
+                                      pairs per clock pair, and slew at every pin of the
+                                      clock network against 0.40 ns, at ss and ff, against
+                                      section 7.1
+   clock budget                       the latest ``clk_core`` register's clock path stage
+                                      by stage against section 7.2 (not a pass or fail)
    exit-criteria report               setup and hold slack for each ordered pair of clocks
                                       at both corners, crossing skew, and a miss for a
                                       functional crossing left without a timed path
@@ -1721,10 +1725,16 @@ four-state run passed again (run record signoff_03). The reports kept in
    floorplan and scan                 in CI, holds the placed design to its utilization
                                       (52 to 58%), keep-outs, pin sides, macro
                                       orientations, chains and routing layers
+   pins                               the built abstract's pins and the written pin order
+                                      against release 2.2's (``views/release_2.2``)
+   spare report                       the reach of the spare clusters from every register
+                                      and the free access points of every unused spare
+                                      output, section 10.3
    ================================== =======================================================
 
 Flat timing across a hierarchy does not apply, since the block is one level.
 The constraints set no slew limit on clock paths. The clock report reads the
-slew at every pin of the clock tree and would judge it against such a
-limit. Each miss of a target stands in the pending list with its figure
-until it is met. The list is empty on route_11.
+slew at every pin of the clock network and judges it against 0.40 ns, the
+worst being trunk inputs at the ends of millimetre wires. Each miss of a
+target stands in the pending list with its figure until it is met. The
+list is empty for release 3.0.
