@@ -94,16 +94,18 @@ release = true
 [[fault]]
 name    = "clock_root_derated_late"
 build   = "mkdir -p build/fault/parasitics && python3 tests/faults/spef_fault.py --spef build/views/weathervane_dmx_ss_100C_1v60.spef --out build/fault/parasitics/ss_100C_1v60.spef add-cap --driver u_clock_reset.u_core_mux.u_cell/X --pf 0.33"
-command = "cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && make clock-report SIGNOFF_OUT=build/fault CHECK_CORNERS=ss_100C_1v60"
+command = "mkdir -p build/fault/parasitics && cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && { [ -f build/fault/parasitics/ss_100C_1v60.spef ] || cp build/views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef; } && make clock-report SIGNOFF_OUT=build/fault CHECK_CORNERS=ss_100C_1v60"
 says    = "MISS insertion_clk_core"
 needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
            "build/views/weathervane_dmx_ss_100C_1v60.spef", "build/views/weathervane_dmx_ff_n40C_1v95.spef"]
 release = true
 
-# The capture side of a clk_core to clk_div2 crossing clocked late
+# The clk_div2 side of the clk_core to clk_div2 crossings clocked late: the
+# root buffer of the clk_div2 tree becomes a delay cell, 1.3 ns later at
+# ss. A weak inverter on one leaf moved that leaf by 0.2 ns alone.
 [[fault]]
 name    = "crossing_pair_apart"
-build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def swap-clock-driver --load 'u_ldpc_port.byte_block_end*' --master sky130_fd_sc_hd__clkdlybuf4s50_1 --inverter-master sky130_fd_sc_hd__clkinvlp_2"
+build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def swap-master --instance clkbuf_0_net176 --master sky130_fd_sc_hd__clkdlybuf4s50_1"
 command = "mkdir -p build/fault/parasitics && cp build/views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef && cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && make exit-report SIGNOFF_OUT=build/fault"
 says    = "MISS crossing_skew_clk_core_clk_div2"
 needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
