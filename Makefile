@@ -271,8 +271,8 @@ eco: $(ECO_INPUT) $(SRAM_LIB) flow/eco.tcl
 # Each include may add its own checks to CI_TARGETS or CI_LAYOUT_TARGETS
 # before the rule below.
 include tests/tests.mk
-CI_LAYOUT_TARGETS += route-check early check-floorplan equivalence
-SIGNOFF_CHECKS    += check-floorplan pins-check
+CI_LAYOUT_TARGETS += route-check early check-floorplan equivalence spare-report
+SIGNOFF_CHECKS    += check-floorplan pins-check spare-report
 
 include eco/eco.mk
 include eco/metal.mk
