@@ -462,9 +462,14 @@ an SRAM). The reports of the release layout are kept in
 9. Status
 =========
 
-Release 3.0, the layout int_05 of commit c87e406, is not signed off yet:
-its release runs have not ended. Release 2.2, the metal layout of commit
-f1724a9, stays the signed-off release, with the same pins, pin order,
-outline and power grid. The RTL holds one RS lane. The SRAMs have a
-typical-only timing view, so their timing, their power and the IR drop
-stay estimates.
+The block is signed off as release 3.0, the layout int_05 of commit
+c87e406, in both speed grades. The release runs of the sign-off command at
+108 MHz and at 120 MHz, rebuilt from a clean clone with the lock compared,
+end in SIGNOFF PASS, and the project's scan shift simulation, clock and
+exit-criteria reports at both grades, four-state run, floorplan and scan
+check, pin comparison and spare report pass on the same layout (run record
+signoff_06). The static IR drop of release 3.0 is 0.48% at 108 MHz and
+0.53% at 120 MHz, the same as release 2.0's of section 6 on the same grid.
+The RTL holds one RS lane. The SRAMs have a typical-only timing view, so
+their timing, their power and the IR drop stay estimates. Releases 2.2 and
+earlier remain signed off under their own notes.

@@ -20,9 +20,18 @@ the same abstract. Both grades judge the one layout:
 ``signoff/weathervane_dmx_120.toml`` under the 120 MHz limits.
 
 The release layout is run int_05 of commit c87e406, with a final DEF of
-sha256 ef879c542f79. Its release runs, ``make signoff`` from a clean
-clone with the locked folder beside it, have not ended, so release 3.0 is
-not signed off and release 2.2 stays the signed-off release.
+sha256 ef879c542f79. ``make signoff`` from a clean clone with an empty
+build folder and the locked folder beside it rebuilt that layout and its
+views, and both release runs ended in SIGNOFF PASS (32 checks passed each,
+frozen and levels not applicable), with the lock compared and every
+configured fault caught. The project's own checks then passed on the same
+layout at both grades: the scan shift simulation through all 16 chains,
+the clock and exit reports at ss and ff in both modes, the four-state
+run, the floorplan and scan check, the pin comparison with release 2.2
+and the spare report (run record signoff_06). The faults' configuration
+was mended once between the first release run and the passing ones, and
+the spare report added to the list of project checks, as the run record
+says.
 
 Releases 2.2 and earlier are rebuilt at their commits and stand on their
 release records. A sign-off run at those commits compares the lock of
@@ -69,51 +78,51 @@ layout_01_release_3.0).
 4. Figures
 ==========
 
-The table below compares release 2.2's figures with release 3.0's. Clock
-figures come from the project's clock and exit reports, slack and power
-from the sign-off command's runs named in the last column.
+The table below compares release 2.2's figures with release 3.0's, from
+each release's runs of ``make signoff``: slack, IR drop, power, cells and
+utilization from the sign-off command, and the clock figures from the
+project's clock and exit reports on the release runs' parasitics.
 
 .. table:: Release 2.2 against release 3.0
 
-   ================================= =============== =============== ============ ====================
-   Figure                            Release 2.2     Release 3.0     Limit        Release 3.0 run
-   ================================= =============== =============== ============ ====================
-   setup slack, 108 MHz, ss          +1.245 ns       +1.129 ns       >= 0         record runs, int_04
-   setup slack, 120 MHz, ss          +0.450 ns       +0.414 ns       >= 0         record runs, int_04
-   hold slack, ff                    +0.098 ns       +0.102 ns       >= 0         record runs, int_04
-   hold at ff, ``clk_core`` to       0.207 ns        0.233 ns        >= 0         exit report, int_05
+   ================================= =============== =============== ============
+   Figure                            Release 2.2     Release 3.0     Limit
+   ================================= =============== =============== ============
+   setup slack, 108 MHz, ss          +1.245 ns       +1.154 ns       >= 0
+   setup slack, 120 MHz, ss          +0.450 ns       +0.304 ns       >= 0
+   hold slack, ff                    +0.098 ns       +0.143 ns       >= 0
+   hold at ff, ``clk_core`` to       0.207 ns        0.233 ns        >= 0
    ``clk_div2``
-   latest ``clk_core``, ss, without  4.314 ns        3.522 ns                     clock report, int_05
+   latest ``clk_core``, ss, without  4.314 ns        3.522 ns
    derate
-   latest ``clk_core``, ss, derated, 4.530, 4.547 ns 3.698, 3.692 ns 4.5 ns       clock report, int_05
+   latest ``clk_core``, ss, derated, 4.530, 4.547 ns 3.698, 3.692 ns 4.5 ns
    func and shift
-   forwarded pins, ss, derated       4.566 ns        3.805 ns        5.0 ns       clock report, int_05
-   skew within ``clk_core``, ss      0.427 ns        0.238 ns        0.6 ns       clock report, int_05
-   skew within ``scan_clk``, shift   0.493 ns        0.353 ns        0.6 ns       clock report, int_05
-   crossing skew                     0.319 ns        0.221 ns        0.7 ns       clock report, int_05
-   static IR drop, VDD and VSS,      0.48%, 0.46%    not run yet         3%           release run
-   108 MHz
-   power on the workload, 108 and    180.4, 200.5 mW 182.3, 202.6 mW              record runs, int_04
+   forwarded pins, ss, derated       4.566 ns        3.805 ns        5.0 ns
+   skew within ``clk_core``, ss      0.427 ns        0.238 ns        0.6 ns
+   skew within ``scan_clk``, shift   0.493 ns        0.353 ns        0.6 ns
+   crossing skew                     0.319 ns        0.221 ns        0.7 ns
+   static IR drop, 108 and 120 MHz   0.48%, 0.53%    0.48%, 0.53%    3%
+   power on the workload, 108 and    180.4, 200.5 mW 183.2, 203.6 mW
    120 MHz
-   synthesized cells                 92,489          94,748 (2,259   about 88,000 record runs, int_04
+   synthesized cells                 92,489          94,748 (2,259   about 88,000
                                                      spares)
-   utilization                       56.7%           56.7%           55%          record runs, int_04
-   spare reach                       189.7 um        142.9 um        150 um       spare report, int_05
-   spare outputs with a free access  1,717 of 1,872  2,105 of 2,105  every output spare report, int_05
+   utilization                       56.7%           56.7%           55%
+   spare reach                       189.7 um        142.9 um        150 um
+   spare outputs with a free access  1,717 of 1,872  2,105 of 2,105  every output
    point
-   ================================= =============== =============== ============ ====================
+   ================================= =============== =============== ============
 
 5. Open items
 =============
 
-* The release runs of both grades, and with them the static IR drop, the
-  deck DRC and LVS, antennas, gate-level simulation and the faults, have
-  not ended.
-* Slack and power come from runs with ``--record`` on int_04, the layout
-  before the last pin change, which differs from int_05 only in the pins'
-  shapes and in what a fresh run from the floorplan gives.
+The pending list is empty. The items below are known weaknesses.
+
 * The hold from ``clk_core`` to ``clk_div2`` at ff read 0.168 ns on
-  int_04 and 0.233 ns on int_05. Its spread between two layouts of the
-  same design is not explained.
+  run int_04 and 0.233 ns on the release layout. The spread between two
+  layouts of the same design was not traced.
 * The spare sites are a lattice over every stretch of rows, and the reach
-  is judged on the layout (findings P1 and P4 of the review).
+  is judged on the layout rather than guaranteed by the sites (findings P1
+  and P4 of the review).
+* The trim's coarse passes predict a delay cell from the mean of its
+  master (finding C2), and the fine pass mends the rest.
+* SRAM timing and power rest on a typical-only view and are estimates.

@@ -1648,36 +1648,36 @@ placed design, and equivalence checking of the flow's last netlist against
 the RTL. The full sign-off run rebuilds every level
 from a clean checkout and runs outside CI.
 
-The checks recorded for release 2.0 on its layout route_11 are given below,
-for both grades. The release runs of both grades on route_11, from a
-clean clone with the lock compared, ended in SIGNOFF PASS with 32 checks
-passed each, the function checks, coverage and mutants, equivalence,
-antennas, the power grid and static IR drop, DRC and LVS among them (run
-record signoff_03). The release runs of release 1.0 are recorded in run
-record signoff_02.
+The checks recorded for release 3.0 on its layout int_05 are given below,
+for both grades. The release runs of both grades, from a clean clone with
+the lock compared, ended in SIGNOFF PASS with 32 checks passed each, the
+function checks, coverage and mutants, equivalence, antennas, the power
+grid and static IR drop, DRC, LVS and the faults among them (run record
+signoff_06). Earlier releases are recorded in run records signoff_02 to
+signoff_05.
 
-.. table:: Recorded checks, release 2.0 (run route_11)
+.. table:: Recorded checks, release 3.0 (run int_05)
 
    ============================== ================ ===============================================
    Check                          Run              Result
    ============================== ================ ===============================================
-   testbench and size             rec108, rec120   pass at both grades, 12 of 12 runs, 92,896
-                                                   cells by sign-off's count
-   placement and routing          rec108, rec120   pass, 56.5% utilization, no open net and no
+   testbench and size             release runs     pass at both grades, 12 of 12 runs, 94,748
+                                                   cells with the spares by sign-off's count
+   placement and routing          release runs     pass, 56.7% utilization, no open net and no
                                                    router violation
-   power on the workload          rec108, rec120   179.8 mW at 108 MHz and 199.9 mW at 120 MHz
+   power on the workload          release runs     183.2 mW at 108 MHz and 203.6 mW at 120 MHz
                                                    (estimates)
-   sdc, constrained, exceptions   rec108, rec120   pass, 9 exceptions with their reasons, 48,030
+   sdc, constrained, exceptions   release runs     pass, 9 exceptions with their reasons, 48,051
                                                    timed endpoints
-   slack, 108 MHz                 so108_run1       pass, setup +1.244 ns at ss (estimate), hold
-                                                   +0.099 ns at ff
-   slack, 120 MHz                 so120_run1       pass, setup +0.446 ns at ss, hold +0.099 ns
+   slack, 108 MHz                 release run      pass, setup +1.154 ns at ss (estimate), hold
+                                                   +0.143 ns at ff
+   slack, 120 MHz                 release run      pass, setup +0.304 ns at ss, hold +0.143 ns
                                                    at ff
-   clocks and electrical          so108_run1,      pass at both grades, mean clock latency
-                                  so120_run1       4.15 ns, clock skew 0.43 ns, port skew
-                                                   0.28 ns, clock slew 101 ps
+   clocks and electrical          release runs     pass at both grades, mean clock latency
+                                                   3.40 ns, clock skew 0.25 ns, port skew
+                                                   0.13 ns, clock slew 109 ps
    clock and exit reports         project reports  CLOCK REPORT PASS and EXIT REPORT PASS at both
-                                  on route_11      grades, in both modes at ss and ff
+                                  on int_05        grades, in both modes at ss and ff
    two- and three-lane runs       lanes-check      12 of 12 runs pass with two lanes, 244 cycles
                                                    between rows with two and three lanes
    ============================== ================ ===============================================
@@ -1691,14 +1691,14 @@ check_floorplan, checks_01_bringup and verification_02), and each has a
 fault entry in the sign-off configuration that the release run plants and
 must see it catch. The clock and exit-criteria reports run once with each
 grade's functional constraints (``make clock-report-120`` and ``make
-exit-report-120`` for the 120 MHz grade). On release 2.0's layout route_11
-the clock and exit-criteria reports pass at both grades, in both modes at
-ss and ff, with sign-off's parasitics of run so120_run1, and the two- and
-three-lane runs hold the row interval to 244 cycles. After the release
-runs the scan shift simulation passed through all 16 chains (11,400
-flops), and the clock and exit-criteria reports at both grades and the
-four-state run passed again (run record signoff_03). The reports kept in
-``runs/reports/`` are those of the release runs.
+exit-report-120`` for the 120 MHz grade). On release 3.0's layout int_05,
+after the release runs, the scan shift simulation passed through all 16
+chains (11,403 flops), and the clock and exit-criteria reports at both
+grades in both modes at ss and ff, the four-state run, the floorplan and
+scan check, the pin comparison and the spare report passed (run record
+signoff_06). The two- and three-lane runs hold the row interval to 244
+cycles. The reports kept in ``runs/reports/`` are those of the release
+runs.
 
 .. table:: Project checks
 

@@ -12,10 +12,11 @@ The reports in these folders are generated, not written. They were made by
 and ``scripts/exit_timing.tcl``) under the 108 MHz functional constraints,
 and by ``make clock-report-120`` and ``make exit-report-120`` under the
 120 MHz ones, which ``make signoff`` runs after the sign-off command. They
-come from the release runs of run record signoff_03: the layout route_11,
-built from a clean clone, with the 108 MHz release run's parasitics, which
-equal the 120 MHz run's. Each file holds one mode at one corner, named
-MODE.CORNER.rpt.
+come from the release runs of run record signoff_06: release 3.0's layout
+(run int_05), built from a clean clone, with the 108 MHz release run's
+parasitics, which equal the 120 MHz run's. Release 2.0's reports of
+route_11 (run record signoff_03) were in these folders until then. Each
+file holds one mode at one corner, named MODE.CORNER.rpt.
 
 .. table:: Folders
 
