@@ -946,16 +946,18 @@ A4). The findings are listed below.
        with the constraints' late derate, in both modes at both corners,
        and a fault shows it failing on the derated figure alone.
      - the clock report in ``make signoff``, and the fault
-       ``clock_root_derated_late`` of both configurations
+       ``clock_root_derated_late`` of both configurations (run record
+       signoff_06)
    * - A4
      - Release 2.2's CI took 44 minutes from an empty folder, and dropping
        the ECO and metal stages saves only about 3.
      - minor
      - The function list and the layout list run side by side at pinned
        thread counts, and the two grades' route checks run together.
-     - ``.ci/run`` on a clean clone of the fold commit with an empty HOME:
-       10 passed, 0 failed, 19 min 49 s from an empty build folder, with
-       two layout runs sharing the machine
+     - ``.ci/run`` on a clean clone with an empty HOME: 10 passed, 0 failed
+       in 19 min 49 s from an empty build folder at the fold commit, and
+       11 passed, 0 failed in 22 min at commit 3ec4966, which adds the
+       spare report
 
 The clock redesign and the spare cells were then given to a reviewer who
 had no part in them, with the requirements, the plan, the scripts, the run
