@@ -113,3 +113,9 @@ max = 256
 figure = "die_area_um2"
 min = 8000000
 max = 8040000
+
+# Workload power from release 3.1: the standard cells' share 15% below
+# release 3.0's 87.2 mW, with the SRAMs at 96 mW by the model above
+[[goal]]
+figure = "power_mw"
+max = 170.0

@@ -115,3 +115,9 @@ max = 256
 figure = "die_area_um2"
 min = 8000000
 max = 8040000
+
+# Workload power from release 3.1: the standard cells' share 15% below
+# release 3.0's 96.8 mW, with the SRAMs at 106.8 mW by the model above
+[[goal]]
+figure = "power_mw"
+max = 189.0
