@@ -166,9 +166,9 @@ check-floorplan: place
 
 equivalence: equiv-check
 
-# The revision keeps release 2.2's pins: the written pin order and the
+# Release 3.1 keeps release 3.0's pins: the written pin order and the
 # abstract's pin shapes of the built views must equal those kept for it
-PINS_RELEASED ?= views/release_2.2
+PINS_RELEASED ?= views/release_3.0
 
 pins-check:
 	python3 scripts/views/compare_pins.py \
