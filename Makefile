@@ -283,6 +283,7 @@ include scripts/views.mk
 include scripts/masks.mk
 include tb/bench.mk
 -include tools/sim.mk
+include scripts/power_shares.mk
 include tests/lanes.mk
 -include model/murphi/model.mk
 
