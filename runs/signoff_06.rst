@@ -121,7 +121,8 @@ release runs' reports.
    ============================== ===================== ===================== ==========
 
 The record check compared these with the rows that runs with ``--record``
-wrote on run int_04 (commit 93441ae), the layout before the last pin
+wrote on run int_04 (built at commit 87e3a3e, rows committed in
+93441ae), the layout before the last pin
 change, and found all within 2%: setup at 120 MHz reads +0.304 ns against
 +0.414 ns there, 1.3% of the period.
 
