@@ -72,7 +72,7 @@ repair, and placed at their sites before global placement: 154 clusters of
 the kinds of release 2.1's, 2,259 cells (2.2% of the other cells), 103 of
 them flops on ``clk_core`` balanced by the tree builder. Each unused spare
 output keeps a free access point, held by a met1 keep-out through detailed
-routing (the specification's section 10.3, run records spares_01 and
+routing (the specification's section 10.4, run records spares_01 and
 layout_01_release_3.0).
 
 4. Figures

@@ -431,7 +431,9 @@ inactive in shift.
 Every unit runs on the muxed ``clk_core`` (``clk``) unless stated, with the
 internal reset. The erasure locator, the lane and the parser run on the
 gated clocks ``erasure_clk``, ``lane_clk`` and ``parser_clk`` of section 10.
-The RTL holds no clock gate outside ``phase_clock_gates``, no SRAM outside
+The register groups and SRAMs of section 10.3 run on gated clocks of
+their own. The RTL holds no clock gate outside ``phase_clock_gates``,
+``clock_reset`` and the units of section 10.3, no SRAM outside
 ``bank_sram`` and no conditional compilation.
 
 5.1 Byte hand-off from the LDPC port
@@ -1054,8 +1056,9 @@ from placement with the kit's max rules, which came within -0.13 to
 +0.06 ns of sign-off's extraction for each tree, where the flow's own wire
 values read 0.12 to 0.48 ns late (run record clock_04_budget). Cells are
 tried from ``clkdlybuf4s50_2`` down to ``clkbuf_16``, and one that
-overshoots is taken out. SRAM clock pins are balanced with the flops of
-their slice, and lockup latches, which close on the other edge, do not
+overshoots is taken out. From release 3.1 each SRAM clock pin has a gate
+of its own (section 10.3), whose tree is padded to the common latency like
+any other, and lockup latches, which close on the other edge, do not
 count in a tree's mean.
 
 7.5 Trim after routing
@@ -1333,8 +1336,9 @@ shift mode. Each gate is open only while its phase runs, as listed below.
 The start pulse opens its gate in its own cycle, because the unit must see
 the edge at which the pulse ends. Each gate stays open 8 cycles after its
 phase ends, so that the unit's last pulses fall back to 0 before its clock
-stops. No register-level gate is inferred, so the other units run on the
-ungated ``clk_core``.
+stops. Synthesis infers no register-level gate. The registers that release 3.1
+gates one group at a time are listed in section 10.3, and the other units
+run on the ungated ``clk_core``.
 
 A gated clock formed by a flop in the RTL would rise a simulation step after
 ``clk``, so its registers would capture the new values of registers clocked
@@ -1347,7 +1351,70 @@ place.
 In the layout each gate is copied once for each clock tap under which its
 registers lie (section 7.2).
 
-10.3 Spare cells
+10.3 Register-level clock gates
+-------------------------------
+
+Wide register groups that load on few edges, and the SRAM macros, have a
+clock gate of their own. Each is a ``clock_gate`` instance with ``scan_en``
+on its test enable, clocked by the ungated ``clk`` and listed below. A gate
+of a lane register group replaces ``lane_clk`` for its registers, so its
+enable is the lane phase condition ``lane_open`` (the enable of the lane
+phase gate) ANDed with the group's load condition, and no register passes
+two gates. The open share is the share of ``clk_core`` cycles in which the
+enable is high in the ``workload`` run of the testbench (``make
+power-shares``). ``lane_clk`` itself runs in 31.42% of them.
+
+.. table:: Register-level clock gates
+
+   =================== ==================== ============================== ======================================= =============
+   Gated clock         Unit                 Registers                      Enable                                  Open
+   =================== ==================== ============================== ======================================= =============
+   ``array_clk``       ``rs_key_equation``  ``delta``, ``theta``,          ``lane_open`` and (``syndrome_take`` or 8.18%
+                                            ``scale``, ``broadcast``       the state is SEED or ITERATE)
+                                            (2,080 bits)
+   ``accumulator_clk`` ``rs_syndrome``      ``syndromes``, ``slot_data``   ``lane_open`` and (a word is consumed   15.00%
+                                            (640 bits)                     or a read returns to the lane)
+   ``list_clk``        ``rs_chien_forney``  ``search_columns``,            ``lane_open`` and a root of a data      1.85%
+                                            ``search_values`` (1,024 bits) column is pushed
+   ``entry_clk``       ``rs_writeback``     ``entry_columns``,             ``lane_open`` and (a row is taken, an   3.61%
+                                            ``entry_values``,              entry leaves the list, or a read
+                                            ``slot_data`` (1,152 bits)     returns to the lane)
+   ``queue_clk``       ``bank_slice``, each queue heads and tails,         a request is pushed, a granted head     6.59 to
+                       of 9                 ``ret_id``, ``ret_tag``,       takes its tail, or read data is due     6.64%
+                                            ``ret_data`` (229 bits)        (``pending_valid``)
+   ``macro_clk``       ``bank_sram``, each  the SRAM macro's ``clk0``      frame banks: a queue head is valid,     banks 5.08 to
+                       of 12                                               which the arbiter grants in the same    5.13%, FIFOs
+                                                                           cycle; unit FIFOs: a write, or a read   0.51 to 1.19%
+                                                                           that is wanted
+   =================== ==================== ============================== ======================================= =============
+
+Each enable is formed from ``clk_core`` registers outside its gate, and is
+high before the edge that loads its group, so a stage that takes a row at
+an edge has its clock on that edge. The registers keep their own load
+conditions, so a gate that is open on an edge where its group holds
+changes nothing, and a design assertion beside each gate checks on every
+``clk_core`` edge that its enable equals the group's load condition, which
+is written out apart from the enable. The four lane checks run on the
+edges where ``lane_open`` is high, since the lane's gates are closed
+otherwise. The SRAM view charges the same
+energy on each ``clk0`` edge whether the macro is selected or not, and the
+gate removes the edges of the cycles with no access. Read data leaves the
+macro after the falling edge of the access cycle and is captured by the
+bank slice (``pending_valid``) or the FIFO (``read_pending``) on the next
+rising edge of ``clk``, as in release 3.0. An access in that next cycle
+clocks the macro on the same edge, and its model marks ``dout0`` unknown
+only 1 ns after that edge, after the capture. Without an access the macro
+sees no edge and ``dout0`` holds.
+
+None of the new registers has a reset, so a reset changes nothing in
+section 4.4. An enable rises only after the internal reset is released,
+since every term of it is reset to 0 or is ANDed with ``lane_open``. Each
+gated clock is combinational after its latch and rises in the same
+simulation step as ``clk``, as the phase clocks do (section 10.2), so its
+registers count as ``clk_core`` registers for the phase rule of section
+4.3. None of them is read by a divided-clock register.
+
+10.4 Spare cells
 ----------------
 
 Spare cells are designed into the layout, so that a later change can be
@@ -1726,10 +1793,20 @@ runs.
                                       (52 to 58%), keep-outs, pin sides, macro
                                       orientations, chains and routing layers
    pins                               the built abstract's pins and the written pin order
-                                      against release 2.2's (``views/release_2.2``)
+                                      against release 3.0's (``views/release_3.0``)
    spare report                       the reach of the spare clusters from every register
                                       and the free access points of every unused spare
-                                      output, section 10.3
+                                      output, section 10.4
+   load shares                        the ``workload`` run of the testbench with a monitor
+                                      that counts, for each clock gate and each register
+                                      group of 32 bits or more, the cycles in which its
+                                      clock runs and those in which it loads a new value,
+                                      and each SRAM's accesses
+   power breakdown                    the workload power of the release layout at tt by
+                                      group, unit, gate domain and register group, from
+                                      the release run's parasitics and activity, within 1%
+                                      of its ``power_mw``, and the standard cells' share
+                                      against 43.5 mW at 108 MHz and 48.3 mW at 120 MHz
    ================================== =======================================================
 
 Flat timing across a hierarchy does not apply, since the block is one level.

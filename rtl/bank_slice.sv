@@ -9,6 +9,7 @@ module bank_slice
   parameter int BANK  = 0
 ) (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   reset_n,
 
   input  logic                   w_req_valid,
@@ -44,6 +45,7 @@ module bank_slice
   output logic [1:0]             ret_tag,
   output logic [31:0]            ret_data,
 
+  output logic                   mem_clock_enable,
   output logic                   mem_select,
   output logic                   mem_write,
   output logic [3:0]             mem_mask,
@@ -108,19 +110,19 @@ module bank_slice
   request_t [REQUESTERS-1:0] head;
   request_t [REQUESTERS-1:0] tail;
   logic     [REQUESTERS-1:0] grant;
+  logic     [REQUESTERS-1:0] load_head;
+  logic     [REQUESTERS-1:0] load_tail;
+  logic                      queue_clk;
 
   for (genvar i = 0; i < REQUESTERS; i++) begin : gen_queue
-    logic load_head;
-    logic load_tail;
-
-    assign load_head = grant[i] || !head_valid[i];
-    assign load_tail = push[i] && head_valid[i] && !(grant[i] && !tail_valid[i]);
+    assign load_head[i] = grant[i] || !head_valid[i];
+    assign load_tail[i] = push[i] && head_valid[i] && !(grant[i] && !tail_valid[i]);
 
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         head_valid[i] <= 1'b0;
         tail_valid[i] <= 1'b0;
-      end else if (load_head) begin
+      end else if (load_head[i]) begin
         head_valid[i] <= tail_valid[i] || push[i];
         tail_valid[i] <= tail_valid[i] && push[i];
       end else begin
@@ -128,12 +130,12 @@ module bank_slice
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (load_head && tail_valid[i])
+    always_ff @(posedge queue_clk) begin
+      if (load_head[i] && tail_valid[i])
         head[i] <= tail[i];
-      else if (load_head && push[i])
+      else if (load_head[i] && push[i])
         head[i] <= incoming[i];
-      if (load_tail)
+      if (load_tail[i])
         tail[i] <= incoming[i];
     end
 
@@ -312,10 +314,44 @@ module bank_slice
       pending_id  <= grant_id;
       pending_tag <= granted.tag;
     end
+  end
+
+  always_ff @(posedge queue_clk) begin
     if (pending_valid) begin
       ret_id   <= pending_id;
       ret_tag  <= pending_tag;
       ret_data <= mem_rdata;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Clocks of the queue entries, return data and bank
+  // -------------------------------------------------------------------------
+
+  // Queue entries load on a push or when a granted head takes its tail, and
+  // the return registers when read data is due. The bank is clocked only
+  // for an access, and the arbiter grants whenever a head is valid, so the
+  // bank's enable is the OR of the head flags.
+  logic queue_enable;
+
+  assign queue_enable     = push != '0 || (grant & tail_valid) != '0 || pending_valid;
+  assign mem_clock_enable = head_valid != '0;
+
+  clock_gate u_queue_gate (
+    .clock       (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clock (queue_clk)
+  );
+
+  // Checked on every edge: each clock runs exactly on the edges where its
+  // registers or the bank may load
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (queue_enable == ((load_head & (tail_valid | push)) != '0 || load_tail != '0 || pending_valid))
+        else $error("bank %0d: queue clock %0s its load", BANK, queue_enable ? "open without" : "closed for");
+      assert (mem_clock_enable == mem_select)
+        else $error("bank %0d: bank clock %0s its access", BANK, mem_clock_enable ? "open without" : "closed for");
     end
   end
 

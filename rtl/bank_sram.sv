@@ -4,6 +4,8 @@
 
 module bank_sram (
   input  logic        clk,
+  input  logic        clock_enable,
+  input  logic        test_enable,
   input  logic        select,
   input  logic        write,
   input  logic [3:0]  mask,
@@ -12,9 +14,20 @@ module bank_sram (
   output logic [31:0] rdata
 );
 
+  // The macro's clock runs only for an access, because its view charges
+  // the same energy on every clock edge whether it is selected or not
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
+    .clock       (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clock (macro_clk)
+  );
+
   // Port 1 is held deselected with its clock and address tied low
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (!select),
     .web0   (!write),
     .wmask0 (mask),

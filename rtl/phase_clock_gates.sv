@@ -14,6 +14,7 @@ module phase_clock_gates #(
   input  logic parse_busy,
   output logic erasure_clk,
   output logic lane_clk,
+  output logic lane_open,
   output logic parser_clk
 );
 
@@ -99,6 +100,10 @@ module phase_clock_gates #(
   assign erasure_enable = erasure_on || erasure_linger != 4'd0 || decode_start;
   assign lane_enable = lane_on || lane_linger != 4'd0 || decode_start;
   assign parser_enable = parser_on || decode_done;
+
+  // The lane's register-level gates take the phase condition from here, so
+  // that a lane register passes one gate only
+  assign lane_open = lane_enable;
 
   clock_gate u_erasure_gate (
     .clock       (clk),

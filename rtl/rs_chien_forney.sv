@@ -7,6 +7,9 @@ module rs_chien_forney
   import rs_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           core_clk,
+  input  logic                           lane_open,
+  input  logic                           scan_en,
   input  logic                           reset_n,
   input  logic [1:0]                     kcode,
 
@@ -160,9 +163,30 @@ module rs_chien_forney
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load)
       search_row <= key_row;
-    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Correction buffer clock
+  // ---------------------------------------------------------------------------
+
+  // The correction list shifts only where a root is pushed. The gate hangs
+  // on clk_core in place of the lane's phase gate, so its enable carries
+  // the phase condition too.
+  logic list_enable;
+  logic list_clk;
+
+  assign list_enable = lane_open && push;
+
+  clock_gate u_list_gate (
+    .clock       (core_clk),
+    .enable      (list_enable),
+    .test_enable (scan_en),
+    .gated_clock (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
     if (push) begin
       search_columns[0] <= divide_column;
       search_values[0]  <= error_value;
@@ -239,6 +263,15 @@ module rs_chien_forney
     if (reset_n && push)
       assert (search_count != 7'(MAX_PARITY))
         else $error("rs_chien_forney: correction buffer overflow");
+  end
+
+  // Checked on every clk_core edge: the list clock runs exactly on the
+  // edges where a root of a data column is found in a row that is searched
+  always_ff @(posedge core_clk) begin
+    if (reset_n && lane_open) begin
+      assert (list_enable == (divide_valid && divide_root && !skip && divide_column < data_columns(kcode)))
+        else $error("rs_chien_forney: list clock %0s its load", list_enable ? "open without" : "closed for");
+    end
   end
 
 endmodule

@@ -6,6 +6,9 @@ module rs_key_equation
   import dmx_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           core_clk,
+  input  logic                           lane_open,
+  input  logic                           scan_en,
   input  logic                           reset_n,
 
   // Frame constants
@@ -94,6 +97,25 @@ module rs_key_equation
   end
 
   // ---------------------------------------------------------------------------
+  // Array clock
+  // ---------------------------------------------------------------------------
+
+  // The array loads only while it takes syndromes, seeds or iterates. The
+  // gate hangs on clk_core in place of the lane's phase gate, so its enable
+  // carries the phase condition too.
+  logic array_enable;
+  logic array_clk;
+
+  assign array_enable = lane_open && (syndrome_take || update);
+
+  clock_gate u_array_gate (
+    .clock       (core_clk),
+    .enable      (array_enable),
+    .test_enable (scan_en),
+    .gated_clock (array_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Processing elements
   // ---------------------------------------------------------------------------
 
@@ -110,7 +132,7 @@ module rs_key_equation
 
     assign delta_next[j] = gf_mul(upper[j], scale) ^ gf_mul(theta[j], broadcast);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge array_clk) begin
       if (syndrome_take) begin
         delta[j] <= 8'd0;
         if (j < MAX_PARITY && 7'(j) < parity)
@@ -131,7 +153,7 @@ module rs_key_equation
 
   // Shared operands: the erasure locator coefficients while seeding, then
   // the discrepancy, which is the value written to element 0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge array_clk) begin
     if (syndrome_take) begin
       scale     <= 8'd1;
       broadcast <= gamma[0];
@@ -233,6 +255,19 @@ module rs_key_equation
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Array gate check
+  // ---------------------------------------------------------------------------
+
+  // Checked on every clk_core edge: the array clock runs exactly on the
+  // edges where an element, scale or broadcast may load
+  always_ff @(posedge core_clk) begin
+    if (reset_n && lane_open) begin
+      assert (array_enable == ((state == IDLE && syndrome_valid) || state == SEED || state == ITERATE))
+        else $error("rs_key_equation: array clock %0s its load", array_enable ? "open without" : "closed for");
     end
   end
 

@@ -9,6 +9,9 @@ module rs_lane
   parameter logic [2:0] WRITEBACK_ID = 3'd2
 ) (
   input  logic                     clk,
+  input  logic                     core_clk,
+  input  logic                     lane_open,
+  input  logic                     scan_en,
   input  logic                     reset_n,
 
   // Frame constants
@@ -61,6 +64,9 @@ module rs_lane
     .READ_ID (READ_ID)
   ) u_syndrome (
     .clk            (clk),
+    .core_clk       (core_clk),
+    .lane_open      (lane_open),
+    .scan_en        (scan_en),
     .reset_n        (reset_n),
     .row_valid      (row_valid),
     .row_index      (row_index),
@@ -95,6 +101,9 @@ module rs_lane
 
   rs_key_equation u_key_equation (
     .clk            (clk),
+    .core_clk       (core_clk),
+    .lane_open      (lane_open),
+    .scan_en        (scan_en),
     .reset_n        (reset_n),
     .kcode          (kcode),
     .erase_count    (erase_count),
@@ -128,6 +137,9 @@ module rs_lane
 
   rs_chien_forney u_chien_forney (
     .clk              (clk),
+    .core_clk         (core_clk),
+    .lane_open        (lane_open),
+    .scan_en          (scan_en),
     .reset_n          (reset_n),
     .kcode            (kcode),
     .key_valid        (key_valid),
@@ -156,6 +168,9 @@ module rs_lane
     .WRITEBACK_ID (WRITEBACK_ID)
   ) u_writeback (
     .clk              (clk),
+    .core_clk         (core_clk),
+    .lane_open        (lane_open),
+    .scan_en          (scan_en),
     .reset_n          (reset_n),
     .search_valid     (search_valid),
     .search_row       (search_row),

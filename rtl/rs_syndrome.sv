@@ -9,6 +9,9 @@ module rs_syndrome
   parameter logic [2:0] READ_ID = 3'd1
 ) (
   input  logic                           clk,
+  input  logic                           core_clk,
+  input  logic                           lane_open,
+  input  logic                           scan_en,
   input  logic                           reset_n,
 
   // Row intake
@@ -71,6 +74,25 @@ module rs_syndrome
   assign lower_byte     = consume_half ? consume_data[31:24] : consume_data[15:8];
 
   // ---------------------------------------------------------------------------
+  // Accumulator clock
+  // ---------------------------------------------------------------------------
+
+  // The reorder slots and the accumulators load only on a read return or
+  // a consumed word. The gate hangs on clk_core in place of the lane's
+  // phase gate, so its enable carries the phase condition too.
+  logic accumulator_enable;
+  logic accumulator_clk;
+
+  assign accumulator_enable = lane_open && (consume || slot_write != 4'd0);
+
+  clock_gate u_accumulator_gate (
+    .clock       (core_clk),
+    .enable      (accumulator_enable),
+    .test_enable (scan_en),
+    .gated_clock (accumulator_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Read returns into the reorder slots
   // ---------------------------------------------------------------------------
 
@@ -91,7 +113,7 @@ module rs_syndrome
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulator_clk) begin
     for (int t = 0; t < 4; t++) begin
       if (slot_write[t])
         slot_data[t] <= slot_value[t];
@@ -192,7 +214,7 @@ module rs_syndrome
     assign previous = first_pair ? 8'd0 : syndromes[j];
     assign partial  = gf_mul(previous, ROOT) ^ upper_byte;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge accumulator_clk) begin
       if (consume)
         syndromes[j] <= gf_mul(partial, ROOT) ^ lower_byte;
     end
@@ -220,6 +242,15 @@ module rs_syndrome
           assert (tag_pending[t])
             else $error("rs_syndrome: return on tag %0d with no read outstanding", t);
       end
+    end
+  end
+
+  // Checked on every clk_core edge: the accumulator clock runs exactly on
+  // the edges where a slot or an accumulator may load
+  always_ff @(posedge core_clk) begin
+    if (reset_n && lane_open) begin
+      assert (accumulator_enable == ((busy && slot_full[consume_word[1:0]]) || (ret_mine != '0)))
+        else $error("rs_syndrome: accumulator clock %0s its load", accumulator_enable ? "open without" : "closed for");
     end
   end
 

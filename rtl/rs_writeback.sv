@@ -9,6 +9,9 @@ module rs_writeback
   parameter logic [2:0] WRITEBACK_ID = 3'd2
 ) (
   input  logic                           clk,
+  input  logic                           core_clk,
+  input  logic                           lane_open,
+  input  logic                           scan_en,
   input  logic                           reset_n,
 
   // Corrections from the search stage
@@ -131,7 +134,22 @@ module rs_writeback
   // Correction list and slot data
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // The list and the slot data load only when a row is taken, an entry
+  // leaves the list or a read returns. The gate hangs on clk_core in place
+  // of the lane's phase gate, so its enable carries the phase condition too.
+  logic entry_enable;
+  logic entry_clk;
+
+  assign entry_enable = lane_open && (search_take || refill || slot_write != 4'd0);
+
+  clock_gate u_entry_gate (
+    .clock       (core_clk),
+    .enable      (entry_enable),
+    .test_enable (scan_en),
+    .gated_clock (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (search_take) begin
       entry_columns <= search_columns;
       entry_values  <= search_values;
@@ -142,6 +160,13 @@ module rs_writeback
       end
     end
 
+    for (int t = 0; t < 4; t++) begin
+      if (slot_write[t])
+        slot_data[t] <= slot_return[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (refill) begin
       next_bank    <= 4'(head_bank >= 5'd9 ? head_bank - 5'd9 : head_bank);
       next_address <= row_address + 9'(head_word / 6'd9);
@@ -156,8 +181,6 @@ module rs_writeback
         slot_lane[t]    <= next_lane;
         slot_value[t]   <= next_value;
       end
-      if (slot_write[t])
-        slot_data[t] <= slot_return[t];
     end
   end
 
@@ -280,6 +303,16 @@ module rs_writeback
           assert (slot_used[t] && !slot_ready[t])
             else $error("rs_writeback: return on tag %0d with no read outstanding", t);
       end
+    end
+  end
+
+  // Checked on every clk_core edge: the entry clock runs exactly on the
+  // edges where the list or a slot's data may load
+  always_ff @(posedge core_clk) begin
+    if (reset_n && lane_open) begin
+      assert (entry_enable == ((search_valid && !busy) || (busy && remaining != 7'd0 && (!next_valid || read_go))
+                               || ret_mine != '0))
+        else $error("rs_writeback: entry clock %0s its load", entry_enable ? "open without" : "closed for");
     end
   end
 

@@ -4,6 +4,7 @@
 
 module unit_fifo (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
 
   input  logic        wr_valid,
@@ -50,14 +51,22 @@ module unit_fifo (
 
   assign stored_next = stored + 10'(write_now) - 10'(read_now);
 
+  // The SRAM is clocked only for an access: a write, or a wanted read that
+  // no write holds off
+  logic clock_enable;
+
+  assign clock_enable = (wr_valid && wr_ready) || read_want;
+
   bank_sram u_sram (
-    .clk    (clk),
-    .select (write_now || read_now),
-    .write  (write_now),
-    .mask   (4'hF),
-    .addr   (write_now ? write_pointer : read_pointer),
-    .wdata  (wr_data),
-    .rdata  (mem_rdata)
+    .clk          (clk),
+    .clock_enable (clock_enable),
+    .test_enable  (scan_en),
+    .select       (write_now || read_now),
+    .write        (write_now),
+    .mask         (4'hF),
+    .addr         (write_now ? write_pointer : read_pointer),
+    .wdata        (wr_data),
+    .rdata        (mem_rdata)
   );
 
   // -------------------------------------------------------------------------
@@ -121,6 +130,8 @@ module unit_fifo (
     if (reset_n) begin
       assert (!(rd_pop && !rd_valid));
       assert (!(write_now && stored == 10'(DEPTH)));
+      assert (clock_enable == (write_now || read_now))
+        else $error("unit_fifo: SRAM clock %0s its access", clock_enable ? "open without" : "closed for");
     end
   end
 

@@ -193,6 +193,7 @@ module weathervane_dmx #(
 
   logic erasure_clk;
   logic lane_clk;
+  logic lane_open;
   logic parser_clk;
   logic gamma_done;
 
@@ -208,6 +209,7 @@ module weathervane_dmx #(
     .parse_busy   (parse_busy),
     .erasure_clk  (erasure_clk),
     .lane_clk     (lane_clk),
+    .lane_open    (lane_open),
     .parser_clk   (parser_clk)
   );
 
@@ -305,6 +307,9 @@ module weathervane_dmx #(
       .WRITEBACK_ID (id_lane_writeback(lane))
     ) u_rs_lane (
       .clk           (lane_clk),
+      .core_clk      (clk),
+      .lane_open     (lane_open),
+      .scan_en       (scan_en),
       .reset_n       (reset_n),
       .kcode         (frame_kcode),
       .erase_count   (erase_count),
@@ -340,6 +345,7 @@ module weathervane_dmx #(
   // -------------------------------------------------------------------------
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
+    logic             mem_clock_enable;
     logic             mem_select;
     logic             mem_write;
     logic [3:0]       mem_mask;
@@ -353,42 +359,44 @@ module weathervane_dmx #(
       .LANES (LANES),
       .BANK  (bank)
     ) u_slice (
-      .clk          (clk),
-      .reset_n      (reset_n),
-      .w_req_valid  (w_req_valid),
-      .w_req_bank   (w_req_bank),
-      .w_req_addr   (w_req_addr),
-      .w_req_lane   (w_req_lane),
-      .w_req_data   (w_req_data),
-      .w_credit     (w_credit[bank]),
-      .p_req_valid  (p_req_valid),
-      .p_req_bank   (p_req_bank),
-      .p_req_addr   (p_req_addr),
-      .p_req_tag    (p_req_tag),
-      .p_credit     (p_credit[bank]),
-      .rd_req_valid (rd_req_valid),
-      .rd_req_bank  (rd_req_bank),
-      .rd_req_addr  (rd_req_addr),
-      .rd_req_tag   (rd_req_tag),
-      .rd_credit    (slice_rd_credit),
-      .wb_req_valid (wb_req_valid),
-      .wb_req_bank  (wb_req_bank),
-      .wb_req_write (wb_req_write),
-      .wb_req_addr  (wb_req_addr),
-      .wb_req_lane  (wb_req_lane),
-      .wb_req_data  (wb_req_data),
-      .wb_req_tag   (wb_req_tag),
-      .wb_credit    (slice_wb_credit),
-      .ret_valid    (ret_valid[bank]),
-      .ret_id       (ret_id[bank]),
-      .ret_tag      (ret_tag[bank]),
-      .ret_data     (ret_data[bank]),
-      .mem_select   (mem_select),
-      .mem_write    (mem_write),
-      .mem_mask     (mem_mask),
-      .mem_addr     (mem_addr),
-      .mem_wdata    (mem_wdata),
-      .mem_rdata    (mem_rdata)
+      .clk              (clk),
+      .scan_en          (scan_en),
+      .reset_n          (reset_n),
+      .w_req_valid      (w_req_valid),
+      .w_req_bank       (w_req_bank),
+      .w_req_addr       (w_req_addr),
+      .w_req_lane       (w_req_lane),
+      .w_req_data       (w_req_data),
+      .w_credit         (w_credit[bank]),
+      .p_req_valid      (p_req_valid),
+      .p_req_bank       (p_req_bank),
+      .p_req_addr       (p_req_addr),
+      .p_req_tag        (p_req_tag),
+      .p_credit         (p_credit[bank]),
+      .rd_req_valid     (rd_req_valid),
+      .rd_req_bank      (rd_req_bank),
+      .rd_req_addr      (rd_req_addr),
+      .rd_req_tag       (rd_req_tag),
+      .rd_credit        (slice_rd_credit),
+      .wb_req_valid     (wb_req_valid),
+      .wb_req_bank      (wb_req_bank),
+      .wb_req_write     (wb_req_write),
+      .wb_req_addr      (wb_req_addr),
+      .wb_req_lane      (wb_req_lane),
+      .wb_req_data      (wb_req_data),
+      .wb_req_tag       (wb_req_tag),
+      .wb_credit        (slice_wb_credit),
+      .ret_valid        (ret_valid[bank]),
+      .ret_id           (ret_id[bank]),
+      .ret_tag          (ret_tag[bank]),
+      .ret_data         (ret_data[bank]),
+      .mem_clock_enable (mem_clock_enable),
+      .mem_select       (mem_select),
+      .mem_write        (mem_write),
+      .mem_mask         (mem_mask),
+      .mem_addr         (mem_addr),
+      .mem_wdata        (mem_wdata),
+      .mem_rdata        (mem_rdata)
     );
 
     for (genvar lane = 0; lane < LANES; lane++) begin : gen_credit
@@ -397,13 +405,15 @@ module weathervane_dmx #(
     end
 
     bank_sram u_sram (
-      .clk    (clk),
-      .select (mem_select),
-      .write  (mem_write),
-      .mask   (mem_mask),
-      .addr   (mem_addr),
-      .wdata  (mem_wdata),
-      .rdata  (mem_rdata)
+      .clk          (clk),
+      .clock_enable (mem_clock_enable),
+      .test_enable  (scan_en),
+      .select       (mem_select),
+      .write        (mem_write),
+      .mask         (mem_mask),
+      .addr         (mem_addr),
+      .wdata        (mem_wdata),
+      .rdata        (mem_rdata)
     );
   end
 
@@ -455,6 +465,7 @@ module weathervane_dmx #(
   for (genvar fifo = 0; fifo < 3; fifo++) begin : gen_fifo
     unit_fifo u_fifo (
       .clk      (clk),
+      .scan_en  (scan_en),
       .reset_n  (reset_n),
       .wr_valid (fifo_wr_valid[fifo]),
       .wr_data  (fifo_wr_data),

@@ -21,8 +21,9 @@ unit-core:
 	VERILATE="$(VERILATE)" SEEDS="$(UNIT_SEEDS)" BUILD_DIR="$(abspath $(UNIT_CORE_DIR))" \
 	  bash tests/unit/core/run.sh
 
-# The output and gate order benches also run their deliberately broken
-# builds, each of which must fail
+# The RS, output and gate order benches also run their deliberately broken
+# builds, each of which must fail (the RS Makefile's default target runs
+# both)
 unit-test: unit-core
 	$(MAKE) -C tests/unit/rs VERILATE="$(VERILATE)"
 	$(MAKE) -C tests/unit/output VERILATE="$(VERILATE)" all broken

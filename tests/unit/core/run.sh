@@ -49,6 +49,24 @@ run() {
   fi
 }
 
+# same NAME PLUSARG: the run with PLUSARG must pass and print what the
+# plain run printed on the same seed
+same() {
+  name=$1
+  log="$build/$name.seed$seed.${2#+}.log"
+  if ! "$build/$name/$name" +verilator+rand+reset+2 +verilator+seed+$seed "$2" > "$log" 2>&1 \
+     || ! grep -q ": PASS" "$log"; then
+    echo "FAIL $name $2 seed $seed (see $log)"
+    failures=$((failures + 1))
+  elif ! grep -v '^- ' "$log" > "$log.results" \
+       || ! grep -v '^- ' "$build/$name.seed$seed.log" | cmp -s - "$log.results"; then
+    echo "FAIL $name $2 seed $seed: results differ from the run without it (see $log)"
+    failures=$((failures + 1))
+  else
+    echo "pass $name $2 seed $seed, same results"
+  fi
+}
+
 # refuse NAME INJECTION PATTERN: the run must fail, and a line matching
 # PATTERN shows that the check aimed at caught it, not another one
 refuse() {
@@ -112,12 +130,19 @@ for seed in $seeds; do
   refuse deinterleaver clear 'new setup mark still set after the parser took it'
 
   run bank_slice
+  same bank_slice +scan_en
   refuse bank_slice tag 'return id'
   refuse bank_slice mask 'write mask'
   refuse bank_slice overflow 'queue [0-9]+ overflow'
   refuse bank_slice unfair 'fair share'
+  refuse bank_slice queue_open 'queue clock open without its load'
+  refuse bank_slice queue_closed 'requester [0-9]+: access|return id'
+  refuse bank_slice bank_open 'bank clock open without its access'
+  refuse bank_slice bank_closed 'return id'
   run bank_slice_3
+  same bank_slice_3 +scan_en
   run bank_slice_1
+  same bank_slice_1 +scan_en
 
   run rs_scheduler
   refuse rs_scheduler done_twice \

@@ -13,6 +13,7 @@ module tb_bank_slice #(
 
   logic clk     = 1'b0;
   logic reset_n = 1'b0;
+  logic scan_en = 1'b0;
 
   always #5ns clk = ~clk;
 
@@ -48,6 +49,7 @@ module tb_bank_slice #(
   logic [2:0]            ret_id;
   logic [1:0]            ret_tag;
   logic [31:0]           ret_data;
+  logic                  mem_clock_enable;
   logic                  mem_select;
   logic                  mem_write;
   logic [3:0]            mem_mask;
@@ -59,52 +61,56 @@ module tb_bank_slice #(
     .LANES (LANES),
     .BANK  (BANK)
   ) dut (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .w_req_valid  (w_req_valid),
-    .w_req_bank   (w_req_bank),
-    .w_req_addr   (w_req_addr),
-    .w_req_lane   (w_req_lane),
-    .w_req_data   (w_req_data),
-    .w_credit     (w_credit),
-    .p_req_valid  (p_req_valid),
-    .p_req_bank   (p_req_bank),
-    .p_req_addr   (p_req_addr),
-    .p_req_tag    (p_req_tag),
-    .p_credit     (p_credit),
-    .rd_req_valid (rd_req_valid),
-    .rd_req_bank  (rd_req_bank),
-    .rd_req_addr  (rd_req_addr),
-    .rd_req_tag   (rd_req_tag),
-    .rd_credit    (rd_credit),
-    .wb_req_valid (wb_req_valid),
-    .wb_req_bank  (wb_req_bank),
-    .wb_req_write (wb_req_write),
-    .wb_req_addr  (wb_req_addr),
-    .wb_req_lane  (wb_req_lane),
-    .wb_req_data  (wb_req_data),
-    .wb_req_tag   (wb_req_tag),
-    .wb_credit    (wb_credit),
-    .ret_valid    (ret_valid),
-    .ret_id       (ret_id),
-    .ret_tag      (ret_tag),
-    .ret_data     (ret_data),
-    .mem_select   (mem_select),
-    .mem_write    (mem_write),
-    .mem_mask     (mem_mask),
-    .mem_addr     (mem_addr),
-    .mem_wdata    (mem_wdata),
-    .mem_rdata    (mem_rdata)
+    .clk              (clk),
+    .scan_en          (scan_en),
+    .reset_n          (reset_n),
+    .w_req_valid      (w_req_valid),
+    .w_req_bank       (w_req_bank),
+    .w_req_addr       (w_req_addr),
+    .w_req_lane       (w_req_lane),
+    .w_req_data       (w_req_data),
+    .w_credit         (w_credit),
+    .p_req_valid      (p_req_valid),
+    .p_req_bank       (p_req_bank),
+    .p_req_addr       (p_req_addr),
+    .p_req_tag        (p_req_tag),
+    .p_credit         (p_credit),
+    .rd_req_valid     (rd_req_valid),
+    .rd_req_bank      (rd_req_bank),
+    .rd_req_addr      (rd_req_addr),
+    .rd_req_tag       (rd_req_tag),
+    .rd_credit        (rd_credit),
+    .wb_req_valid     (wb_req_valid),
+    .wb_req_bank      (wb_req_bank),
+    .wb_req_write     (wb_req_write),
+    .wb_req_addr      (wb_req_addr),
+    .wb_req_lane      (wb_req_lane),
+    .wb_req_data      (wb_req_data),
+    .wb_req_tag       (wb_req_tag),
+    .wb_credit        (wb_credit),
+    .ret_valid        (ret_valid),
+    .ret_id           (ret_id),
+    .ret_tag          (ret_tag),
+    .ret_data         (ret_data),
+    .mem_clock_enable (mem_clock_enable),
+    .mem_select       (mem_select),
+    .mem_write        (mem_write),
+    .mem_mask         (mem_mask),
+    .mem_addr         (mem_addr),
+    .mem_wdata        (mem_wdata),
+    .mem_rdata        (mem_rdata)
   );
 
   bank_sram u_sram (
-    .clk    (clk),
-    .select (mem_select),
-    .write  (mem_write),
-    .mask   (mem_mask),
-    .addr   (mem_addr),
-    .wdata  (mem_wdata),
-    .rdata  (mem_rdata)
+    .clk          (clk),
+    .clock_enable (mem_clock_enable),
+    .test_enable  (scan_en),
+    .select       (mem_select),
+    .write        (mem_write),
+    .mask         (mem_mask),
+    .addr         (mem_addr),
+    .wdata        (mem_wdata),
+    .rdata        (mem_rdata)
   );
 
   // -------------------------------------------------------------------------
@@ -114,9 +120,11 @@ module tb_bank_slice #(
   string inject;
   int    errors = 0;
 
+  // +scan_en holds every gate open, which must change no result
   initial begin
     if (!$value$plusargs("inject=%s", inject))
       inject = "";
+    scan_en = $test$plusargs("scan_en");
   end
 
   task automatic fail(input string message);
@@ -129,6 +137,18 @@ module tb_bank_slice #(
     #5ms;
     $fatal(1, "tb_bank_slice: time-out");
   end
+
+  // An enable forced open must trip the design's gate check, and a gate
+  // held closed must fail the port and return checks
+  task automatic break_gate();
+    case (inject)
+      "queue_open":   force dut.queue_enable = 1'b1;
+      "queue_closed": force dut.u_queue_gate.u_cell.enable = 1'b0;
+      "bank_open":    force dut.mem_clock_enable = 1'b1;
+      "bank_closed":  force u_sram.u_macro_gate.u_cell.enable = 1'b0;
+      default:        ;
+    endcase
+  endtask
 
   // -------------------------------------------------------------------------
   // Requester state
@@ -407,6 +427,7 @@ module tb_bank_slice #(
     repeat (3) @(posedge clk);
     #2;
     reset_n = 1'b1;
+    break_gate();
 
     // Random traffic
     for (int round = 0; round < 20; round++) begin

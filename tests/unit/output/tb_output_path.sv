@@ -10,6 +10,7 @@ module tb_output_path;
 
   logic              clk = 1'b0;
   logic              reset_n = 1'b0;
+  logic              scan_en = 1'b0;
   logic              clk_div4;
   logic [1:0]        phase;
   logic              divider_toggle;
@@ -106,6 +107,7 @@ module tb_output_path;
   for (genvar fifo = 0; fifo < 3; fifo++) begin : gen_fifo
     unit_fifo u_fifo (
       .clk      (clk),
+      .scan_en  (scan_en),
       .reset_n  (reset_n),
       .wr_valid (fifo_wr_valid[fifo]),
       .wr_data  (fifo_wr_data),
@@ -254,6 +256,7 @@ module tb_output_path;
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("inject=%s", inject));
     void'($urandom(seed));
+    scan_en = $test$plusargs("scan_en");
 
     repeat (6) @(posedge clk);
     @(negedge clk);

@@ -8,6 +8,7 @@ module tb_unit_fifo;
 
   logic        clk = 1'b0;
   logic        reset_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        wr_valid = 1'b0;
   logic [31:0] wr_data = 32'd0;
   logic        wr_ready;
@@ -19,6 +20,7 @@ module tb_unit_fifo;
 
   unit_fifo dut (
     .clk      (clk),
+    .scan_en  (scan_en),
     .reset_n  (reset_n),
     .wr_valid (wr_valid),
     .wr_data  (wr_data),
@@ -110,6 +112,17 @@ module tb_unit_fifo;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("inject=%s", inject));
     void'($urandom(seed));
+
+    // +scan_en holds the SRAM clock open, which must change no result
+    scan_en = $test$plusargs("scan_en");
+
+    // An SRAM clock forced open must trip the design's gate check, and one
+    // held closed must fail the scoreboard
+    case (inject)
+      "sram_open":   force dut.clock_enable = 1'b1;
+      "sram_closed": force dut.u_sram.u_macro_gate.u_cell.enable = 1'b0;
+      default:       ;
+    endcase
 
     // Outputs in reset
     repeat (3) @(posedge clk);

@@ -9,14 +9,18 @@ SEED    ?= 1
 THREADS ?= 4
 PLUSARGS ?=
 
-RTL := $(addprefix $(ROOT)/rtl/,dmx_pkg.sv rs_pkg.sv rs_erasure.sv rs_syndrome.sv \
-         rs_key_equation.sv rs_chien_forney.sv rs_writeback.sv rs_lane.sv)
+RTL := $(addprefix $(ROOT)/rtl/,dmx_pkg.sv rs_pkg.sv clock_gate.sv phase_clock_gates.sv rs_erasure.sv \
+         rs_syndrome.sv rs_key_equation.sv rs_chien_forney.sv rs_writeback.sv rs_lane.sv) \
+       $(ROOT)/tb/models/sky130_fd_sc_hd__sdlclkp_4.sv
 
 VERILATOR := $(or $(VERILATE),verilator) --binary --timing -j $(THREADS) --assert -Wno-fatal -Wno-lint -Wno-style --quiet -MAKEFLAGS --quiet
 
-.PHONY: all erasure lane key random clean
+.PHONY: check all erasure lane key random scan broken clean
 
-all: erasure lane key random
+# Every normal run, then every broken one
+check: all broken
+
+all: erasure lane key random scan
 
 MODEL := $(addprefix $(ROOT)/model/,gf256.py rs_codec.py)
 
@@ -46,20 +50,77 @@ $(BUILD)/random_obj/Vrs_lane_tb: $(RTL) $(HERE)/rs_bank_model.sv $(HERE)/rs_lane
 	$(VERILATOR) --x-initial unique --x-assign unique --top-module rs_lane_tb -Mdir $(BUILD)/random_obj \
 	  $(RTL) $(HERE)/rs_bank_model.sv $(HERE)/rs_lane_tb.sv
 
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+LANE_RUN := $(BUILD)/lane_obj/Vrs_lane_tb +vectors=$(BUILD)/lane.hex +verilator+seed+$(SEED) $(PLUSARGS)
+KEY_RUN  := $(BUILD)/key_obj/Vrs_key_equation_tb +vectors=$(BUILD)/key.hex +verilator+seed+$(SEED) \
+            +verilator+rand+reset+2 $(PLUSARGS)
+
 erasure: $(BUILD)/erasure_obj/Vrs_erasure_tb $(BUILD)/erasure.hex
 	$< +vectors=$(BUILD)/erasure.hex $(PLUSARGS)
 
 lane: $(BUILD)/lane_obj/Vrs_lane_tb $(BUILD)/lane.hex
-	$< +vectors=$(BUILD)/lane.hex +verilator+seed+$(SEED) $(PLUSARGS)
+	$(LANE_RUN) > $(BUILD)/lane.log 2>&1; status=$$?; cat $(BUILD)/lane.log; exit $$status
 
 key: $(BUILD)/key_obj/Vrs_key_equation_tb $(BUILD)/key.hex
-	$< +vectors=$(BUILD)/key.hex +verilator+seed+$(SEED) +verilator+rand+reset+2 $(PLUSARGS)
+	$(KEY_RUN) > $(BUILD)/key.log 2>&1; status=$$?; cat $(BUILD)/key.log; exit $$status
 
 random: $(BUILD)/random_obj/Vrs_lane_tb $(BUILD)/lane.hex
 	for seed in 2 3 4; do \
 	  $< +vectors=$(BUILD)/lane.hex +verilator+seed+$$seed +verilator+rand+reset+2 +stall=40 $(PLUSARGS) || exit 1; \
 	done
 
+# With scan_en at 1 every gate is open, and since the gated registers keep
+# their hold conditions, the run must print exactly what the run above did
+define scan_run
+	@$(2) +scan_en > $(BUILD)/$(1)_scan.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)_scan.log; echo "$(1) +scan_en: FAIL (see $(BUILD)/$(1)_scan.log)"; exit 1; }
+	@grep -v '^- ' $(BUILD)/$(1).log > $(BUILD)/$(1).results
+	@grep -v '^- ' $(BUILD)/$(1)_scan.log | cmp -s - $(BUILD)/$(1).results \
+	  || { echo "$(1) +scan_en: FAIL, results differ from the run without it (see $(BUILD)/$(1)_scan.log)"; exit 1; }
+	@echo "$(1) +scan_en: pass, same results"
+endef
+
+scan: lane key
+	$(call scan_run,lane,$(LANE_RUN))
+	$(call scan_run,key,$(KEY_RUN))
+
+# ---------------------------------------------------------------------------
+# Broken runs
+# ---------------------------------------------------------------------------
+
+# BENCH:BREAK:MESSAGE, where MESSAGE is the pattern of the check that must
+# catch the run, with a dot for each space
+BROKEN := key:array_open:array.clock.open.without.its.load \
+          key:array_closed:key.equation.differs.from.the.model \
+          key:list_open:list.clock.open.without.its.load \
+          key:list_closed:correction.buffer.differs.from.the.model \
+          lane:accumulator_open:accumulator.clock.open.without.its.load \
+          lane:accumulator_closed:bytes.differ.from.the.golden \
+          lane:entry_open:entry.clock.open.without.its.load \
+          lane:entry_closed:bytes.differ.from.the.golden
+
+broken: $(BUILD)/lane_obj/Vrs_lane_tb $(BUILD)/key_obj/Vrs_key_equation_tb $(BUILD)/lane.hex $(BUILD)/key.hex
+	@set -f; for entry in $(BROKEN); do \
+	  bench=$${entry%%:*}; rest=$${entry#*:}; name=$${rest%%:*}; message=$${rest#*:}; \
+	  log=$(BUILD)/broken_$$name.log; \
+	  case $$bench in \
+	    lane) timeout 600 $(LANE_RUN) +break=$$name > $$log 2>&1 ;; \
+	    key)  timeout 600 $(KEY_RUN) +break=$$name > $$log 2>&1 ;; \
+	  esac; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "$$bench +break=$$name: not caught"; exit 1; \
+	  elif ! grep -Eq "$$message" $$log; then \
+	    echo "$$bench +break=$$name: exit $$status without '$$message' (see $$log)"; exit 1; \
+	  else \
+	    echo "$$bench +break=$$name: caught: $$(grep -m1 -E "$$message" $$log)"; \
+	  fi; \
+	done
+
 clean:
 	rm -rf $(BUILD)/erasure_obj $(BUILD)/lane_obj $(BUILD)/key_obj $(BUILD)/random_obj $(BUILD)/lane.hex \
-	  $(BUILD)/erasure.hex $(BUILD)/key.hex
+	  $(BUILD)/erasure.hex $(BUILD)/key.hex $(addprefix $(BUILD)/,lane.log key.log lane_scan.log key_scan.log \
+	  lane.results key.results) $(BUILD)/broken_*.log

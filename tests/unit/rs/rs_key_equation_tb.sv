@@ -10,9 +10,35 @@ module rs_key_equation_tb;
   localparam int ROW_BYTES  = 2 * MAX_PARITY + 1 + MAX_PARITY + 6 + 2 * MAX_PARITY;
 
   logic clk = 1'b0;
-  logic reset_n = 1'b0;
+  logic reset_n = 1'b1;
+  logic scan_en = 1'b0;
 
   always #5 clk = !clk;
+
+  // ---------------------------------------------------------------------------
+  // Lane phase
+  // ---------------------------------------------------------------------------
+
+  // Each frame opens the phase with decode_start and closes it with
+  // decode_done, so the stages run on the lane phase gate as in the block
+  logic decode_start = 1'b0;
+  logic decode_done = 1'b0;
+  logic lane_clk;
+  logic lane_open;
+
+  phase_clock_gates u_phase_clock_gates (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .decode_start (decode_start),
+    .gamma_done   (1'b0),
+    .decode_done  (decode_done),
+    .parse_busy   (1'b0),
+    .erasure_clk  (),
+    .lane_clk     (lane_clk),
+    .lane_open    (lane_open),
+    .parser_clk   ()
+  );
 
   // ---------------------------------------------------------------------------
   // Stages under test
@@ -46,7 +72,10 @@ module rs_key_equation_tb;
   logic                       search_take;
 
   rs_key_equation u_key_equation (
-    .clk            (clk),
+    .clk            (lane_clk),
+    .core_clk       (clk),
+    .lane_open      (lane_open),
+    .scan_en        (scan_en),
     .reset_n        (reset_n),
     .kcode          (kcode),
     .erase_count    (erase_count),
@@ -66,7 +95,10 @@ module rs_key_equation_tb;
   );
 
   rs_chien_forney u_chien_forney (
-    .clk              (clk),
+    .clk              (lane_clk),
+    .core_clk         (clk),
+    .lane_open        (lane_open),
+    .scan_en          (scan_en),
     .reset_n          (reset_n),
     .kcode            (kcode),
     .key_valid        (key_valid),
@@ -93,6 +125,7 @@ module rs_key_equation_tb;
 
   logic [7:0] vectors [MAX_VECTOR];
   string      vector_file;
+  string      break_name;
   int         take_percent;
 
   // Start of each row's expected results, by row number within the frame
@@ -239,6 +272,19 @@ module rs_key_equation_tb;
       vector_file = "key.hex";
     if (!$value$plusargs("take=%d", take_percent))
       take_percent = 30;
+    if (!$value$plusargs("break=%s", break_name))
+      break_name = "none";
+    scan_en = $test$plusargs("scan_en");
+
+    // A gate opened with the phase alone must trip the design's gate
+    // check, and a gate held closed must fail the model comparison
+    case (break_name)
+      "array_open":   force u_key_equation.array_enable = lane_open;
+      "array_closed": force u_key_equation.u_array_gate.u_cell.enable = 1'b0;
+      "list_open":    force u_chien_forney.list_enable = lane_open;
+      "list_closed":  force u_chien_forney.u_list_gate.u_cell.enable = 1'b0;
+      default:        ;
+    endcase
 
     syndrome_valid = 1'b0;
     syndrome_row   = 7'd0;
@@ -261,6 +307,9 @@ module rs_key_equation_tb;
     frames   = 256 * vectors[0] + vectors[1];
     position = 2;
 
+    // The stage clocks are gated off in reset, so the reset must reach
+    // the stages as an edge
+    reset_n = 1'b0;
     repeat (4) @(negedge clk);
     reset_n = 1'b1;
     repeat (2) @(negedge clk);
@@ -291,6 +340,7 @@ module rs_key_equation_tb;
       rows_done    = 0;
       next_row     = 0;
       frame_cycles = 0;
+      decode_start = 1'b1;
       while (rows_done < rows) begin
         if (next_row < rows) begin
           syndrome_valid = 1'b1;
@@ -303,6 +353,7 @@ module rs_key_equation_tb;
         #1;
         offered = syndrome_take;
         @(negedge clk);
+        decode_start = 1'b0;
         if (offered)
           next_row++;
         frame_cycles++;
@@ -322,6 +373,7 @@ module rs_key_equation_tb;
             end
           end
           reset_n = 1'b1;
+          decode_start = 1'b1;
           $display("frame %0d: reset after %0d cycles at iteration %0d, %0d rows done, sent again",
                    frame, frame_cycles, reset_step, rows_done);
           rows_done = 0;
@@ -330,6 +382,12 @@ module rs_key_equation_tb;
       end
       syndrome_valid = 1'b0;
       position += rows * ROW_BYTES;
+
+      // The phase closes between frames, so the stages' clocks stop
+      decode_done = 1'b1;
+      @(negedge clk);
+      decode_done = 1'b0;
+      repeat (12) @(negedge clk);
       if (reset_frame != 0 && !frame_cut) begin
         $display("frame %0d: never reset in mid-decode", frame);
         stage_errors++;

@@ -9,7 +9,8 @@ module rs_lane_tb;
   localparam int MAX_VECTOR = 1 << 22;
 
   logic clk = 1'b0;
-  logic reset_n = 1'b0;
+  logic reset_n = 1'b1;
+  logic scan_en = 1'b0;
 
   always #5 clk = !clk;
 
@@ -34,13 +35,18 @@ module rs_lane_tb;
       row_limit = 256;
     if (!$value$plusargs("stage_limit=%d", stage_limit))
       stage_limit = 256;
+    scan_en = $test$plusargs("scan_en");
   end
 
   // ---------------------------------------------------------------------------
-  // Erasure locator, lanes and banks
+  // Phase clocks, erasure locator, lanes and banks
   // ---------------------------------------------------------------------------
 
   logic                        start;
+  logic                        decode_done;
+  logic                        erasure_clk;
+  logic                        lane_clk;
+  logic                        lane_open;
   logic [COLUMNS-1:0]          erased_columns;
   logic                        gamma_done;
   logic [7:0]                  erase_count;
@@ -72,8 +78,26 @@ module rs_lane_tb;
   logic [BANKS-1:0][1:0]       ret_tag;
   logic [BANKS-1:0][31:0]      ret_data;
 
+  // The frame's start opens the erasure and lane phases as decode_start
+  // does in the block, and the lanes hang on the lane phase gate
+  phase_clock_gates #(
+    .LANES (LANES)
+  ) u_phase_clock_gates (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .decode_start (start),
+    .gamma_done   (gamma_done),
+    .decode_done  (decode_done),
+    .parse_busy   (1'b0),
+    .erasure_clk  (erasure_clk),
+    .lane_clk     (lane_clk),
+    .lane_open    (lane_open),
+    .parser_clk   ()
+  );
+
   rs_erasure u_erasure (
-    .clk            (clk),
+    .clk            (erasure_clk),
     .reset_n        (reset_n),
     .start          (start),
     .erased_columns (erased_columns),
@@ -87,7 +111,10 @@ module rs_lane_tb;
       .READ_ID      (id_lane_read(lane)),
       .WRITEBACK_ID (id_lane_writeback(lane))
     ) u_lane (
-      .clk           (clk),
+      .clk           (lane_clk),
+      .core_clk      (clk),
+      .lane_open     (lane_open),
+      .scan_en       (scan_en),
       .reset_n       (reset_n),
       .kcode         (kcode),
       .erase_count   (erase_count),
@@ -116,6 +143,19 @@ module rs_lane_tb;
       .ret_tag       (ret_tag),
       .ret_data      (ret_data)
     );
+  end
+
+  // A gate opened with the phase alone must trip the design's gate check,
+  // and a gate held closed must fail the row checks
+  initial begin
+    #1;
+    case (break_name)
+      "accumulator_open":   force gen_lane[0].u_lane.u_syndrome.accumulator_enable = lane_open;
+      "accumulator_closed": force gen_lane[0].u_lane.u_syndrome.u_accumulator_gate.u_cell.enable = 1'b0;
+      "entry_open":         force gen_lane[0].u_lane.u_writeback.entry_enable = lane_open;
+      "entry_closed":       force gen_lane[0].u_lane.u_writeback.u_entry_gate.u_cell.enable = 1'b0;
+      default:              ;
+    endcase
   end
 
   rs_bank_model #(
@@ -271,6 +311,7 @@ module rs_lane_tb;
     int expected_position;
 
     start          = 1'b0;
+    decode_done    = 1'b0;
     erased_columns = '0;
     kcode          = 2'd0;
     row_valid      = '0;
@@ -289,6 +330,9 @@ module rs_lane_tb;
     frames   = vectors[0];
     position = 1;
 
+    // The stage clocks are gated off in reset, so the reset must reach
+    // the stages as an edge
+    reset_n = 1'b0;
     repeat (4) @(posedge clk);
     reset_n = 1'b1;
     repeat (2) @(posedge clk);
@@ -350,6 +394,9 @@ module rs_lane_tb;
       end
       while (rows_done < rows)
         @(negedge clk);
+      decode_done = 1'b1;
+      @(negedge clk);
+      decode_done = 1'b0;
 
       for (int r = 0; r < rows; r++) begin
         int mismatches;
