@@ -294,7 +294,25 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # brings it nearest the aim, as the timer reads it on the extracted
 # wires. An early tree without delay cells first gets the smallest. No
 # change may leave a tree later than half the tolerance past its aim, since
-# the latest tree sets the insertion delay.
+# the latest tree sets the insertion delay. Nor may it slow the edge past
+# the 0.40 ns that every clock pin is held to at ss, because the small
+# delay cells are weak: on the first layout of release 3.1 a
+# clkdlybuf4s25_1 driving a clkinv_16 tap gave 0.667 ns at the tap's input.
+set fine_slew_limit 0.40
+
+proc chain_slew {input pads} {
+  set pins [list "[[$input getInst] getName]/[[$input getMTerm] getName]"]
+  foreach pad $pads { lappend pins "[$pad getName]/A" "[$pad getName]/X" }
+  set worst 0.0
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set value [get_property [get_pins $pin] slew_max_$edge]
+      if {$value ne ""} { set worst [expr {max($worst, $value)}] }
+    }
+  }
+  return $worst
+}
+
 set fine_masters {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1
@@ -331,7 +349,7 @@ dict for {name entry} $trees {
       $pad swapMaster [$db findMaster $master]
       set trial [tree_latency $net]
       set miss [expr {abs($trial - $aim)}]
-      if {$miss < [lindex $best 0] && $trial <= $ceiling} {
+      if {$miss < [lindex $best 0] && $trial <= $ceiling && [chain_slew $input $pads] <= $fine_slew_limit} {
         set best [list $miss $pad $master]
       }
     }
