@@ -142,6 +142,27 @@ equiv-layout: $(SYNTH_NETLIST) $(SRAM_LIB)
 	$(call equiv_run,layout)
 	$(call equiv_run,gate_copies)
 
+# Release 3.1 against release 3.0, whose RTL and file list are taken from
+# the commit, so that the job rebuilds from history alone. The golden is
+# read in its own folder, because the file list names paths below rtl/.
+# The job fails on the SRAM clock gates, so equiv-check leaves it out.
+EQUIV_RELEASE_COMMIT ?= c87e406
+EQUIV_RELEASE_SOURCE  = $(abspath $(EQUIV_WORK))/release/source
+
+.PHONY: equiv-release
+equiv-release: $(EQUIV_NETLIST) $(SRAM_LIB)
+	$(call equiv_folder,release,release.yaml)
+	mkdir -p $(EQUIV_RELEASE_SOURCE)
+	git -C $(CURDIR) archive -o $(EQUIV_RELEASE_SOURCE).tar $(EQUIV_RELEASE_COMMIT) rtl design.json
+	tar -x -f $(EQUIV_RELEASE_SOURCE).tar -C $(EQUIV_RELEASE_SOURCE)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_WORK)/release/out/stages
+	cd $(EQUIV_RELEASE_SOURCE) && $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(abspath $(EQUIV_LIBS))) \
+	  -o $(abspath $(EQUIV_WORK))/release/out/ref.v --findings $(abspath $(EQUIV_WORK))/release/out/findings.txt \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  > $(abspath $(EQUIV_WORK))/release/ref.log 2>&1 || (tail -5 $(abspath $(EQUIV_WORK))/release/ref.log; exit 1)
+	cp $(EQUIV_NETLIST) $(EQUIV_WORK)/release/out/net.v
+	$(call equiv_run,release)
+
 
 # ---------------------------------------------------------------------------
 # Functional ECO synthesis
