@@ -31,6 +31,14 @@ POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 POWER_PORTS    ?= $(SIGNOFF_OUT)/power/ports.sdc
 POWER_SIGNOFF  ?= $(SIGNOFF_OUT)/report.json
 POWER_SHARES   ?= $(POWER_SHARES_TSV)
+
+# The standard cells' share of release 3.1 is held 15% below release 3.0's
+# (51.176 and 56.863 mW, run record power_01), apart from the SRAMs'
+# Liberty view and model, so that gating the SRAM clocks alone cannot meet
+# the power goals
+POWER_CELLS_MAX_108 := 43.5
+POWER_CELLS_MAX_120 := 48.3
+POWER_CELLS_MAX     ?= $(POWER_CELLS_MAX_$(POWER_GRADE))
 POWER_DIR       = $(CHECK_DIR)/power
 
 power-breakdown: $(SRAM_LIB) $(SRAM_LEF)
@@ -46,6 +54,7 @@ power-breakdown: $(SRAM_LIB) $(SRAM_LEF)
 	  --layout $(POWER_LAYOUT) --layout-sum $(dir $(POWER_SPEF))def.sha256 --parasitics $(POWER_SPEF) \
 	  --activity $(POWER_ACTIVITY) --signoff-report $(POWER_SIGNOFF) --config $(POWER_CONFIG) \
 	  --limits $(POWER_LIMITS) --corner $(POWER_CORNER) $(if $(POWER_SHARES),--shares $(POWER_SHARES)) \
+	  --cells-max $(POWER_CELLS_MAX) \
 	  --report $(POWER_DIR)/breakdown.rpt --groups $(POWER_DIR)/groups.tsv \
 	  --registers $(POWER_DIR)/register_groups.tsv
 

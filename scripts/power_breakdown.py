@@ -32,6 +32,8 @@ parser.add_argument("--config", required=True, help="name of the grade's sign-of
 parser.add_argument("--limits", required=True, help="the grade's limits file")
 parser.add_argument("--corner", required=True)
 parser.add_argument("--shares", default="", help="measured load shares (TSV), optional")
+parser.add_argument("--cells-max", type=float, default=0.0,
+                    help="target for the standard cells' share in mW, 0 for none")
 parser.add_argument("--report", required=True)
 parser.add_argument("--groups", required=True, help="TSV of the power groups")
 parser.add_argument("--registers", required=True, help="TSV of every register group")
@@ -403,6 +405,9 @@ out(f"{'total':34} {len(instances):7d} {liberty_mw[0]:9.3f} {liberty_mw[1]:9.3f}
     f"{total_mw:9.3f} {100.0:6.1f}%")
 out(f"{'sign-off power_mw':34} {'':7} {'':>9} {'':>9} {'':>9} {signoff_mw:9.3f} {difference_pct:+6.2f}%")
 standard_mw = total_mw - sum(groups["sram"]) - model_mw
+if arguments.cells_max > 0 and standard_mw > arguments.cells_max:
+    problems.append(f"the standard cells take {standard_mw:.3f} mW, over their target of "
+                    f"{arguments.cells_max:g} mW")
 out(f"The standard cells take {standard_mw:.3f} mW. The three register rows count the same flip-flops and")
 out("latches. A register's clock pin share is its internal power with only its clock toggling. The SRAM")
 out("Liberty view charges a fixed energy on every clk0 edge whatever csb0 is, and the model adds macro_mw")
@@ -480,6 +485,8 @@ if problems:
 else:
     verdict = (f"{VERDICT} PASS: {total_mw:.3f} mW against sign-off's {signoff_mw:.3f} mW "
                f"({difference_pct:+.2f} %, within {TOLERANCE_PCT:g} %)")
+    if arguments.cells_max > 0:
+        verdict += f", standard cells {standard_mw:.3f} mW against {arguments.cells_max:g} mW"
 out(verdict)
 
 os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
