@@ -2,35 +2,35 @@ name,figure,value
 weathervane_dmx,bench_decode_cycles,18239
 weathervane_dmx,bench_ready_low_cycles,18302
 weathervane_dmx,bench_row_cycles,244
-weathervane_dmx,cell_area_um2,940755
+weathervane_dmx,cell_area_um2,945194
 weathervane_dmx,core_area_um2,7.80148e+06
 weathervane_dmx,die_area_um2,8.02095e+06
 weathervane_dmx,excepted_endpoints,4
 weathervane_dmx,exceptions,9
-weathervane_dmx,hold_slack_ns,0.101707
+weathervane_dmx,hold_slack_ns,0.095377
 weathervane_dmx,max_delays_ns,49.259
 weathervane_dmx,period_ns,9.259
-weathervane_dmx,power_mw,182.273
-weathervane_dmx,setup_slack_ns,1.12887
-weathervane_dmx,synth_cells,94748
-weathervane_dmx,timed_endpoints,48051
-weathervane_dmx,wire_length_um,5.02921e+06
+weathervane_dmx,power_mw,127.46
+weathervane_dmx,setup_slack_ns,1.09577
+weathervane_dmx,synth_cells,94611
+weathervane_dmx,timed_endpoints,48115
+weathervane_dmx,wire_length_um,5.07351e+06
 weathervane_dmx_120,bench_decode_cycles,18239
 weathervane_dmx_120,bench_ready_low_cycles,18302
 weathervane_dmx_120,bench_row_cycles,244
-weathervane_dmx_120,cell_area_um2,940755
+weathervane_dmx_120,cell_area_um2,945194
 weathervane_dmx_120,core_area_um2,7.80148e+06
 weathervane_dmx_120,die_area_um2,8.02095e+06
 weathervane_dmx_120,excepted_endpoints,4
 weathervane_dmx_120,exceptions,9
-weathervane_dmx_120,hold_slack_ns,0.101707
+weathervane_dmx_120,hold_slack_ns,0.095377
 weathervane_dmx_120,max_delays_ns,48.333
 weathervane_dmx_120,period_ns,8.333
-weathervane_dmx_120,power_mw,202.637
-weathervane_dmx_120,setup_slack_ns,0.414062
-weathervane_dmx_120,synth_cells,94748
-weathervane_dmx_120,timed_endpoints,48051
-weathervane_dmx_120,wire_length_um,5.02921e+06
+weathervane_dmx_120,power_mw,141.732
+weathervane_dmx_120,setup_slack_ns,0.288688
+weathervane_dmx_120,synth_cells,94611
+weathervane_dmx_120,timed_endpoints,48115
+weathervane_dmx_120,wire_length_um,5.07351e+06
 weathervane_dmx_eco,bench_decode_cycles,18239
 weathervane_dmx_eco,bench_ready_low_cycles,18302
 weathervane_dmx_eco,bench_row_cycles,244

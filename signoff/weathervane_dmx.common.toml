@@ -88,12 +88,12 @@ needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "buil
            "build/views/weathervane_dmx_ss_100C_1v60.spef", "build/views/weathervane_dmx_ff_n40C_1v95.spef"]
 release = true
 
-# 0.33 pF more on the clk_core root net at ss, which puts the latest clk_core
-# register between 4.29 and 4.5 ns without derate and over 4.5 ns with the
+# 0.26 pF more on the clk_core root net at ss, which puts the latest clk_core
+# register of release 3.1 at 4.41 ns without derate and 4.63 ns with the
 # late derate, so that only the derated figure fails
 [[fault]]
 name    = "clock_root_derated_late"
-build   = "mkdir -p build/fault/parasitics && python3 tests/faults/spef_fault.py --spef build/views/weathervane_dmx_ss_100C_1v60.spef --out build/fault/parasitics/ss_100C_1v60.spef add-cap --driver u_clock_reset.u_core_mux.u_cell/X --pf 0.33"
+build   = "mkdir -p build/fault/parasitics && python3 tests/faults/spef_fault.py --spef build/views/weathervane_dmx_ss_100C_1v60.spef --out build/fault/parasitics/ss_100C_1v60.spef add-cap --driver u_clock_reset.u_core_mux.u_cell/X --pf 0.26"
 command = "mkdir -p build/fault/parasitics && cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && { [ -f build/fault/parasitics/ss_100C_1v60.spef ] || cp build/views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef; } && make clock-report SIGNOFF_OUT=build/fault CHECK_CORNERS=ss_100C_1v60"
 says    = "MISS insertion_clk_core"
 needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
@@ -101,11 +101,12 @@ needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "buil
 release = true
 
 # The clk_div2 side of the clk_core to clk_div2 crossings clocked late: the
-# root buffer of the clk_div2 tree becomes a delay cell, 1.3 ns later at
-# ss. A weak inverter on one leaf moved that leaf by 0.2 ns alone.
+# root inverter of the clk_div2 tree becomes the weakest clock inverter,
+# which puts the tree 0.95 ns later at ss. A weak inverter on one leaf
+# moved that leaf by 0.2 ns alone on release 3.0.
 [[fault]]
 name    = "crossing_pair_apart"
-build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def swap-master --instance clkbuf_0_net176 --master sky130_fd_sc_hd__clkdlybuf4s50_1"
+build   = "python3 tests/faults/layout_fault.py --def build/flow/6_final.def swap-master --instance clkbuf_0_net762 --master sky130_fd_sc_hd__clkinv_1"
 command = "mkdir -p build/fault/parasitics && cp build/views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef && cp build/views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && make exit-report SIGNOFF_OUT=build/fault"
 says    = "MISS crossing_skew_clk_core_clk_div2"
 needs   = ["build/flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "build/flow/6_final.def",
