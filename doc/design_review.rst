@@ -1040,3 +1040,140 @@ P4). The findings are listed below.
        reach. Register density decides which clusters hold a flop and
        which redundant sites go, and the specification says so.
      - the specification's spare section
+
+10. Review of the power recovery
+================================
+
+Release 3.1 recovers workload power from release 3.0 on every layer with
+the same function, outline, macros, grid and pins. The plan of the
+recovery was reviewed from the requirements and the plan (G1 to G5). The
+findings are listed below.
+
+.. list-table:: Findings G1 to G5
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A correction buffer register at the east end of the north channel
+       under ``lane_clk`` and a gate of its own passes two gates, and the
+       far sink's budget becomes (4.0 + 0.5) x 1.05 = 4.73 ns derated
+       against 4.5 ns.
+     - serious
+     - Each register-level gate replaces the phase gate for its registers:
+       it is clocked by the ungated ``clk`` and its enable is ``lane_open``
+       ANDed with the load condition. Its copies stand beside the spine
+       cell of each tap that its registers lie under, as release 3.0's
+       phase gates do, with the tree below them.
+     - the clock report's derated insertion in ``make signoff``
+       (section 6 of ``doc/release_3.1.rst``)
+   * - G2
+     - An empty key equation stage takes a row at edge t while its
+       occupancy flag rises only at t, so a gate enabled by occupancy gives
+       no edge at t.
+     - serious
+     - Every enable is the group's load condition before the edge, formed
+       from registers outside its gate (state, valid and head flags on
+       ``lane_clk`` or ``clk``), so the loading edge always passes. No gate
+       per whole stage is used.
+     - the twelve testbench runs and the unit testbenches of the gated
+       units (run record verification_07)
+   * - G3
+     - A correction buffer enable held at 1 opens the gate for the whole
+       search, but the per-entry load conditions keep every value, so no
+       port changes.
+     - serious
+     - Each gate has a design assertion that checks on every ``clk_core``
+       edge that its enable equals its group's load condition, written
+       apart from the enable. Forced open, each fails the testbench and
+       the unit tests. Mutants are simulated without assertions, so a
+       mutant that only widens an enable is left to the command's proof
+       (finding V2).
+     - the testbench and unit test runs with each enable forced open
+       (run record verification_07)
+   * - G4
+     - The configuration registers and the erasure flags load from the
+       LDPC port on ``clk_div2``, and an enable formed from them would be a
+       crossing into a gate latch one gate and a subtree early.
+     - serious
+     - Every enable comes from ``clk_core`` registers. The groups loaded
+       from ``clk_div2`` (the erasure flags, the configuration registers,
+       the writer's services) are not gated in release 3.1, and run record
+       power_01 gives why.
+     - the crossing check of both release runs, and the exit reports,
+       which show no path from ``clk_div2`` into a gate latch
+   * - G5
+     - Downsizing must keep 120 MHz setup at +0.15 ns and leave out the
+       SRAM pins. Section 10 of the plan claimed inferred gates. The
+       transport port runs on ``clk_core`` and ``clk_div4``. The 120 MHz
+       SRAM model is 8.9 mW.
+     - minor
+     - No downsizing was done, since the goals are met without it. The
+       other three are in the plan's text and the specification.
+     - the specification, sections 10.2 and 10.3
+
+The list of gates and their enables was then given to a reviewer who had
+no part in it, with the requirements, the plan, the specification's new
+section and the RTL change. The review ran while the first two layouts of
+release 3.1 (runs gate_01 and gate_02) were routed, not before the first
+of them, and its findings changed the power check and the specification
+but not the RTL or the layout. The reviewer worked the loading edge, pipeline fill, the first access after
+reset, phase start and end, pushes while a head is granted and returns in
+the same cycle as a consume, refill or push, timed the paths into the gate
+latches at 120 MHz on a trial layout, and recomputed the power (V1 to V3).
+
+.. list-table:: Findings V1 to V3
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The plan counts release 3.0's standard cells at 87.2 mW, but the
+       SRAMs' Liberty view takes 36.0 mW of that (13.8 pJ on every
+       ``clk0`` edge, selected or not), so the cells take 51.2 mW. The
+       twelve SRAM clock gates alone remove about 34 mW and meet both
+       goals with no saving in the standard cells.
+     - serious
+     - The breakdown states the SRAM view apart (run record power_01),
+       the SRAM gates' saving is reported on its own line, and the power
+       breakdown holds the standard cells to 43.5 mW at 108 MHz and
+       48.3 mW at 120 MHz, 15% below release 3.0's. Release 3.0's layout
+       fails that bar.
+     - ``make power-breakdown`` and ``power-breakdown-120`` in ``make
+       signoff``
+   * - V2
+     - Mutant runs simulate a netlist without the design assertions, so a
+       mutant that holds a gate open changes no port and is caught only if
+       the command proves it harmless. Mutant 18 of the draw, the lane
+       phase gate's test enable inverted, survived that way.
+     - minor
+     - None in the design. The record lists the drawn mutants in the new
+       logic, and says that a survivor that only widens an enable has no
+       answer by test.
+     - the mutant checks of both release runs (run record
+       verification_07)
+   * - V3
+     - The specification said that SRAM read data is held until the next
+       access and read then, that no clock gate stands outside
+       ``phase_clock_gates``, that SRAM clock pins are balanced with their
+       slice, and that every check runs on every edge, and named an open
+       share column that the gate table lacked.
+     - minor
+     - The specification's sections 5, 7.4 and 10.3 are corrected.
+     - the specification
+
+Checked by the same reading and found sound: each enable equals the union
+of its registers' load conditions; every enable comes from ``clk_core``
+registers outside its own gate; the paths into the gate latches keep
++0.99 ns or more at ss at 120 MHz on a trial layout, and hold +2.0 ns;
+the SRAM read data paths keep +1.37 ns (frame banks) and +0.65 ns (FIFOs);
+``scan_en`` drives every new test enable and every register stays in the
+chains; and every enable term is reset to 0 or ANDed with ``lane_open``.

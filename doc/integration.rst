@@ -357,6 +357,43 @@ fed on release 1.0's layout route_09 at 108 MHz, about 2.5% of the supply
 was left for the chip's share if the whole path is to stay within 3%. On
 release 2.0's layout about 2.5% is left at 108 MHz and 2.47% at 120 MHz.
 
+6.3 SRAM clocks and accesses
+----------------------------
+
+From release 3.1 each SRAM's ``clk0`` passes a clock gate that opens only
+in the cycles of an access, so the macro sees a clock edge only when
+``csb0`` is low. The chip's own power model of the macros can take the
+access shares below, which the ``workload`` run of the testbench gives
+over its 174,220 ``clk_core`` cycles after reset (``make power-shares``).
+The sign-off power model of the requirements counts a fixed 8.0 mW per
+macro at 108 MHz and 8.9 mW at 120 MHz whatever the accesses, and the
+macros' own view counts 13.8 pJ on every ``clk0`` edge, so the sign-off
+figures follow the gated edges but not the selects.
+
+.. table:: SRAM accesses on the workload
+
+   ==================== ======== =============== ======================
+   SRAM                 Accesses Share of cycles Writes of the accesses
+   ==================== ======== =============== ======================
+   B0                   8,901    5.11%           68.8%
+   B1                   8,900    5.11%           68.8%
+   B2                   8,907    5.11%           68.7%
+   B3                   8,939    5.13%           68.7%
+   B4                   8,879    5.10%           68.8%
+   B5                   8,896    5.11%           68.8%
+   B6                   8,881    5.10%           68.8%
+   B7                   8,871    5.09%           68.9%
+   B8                   8,856    5.08%           68.9%
+   F0 (video)           1,442    0.83%           50.0%
+   F1 (audio)           2,072    1.19%           50.0%
+   F2 (data and status) 888      0.51%           50.0%
+   ==================== ======== =============== ======================
+
+The frame banks are each accessed in about 5.1% of the cycles, in turn, by
+the writer's column writes, the lane's row reads and write-back and the
+parser's column reads. The unit FIFOs are written by the parser and read
+for the transport port, one word in each direction.
+
 7. SRAM antenna model
 =====================
 
