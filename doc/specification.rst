@@ -1674,7 +1674,12 @@ They are listed below.
             ``transport_port``                             three seeds
    ======== ============================================== ========================================
 
-Every unit testbench passes on the current RTL.
+Every unit testbench passes on the current RTL. The gated units of
+section 10.3 run with their real clock gates, the lane's stages behind the
+phase gates, and each of their runs is repeated with ``scan_en`` at 1,
+which opens every gate, and must print the same. Each gate is also forced
+open and held closed in a broken run, which its design assertion or the
+testbench's data checks must catch (run record verification_07).
 
 12.3 Protocol models
 --------------------
