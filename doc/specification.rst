@@ -1759,9 +1759,11 @@ signoff_05.
 
 The project's own scripts cover what the command does not measure. They are
 listed below. Each was shown to fail on a bad input (run records
-check_floorplan, checks_01_bringup and verification_02), and each has a
-fault entry in the sign-off configuration that the release run plants and
-must see it catch. The clock and exit-criteria reports run once with each
+check_floorplan, checks_01_bringup, verification_02 and power_01). Each
+layout check has a fault entry in the sign-off configuration that the
+release run plants and must see it catch. The load shares and the power
+breakdown have none, since they read a sign-off run's output, which a
+fault's copy of the project does not hold. The clock and exit-criteria reports run once with each
 grade's functional constraints (``make clock-report-120`` and ``make
 exit-report-120`` for the 120 MHz grade). On release 3.0's layout int_05,
 after the release runs, the scan shift simulation passed through all 16

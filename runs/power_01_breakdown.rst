@@ -94,6 +94,28 @@ are listed below (load share: edges with a new value).
 The SRAMs are accessed in 5.1% of the cycles (each frame bank, 69% of
 those writes) and in 0.5 to 1.2% (the unit FIFOs).
 
+Both checks were seen to fail on bad inputs in scratch copies, each with
+make's exit 2 and no table left behind:
+
+* ``report.json`` with ``power_mw`` 2% higher: ``POWER BREAKDOWN FAIL:
+  total 183.185 mW differs from sign-off's power_mw 186.849 mW by
+  -1.96 %, beyond 1 %``.
+* The activity file cut after 300,000 lines: it ends without the loop
+  that applies it, 17.89% of the pins have no activity, and the total is
+  1.24% off. One line of other text in it is named with its line number.
+* A missing parasitics file, constraints that stop the session, and the
+  120 MHz grade named against the 108 MHz run each end in a named failure.
+* The standard cells' bar (43.5 mW at 108 MHz, added after the review's
+  finding V1) fails on release 3.0's own layout: ``the standard cells take
+  51.176 mW, over their target of 43.5 mW``.
+* ``make power-shares`` with a register group that the RTL lacks
+  (``POWER_SHARES_EXTRA=u_parser.no_such_register``) stops before the run,
+  and a run cut to 20,000 cycles stops on the testbench's time-out.
+
+The load shares keep no fault entry in the sign-off configuration, and
+neither does the breakdown, because a fault's copy of the project holds no
+sign-off run to read.
+
 2. Measures and predicted savings
 =================================
 
