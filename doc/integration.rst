@@ -17,7 +17,7 @@ its east edge. Its behaviour at the ports is defined in the Weathervane-DMX
 interface datasheet, and its design in the Weathervane-DMX design
 specification.
 
-Release 3.0 has two speed grades on one RTL, one netlist and one layout,
+Release 3.1 has two speed grades on one RTL, one netlist and one layout,
 which is closed at 120 MHz. The chip chooses a grade by the frequency of
 ``clk_core`` and integrates the block with that grade's files, which are
 given below. Scan shift runs at 25 MHz in both grades and has one
@@ -40,30 +40,31 @@ constraint file.
 
 The hand-off constraints are those of the ``constraints/`` files with every
 value resolved on the final layout (section 8). The main figures of
-release 3.0 are given below, from the recording runs of the sign-off
-command with ``--record`` on run int_04, whose cells, area and wires
-equal those of the release layout int_05 but for the pins' shapes and a
-fresh run from the floorplan. Release 3.0 keeps the die, core, macro
-placement, power grid and pins of release 2.2.
+release 3.1 are given below, from the recording runs of the sign-off
+command with ``--record`` on the release layout gate_02 itself. Release
+3.1 keeps the die, core, macro placement, power grid and pins of release
+3.0, which are release 2.2's.
 
-.. table:: Block figures, release 3.0 (run int_04)
+.. table:: Block figures, release 3.1 (run gate_02)
 
    ======================== ===========================================
    Item                     Value
    ======================== ===========================================
    die                      3,351.0 x 2,393.6 um (1.4:1), 8.02 mm2
    core                     3,312.00 x 2,355.52 um, 7.80 mm2
-   utilization              56.7% of the core after routing
-   cells                    94,748 standard cells after synthesis, of
-                            them 2,259 spare cells, 104,029 after
+   utilization              56.8% of the core after routing
+   cells                    94,611 standard cells after synthesis, of
+                            them 2,259 spare cells, 104,285 after
                             routing, and twelve 512 x 32 SRAMs
-   standard cell area       940,755 um2 after routing
+   standard cell area       945,194 um2 after routing
    RS lanes                 1
    routing layers           met1 to met5, power on met4 and met5
    corners                  ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-   power at 108 MHz         182.3 mW on the workload at tt_025C_1v80
+   power at 108 MHz         127.5 mW on the workload at tt_025C_1v80,
+                            of it 29.8 mW in the standard cells
                             (estimate, the SRAMs' view is typical only)
-   power at 120 MHz         202.6 mW on the workload at tt_025C_1v80
+   power at 120 MHz         141.7 mW on the workload at tt_025C_1v80,
+                            of it 33.1 mW in the standard cells
                             (estimate)
    ======================== ===========================================
 
@@ -179,29 +180,29 @@ from ``tp_clk``. The chip needs no synchronizer on either interface.
 Inside the block ``clk_core`` reaches its registers within 4.5 ns of the
 pin and the divided clocks, the forwarded clock pins included, within
 5.0 ns, in both grades, judged with the constraints' 5% late derate. The
-latencies of release 3.0's layout int_05 from the ``clk_core`` pin,
+latencies of release 3.1's layout gate_02 from the ``clk_core`` pin,
 without derates, and the high time at the forwarded clock pins in each
-grade are given below (the project's clock report on parasitics extracted
-as sign-off extracts them). The latencies are the same in both grades.
+grade are given below (the project's clock report on the release runs'
+parasitics). The latencies are the same in both grades.
 
-.. table:: Clock latency and high time, release 3.0 (run int_05)
+.. table:: Clock latency and high time, release 3.1 (run gate_02)
 
-   ===================================== ============== ==============
-   Point                                 ss (ns)        ff (ns)
-   ===================================== ============== ==============
-   ``clk_core`` registers                3.28 to 3.52   1.20 to 1.35
-   ``clk_div2`` registers                3.27           1.20
-   ``clk_div4`` registers                3.29           1.21
-   ``ldpc_clk`` pin                      3.56           1.32
-   ``tp_clk`` pin                        3.62           1.33
-   ``ldpc_clk`` high time, 108 MHz       4.80           4.65
-   ``tp_clk`` high time, 108 MHz         4.80           4.68
-   ``ldpc_clk`` high time, 120 MHz       4.34           4.18
-   ``tp_clk`` high time, 120 MHz         4.34           4.21
-   ===================================== ============== ==============
+   ================================ ============ ============
+   Point                            ss (ns)      ff (ns)
+   ================================ ============ ============
+   ``clk_core`` registers and SRAMs 3.32 to 3.63 1.21 to 1.37
+   ``clk_div2`` registers           3.31         1.19 to 1.20
+   ``clk_div4`` registers           3.34         1.22
+   ``ldpc_clk`` pin                 3.62         1.31
+   ``tp_clk`` pin                   3.66         1.34
+   ``ldpc_clk`` high time, 108 MHz  4.94         4.71
+   ``tp_clk`` high time, 108 MHz    4.93         4.72
+   ``ldpc_clk`` high time, 120 MHz  4.47         4.24
+   ``tp_clk`` high time, 120 MHz    4.46         4.26
+   ================================ ============ ============
 
 With the constraints' 5% late derate, the latest ``clk_core`` register
-lies at 3.70 ns and the forwarded clock pins at 3.74 and 3.81 ns at ss.
+lies at 3.81 ns and the forwarded clock pins at 3.80 and 3.84 ns at ss.
 The Liberty views in ``views/`` carry the arcs from ``clk_core`` to both
 forwarded clock pins at each corner.
 
@@ -258,7 +259,7 @@ not a signed-off mode.
    ====== ============= =========== ============================================
 
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. The chains hold
-every flop of the block, and no SRAM. On release 3.0's layout int_05 the
+every flop of the block, and no SRAM. On release 3.1's layout gate_02 the
 16 chains hold 11,403 scan flops, 708 to 713 each, with no lockup latch,
 because every flop hangs below the one clock mux. The 103 spare flops
 have their scan data and scan enable tied and stand in no chain. ``rst_n``, ``test_mode``
@@ -313,9 +314,24 @@ is scaled with the clock, as given below.
    120 MHz        8.9 mW         106.8 mW
    ============== ============== ===================
 
+The drops of release 3.1 were measured by its release runs in each grade
+(run record signoff_07), at the power of that grade's workload run on its
+layout gate_02, and are given below. The worst point of VDD lies on the
+FIFO 0 SRAM and that of VSS on the B1 SRAM.
+
+.. table:: Static IR drop, release 3.1, both ends of each strap
+
+   ========= ============== ================= ================= ==========
+   Grade     Power          VDD               VSS               Run
+   ========= ============== ================= ================= ==========
+   108 MHz   127.5 mW       6.26 mV (0.35%)   5.96 mV (0.33%)   gate_02
+   120 MHz   141.7 mW       6.96 mV (0.39%)   6.62 mV (0.37%)   gate_02
+   ========= ============== ================= ================= ==========
+
 The drops of release 2.0 were measured by its release runs in each grade
 (run record signoff_03), at the power of that grade's workload run on
-route_11, and are given below.
+route_11, and are given below. Release 3.0 read the same 0.48% and
+0.53% on the same grid (run record signoff_06).
 
 .. table:: Static IR drop, release 2.0, both ends of each strap
 
@@ -355,7 +371,8 @@ block's share small. The block is one level, so the whole 3% is its own,
 but drops in the chip grid up to the strap ends add to it. With both ends
 fed on release 1.0's layout route_09 at 108 MHz, about 2.5% of the supply
 was left for the chip's share if the whole path is to stay within 3%. On
-release 2.0's layout about 2.5% is left at 108 MHz and 2.47% at 120 MHz.
+release 2.0's layout about 2.5% is left at 108 MHz and 2.47% at 120 MHz,
+and on release 3.1's 2.65% at 108 MHz and 2.61% at 120 MHz.
 
 6.3 SRAM clocks and accesses
 ----------------------------
@@ -465,48 +482,50 @@ sign-off compares them with a fresh build. The large ones are rebuilt by
 The exit-criteria reports give setup and hold slack for each ordered pair
 of clocks and the crossing skew at ss and ff in both modes. They are made
 once with each grade's functional constraints (``make exit-report`` and
-``make exit-report-120``) and handed over with the views. On release 3.0's
-layout int_05, with parasitics extracted as sign-off extracts them, every
-report passes in both grades. The worst slack of each ordered pair of
-functional clocks in func mode is given below. Setup is worst at ss and
-hold at ff, and hold is the same in both grades.
+``make exit-report-120``) and handed over with the views. On release 3.1's
+layout gate_02, with the release runs' parasitics, every report passes in
+both grades. The worst slack of each ordered pair of functional clocks in
+func mode is given below. Setup is worst at ss and hold at ff, and hold is
+the same in both grades.
 
-.. table:: Exit-criteria slack, release 3.0 (run int_05)
+.. table:: Exit-criteria slack, release 3.1 (run gate_02)
 
-   ============ ============ ================== ================== ============
-   Launch       Capture      Setup at ss,       Setup at ss,       Hold at ff
-                             108 MHz (ns)       120 MHz (ns)       (ns)
-   ============ ============ ================== ================== ============
-   ``clk_core`` ``clk_core`` 1.155 (estimate)   0.303              0.143
-   ``clk_core`` ``clk_div2`` 3.037              2.167              0.233
-   ``clk_core`` ``clk_div4`` 2.599              1.784              0.294
-   ``clk_div2`` ``clk_core`` 2.510              1.612              0.299
-   ``clk_div2`` ``clk_div2`` 12.590             10.794             0.205
-   ``clk_div2`` ``ldpc_clk`` 7.142              5.346              0.556
-   ``clk_div4`` ``clk_core`` 3.002              2.104              0.372
-   ``clk_div4`` ``clk_div4`` 31.997             28.404             0.277
-   ``clk_div4`` ``tp_clk``   18.535             14.942             0.510
-   ``ldpc_clk`` ``clk_div2`` 5.719              3.923              1.262
-   ``tp_clk``   ``clk_div4`` 17.475             13.882             0.375
-   ============ ============ ================== ================== ============
+   ============ ============ ================ ============ ==========
+   Launch       Capture      Setup at ss,     Setup at ss, Hold at ff
+                             108 MHz (ns)     120 MHz (ns) (ns)
+   ============ ============ ================ ============ ==========
+   ``clk_core`` ``clk_core`` 1.095 (estimate) 0.288        0.095
+   ``clk_core`` ``clk_div2`` 2.150            1.280        0.244
+   ``clk_core`` ``clk_div4`` 2.611            1.796        0.298
+   ``clk_div2`` ``clk_core`` 2.390            1.492        0.271
+   ``clk_div2`` ``clk_div2`` 12.588           10.792       0.199
+   ``clk_div2`` ``ldpc_clk`` 7.197            5.401        0.544
+   ``clk_div4`` ``clk_core`` 3.372            2.474        0.531
+   ``clk_div4`` ``clk_div4`` 31.938           28.345       0.261
+   ``clk_div4`` ``tp_clk``   18.658           15.065       0.502
+   ``ldpc_clk`` ``clk_div2`` 5.263            3.467        1.281
+   ``tp_clk``   ``clk_div4`` 17.561           13.968       0.393
+   ============ ============ ================ ============ ==========
 
-Crossing flop pairs lie within 0.23 ns of skew for every clock pair at both
+Crossing flop pairs lie within 0.12 ns of skew for every clock pair at both
 corners, against the limit of 0.7 ns. In shift mode, which both grades
-share, ``scan_clk`` keeps 15.614 ns of setup at ss (an estimate, through
+share, ``scan_clk`` keeps 15.560 ns of setup at ss (an estimate, through
 an SRAM). The reports of the release layout are kept in
 ``runs/reports/``.
 
 9. Status
 =========
 
-The block is signed off as release 3.0, the layout int_05 of commit
-c87e406, in both speed grades. The release runs of the sign-off command at
-108 MHz and at 120 MHz, rebuilt from a clean clone with the lock compared,
-end in SIGNOFF PASS, and the project's scan shift simulation, clock and
-exit-criteria reports at both grades, four-state run, floorplan and scan
-check, pin comparison and spare report pass on the same layout (run record
-signoff_06). The static IR drop of release 3.0 is 0.48% at 108 MHz and
-0.53% at 120 MHz, the same as release 2.0's of section 6 on the same grid.
-The RTL holds one RS lane. The SRAMs have a typical-only timing view, so
-their timing, their power and the IR drop stay estimates. Releases 2.2 and
-earlier remain signed off under their own notes.
+The block is signed off as release 3.1, the layout gate_02 built at
+commit 69a8a2c, in both speed grades. The release runs of the sign-off
+command at 108 MHz and at 120 MHz, rebuilt from a clean clone with the
+lock compared, end in SIGNOFF PASS with the workload power goals met
+(127.5 against 170.0 mW and 141.7 against 189.0 mW), and the project's
+scan shift simulation, clock and exit-criteria reports at both grades,
+four-state run, floorplan and scan check, pin comparison with release
+3.0, spare report, load shares and power breakdown pass on the same
+layout (run record signoff_07). The static IR drop of release 3.1 is
+0.35% at 108 MHz and 0.39% at 120 MHz (section 6). The RTL holds one RS
+lane. The SRAMs have a typical-only timing view, so their timing, their
+power and the IR drop stay estimates. Release 3.0 and earlier remain
+signed off under their own notes.

@@ -1080,46 +1080,54 @@ tree later than half the tolerance past it. The trim reads every tree
 through all buffer and inverter kinds, and stops the flow on any other
 cell in a tree. After the trim, hold between the clocks is read at ff in a
 session of its own. On run int_05 the trim's target was 3.553 ns, and
-every tree mean came within the tolerance of its aim.
+every tree mean came within the tolerance of its aim. The fine pass keeps
+no delay cell size that takes a pin of the pad chain or the root's input
+past 0.40 ns at ss. On release 3.1's layout gate_02 the target was
+3.588 ns, and the north tap 0 tree stayed 0.2 ns after it, because no
+smaller delay cell ahead of that tap kept its slew (run record
+layout_02_release_3.1).
 
 7.6 Measured insertion
 ----------------------
 
-The clock arrivals at ss and ff on release 3.0's layout (run int_05) are
-given below, from the project's clock report on parasitics extracted as
-sign-off extracts them, in func mode. The latencies are the same under the
-constraints of both grades. From this release the latest latency is judged
-with the constraints' 5% late derate, so that the limits hold with or
-without it.
+The clock arrivals at ss and ff on release 3.1's layout (run gate_02) are
+given below, from the project's clock report on the release runs'
+parasitics, in func mode. The latencies are the same under the
+constraints of both grades. The latest latency is judged with the
+constraints' 5% late derate, so that the limits hold with or without it.
 
-.. table:: Clock arrival, release 3.0 (run int_05)
+.. table:: Clock arrival, release 3.1 (run gate_02)
 
-   ================================== ============== ============== ============== ==========
-   Point                              ss (ns)        ss, derated    ff (ns)        Limit (ns)
-   ================================== ============== ============== ============== ==========
-   ``clk_core`` registers and SRAMs   3.284 to 3.522 3.698          1.197 to 1.354 4.5
-   ``clk_div2`` registers             3.270 to 3.275 3.439          1.204 to 1.207 5.0
-   ``clk_div4`` registers             3.291          3.456          1.205 to 1.206 5.0
-   ``ldpc_clk`` pin                   3.564          3.743          1.321          5.0
-   ``tp_clk`` pin                     3.623          3.805          1.331          5.0
-   ================================== ============== ============== ============== ==========
+   ================================ ============== =========== ============== ==========
+   Point                            ss (ns)        ss, derated ff (ns)        Limit (ns)
+   ================================ ============== =========== ============== ==========
+   ``clk_core`` registers and SRAMs 3.316 to 3.632 3.814       1.211 to 1.365 4.5
+   ``clk_div2`` registers           3.311 to 3.312 3.478       1.194 to 1.195 5.0
+   ``clk_div4`` registers           3.342 to 3.344 3.511       1.217 to 1.219 5.0
+   ``ldpc_clk`` pin                 3.622          3.803       1.313          5.0
+   ``tp_clk`` pin                   3.659          3.842       1.339          5.0
+   ================================ ============== =========== ============== ==========
 
-On run int_05, skew within ``clk_core`` is 0.238 ns at ss and 0.157 ns
-at ff, and within ``scan_clk`` in shift, with the forwarded pins, 0.353 ns
-at ss. Crossing flop pairs lie within 0.221 ns at ss and 0.126 ns at ff
-for every clock pair. The high time at the forwarded clock pins is given below
-for each grade, against a ``clk_core`` high phase of 4.63 ns at 108 MHz
-and 4.17 ns at 120 MHz.
+On run gate_02, skew within ``clk_core`` is 0.316 ns at ss and 0.154 ns
+at ff, and within ``scan_clk`` in shift, with the forwarded pins,
+0.349 ns at ss. Crossing flop pairs lie within 0.112 ns at ss and
+0.099 ns at ff for every clock pair. The high time at the forwarded clock
+pins is given below for each grade, against a ``clk_core`` high phase of
+4.63 ns at 108 MHz and 4.17 ns at 120 MHz.
 
-.. table:: High time at the forwarded clock pins, release 3.0 (run int_05)
+.. table:: High time at the forwarded clock pins, release 3.1 (run gate_02)
 
-   ============ ============== ============== ============== ==============
-   Pin          108 MHz, ss    108 MHz, ff    120 MHz, ss    120 MHz, ff
-                (ns)           (ns)           (ns)           (ns)
-   ============ ============== ============== ============== ==============
-   ``ldpc_clk`` 4.80           4.65           4.34           4.18
-   ``tp_clk``   4.80           4.68           4.34           4.21
-   ============ ============== ============== ============== ==============
+   ============ =========== =========== =========== ===========
+   Pin          108 MHz, ss 108 MHz, ff 120 MHz, ss 120 MHz, ff
+                (ns)        (ns)        (ns)        (ns)
+   ============ =========== =========== =========== ===========
+   ``ldpc_clk`` 4.94        4.71        4.47        4.24
+   ``tp_clk``   4.93        4.72        4.46        4.26
+   ============ =========== =========== =========== ===========
+
+Release 3.0's layout int_05 had ``clk_core`` at 3.284 to 3.522 ns at ss
+(3.698 ns derated), skew of 0.238 ns and crossing pairs within 0.221 ns
+(run record signoff_06).
 
 Figures that involve an SRAM clock pin rest on its typical-only view.
 
@@ -1720,39 +1728,42 @@ placed design, and equivalence checking of the flow's last netlist against
 the RTL. The full sign-off run rebuilds every level
 from a clean checkout and runs outside CI.
 
-The checks recorded for release 3.0 on its layout int_05 are given below,
+The checks recorded for release 3.1 on its layout gate_02 are given below,
 for both grades. The release runs of both grades, from a clean clone with
 the lock compared, ended in SIGNOFF PASS with 32 checks passed each, the
 function checks, coverage and mutants, equivalence, antennas, the power
-grid and static IR drop, DRC, LVS and the faults among them (run record
-signoff_06). Earlier releases are recorded in run records signoff_02 to
-signoff_05.
+grid and static IR drop, DRC, LVS, the faults and the workload power goals
+among them (run record signoff_07). Earlier releases are recorded in run
+records signoff_02 to signoff_06.
 
-.. table:: Recorded checks, release 3.0 (run int_05)
+.. table:: Recorded checks, release 3.1 (run gate_02)
 
-   ============================== ================ ===============================================
-   Check                          Run              Result
-   ============================== ================ ===============================================
-   testbench and size             release runs     pass at both grades, 12 of 12 runs, 94,748
-                                                   cells with the spares by sign-off's count
-   placement and routing          release runs     pass, 56.7% utilization, no open net and no
-                                                   router violation
-   power on the workload          release runs     183.2 mW at 108 MHz and 203.6 mW at 120 MHz
-                                                   (estimates)
-   sdc, constrained, exceptions   release runs     pass, 9 exceptions with their reasons, 48,051
-                                                   timed endpoints
-   slack, 108 MHz                 release run      pass, setup +1.154 ns at ss (estimate), hold
-                                                   +0.143 ns at ff
-   slack, 120 MHz                 release run      pass, setup +0.304 ns at ss, hold +0.143 ns
-                                                   at ff
-   clocks and electrical          release runs     pass at both grades, mean clock latency
-                                                   3.40 ns, clock skew 0.25 ns, port skew
-                                                   0.13 ns, clock slew 109 ps
-   clock and exit reports         project reports  CLOCK REPORT PASS and EXIT REPORT PASS at both
-                                  on int_05        grades, in both modes at ss and ff
-   two- and three-lane runs       lanes-check      12 of 12 runs pass with two lanes, 244 cycles
-                                                   between rows with two and three lanes
-   ============================== ================ ===============================================
+   ============================ =============== ==============================================
+   Check                        Run             Result
+   ============================ =============== ==============================================
+   testbench and size           release runs    pass at both grades, 12 of 12 runs, 94,611
+                                                cells with the spares by sign-off's count
+   placement and routing        release runs    pass, 56.8% utilization, no open net and no
+                                                router violation
+   power on the workload        release runs    127.5 mW at 108 MHz and 141.7 mW at 120 MHz,
+                                                within the goals of 170.0 and 189.0 mW
+                                                (estimates)
+   sdc, constrained, exceptions release runs    pass, 9 exceptions with their reasons, 48,115
+                                                timed endpoints
+   slack, 108 MHz               release run     pass, setup +1.096 ns at ss (estimate), hold
+                                                +0.095 ns at ff
+   slack, 120 MHz               release run     pass, setup +0.289 ns at ss, hold +0.095 ns
+                                                at ff
+   clocks and electrical        release runs    pass at both grades, mean clock latency
+                                                3.42 ns, clock skew 0.32 ns, port skew
+                                                0.10 ns, clock slew 95 ps
+   clock and exit reports       project reports CLOCK REPORT PASS and EXIT REPORT PASS at both
+                                on gate_02      grades, in both modes at ss and ff
+   power breakdown              project report  within 0.001% of ``power_mw`` at both grades,
+                                                standard cells 29.8 and 33.1 mW
+   two- and three-lane runs     lanes-check     12 of 12 runs pass with two and three lanes,
+                                                244 cycles between rows
+   ============================ =============== ==============================================
 
 12.5 Project scripts
 --------------------
@@ -1765,12 +1776,12 @@ release run plants and must see it catch. The load shares and the power
 breakdown have none, since they read a sign-off run's output, which a
 fault's copy of the project does not hold. The clock and exit-criteria reports run once with each
 grade's functional constraints (``make clock-report-120`` and ``make
-exit-report-120`` for the 120 MHz grade). On release 3.0's layout int_05,
+exit-report-120`` for the 120 MHz grade). On release 3.1's layout gate_02,
 after the release runs, the scan shift simulation passed through all 16
 chains (11,403 flops), and the clock and exit-criteria reports at both
 grades in both modes at ss and ff, the four-state run, the floorplan and
-scan check, the pin comparison and the spare report passed (run record
-signoff_06). The two- and three-lane runs hold the row interval to 244
+scan check, the pin comparison, the spare report, the load shares and the
+power breakdown of both grades passed (run record signoff_07). The two- and three-lane runs hold the row interval to 244
 cycles. The reports kept in ``runs/reports/`` are those of the release
 runs.
 
@@ -1821,4 +1832,4 @@ The constraints set no slew limit on clock paths. The clock report reads the
 slew at every pin of the clock network and judges it against 0.40 ns, the
 worst being trunk inputs at the ends of millimetre wires. Each miss of a
 target stands in the pending list with its figure until it is met. The
-list is empty for release 3.0.
+list is empty for release 3.1.

@@ -12,9 +12,9 @@ Runs gate_01 and gate_02: the gated netlist of release 3.1
 
 Both runs lay out the netlist synthesized from release 3.1's RTL, with
 the 25 register-level gates of the specification's section 10.3, on
-release 3.0's floorplan, grid, pins and scripts. The netlist holds 92,364
-cells before the spare clusters and 94,611 with them, 137 fewer than
-release 3.0's. The trunk script copies each new gate once for each tap
+release 3.0's floorplan, grid, pins and scripts. The netlist holds 92,352
+standard cells before the 2,259 spare cells and 94,611 with them, 137
+fewer than release 3.0's. The trunk script copies each new gate once for each tap
 that its registers lie under (the lane's key equation array four times,
 six of the nine bank queue gates twice) and stands every copy beside the
 spine cell of its tap. Each SRAM gate has one copy. Both runs took 9 and

@@ -12,11 +12,18 @@ The reports in these folders are generated, not written. They were made by
 and ``scripts/exit_timing.tcl``) under the 108 MHz functional constraints,
 and by ``make clock-report-120`` and ``make exit-report-120`` under the
 120 MHz ones, which ``make signoff`` runs after the sign-off command. They
-come from the release runs of run record signoff_06: release 3.0's layout
-(run int_05), built from a clean clone, with the 108 MHz release run's
-parasitics, which equal the 120 MHz run's. Release 2.0's reports of
-route_11 (run record signoff_03) were in these folders until then. Each
-file holds one mode at one corner, named MODE.CORNER.rpt.
+come from the release runs of run record signoff_07: release 3.1's layout
+(run gate_02), built from a clean clone, with the 108 MHz release run's
+parasitics, which equal the 120 MHz run's. Release 3.0's reports of int_05
+(run record signoff_06) were in these folders until then. Each file holds
+one mode at one corner, named MODE.CORNER.rpt.
+
+The power folders hold the workload power breakdown of the same release
+runs (``make power-breakdown`` and ``power-breakdown-120``,
+``scripts/power_breakdown.tcl`` and ``.py``), at tt on each grade's own
+release run's parasitics and activity, and the load and clock shares of
+the RTL's workload run that it reads (``shares.tsv``, ``make
+power-shares``, ``scripts/power_shares.py``).
 
 .. table:: Folders
 
@@ -27,6 +34,8 @@ file holds one mode at one corner, named MODE.CORNER.rpt.
    ``exit``      exit-criteria report, 108 MHz grade
    ``clock_120`` clock report, 120 MHz grade (``constraints/func_120.sdc``)
    ``exit_120``  exit-criteria report, 120 MHz grade
+   ``power``     power breakdown, 108 MHz grade, and the load shares
+   ``power_120`` power breakdown, 120 MHz grade
    ============= ===================================================
 
 The folders below hold the same reports of the ECO layout of release 2.1,
