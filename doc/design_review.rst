@@ -1070,7 +1070,7 @@ findings are listed below.
        cell of each tap that its registers lie under, as release 3.0's
        phase gates do, with the tree below them.
      - the clock report's derated insertion in ``make signoff``
-       (section 6 of ``doc/release_3.1.rst``)
+       (release notes of 3.1, section 4)
    * - G2
      - An empty key equation stage takes a row at edge t while its
        occupancy flag rises only at t, so a gate enabled by occupancy gives
