@@ -114,8 +114,10 @@ figure = "die_area_um2"
 min = 8000000
 max = 8040000
 
-# Workload power from release 3.1: the standard cells' share 15% below
-# release 3.0's 87.2 mW, with the SRAMs at 96 mW by the model above
+# Workload power from release 3.1, at tt on the locked workload: release
+# 3.0's 183.2 mW less 15% of the 87.2 mW that was taken then for the
+# standard cells. The figure also counts the SRAM view's own clock energy,
+# so the specification holds the standard cells to a bar of their own.
 [[goal]]
 figure = "power_mw"
 max = 170.0

@@ -116,8 +116,10 @@ figure = "die_area_um2"
 min = 8000000
 max = 8040000
 
-# Workload power from release 3.1: the standard cells' share 15% below
-# release 3.0's 96.8 mW, with the SRAMs at 106.8 mW by the model above
+# Workload power from release 3.1, at tt on the locked workload: release
+# 3.0's 203.6 mW less 15% of the 96.8 mW that was taken then for the
+# standard cells. The figure also counts the SRAM view's own clock energy,
+# so the specification holds the standard cells to a bar of their own.
 [[goal]]
 figure = "power_mw"
 max = 189.0
