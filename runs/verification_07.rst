@@ -142,6 +142,39 @@ Weaknesses seen in these runs:
   judged by sign-off's gating checks, which passed at both grades
   (+0.99 ns or more at ss at 120 MHz on the trial layout gate_01).
 
+The ``closed`` run of the RS unit tests now covers the first weakness.
+It offers loads to the four lane gates while ``lane_open`` is low. At the
+lane's ports only the read returns reach a load term, the slot writes of
+the accumulator and entry groups. The other terms (``syndrome_take``,
+``update``, ``consume``, ``push``, ``search_take``, ``refill``) come from
+registers on ``lane_clk``, which stops with the phase, so the run also
+drives a row through each stage as a unit, with its own clock running and
+``lane_open`` low. No gated clock had an edge and no register bit changed.
+No design assertion fired, since the checks skip the edges where
+``lane_open`` is low. The run failed on the gate concerned with
+``lane_open`` held high at the lane or at one unit, and on a scratch copy
+of the RTL with ``lane_open`` cut from all four enables, each time with
+the design assertions silent. It also failed with no load offered. The
+sign-off command's mutant runs use the testbench alone, so a mutant that
+drops ``lane_open`` still survives there.
+
+::
+
+   lane accumulator: 54 load cycles offered outside the phase, gate closed
+   lane entry: 51 load cycles offered outside the phase, gate closed
+   unit array: 66 load cycles offered outside the phase, gate closed
+   unit accumulator: 127 load cycles offered outside the phase, gate closed
+   unit list: 6 load cycles offered outside the phase, gate closed
+   unit entry: 12 load cycles offered outside the phase, gate closed
+   gates: 8 held closed, 0 opened
+
+Built by the Makefile's default compiler (``VERILATE`` unset), the lane
+testbench's ``accumulator_open`` and ``entry_open`` runs held the forced
+enable at 0, its value when the force ran, and stopped on "closed for its
+load" instead of their own message, so ``make check`` in the RS folder
+failed. Both are now forced again on every change of ``lane_open`` and
+are caught by their own message with either compiler.
+
 4. Equivalence
 ==============
 

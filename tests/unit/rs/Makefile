@@ -15,12 +15,12 @@ RTL := $(addprefix $(ROOT)/rtl/,dmx_pkg.sv rs_pkg.sv clock_gate.sv phase_clock_g
 
 VERILATOR := $(or $(VERILATE),verilator) --binary --timing -j $(THREADS) --assert -Wno-fatal -Wno-lint -Wno-style --quiet -MAKEFLAGS --quiet
 
-.PHONY: check all erasure lane key random scan broken clean
+.PHONY: check all erasure lane key random scan closed broken clean
 
 # Every normal run, then every broken one
 check: all broken
 
-all: erasure lane key random scan
+all: erasure lane key random scan closed
 
 MODEL := $(addprefix $(ROOT)/model/,gf256.py rs_codec.py)
 
@@ -50,13 +50,19 @@ $(BUILD)/random_obj/Vrs_lane_tb: $(RTL) $(HERE)/rs_bank_model.sv $(HERE)/rs_lane
 	$(VERILATOR) --x-initial unique --x-assign unique --top-module rs_lane_tb -Mdir $(BUILD)/random_obj \
 	  $(RTL) $(HERE)/rs_bank_model.sv $(HERE)/rs_lane_tb.sv
 
+$(BUILD)/closed_obj/Vrs_closed_phase_tb: $(RTL) $(HERE)/rs_bank_model.sv $(HERE)/rs_closed_phase_tb.sv
+	mkdir -p $(BUILD)
+	$(VERILATOR) --top-module rs_closed_phase_tb -Mdir $(BUILD)/closed_obj $(RTL) \
+	  $(HERE)/rs_bank_model.sv $(HERE)/rs_closed_phase_tb.sv
+
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
 
-LANE_RUN := $(BUILD)/lane_obj/Vrs_lane_tb +vectors=$(BUILD)/lane.hex +verilator+seed+$(SEED) $(PLUSARGS)
-KEY_RUN  := $(BUILD)/key_obj/Vrs_key_equation_tb +vectors=$(BUILD)/key.hex +verilator+seed+$(SEED) \
-            +verilator+rand+reset+2 $(PLUSARGS)
+LANE_RUN   := $(BUILD)/lane_obj/Vrs_lane_tb +vectors=$(BUILD)/lane.hex +verilator+seed+$(SEED) $(PLUSARGS)
+KEY_RUN    := $(BUILD)/key_obj/Vrs_key_equation_tb +vectors=$(BUILD)/key.hex +verilator+seed+$(SEED) \
+              +verilator+rand+reset+2 $(PLUSARGS)
+CLOSED_RUN := $(BUILD)/closed_obj/Vrs_closed_phase_tb +verilator+seed+$(SEED) $(PLUSARGS)
 
 erasure: $(BUILD)/erasure_obj/Vrs_erasure_tb $(BUILD)/erasure.hex
 	$< +vectors=$(BUILD)/erasure.hex $(PLUSARGS)
@@ -66,6 +72,10 @@ lane: $(BUILD)/lane_obj/Vrs_lane_tb $(BUILD)/lane.hex
 
 key: $(BUILD)/key_obj/Vrs_key_equation_tb $(BUILD)/key.hex
 	$(KEY_RUN) > $(BUILD)/key.log 2>&1; status=$$?; cat $(BUILD)/key.log; exit $$status
+
+# Loads offered to the lane's gates with the decode phase closed
+closed: $(BUILD)/closed_obj/Vrs_closed_phase_tb
+	$(CLOSED_RUN) > $(BUILD)/closed.log 2>&1; status=$$?; cat $(BUILD)/closed.log; exit $$status
 
 random: $(BUILD)/random_obj/Vrs_lane_tb $(BUILD)/lane.hex
 	for seed in 2 3 4; do \
@@ -100,15 +110,29 @@ BROKEN := key:array_open:array.clock.open.without.its.load \
           lane:accumulator_open:accumulator.clock.open.without.its.load \
           lane:accumulator_closed:bytes.differ.from.the.golden \
           lane:entry_open:entry.clock.open.without.its.load \
-          lane:entry_closed:bytes.differ.from.the.golden
+          lane:entry_closed:bytes.differ.from.the.golden \
+          closed:phase_open_lane:lane.accumulator:.[1-9][0-9]*.clock.edges.and.[1-9] \
+          closed:phase_open_lane:lane.entry:.[1-9][0-9]*.clock.edges.and.[1-9] \
+          closed:phase_open_array:unit.array:.[1-9][0-9]*.clock.edges.and.[1-9] \
+          closed:phase_open_accumulator:unit.accumulator:.[1-9][0-9]*.clock.edges.and.[1-9] \
+          closed:phase_open_list:unit.list:.[1-9][0-9]*.clock.edges.and.[1-9] \
+          closed:phase_open_entry:unit.entry:.[1-9][0-9]*.clock.edges.and.[1-9] \
+          closed:no_load:lane.accumulator:.no.load.offered \
+          closed:no_load:lane.entry:.no.load.offered \
+          closed:no_load:unit.array:.no.load.offered \
+          closed:no_load:unit.accumulator:.no.load.offered \
+          closed:no_load:unit.list:.no.load.offered \
+          closed:no_load:unit.entry:.no.load.offered
 
-broken: $(BUILD)/lane_obj/Vrs_lane_tb $(BUILD)/key_obj/Vrs_key_equation_tb $(BUILD)/lane.hex $(BUILD)/key.hex
+broken: $(BUILD)/lane_obj/Vrs_lane_tb $(BUILD)/key_obj/Vrs_key_equation_tb $(BUILD)/closed_obj/Vrs_closed_phase_tb \
+        $(BUILD)/lane.hex $(BUILD)/key.hex
 	@set -f; for entry in $(BROKEN); do \
 	  bench=$${entry%%:*}; rest=$${entry#*:}; name=$${rest%%:*}; message=$${rest#*:}; \
 	  log=$(BUILD)/broken_$$name.log; \
 	  case $$bench in \
-	    lane) timeout 600 $(LANE_RUN) +break=$$name > $$log 2>&1 ;; \
-	    key)  timeout 600 $(KEY_RUN) +break=$$name > $$log 2>&1 ;; \
+	    lane)   timeout 600 $(LANE_RUN) +break=$$name > $$log 2>&1 ;; \
+	    key)    timeout 600 $(KEY_RUN) +break=$$name > $$log 2>&1 ;; \
+	    closed) timeout 600 $(CLOSED_RUN) +break=$$name > $$log 2>&1 ;; \
 	  esac; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ]; then \
@@ -121,6 +145,6 @@ broken: $(BUILD)/lane_obj/Vrs_lane_tb $(BUILD)/key_obj/Vrs_key_equation_tb $(BUI
 	done
 
 clean:
-	rm -rf $(BUILD)/erasure_obj $(BUILD)/lane_obj $(BUILD)/key_obj $(BUILD)/random_obj $(BUILD)/lane.hex \
-	  $(BUILD)/erasure.hex $(BUILD)/key.hex $(addprefix $(BUILD)/,lane.log key.log lane_scan.log key_scan.log \
-	  lane.results key.results) $(BUILD)/broken_*.log
+	rm -rf $(BUILD)/erasure_obj $(BUILD)/lane_obj $(BUILD)/key_obj $(BUILD)/random_obj $(BUILD)/closed_obj \
+	  $(BUILD)/lane.hex $(BUILD)/erasure.hex $(BUILD)/key.hex $(addprefix $(BUILD)/,lane.log key.log closed.log \
+	  lane_scan.log key_scan.log lane.results key.results) $(BUILD)/broken_*.log

@@ -146,13 +146,22 @@ module rs_lane_tb;
   end
 
   // A gate opened with the phase alone must trip the design's gate check,
-  // and a gate held closed must fail the row checks
+  // and a gate held closed must fail the row checks. The open gates are
+  // forced again on every change of lane_open, because one of the
+  // compilers that build this bench holds a forced signal at the value
+  // that its expression had when the force ran.
+  always @(lane_open) begin
+    case (break_name)
+      "accumulator_open": force gen_lane[0].u_lane.u_syndrome.accumulator_enable = lane_open;
+      "entry_open":       force gen_lane[0].u_lane.u_writeback.entry_enable = lane_open;
+      default:            ;
+    endcase
+  end
+
   initial begin
     #1;
     case (break_name)
-      "accumulator_open":   force gen_lane[0].u_lane.u_syndrome.accumulator_enable = lane_open;
       "accumulator_closed": force gen_lane[0].u_lane.u_syndrome.u_accumulator_gate.u_cell.enable = 1'b0;
-      "entry_open":         force gen_lane[0].u_lane.u_writeback.entry_enable = lane_open;
       "entry_closed":       force gen_lane[0].u_lane.u_writeback.u_entry_gate.u_cell.enable = 1'b0;
       default:              ;
     endcase
