@@ -76,8 +76,8 @@ directly.
    ==================================== ========== =========
 
 The breakdowns of both releases are compared below. The standard cells
-fall by 42% at both grades, against the 15% that the requirements ask for,
-and by 21.4 mW without the SRAMs' Liberty power.
+fall by 42% at both grades, against the 15% that section 17 of the plan
+asks for, and by 21.4 mW without the SRAMs' Liberty power.
 
 .. table:: Workload power by group at tt (mW)
 
