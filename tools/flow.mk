@@ -37,26 +37,29 @@ export CLOCK_ESTIMATE_TCL := $(abspath tools/clock_estimate.tcl)
 # The flow's stock synthesis step is bypassed: make gets the netlist and its
 # constraints as finished files (-o), and the stages after them are cleared
 # here whenever their inputs change.
-LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
          OPENROAD_EXE=$(shell command -v $(LAYPNR)) NUM_CORES=$(LAYOUT_CORES) \
          SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
          -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
 
 layout-floorplan: $(RESULTS)/1_2_yosys.v
-	$(LAYOUT) floorplan
+	$(LAYOUT_FLOW) floorplan
 
 layout-place: layout-floorplan $(FLOW_WORK)/place.cleared
-	$(LAYOUT) place
+	$(LAYOUT_FLOW) place
 
 layout-cts: layout-place $(FLOW_WORK)/cts.cleared
-	$(LAYOUT) cts
+	$(LAYOUT_FLOW) cts
+
+layout-global-route: layout-cts $(FLOW_WORK)/route.cleared
+	$(LAYOUT_FLOW) grt
 
 layout-route: layout-cts $(FLOW_WORK)/route.cleared
-	$(LAYOUT) route
+	$(LAYOUT_FLOW) route
 
 layout-gds: layout-route
-	$(LAYOUT) finish
+	$(LAYOUT_FLOW) finish
 
 # The flow's databases are the router's own: DEF is what other tools read
 $(FLOW_WORK)/%.def: $(RESULTS)/%.odb
