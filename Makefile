@@ -31,18 +31,44 @@ SRAM_LIB   := $(VIEWS_DIR)/$(SRAM).lib
 SRAM_LEF   := $(VIEWS_DIR)/$(SRAM).lef
 
 # ---------------------------------------------------------------------------
+# Layouts
+# ---------------------------------------------------------------------------
+# One netlist, two layouts: the product's full outline and the compact
+# derivative. LAYOUT names the one that a target builds or checks, and
+# each has its own build folders, views and sign-off configurations.
+LAYOUT ?= product
+ifeq ($(wildcard flow/layouts/$(LAYOUT).mk),)
+$(error no layout $(LAYOUT) in flow/layouts)
+endif
+export FLOW_LAYOUT := $(LAYOUT)
+export LAYOUT_TCL  := $(abspath flow/layouts/$(LAYOUT).tcl)
+
+ifeq ($(LAYOUT),product)
+LAYOUT_SUFFIX :=
+LAYOUT_CONFIG := $(TOP)
+else
+LAYOUT_SUFFIX := _$(LAYOUT)
+LAYOUT_CONFIG := $(TOP)_$(LAYOUT)
+endif
+
+# ---------------------------------------------------------------------------
 # Build folders
 # ---------------------------------------------------------------------------
-FLOW_WORK     ?= build/flow
-SYNTH_DIR      = $(FLOW_WORK)/synth
+# Synthesis and the spare clusters' netlist are the product's, and the
+# compact layout takes them as they are
+FLOW_WORK     ?= build/flow$(LAYOUT_SUFFIX)
+SYNTH_DIR      = build/flow/synth
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(TOP).v
 RESULTS        = $(FLOW_WORK)/results/sky130hd/$(TOP)/base
 REPORTS        = $(FLOW_WORK)/reports/sky130hd/$(TOP)/base
 PLACED_DEF     = $(FLOW_WORK)/3_place.def
+CHECK_DIR     ?= build/checks$(LAYOUT_SUFFIX)
+VIEWS_WORK    ?= build/views$(LAYOUT_SUFFIX)
+EQUIV_WORK    ?= build/equiv$(LAYOUT_SUFFIX)
 
 include scripts/spares.mk
 
-.PHONY: all synth floorplan place cts route gds picture early check-floorplan equivalence pins-check route-check signoff ci FORCE
+.PHONY: all synth floorplan place cts global-route route gds picture early check-floorplan equivalence pins-check route-check signoff ci FORCE
 all: place
 
 # A stamp is rewritten only when the content of its inputs changes, so a
@@ -90,14 +116,14 @@ $(SYNTH_DIR)/unit_cells.txt: $(SYNTH_NETLIST)
 # Layout
 # ---------------------------------------------------------------------------
 FLOORPLAN_INPUTS = $(SPARE_NETLIST) $(LAYOUT_SDC) flow/repair.sdc $(SRAM_LIB) $(SRAM_LEF) flow/config.mk views/release_2.2/weathervane_dmx.lef \
-                   flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl \
+                   flow/layouts/$(LAYOUT).mk flow/layouts/$(LAYOUT).tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/floorplan.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/wire_rc.tcl
 
 $(FLOW_WORK)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(content_stamp)
 $(FLOW_WORK)/place.sha256: flow/scan_stitch.tcl flow/release_fences.tcl flow/padding.tcl FORCE
 	$(content_stamp)
-$(FLOW_WORK)/cts.sha256: flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_trees.tcl flow/post_cts.tcl flow/sram_outputs.tcl tools/clock_estimate.tcl FORCE
+$(FLOW_WORK)/cts.sha256: flow/layouts/$(LAYOUT).tcl flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_trees.tcl flow/post_cts.tcl flow/sram_outputs.tcl tools/clock_estimate.tcl FORCE
 	$(content_stamp)
 $(FLOW_WORK)/route.sha256: flow/global_route.tcl flow/post_global_route.tcl flow/clock_trim.tcl flow/clock_trees.tcl scripts/views/extract.tcl FORCE
 	$(content_stamp)
@@ -124,6 +150,7 @@ FINAL_GDS = $(FLOW_WORK)/$(TOP).gds
 floorplan: layout-floorplan
 place: layout-place $(PLACED_DEF)
 cts: layout-cts
+global-route: layout-global-route
 route: layout-route
 gds: layout-gds $(FINAL_DEF) $(FINAL_GDS)
 
@@ -152,7 +179,7 @@ runs/layout.png: $(FLOW_WORK)/layout.png
 # Checks
 # ---------------------------------------------------------------------------
 # Sign-off configurations, one for each grade, on one layout
-GRADE_CONFIGS := $(TOP) $(TOP)_120
+GRADE_CONFIGS := $(LAYOUT_CONFIG) $(LAYOUT_CONFIG)_120
 
 early: place
 	@status=0; for config in $(GRADE_CONFIGS); do \
@@ -197,8 +224,8 @@ FINAL_ODB     = $(RESULTS)/6_final.odb
 FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_SPEF    = $(RESULTS)/6_final.spef
 FINAL_SDC     = $(RESULTS)/6_final.sdc
-SIGNOFF_OUT  ?= build/signoff_full
-SIGNOFF_OUT_120 ?= build/signoff_full_120
+SIGNOFF_OUT  ?= build/signoff_full$(LAYOUT_SUFFIX)
+SIGNOFF_OUT_120 ?= build/signoff_full$(LAYOUT_SUFFIX)_120
 
 # Each of the project's own checks adds its target here. A check fails on
 # a miss that the pending list does not hold.

@@ -4,7 +4,6 @@
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set core  [$block getCoreArea]
 proc um {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }
 
@@ -20,24 +19,11 @@ set trunk_masters {
 }
 
 # ---------------------------------------------------------------------------
-# Channels from the SRAM rows
+# Channels
 # ---------------------------------------------------------------------------
-set row_tops {}
-set row_bottoms {}
-set strip_east [$core xMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend row_bottoms [$box yMin]
-  lappend row_tops [$box yMax]
-  set strip_east [expr {min($strip_east, [$box xMin])}]
-}
-set row_bottoms [lsort -integer -unique $row_bottoms]
-set row_tops    [lsort -integer -unique $row_tops]
-set south_y [expr {([lindex $row_tops 0] + [lindex $row_bottoms 1]) / 2}]
-set north_y [expr {([lindex $row_tops 1] + [lindex $row_bottoms 2]) / 2}]
-set strip_x [expr {([$core xMin] + $strip_east) / 2}]
-set west_y  [expr {([lindex $row_tops 0] + [lindex $row_bottoms 1]) / 2 + [dbu 300]}]
+# The layout names the west strip's trunk cells and the spines along its
+# channels
+source $::env(LAYOUT_TCL)
 
 # ---------------------------------------------------------------------------
 # Root
@@ -64,24 +50,21 @@ utl::info FLW 951 "clk_core root [$root_net getName] has [llength $sinks] sinks"
 lassign [$mux getLocation] mux_x mux_y
 set mux_x [um $mux_x]
 set mux_y [um $mux_y]
-set strip_x [um $strip_x]
-set south_y [um $south_y]
-set north_y [um $north_y]
-set west_y  [um $west_y]
+lassign [dict get $layout_trunk tap_west] west_x west_y
+lassign [dict get $layout_trunk trunk_north_0] north_x north_y
 set trunk [list \
   [list trunk_north root [expr {$mux_x + 10}] [expr {$mux_y + 10}] inverter] \
   [list trunk_south root [expr {$mux_x + 20}] [expr {$mux_y + 10}] buffer] \
   [list trunk_west  root [expr {$mux_x + 30}] [expr {$mux_y + 10}] buffer] \
-  [list tap_west trunk_west $strip_x $west_y buffer] \
-  [list trunk_north_0 trunk_north $strip_x [expr {[um [lindex $row_tops 1]] + 60}] inverter]]
+  [list tap_west trunk_west $west_x $west_y buffer] \
+  [list trunk_north_0 trunk_north $north_x $north_y inverter]]
 set taps {tap_west}
-set span [expr {[um [$core xMax]] - [um $strip_east]}]
-set count [expr {int(ceil($span / 1000.0))}]
-set pitch [expr {$span / $count}]
-foreach channel {south north} y [list $south_y $north_y] kind {buffer inverter} {
-  set parent [expr {$channel eq "south" ? "trunk_south" : "trunk_north_0"}]
+foreach {channel kind parent y x0 x1} $layout_spines {
+  set span [expr {$x1 - $x0}]
+  set count [expr {int(ceil($span / 1000.0))}]
+  set pitch [expr {$span / $count}]
   for {set i 0} {$i < $count} {incr i} {
-    set x [expr {[um $strip_east] + $pitch * ($i + 0.5)}]
+    set x [expr {$x0 + $pitch * ($i + 0.5)}]
     lappend trunk [list spine_${channel}_$i $parent $x $y $kind]
     lappend trunk [list tap_${channel}_$i spine_${channel}_$i $x [expr {$y + 20}] tap]
     lappend taps tap_${channel}_$i

@@ -3,34 +3,28 @@
 # ===========================================================================
 
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set row   [ord::microns_to_dbu 2.72]
 set halo  [ord::microns_to_dbu 10]
 
-# ---------------------------------------------------------------------------
-# Gaps between SRAMs
-# ---------------------------------------------------------------------------
-# The placer fills the gaps between SRAMs with logic, and global routing
-# then overflows at their mouths. Soft blockages leave them to buffers.
+source $::env(LAYOUT_TCL)
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
-foreach left $macros {
-  set box [$left getBBox]
-  set nearest {}
-  foreach right $macros {
-    set other [$right getBBox]
-    if {[$other yMin] != [$box yMin] || [$other xMin] <= [$box xMin]} continue
-    if {$nearest eq {} || [$other xMin] < [[$nearest getBBox] xMin]} {
-      set nearest $right
-    }
+
+# ---------------------------------------------------------------------------
+# Gaps between SRAMs
+# ---------------------------------------------------------------------------
+# The placer fills the gaps between SRAMs with logic, and global routing
+# then overflows at their mouths. Soft blockages leave them to buffers.
+foreach {kind x0 y0 x1 y1} $layout_blockages {
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  if {$kind eq "soft"} {
+    $blockage setSoft
   }
-  if {$nearest eq {}} continue
-  set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [[$nearest getBBox] xMin] [$box yMax]]
-  $blockage setSoft
 }
 
 # ---------------------------------------------------------------------------
@@ -68,12 +62,6 @@ proc fence {name pattern x y width grows {extra {}}} {
     [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-proc pin_y {name} {
-  set pin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
-  set y [[$pin getBBox] yCenter]
-  return [expr {$y - $y % [ord::microns_to_dbu 2.72]}]
-}
-
 # Bank slices at the pin corner of their bank, along the data pins. The
 # north row faces its pins south, the others north.
 set pin_field [ord::microns_to_dbu 540]
@@ -87,33 +75,17 @@ foreach inst $macros {
   }
 }
 
-# The LDPC port at its pins, and the writer beside them in the west strip
-set ldpc_y [pin_y ldpc_clk]
-set port_width [ord::microns_to_dbu 60]
-fence ldpc_port {^u_ldpc_port\.} [$core xMin] $ldpc_y $port_width north
-set writer_x [expr {[$core xMin] + $port_width + $halo}]
-fence writer {^u_deinterleaver\.|^u_config_regs\.} $writer_x $ldpc_y [ord::microns_to_dbu 300] north
-
-# The transport port at the east edge, in the mouth of the south channel
-set tp_y [pin_y tp_clk]
-set tp_width [ord::microns_to_dbu 100]
-fence transport_port {^u_transport_port\.} [expr {[$core xMax] - $tp_width}] $tp_y $tp_width north
-
-# The clk_core mux at the clock pin
-fence clock_core {^u_clock_reset\.u_core_mux\.} [$core xMin] [$core yMin] [ord::microns_to_dbu 30] north
+# LDPC port, writer, transport port and clk_core mux at the layout's places
+foreach {name pattern x y width grows} $layout_fences {
+  fence $name $pattern [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] [ord::microns_to_dbu $width] $grows
+}
 
 # The reset synchronizer stands in the middle of the north channel, the
 # centre of the registers that it clears. From the southwest corner its
 # release took 30 buffers to the far registers and missed recovery by 2 ns.
-set north_row [lindex [lsort -integer [lmap inst $macros {[$inst getBBox] yMin}]] end]
-set middle_top 0
-foreach inst $macros {
-  set top [[$inst getBBox] yMax]
-  if {$top < $north_row && $top > $middle_top} { set middle_top $top }
-}
-set centre_y [expr {($north_row + $middle_top) / 2}]
-set centre_y [expr {$centre_y - $centre_y % $row}]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+lassign $layout_reset centre_x centre_y
+set centre_x [ord::microns_to_dbu $centre_x]
+set centre_y [ord::microns_to_dbu $centre_y]
 
 # The gate that holds the reset off in test mode goes with the
 # synchronizer, or the test_mode pin would pull it to the corner.

@@ -34,6 +34,6 @@ add_pdn_connect -grid core -layers {met4 met5}
 # ---------------------------------------------------------------------------
 # The SRAMs block met1 to met4 only, so the met5 straps run on across them
 # and land on their met4 vccd1 and vssd1 rings.
-define_pdn_grid -name sram -voltage_domains CORE -macro \
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
   -cells sky130_sram_2kbyte_1rw1r_32x512_8 -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}

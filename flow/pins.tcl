@@ -64,13 +64,19 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 4 -corner_avoidance 2
 # abstract. The placer's choice above follows the netlist and the cells'
 # start, and moved the LDPC pins on release 3.0's netlist, so each pin is
 # set to its shape in the released abstract. A port that the abstract
-# lacks, or a pin outside its interface's region, stops the flow.
+# lacks, or a pin outside its interface's region, stops the flow. A smaller
+# outline moves each edge's pins along it by the layout's shift, and the
+# east pins with the east edge, which keeps every pin's edge, layer, shape
+# and order.
 if {[info exists ::env(PINS_RELEASED_LEF)]} {
   set released {}
   set lef [open $::env(PINS_RELEASED_LEF)]
   set pin ""
+  set released_width 0
   while {[gets $lef line] >= 0} {
-    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    if {$pin eq "" && [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      set released_width $width
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
       set pin $name
     } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
       set pin_layer $layer
@@ -81,7 +87,12 @@ if {[info exists ::env(PINS_RELEASED_LEF)]} {
     }
   }
   close $lef
+  if {$released_width == 0} {
+    utl::error FLW 943 "no SIZE in $::env(PINS_RELEASED_LEF)"
+  }
 
+  source $::env(LAYOUT_TCL)
+  set die_east [ord::dbu_to_microns [[$block getDieArea] xMax]]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -91,6 +102,23 @@ if {[info exists ::env(PINS_RELEASED_LEF)]} {
     # The shape is written as it stands, because a pin placed by its centre
     # is snapped to the grid and came out 5 nm taller on the south edge
     lassign [dict get $released $name] layer x0 y0 x1 y1
+    if {$x0 == 0} {
+      set shift [dict get $layout_pin_shift west]
+      set y0 [expr {$y0 + $shift}]
+      set y1 [expr {$y1 + $shift}]
+    } elseif {$y0 == 0} {
+      set shift [dict get $layout_pin_shift south]
+      set x0 [expr {$x0 + $shift}]
+      set x1 [expr {$x1 + $shift}]
+    } elseif {$x1 == $released_width} {
+      set shift [dict get $layout_pin_shift east]
+      set x0 [expr {$x0 - $released_width + $die_east}]
+      set x1 $die_east
+      set y0 [expr {$y0 + $shift}]
+      set y1 [expr {$y1 + $shift}]
+    } else {
+      utl::error FLW 944 "pin $name of $::env(PINS_RELEASED_LEF) lies on no west, south or east edge"
+    }
     foreach bpin [$bterm getBPins] {
       odb::dbBPin_destroy $bpin
     }

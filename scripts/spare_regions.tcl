@@ -2,22 +2,16 @@
 # spare_regions.tcl : standard-cell regions of the floorplan
 # ===========================================================================
 
-# Channels and the west strip lie between the SRAM rows. A bank slice is
-# the box of its own registers, widened by 20 um. region_setup takes the
-# slice registers as a dict of bank to points.
+# The layout names its channels and strips. A bank slice is the box of its
+# own registers, widened by 20 um. region_setup takes the slice registers
+# as a dict of bank to points.
 proc region_setup {block slices} {
-  set ::region_bottoms {}
-  set ::region_tops {}
-  set ::region_strip_east [[$block getCoreArea] xMax]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend ::region_bottoms [$box yMin]
-    lappend ::region_tops [$box yMax]
-    set ::region_strip_east [expr {min($::region_strip_east, [$box xMin])}]
+  source $::env(LAYOUT_TCL)
+  set ::region_boxes {}
+  foreach {name x0 y0 x1 y1} $layout_regions {
+    lappend ::region_boxes $name [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
   }
-  set ::region_bottoms [lsort -integer -unique $::region_bottoms]
-  set ::region_tops    [lsort -integer -unique $::region_tops]
 
   set margin [ord::microns_to_dbu 20]
   set ::region_slices {}
@@ -34,10 +28,8 @@ proc region {x y} {
   foreach {name x0 y0 x1 y1} $::region_slices {
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $name }
   }
-  if {$x < $::region_strip_east} {
-    return [expr {$y < [lindex $::region_tops 0] ? "clock corner" : "west strip"}]
+  foreach {name x0 y0 x1 y1} $::region_boxes {
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $name }
   }
-  if {$y >= [lindex $::region_tops 0] && $y <= [lindex $::region_bottoms 1]} { return "south channel" }
-  if {$y >= [lindex $::region_tops 1] && $y <= [lindex $::region_bottoms 2]} { return "north channel" }
   return "between SRAMs"
 }

@@ -3,20 +3,30 @@
 # ===========================================================================
 
 SPARE_WORK    ?= $(FLOW_WORK)/spares
-SPARE_NETLIST  = $(SPARE_WORK)/$(TOP).v
+SPARE_NETLIST  = build/flow/spares/$(TOP).v
 SPARE_SITES    = $(SPARE_WORK)/spare_sites.tsv
 SPARE_TABLE   := flow/register_density.tsv
 SPARE_CELLS   := spare_*
+
+# Register density of each layout. The product's table made the clusters
+# of the netlist, and every other layout places those same clusters on a
+# lattice of its own.
+SPARE_LAYOUT_TABLE = $(if $(filter product,$(LAYOUT)),$(SPARE_TABLE),flow/layouts/$(LAYOUT)_density.tsv)
 
 # ---------------------------------------------------------------------------
 # Netlist
 # ---------------------------------------------------------------------------
 # The synthesized netlist with the clusters added. Sign-off, equivalence
 # and the layout read this one.
-$(SPARE_NETLIST) $(SPARE_SITES) &: $(SYNTH_NETLIST) $(SPARE_TABLE) flow/spare_cells.py
-	@mkdir -p $(SPARE_WORK)
+build/flow/spares/$(TOP).v build/flow/spares/spare_sites.tsv &: $(SYNTH_NETLIST) $(SPARE_TABLE) flow/spare_cells.py
+	@mkdir -p build/flow/spares
 	python3 flow/spare_cells.py --netlist $(SYNTH_NETLIST) --table $(SPARE_TABLE) --lef $(SC_LEF) \
-	  --out $(SPARE_NETLIST) --sites $(SPARE_SITES)
+	  --out build/flow/spares/$(TOP).v --sites build/flow/spares/spare_sites.tsv
+
+# The netlist's clusters on another layout's own lattice
+build/flow_%/spares/spare_sites.tsv: $(SPARE_NETLIST) flow/layouts/%_density.tsv flow/spare_sites.py flow/spare_cells.py
+	@mkdir -p $(@D)
+	python3 flow/spare_sites.py --netlist $(SPARE_NETLIST) --table flow/layouts/$*_density.tsv --sites $@
 
 EQUIV_NETLIST = $(SPARE_NETLIST)
 
@@ -35,12 +45,13 @@ $(FLOW_WORK)/route.sha256: flow/spare_pins.tcl flow/spare_access.tcl flow/spare_
 # that it names.
 DENSITY_DEF    ?= $(PLACED_DEF)
 DENSITY_SOURCE ?= $(DENSITY_DEF)
+DENSITY_TABLE  ?= $(SPARE_LAYOUT_TABLE)
 
 .PHONY: spare-density
 spare-density:
 	@test -f $(DENSITY_DEF) || { echo "spare-density: $(DENSITY_DEF) does not exist"; exit 1; }
 	@mkdir -p $(SPARE_WORK)
-	DENSITY_DEF=$(DENSITY_DEF) DENSITY_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DENSITY_TABLE=$(SPARE_TABLE) \
+	DENSITY_DEF=$(DENSITY_DEF) DENSITY_LEFS="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DENSITY_TABLE=$(DENSITY_TABLE) \
 	DENSITY_SOURCE="$(DENSITY_SOURCE)" $(TIMING_SHELL) -exit -no_init -threads 1 scripts/register_density.tcl \
 	  > $(SPARE_WORK)/density.log 2>&1 || { tail -5 $(SPARE_WORK)/density.log; exit 1; }
 	@tail -1 $(SPARE_WORK)/density.log
