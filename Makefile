@@ -68,7 +68,7 @@ EQUIV_WORK    ?= build/equiv$(LAYOUT_SUFFIX)
 
 include scripts/spares.mk
 
-.PHONY: all synth floorplan place cts global-route route gds picture early check-floorplan equivalence pins-check route-check signoff ci FORCE
+.PHONY: all synth floorplan place cts global-route route gds picture early check-floorplan layout-figures equivalence pins-check route-check signoff ci FORCE
 all: place
 
 # A stamp is rewritten only when the content of its inputs changes, so a
@@ -193,6 +193,15 @@ check-floorplan: place
 
 equivalence: equiv-check
 
+# Register density by region, trunk length and the farthest register, at
+# the stage that FIGURES_STAGE names
+FIGURES_STAGE ?= 5_1_grt
+
+layout-figures:
+	@FIGURES_ODB=$(RESULTS)/$(FIGURES_STAGE).odb $(TIMING_SHELL) -exit -no_init -threads 1 scripts/layout_figures.tcl \
+	  > $(FLOW_WORK)/figures_$(FIGURES_STAGE).log 2>&1 || { tail -5 $(FLOW_WORK)/figures_$(FIGURES_STAGE).log; exit 1; }
+	@grep -v '^\[\|^read \|generated-by' $(FLOW_WORK)/figures_$(FIGURES_STAGE).log
+
 # Release 3.1 keeps release 3.0's pins: the written pin order and the
 # abstract's pin shapes of the built views must equal those kept for it
 PINS_RELEASED ?= views/release_3.0
@@ -298,7 +307,7 @@ eco: $(ECO_INPUT) $(SRAM_LIB) flow/eco.tcl
 # Each include may add its own checks to CI_TARGETS or CI_LAYOUT_TARGETS
 # before the rule below.
 include tests/tests.mk
-CI_LAYOUT_TARGETS += route-check early check-floorplan equivalence spare-report
+CI_LAYOUT_TARGETS += route-check early check-floorplan layout-figures equivalence spare-report
 SIGNOFF_CHECKS    += check-floorplan pins-check spare-report
 
 include eco/eco.mk

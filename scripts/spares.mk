@@ -56,6 +56,14 @@ spare-density:
 	  > $(SPARE_WORK)/density.log 2>&1 || { tail -5 $(SPARE_WORK)/density.log; exit 1; }
 	@tail -1 $(SPARE_WORK)/density.log
 
+# A new layout's first table holds its rows alone, from its SRAM places,
+# since nothing is placed before the clusters are
+LAYOUT_CORE = $(shell sed -n 's/^export CORE_AREA *= *//p' flow/layouts/$(LAYOUT).mk)
+
+.PHONY: layout-rows
+layout-rows:
+	python3 flow/layout_rows.py --layout flow/layouts/$(LAYOUT).tcl --core $(LAYOUT_CORE) --table $(SPARE_LAYOUT_TABLE)
+
 # ---------------------------------------------------------------------------
 # Spare report
 # ---------------------------------------------------------------------------
