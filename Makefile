@@ -307,7 +307,7 @@ eco: $(ECO_INPUT) $(SRAM_LIB) flow/eco.tcl
 # Each include may add its own checks to CI_TARGETS or CI_LAYOUT_TARGETS
 # before the rule below.
 include tests/tests.mk
-CI_LAYOUT_TARGETS += route-check early check-floorplan layout-figures equivalence spare-report
+CI_LAYOUT_TARGETS += route-check early check-floorplan equivalence spare-report
 SIGNOFF_CHECKS    += check-floorplan pins-check spare-report
 
 include eco/eco.mk
