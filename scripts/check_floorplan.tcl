@@ -5,10 +5,8 @@
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-set sram_master    sky130_sram_2kbyte_1rw1r_32x512_8
-set utilization    {52.0 58.0}
 set keep_out       10.0
-set macro_gap      60.0
+set aspect         1.4
 set edge_grid      {6.9 0.8 0.3}
 set corner_reach   500.0
 set chain_count    16
@@ -17,26 +15,50 @@ set grid_layers    {met1 met4 met5}
 set supply_pins    {VPWR VGND VPB VNB vccd1 vssd1}
 
 # ---------------------------------------------------------------------------
-# Design and settings
+# Layout and settings
 # ---------------------------------------------------------------------------
+# SRAM places, blockages, regions and utilization window of the layout
+set layout_file [file normalize $::env(LAYOUT_TCL)]
+source $layout_file
+foreach name {layout_macros layout_blockages layout_regions layout_utilization} {
+  if {![info exists $name]} {
+    puts "FAIL layout: $layout_file sets no $name"
+    exit 1
+  }
+}
+
+# The flow's settings are read through make, as the flow reads them, so
+# that the layout's include and its defaults resolve as they do there.
+set setting_names {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_TCL}
+set config [file normalize $::env(FLOW_CONFIG)]
+set printer "floorplan_settings: ; @\$(foreach name,$setting_names,echo '\$(name)=\$(\$(name))';)"
+if {[catch {exec make --no-print-directory -s -f $config DESIGN_CONFIG=$config --eval $printer floorplan_settings 2>@ stderr} text]} {
+  puts "FAIL settings: $config does not read"
+  exit 1
+}
+set settings {}
+foreach line [split $text \n] {
+  if {[regexp {^(\w+)=(.*)$} $line -> key value]} {
+    dict set settings $key [string trim $value]
+  }
+}
+foreach name $setting_names {
+  if {![dict exists $settings $name] || [dict get $settings $name] eq ""} {
+    puts "FAIL settings: $config gives no $name"
+    exit 1
+  }
+}
+
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
 read_def $::env(CHECKED_DEF)
 
-set settings {}
-set config [open $::env(FLOW_CONFIG)]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
-  }
-}
-close $config
-
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 proc um {value} { ord::dbu_to_microns $value }
+proc dbu {value} { ord::microns_to_dbu $value }
 
 set passed 0
 set failed 0
@@ -62,6 +84,33 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+set problems {}
+set flow_layout [file normalize [dict get $settings LAYOUT_TCL]]
+if {$flow_layout ne $layout_file} {
+  lappend problems "the flow's settings name $flow_layout, not $layout_file"
+}
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set wanted [lmap value [dict get $settings $name] {dbu $value}]
+  set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$found ne $wanted} {
+    lappend problems "$name is [lmap value $found {um $value}], not [dict get $settings $name]"
+  }
+}
+
+# Rows and sites round the outline: allow one row of height and one site
+set row [lindex [$block getRows] 0]
+set rounding [expr {$aspect * [um [[$row getSite] getHeight]] + [um [[$row getSite] getWidth]]}]
+set width  [um [$die dx]]
+set height [um [$die dy]]
+if {abs($width - $aspect * $height) > $rounding} {
+  lappend problems [format "%.2f x %.2f um is %.4f:1, not %.1f:1" $width $height [expr {$width / $height}] $aspect]
+}
+verdict outline [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : [format \
+  "die %.2f x %.2f um (%.4f:1) and core as %s sets them" $width $height [expr {$width / $height}] [file tail $layout_file]]}]
+
+# ---------------------------------------------------------------------------
 # Utilization
 # ---------------------------------------------------------------------------
 set used 0.0
@@ -72,72 +121,151 @@ foreach inst [concat $macros $cells] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set percent [expr {100.0 * $used / $core_area}]
-lassign $utilization low high
+lassign $layout_utilization low high
 verdict utilization [expr {$percent >= $low && $percent <= $high}] \
   [format "%.1f%% of the core (target %.0f to %.0f%%)" $percent $low $high]
 
 # ---------------------------------------------------------------------------
-# SRAM rows
+# SRAM places
 # ---------------------------------------------------------------------------
-verdict sram_count [expr {[llength $macros] == 12}] "[llength $macros] SRAMs"
-
-set rows {}
-foreach inst $macros {
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set row_ys [lsort -integer [dict keys $rows]]
-verdict sram_rows [expr {[llength $row_ys] == 3}] "[llength $row_ys] rows of SRAMs"
-
+# Frame banks and unit FIFOs by name, as the macro script finds them
+set role_of {}
 set problems {}
-foreach y $row_ys {
-  set members [dict get $rows $y]
-  set wanted [expr {$y == [lindex $row_ys end] ? "R0" : "MX"}]
-  set xs {}
-  foreach inst $members {
-    set box [$inst getBBox]
-    if {[$inst getOrient] ne $wanted} {
-      lappend problems "[$inst getName] is [$inst getOrient], not $wanted"
-    }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
-      lappend problems "[$inst getName] is not fixed"
-    }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-      lappend problems "[$inst getName] leaves the core"
-    }
-    if {[$box xMin] % 5 || [$box yMin] % 5} {
-      lappend problems "[$inst getName] is off the manufacturing grid"
-    }
+foreach inst $macros {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {gen_bank\[(\d+)\]} $name -> number]} {
+    dict set role_of $inst B$number
+  } elseif {[regexp {gen_fifo\[(\d+)\]} $name -> number]} {
+    dict set role_of $inst F$number
+  } else {
+    lappend problems "$name is neither a frame bank nor a unit FIFO"
+  }
+}
+set wanted {}
+foreach {role x y orientation} $layout_macros {
+  dict set wanted $role [list [dbu $x] [dbu $y] $orientation]
+}
+set roles [lsort [dict values $role_of]]
+if {$roles ne [lsort [dict keys $wanted]]} {
+  lappend problems "the layout places [lsort [dict keys $wanted]], the DEF holds $roles"
+}
+verdict sram_count [expr {![llength $problems]}] \
+  [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] SRAMs, each with a place in the layout"}]
+
+# Each SRAM at its place and orientation in the table. The top-edge grid
+# was found on SRAMs that are not turned, and is judged on those alone.
+set problems {}
+set gridded 0
+foreach inst $macros {
+  if {![dict exists $role_of $inst] || ![dict exists $wanted [dict get $role_of $inst]]} continue
+  set role [dict get $role_of $inst]
+  lassign [dict get $wanted $role] x y orientation
+  set box [$inst getBBox]
+  if {[$box xMin] != $x || [$box yMin] != $y || [$inst getOrient] ne $orientation} {
+    lappend problems [format "%s is at %.2f %.2f %s, not %.2f %.2f %s" $role \
+      [um [$box xMin]] [um [$box yMin]] [$inst getOrient] [um $x] [um $y] $orientation]
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+    lappend problems "$role is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend problems "$role leaves the core"
+  }
+  if {[$box xMin] % 5 || [$box yMin] % 5} {
+    lappend problems "$role is off the manufacturing grid"
+  }
+  if {[$inst getOrient] in {R0 R180 MX MY}} {
     lassign $edge_grid pitch offset tolerance
     set miss [expr {fmod([um [$box yMax]] - $offset, $pitch)}]
     if {min($miss, $pitch - $miss) > $tolerance} {
-      lappend problems [format "%s top edge %.2f um is %.2f um off the %.1f um grid" [$inst getName] [um [$box yMax]] $miss $pitch]
+      lappend problems [format "%s top edge %.2f um is %.2f um off the %.1f um grid" $role [um [$box yMax]] $miss $pitch]
     }
-    lappend xs [list [$box xMin] [$box xMax]]
-  }
-  set xs [lsort -integer -index 0 $xs]
-  if {[lindex $xs end 1] != [$core xMax]} {
-    lappend problems "row at [um $y] um is not flush with the east core edge"
-  }
-  for {set i 1} {$i < [llength $xs]} {incr i} {
-    set gap [um [expr {[lindex $xs $i 0] - [lindex $xs [expr {$i - 1}] 1]}]]
-    if {$gap < $macro_gap} {
-      lappend problems "row at [um $y] um has a gap of $gap um"
-    }
+    incr gridded
   }
 }
-if {[lindex $row_ys 0] != [$core yMin]} {
-  lappend problems "south row is not flush with the south core edge"
-}
-set north [lindex [dict get $rows [lindex $row_ys end]] 0]
-if {[[$north getBBox] yMax] != [$core yMax]} {
-  lappend problems "north row is not flush with the north core edge"
-}
-verdict sram_placement [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : "rows flush with the core, R0 north and MX below, gaps of $macro_gap um or more"}]
+verdict sram_placement [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : \
+  "every SRAM fixed at its place and orientation in [file tail $layout_file], inside the core, $gridded top edges on the [lindex $edge_grid 0] um grid"}]
 
 # ---------------------------------------------------------------------------
-# Keep-outs and channel blockages
+# Gaps between SRAMs
 # ---------------------------------------------------------------------------
-set margin [expr {[ord::microns_to_dbu $keep_out] - 5}]
+# Spaces between neighbouring SRAMs, each as its width, box and the two
+# SRAMs. A space inside one of the layout's standard-cell regions is a
+# channel, and any other is a gap, which takes a soft blockage.
+proc spaces {boxes regions} {
+  set found {}
+  dict for {first a} $boxes {
+    dict for {second b} $boxes {
+      lassign $a ax1 ay1 ax2 ay2
+      lassign $b bx1 by1 bx2 by2
+      if {$ax2 <= $bx1 && min($ay2, $by2) > max($ay1, $by1)} {
+        set space [list $ax2 [expr {max($ay1, $by1)}] $bx1 [expr {min($ay2, $by2)}]]
+        set width [expr {$bx1 - $ax2}]
+      } elseif {$ay2 <= $by1 && min($ax2, $bx2) > max($ax1, $bx1)} {
+        set space [list [expr {max($ax1, $bx1)}] $ay2 [expr {min($ax2, $bx2)}] $by1]
+        set width [expr {$by1 - $ay2}]
+      } else {
+        continue
+      }
+      lassign $space x1 y1 x2 y2
+      set between 0
+      dict for {other c} $boxes {
+        lassign $c cx1 cy1 cx2 cy2
+        if {$cx1 < $x2 && $cx2 > $x1 && $cy1 < $y2 && $cy2 > $y1} { set between 1 }
+      }
+      if {$between} continue
+      set centre_x [expr {($x1 + $x2) / 2.0}]
+      set centre_y [expr {($y1 + $y2) / 2.0}]
+      set channel 0
+      foreach {name rx1 ry1 rx2 ry2} $regions {
+        if {$centre_x > $rx1 && $centre_x < $rx2 && $centre_y > $ry1 && $centre_y < $ry2} { set channel 1 }
+      }
+      if {!$channel} {
+        lappend found [list $width $space "$first $second"]
+      }
+    }
+  }
+  return $found
+}
+
+set sram_width  [um [[[lindex $macros 0] getMaster] getWidth]]
+set sram_height [um [[[lindex $macros 0] getMaster] getHeight]]
+set table_boxes {}
+foreach {role x y orientation} $layout_macros {
+  lassign [list $sram_width $sram_height] dx dy
+  if {$orientation in {R90 R270 MXR90 MYR90}} {
+    lassign [list $sram_height $sram_width] dx dy
+  }
+  dict set table_boxes $role [list $x $y [expr {$x + $dx}] [expr {$y + $dy}]]
+}
+set table_gaps [lsort -real -index 0 [spaces $table_boxes $layout_regions]]
+set min_gap [expr {[info exists layout_min_gap] ? $layout_min_gap : [llength $table_gaps] ? [lindex $table_gaps 0 0] : 0.0}]
+
+set placed_boxes {}
+foreach inst $macros {
+  if {![dict exists $role_of $inst]} continue
+  set box [$inst getBBox]
+  dict set placed_boxes [dict get $role_of $inst] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}]
+}
+set gaps [spaces $placed_boxes $layout_regions]
+
+set problems {}
+if {[llength $gaps] != [llength $table_gaps]} {
+  lappend problems "[llength $gaps] gaps between SRAMs where the layout has [llength $table_gaps]"
+}
+foreach gap $gaps {
+  lassign $gap width space pair
+  if {$width < $min_gap - 0.001} {
+    lappend problems [format "%s to %s is %.2f um, under %.2f um" {*}$pair $width $min_gap]
+  }
+}
+verdict sram_gaps [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : \
+  [format "%d gaps between SRAMs, %.2f um or more" [llength $gaps] $min_gap]}]
+
+# ---------------------------------------------------------------------------
+# Keep-outs and gap blockages
+# ---------------------------------------------------------------------------
+set margin [expr {[dbu $keep_out] - 5}]
 set intruders {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -155,29 +283,35 @@ foreach inst $macros {
 verdict keep_out [expr {![llength $intruders]}] \
   "[llength $intruders] cells within $keep_out um of an SRAM [lrange $intruders 0 2]"
 
-set soft {}
+set blockages {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} { lappend soft [$blockage getBBox] }
+  set box [$blockage getBBox]
+  lappend blockages [list [expr {[$blockage isSoft] ? "soft" : "hard"}] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set open_gaps {}
-foreach y $row_ys {
-  set boxes {}
-  foreach inst [dict get $rows $y] { lappend boxes [$inst getBBox] }
-  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
-  for {set i 1} {$i < [llength $boxes]} {incr i} {
-    set left  [lindex $boxes [expr {$i - 1}]]
-    set right [lindex $boxes $i]
-    set covered 0
-    foreach box $soft {
-      if {[$box xMin] <= [$left xMax] && [$box xMax] >= [$right xMin] && [$box yMin] <= [$left yMin] && [$box yMax] >= [$left yMax]} {
-        set covered 1
-      }
+foreach gap $gaps {
+  lassign $gap width space pair
+  lassign [lmap value $space {dbu $value}] x1 y1 x2 y2
+  set covered 0
+  foreach blockage $blockages {
+    lassign $blockage kind bx1 by1 bx2 by2
+    if {$kind eq "soft" && $bx1 <= $x1 && $bx2 >= $x2 && $by1 <= $y1 && $by2 >= $y2} {
+      set covered 1
     }
-    if {!$covered} { lappend open_gaps "[um [$left xMax]]..[um [$right xMin]] at [um $y]" }
+  }
+  if {!$covered} { lappend open_gaps [format "%s to %s" {*}$pair] }
+}
+set missing {}
+foreach {kind x1 y1 x2 y2} $layout_blockages {
+  if {[list $kind [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]] ni $blockages} {
+    lappend missing "$kind $x1 $y1 $x2 $y2"
   }
 }
-verdict channel_blockages [expr {![llength $open_gaps]}] \
-  [expr {[llength $open_gaps] ? "gaps without a soft blockage: $open_gaps" : "every gap between SRAMs has a soft blockage"}]
+set problems {}
+if {[llength $open_gaps]} { lappend problems "gaps without a soft blockage: [join $open_gaps {, }]" }
+if {[llength $missing]} { lappend problems "layout blockages not in the DEF: [join $missing {, }]" }
+verdict gap_blockages [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems "; "] : \
+  "every gap between SRAMs has a soft blockage, and the DEF holds the layout's [expr {[llength $layout_blockages] / 5}] blockages"}]
 
 # ---------------------------------------------------------------------------
 # Pin sides

@@ -25,6 +25,12 @@ set layout_macros {
   F2  2648.22   19.04 MX
 }
 
+# Narrowest gap between SRAMs (um)
+set layout_min_gap 60.0
+
+# The outline was sized at 55% utilization, judged within 3% either side
+set layout_utilization {52.0 58.0}
+
 # ---------------------------------------------------------------------------
 # Blockages
 # ---------------------------------------------------------------------------
