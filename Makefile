@@ -203,11 +203,13 @@ layout-figures:
 	@grep -v '^\[\|^read \|generated-by' $(FLOW_WORK)/figures_$(FIGURES_STAGE).log
 
 # Release 3.1 keeps release 3.0's pins: the written pin order and the
-# abstract's pin shapes of the built views must equal those kept for it
+# abstract's pin shapes of the built views must equal those kept for it.
+# Another layout keeps every pin's edge, order, layer and shape, but its
+# pins move along their edges with the outline.
 PINS_RELEASED ?= views/release_3.0
 
 pins-check:
-	python3 scripts/views/compare_pins.py \
+	python3 scripts/views/compare_pins.py $(if $(filter-out product,$(LAYOUT)),--along-edges) \
 	  --pin-order $(PINS_RELEASED)/pin_order.rst $(VIEWS_WORK)/pin_order.rst \
 	  --lef $(PINS_RELEASED)/$(TOP).lef $(VIEWS_WORK)/$(TOP).lef
 
