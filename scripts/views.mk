@@ -3,13 +3,20 @@
 # ===========================================================================
 
 VIEWS_WORK       ?= build/views
-VIEWS_OUT        ?= views
+VIEWS_OUT        ?= $(if $(VIEWS_LAYOUT_NAME),views/$(VIEWS_LAYOUT_NAME),views)
 VIEWS_CORNERS    ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_MODES      ?= func func_120 shift
 VIEWS_SDC_DIR    ?= constraints
 VIEWS_SDC_CORNER ?= ss_100C_1v60
 VIEWS_MODEL_MODE ?= func
 VIEWS_TARGET     ?= views
+
+# The product's views stand in views/ and another layout's in a folder of
+# its own below it. Their headers and the checks' hints give the layout in
+# the make command, since every layout's final files have the same names.
+VIEWS_LAYOUT_NAME ?= $(filter-out product,$(LAYOUT))
+VIEWS_COMMAND      = $(VIEWS_TARGET)$(if $(VIEWS_LAYOUT_NAME), LAYOUT=$(VIEWS_LAYOUT_NAME))
+VIEWS_UPDATE       = $(VIEWS_TARGET)-update$(if $(VIEWS_LAYOUT_NAME), LAYOUT=$(VIEWS_LAYOUT_NAME))
 
 # ---------------------------------------------------------------------------
 # Final layout
@@ -64,7 +71,7 @@ endef
 
 # Header of generated view $(1) in comment style $(2), about $(3), from script $(4), sources $(5), notes $(6)
 define stamp
-	python3 scripts/views/stamp.py --style $(2) --about "$(3)" --target $(VIEWS_TARGET) --script $(4) \
+	python3 scripts/views/stamp.py --style $(2) --about "$(3)" --target "$(VIEWS_COMMAND)" --script $(4) \
 	  $(addprefix --source ,$(5)) $(6) $< $(1)
 endef
 
@@ -215,8 +222,8 @@ views-check:
 	(cd $(VIEWS_WORK) && sha256sum $(VIEWS_SMALL) $(VIEWS_LARGE) > checksums.txt) || status=1; \
 	for view in $(VIEWS_SMALL); do \
 	  if cmp -s $(VIEWS_WORK)/$$view $(VIEWS_OUT)/$$view; then echo "same      $(VIEWS_OUT)/$$view"; \
-	  elif [ -f $(VIEWS_OUT)/$$view ]; then echo "differs   $(VIEWS_OUT)/$$view (make $(VIEWS_TARGET)-update)"; \
-	  else echo "missing   $(VIEWS_OUT)/$$view (make $(VIEWS_TARGET)-update)"; fi; \
+	  elif [ -f $(VIEWS_OUT)/$$view ]; then echo "differs   $(VIEWS_OUT)/$$view (make $(VIEWS_UPDATE))"; \
+	  else echo "missing   $(VIEWS_OUT)/$$view (make $(VIEWS_UPDATE))"; fi; \
 	done; \
 	echo "VIEWS $$([ $$status -eq 0 ] && echo PASS || echo FAIL): $(VIEWS_WORK), checksums in $(VIEWS_WORK)/checksums.txt"; \
 	exit $$status
