@@ -68,7 +68,7 @@ EQUIV_WORK    ?= build/equiv$(LAYOUT_SUFFIX)
 
 include scripts/spares.mk
 
-.PHONY: all synth floorplan place cts global-route route gds picture early check-floorplan layout-figures equivalence pins-check route-check signoff ci FORCE
+.PHONY: all synth floorplan place cts global-route route gds picture early check-floorplan layout-figures equivalence pins-check release-layout route-check signoff ci FORCE
 all: place
 
 # A stamp is rewritten only when the content of its inputs changes, so a
@@ -213,6 +213,16 @@ pins-check:
 	  --pin-order $(PINS_RELEASED)/pin_order.rst $(VIEWS_WORK)/pin_order.rst \
 	  --lef $(PINS_RELEASED)/$(TOP).lef $(VIEWS_WORK)/$(TOP).lef
 
+# The product's layout must rebuild as release 3.1 was built, while the
+# flow serves a second layout
+RELEASE_DEF_SHA256 := e66f29b27d7d7e11e31975ede333f7ea2d53f25953c9f81fcedfd6ed8ceab3c0
+
+release-layout: gds
+	@test "$(LAYOUT)" = product || { echo "RELEASE LAYOUT ERROR: release 3.1 is the product's layout"; exit 1; }
+	@sum=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_DEF_SHA256)" ]; then echo "RELEASE LAYOUT PASS: $(FINAL_DEF) is release 3.1's ($$sum)"; \
+	else echo "RELEASE LAYOUT FAIL: $(FINAL_DEF) has sha256 $$sum, release 3.1's is $(RELEASE_DEF_SHA256)"; exit 1; fi
+
 # The routed layout against the router's rules and slack at both corners,
 # with the pending list. The two grades read the same files and write to
 # folders of their own, so they run side by side.
@@ -309,7 +319,8 @@ eco: $(ECO_INPUT) $(SRAM_LIB) flow/eco.tcl
 # Each include may add its own checks to CI_TARGETS or CI_LAYOUT_TARGETS
 # before the rule below.
 include tests/tests.mk
-CI_LAYOUT_TARGETS += route-check early check-floorplan equivalence spare-report
+CI_LAYOUT_TARGETS  += route-check release-layout early check-floorplan equivalence spare-report
+CI_COMPACT_TARGETS += route-check early check-floorplan equiv-layout spare-report
 SIGNOFF_CHECKS    += check-floorplan pins-check spare-report
 
 include eco/eco.mk
@@ -325,23 +336,26 @@ include scripts/power_shares.mk
 include tests/lanes.mk
 -include model/murphi/model.mk
 
-# The function checks and the layout checks share no file, so the two
-# lists run side by side, each at its own pinned thread count, and each
-# list runs every target even after a failure. The layout list starts
-# with the flow itself, which the later targets read.
-CI_LOG_DIR    ?= build/ci
-CI_LAYOUT_ENV ?= LAYOUT_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=4
-CI_LISTS      := function layout
-CI_function    = $(CI_TARGETS)
-CI_layout      = $(CI_LAYOUT_TARGETS)
+# The function checks and the two layouts' checks share no file, so the
+# three lists run side by side, each at its own pinned thread count, and
+# each list runs every target even after a failure. The layout lists start
+# with the flow itself, which the later targets read. Both layouts take
+# the product's netlist, so the compact list waits until it stands.
+CI_LOG_DIR     ?= build/ci
+CI_LAYOUT_ENV  ?= LAYOUT_CORES=8 SYNTH_THREADS=8 EQUIV_THREADS=4
+CI_COMPACT_ENV ?= LAYOUT=compact LAYOUT_CORES=4 EQUIV_THREADS=2
+CI_LISTS       := function layout compact
+CI_function     = $(CI_TARGETS)
+CI_layout       = $(CI_LAYOUT_TARGETS)
+CI_compact      = $(CI_COMPACT_TARGETS)
 
 define ci_list
 passed=0; failed=0; failures=""; \
 for target in $(2); do \
   start=$$(date +%s); \
-  if $(MAKE) --no-print-directory $(3) $$target > $(CI_LOG_DIR)/$$target.log 2>&1; then \
+  if $(MAKE) --no-print-directory $(3) $$target > $(CI_LOG_DIR)/$(1)_$$target.log 2>&1; then \
     passed=$$((passed + 1)); verdict=passed; \
-  else failed=$$((failed + 1)); failures="$$failures $$target"; verdict=FAILED; fi; \
+  else failed=$$((failed + 1)); failures="$$failures $(1)_$$target"; verdict=FAILED; fi; \
   echo "$(1): $$target $$verdict in $$(( $$(date +%s) - start )) s"; \
 done; \
 echo "$$passed $$failed$$failures" > $(CI_LOG_DIR)/$(1).result
@@ -350,7 +364,11 @@ endef
 ci:
 	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR)
 	@( $(call ci_list,function,$(CI_function),) ) & \
-	( $(call ci_list,layout,$(CI_layout),$(CI_LAYOUT_ENV)) ) & \
+	( $(MAKE) --no-print-directory $(CI_LAYOUT_ENV) $(SPARE_NETLIST) > $(CI_LOG_DIR)/netlist.log 2>&1; \
+	  touch $(CI_LOG_DIR)/netlist.done; \
+	  $(call ci_list,layout,$(CI_layout),$(CI_LAYOUT_ENV)) ) & \
+	( while [ ! -f $(CI_LOG_DIR)/netlist.done ]; do sleep 5; done; \
+	  $(call ci_list,compact,$(CI_compact),$(CI_COMPACT_ENV)) ) & \
 	wait
 	@passed=0; failed=0; failures=""; \
 	for list in $(CI_LISTS); do \
