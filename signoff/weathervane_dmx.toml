@@ -7,6 +7,15 @@ include = ["signoff/weathervane_dmx.limits.toml", "signoff/weathervane_dmx.commo
 design  = "design.json"
 
 # ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+[vars]
+layout     = "product"
+flow       = "build/flow"
+views      = "build/views"
+kept_views = "views"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]

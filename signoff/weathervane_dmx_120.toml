@@ -7,6 +7,15 @@ include = ["signoff/weathervane_dmx_120.limits.toml", "signoff/weathervane_dmx.c
 design  = "design_120.json"
 
 # ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+[vars]
+layout     = "product"
+flow       = "build/flow"
+views      = "build/views"
+kept_views = "views"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 # Scan shift runs at 25 MHz in both grades, so both read one shift file.

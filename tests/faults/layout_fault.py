@@ -45,6 +45,82 @@ def net_of(path, wanted):
     return found, members
 
 
+def components(path, wanted=None):
+    """Master, origin and orientation of each placed component, or of the
+    wanted ones: {name: (master, x, y, orientation)}."""
+    found = {}
+    text = ""
+    for section, line in sections(path):
+        if section != "COMPONENTS":
+            continue
+        text = text + " " + line if text else line
+        if ";" not in line:
+            continue
+        words = text.split()
+        text = ""
+        if words[:1] != ["-"] or (wanted is not None and words[1] not in wanted):
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(words))
+        if place:
+            found[words[1]] = (words[2], int(place.group(1)), int(place.group(2)), place.group(3))
+        else:
+            found[words[1]] = (words[2], None, None, None)
+    return found
+
+
+def master_sizes(lefs):
+    """Width and height in microns of every macro of the LEF files."""
+    sizes = {}
+    for lef in lefs:
+        master = None
+        with open(lef) as library:
+            for line in library:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif words[:1] == ["SIZE"] and master and len(words) >= 4:
+                    sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def database_units(path):
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                return int(words[3])
+            if words[:1] == ["COMPONENTS"]:
+                break
+    sys.exit(f"layout_fault: {path} gives no distance units before its components")
+
+
+def centres(placed, sizes, units):
+    """Cell centres in database units, as the layout's bounding boxes give them."""
+    points = {}
+    for name, (master, x, y, orientation) in placed.items():
+        if x is None:
+            continue
+        if master not in sizes:
+            sys.exit(f"layout_fault: no LEF gives the size of {master}")
+        width, height = (round(size * units) for size in sizes[master])
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        points[name] = ((2 * x + width) // 2, (2 * y + height) // 2)
+    return points
+
+
+# Buffers and inverters by master, for faults that keep a cell's kind
+KINDS = {"buffer": re.compile(r"__(clk)?buf_\d+$"), "inverter": re.compile(r"__(clk)?inv(lp)?_\d+$")}
+
+
+def kind_of(master):
+    return next((kind for kind, pattern in KINDS.items() if pattern.search(master)), None)
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def write(path, target, edit):
     """Writes the edited DEF beside its target first, so that a DEF can be damaged in place."""
     os.makedirs(os.path.dirname(target) or ".", exist_ok=True)
@@ -59,21 +135,55 @@ def write(path, target, edit):
 # Faults
 # ---------------------------------------------------------------------------
 def swap_master(options, instance=None):
-    """Gives one instance another master with the same pins."""
+    """Gives one instance another master with the same pins. With a kind,
+    the first match in name order whose master is of that kind is taken."""
     pattern = instance or options.instance
-    chosen = []
+    kind = getattr(options, "kind", None)
+    matches = {name: entry[0] for name, entry in components(options.def_file).items()
+               if fnmatch.fnmatchcase(name, pattern) and (kind is None or kind_of(entry[0]) == kind)}
+    if not matches:
+        sys.exit(f"layout_fault: no instance matches {pattern}" + (f" with a {kind} master" if kind else ""))
+    chosen = sorted(matches, key=natural)[0]
+    if kind:
+        print(f"layout_fault: {len(matches)} of {pattern} are {kind}s: {', '.join(sorted(matches, key=natural))}")
+    replace_masters(options, {chosen: options.master})
+    print(f"layout_fault: {chosen} is now {options.master}, was {matches[chosen]}")
+
+
+def replace_masters(options, masters):
+    """Writes the DEF with each named instance on its new master."""
+    done = set()
 
     def edit(section, line):
         words = line.split()
-        if section == "COMPONENTS" and words[:1] == ["-"] and not chosen and fnmatch.fnmatchcase(words[1], pattern):
-            chosen.append((words[1], words[2]))
-            return line.replace(f" {words[2]} ", f" {options.master} ", 1)
+        if section == "COMPONENTS" and words[:1] == ["-"] and words[1] in masters and words[1] not in done:
+            done.add(words[1])
+            return line.replace(f" {words[2]} ", f" {masters[words[1]]} ", 1)
         return line
 
     write(options.def_file, options.out, edit)
-    if not chosen:
-        sys.exit(f"layout_fault: no instance matches {pattern}")
-    print(f"layout_fault: {chosen[0][0]} is now {options.master}, was {chosen[0][1]}")
+    if done != set(masters):
+        sys.exit(f"layout_fault: {', '.join(sorted(set(masters) - done))} not found in {options.def_file}")
+
+
+def swap_tree_root(options):
+    """Gives the buffers and inverters that a clock source pin drives the
+    weakest master of their kind, which makes that whole tree late."""
+    instance, pin = options.source.rsplit("/", 1)
+    found, members = net_of(options.def_file, {(instance, pin)})
+    net = found[(instance, pin)]
+    loads = [inst for inst, load_pin in members[net] if (inst, load_pin) != (instance, pin) and inst != "PIN"]
+    placed = components(options.def_file, set(loads))
+    masters = {}
+    for load in loads:
+        kind = kind_of(placed[load][0]) if load in placed else None
+        if kind:
+            masters[load] = options.buffer_master if kind == "buffer" else options.inverter_master
+    if not masters:
+        sys.exit(f"layout_fault: {options.source} drives no buffer or inverter on net {net}")
+    replace_masters(options, masters)
+    for load, master in sorted(masters.items()):
+        print(f"layout_fault: {load} on net {net} of {options.source} is now {master}, was {placed[load][0]}")
 
 
 def swap_clock_driver(options):
@@ -156,9 +266,58 @@ def move_pin(options):
     print(f"layout_fault: pin {options.pin} moved from x = {moved[0][0]} to {moved[0][1]} (DEF units)")
 
 
+SPARE = re.compile(r"^(spare_\d+)_([a-z0-9]+)(_\d+)?$")
+REGISTER = re.compile(r"^sky130_fd_sc_hd__s?e?df")
+
+
+def sole_cluster(options):
+    """The cluster whose removal leaves a register farthest from any other
+    cluster, among those that are the only cluster within reach of at least
+    one register. Sites and distances are the spare report's: the middle of
+    the cluster's cell centres, Manhattan to each register's centre."""
+    placed = {name: entry for name, entry in components(options.def_file).items()
+              if not re.match(r"^sky130_fd_sc_hd__(fill|tapvpwrvgnd)_", entry[0])
+              and (SPARE.match(name) or REGISTER.match(entry[0]))}
+    units = database_units(options.def_file)
+    points = centres(placed, master_sizes(options.lef), units)
+    cells = {}
+    registers = []
+    for name in placed:
+        if name not in points:
+            continue
+        spare = SPARE.match(name)
+        if spare:
+            cells.setdefault(spare.group(1), []).append(points[name])
+        else:
+            registers.append((name, *points[name]))
+    if not cells or not registers:
+        sys.exit(f"layout_fault: {options.def_file} has {len(cells)} spare clusters and {len(registers)} registers")
+    sites = {cluster: ((min(x for x, y in found) + max(x for x, y in found)) // 2,
+                       (min(y for x, y in found) + max(y for x, y in found)) // 2)
+             for cluster, found in cells.items()}
+
+    reach = options.within * units
+    orphans = {}
+    for name, x, y in registers:
+        near = sorted((abs(x - sx) + abs(y - sy), cluster) for cluster, (sx, sy) in sites.items())
+        if near[0][0] <= reach and (len(near) == 1 or near[1][0] > reach):
+            orphans.setdefault(near[0][1], []).append((near[1][0] if len(near) > 1 else float("inf"), name))
+    if not orphans:
+        sys.exit(f"layout_fault: every register within {options.within:g} um of a cluster has a second one within reach")
+    cluster = max(orphans, key=lambda found: (max(orphans[found]), found))
+    distance, register = max(orphans[cluster])
+    print(f"layout_fault: {len(orphans)} clusters are the only one within {options.within:g} um of some register")
+    print(f"layout_fault: without {cluster}, {len(orphans[cluster])} registers lose their only cluster in reach, "
+          f"the farthest {register} at {distance / units:.1f} um, {distance / units - options.within:.1f} um over")
+    return cluster
+
+
 def remove_cluster(options):
     """Takes every cell of one spare cluster out, with its connections."""
-    prefix = options.cluster + "_"
+    if not options.cluster and not options.lef:
+        sys.exit("layout_fault: remove-cluster needs --cluster, or --lef to choose one by reach")
+    cluster = options.cluster or sole_cluster(options)
+    prefix = cluster + "_"
     removed = []
     component = [False]
 
@@ -181,7 +340,7 @@ def remove_cluster(options):
 
     write(options.def_file, options.out, edit)
     if not removed:
-        sys.exit(f"layout_fault: no cell of cluster {options.cluster}")
+        sys.exit(f"layout_fault: no cell of cluster {cluster}")
     # The count in the COMPONENTS line is corrected after the cells went
     with open(options.out) as layout:
         text = layout.read()
@@ -189,23 +348,32 @@ def remove_cluster(options):
                   text, count=1, flags=re.M)
     with open(options.out, "w") as layout:
         layout.write(text)
-    print(f"layout_fault: {len(removed)} cells of {options.cluster} removed")
+    print(f"layout_fault: {len(removed)} cells of {cluster} removed")
 
 
 def cover_spare(options):
     """Lays a met1 stripe of the ground net over one spare cell, which takes
-    every access point of its output."""
-    origin = []
-    for section, line in sections(options.def_file):
-        words = line.split()
-        if section == "COMPONENTS" and words[:2] == ["-", options.instance]:
-            match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
-            if match:
-                origin.append((int(match.group(1)), int(match.group(2))))
-            break
-    if not origin:
-        sys.exit(f"layout_fault: spare {options.instance} has no placement")
-    x, y = origin[0]
+    every access point of its output. With a kind, the first spare of that
+    kind in name order whose output has no net is covered."""
+    if not options.instance and not options.kind:
+        sys.exit("layout_fault: cover-spare needs --instance or --kind")
+    instance = options.instance
+    if not instance:
+        spares = [name for name in components(options.def_file)
+                  if SPARE.match(name) and SPARE.match(name).group(2) == options.kind]
+        used = set()
+        for section, line in sections(options.def_file):
+            if section == "NETS":
+                used.update(inst for inst, pin in CONNECTION.findall(line) if pin in ("X", "Y", "Q", "Q_N"))
+        free = sorted((name for name in spares if name not in used), key=natural)
+        if not free:
+            sys.exit(f"layout_fault: no unused spare of kind {options.kind}")
+        instance = free[0]
+        print(f"layout_fault: {len(free)} of {len(spares)} spares of kind {options.kind} are unused")
+    placed = components(options.def_file, {instance})
+    if instance not in placed or placed[instance][1] is None:
+        sys.exit(f"layout_fault: spare {instance} has no placement")
+    master, x, y, orientation = placed[instance]
     stripe = f"      NEW met1 2720 + SHAPE STRIPE ( {x} {y + 1360} ) ( {x + 4000} {y + 1360} )\n"
     done = [False]
     current = [None]
@@ -222,7 +390,7 @@ def cover_spare(options):
     write(options.def_file, options.out, edit)
     if not done[0]:
         sys.exit(f"layout_fault: no routed VSS special net in {options.def_file}")
-    print(f"layout_fault: met1 stripe of VSS laid over {options.instance}")
+    print(f"layout_fault: met1 stripe of VSS laid over {instance} ({master})")
 
 
 # ---------------------------------------------------------------------------
@@ -237,8 +405,14 @@ def main():
     faults = parser.add_subparsers(dest="fault", required=True)
 
     swap = faults.add_parser("swap-master")
-    swap.add_argument("--instance", required=True)
+    swap.add_argument("--instance", required=True, help="a name or glob pattern")
+    swap.add_argument("--kind", choices=sorted(KINDS), help="only instances whose master is of this kind")
     swap.add_argument("--master", required=True)
+
+    root = faults.add_parser("swap-tree-root")
+    root.add_argument("--source", required=True, help="INSTANCE/PIN that drives the tree's root net")
+    root.add_argument("--buffer-master", required=True)
+    root.add_argument("--inverter-master", required=True)
 
     driver = faults.add_parser("swap-clock-driver")
     driver.add_argument("--load", required=True)
@@ -256,14 +430,17 @@ def main():
     pin.add_argument("--pin", required=True)
 
     cluster = faults.add_parser("remove-cluster")
-    cluster.add_argument("--cluster", required=True)
+    cluster.add_argument("--cluster", help="the cluster; else chosen by reach from the registers")
+    cluster.add_argument("--within", type=float, default=150.0, help="the spare report's reach (um)")
+    cluster.add_argument("--lef", action="append", default=[], help="LEF files that give the cells' sizes")
 
     cover = faults.add_parser("cover-spare")
-    cover.add_argument("--instance", required=True)
+    cover.add_argument("--instance")
+    cover.add_argument("--kind", help="a spare kind, as in spare_CLUSTER_KIND")
 
     options = parser.parse_args()
     options.out = options.out or options.def_file
-    {"swap-master": swap_master, "swap-clock-driver": swap_clock_driver,
+    {"swap-master": swap_master, "swap-tree-root": swap_tree_root, "swap-clock-driver": swap_clock_driver,
      "reconnect-scan-input": reconnect_scan_input, "move-pin": move_pin,
      "remove-cluster": remove_cluster, "cover-spare": cover_spare}[options.fault](options)
     for path in options.touch:

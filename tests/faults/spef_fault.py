@@ -6,28 +6,37 @@ import argparse
 import os
 import sys
 
+PICOFARADS = {"PF": 1.0, "FF": 1e-3}
+
 
 def spef_name(name):
     """A design name as SPEF writes it, with hierarchy dots escaped."""
     return name.replace(".", "\\.").replace("[", "\\[").replace("]", "\\]")
 
 
-def add_cap(options):
-    """Adds a grounded capacitance at the driver pin of one net."""
-    instance, pin = options.driver.rsplit("/", 1)
+def add_cap(spef, out, driver, pf):
+    """Adds a grounded capacitance of pf picofarads at the driver pin of one
+    net, and returns the net's name and its new total in picofarads."""
+    instance, pin = driver.rsplit("/", 1)
     wanted = spef_name(instance)
-    with open(options.spef) as source:
+    with open(spef) as source:
         lines = source.readlines()
 
-    # The name map gives the instance its index
+    # Capacitance unit and the name map's index of the instance
+    unit = None
     index = None
     for line in lines:
         words = line.split()
+        if words[:1] == ["*C_UNIT"] and len(words) == 3 and words[2].upper() in PICOFARADS:
+            unit = float(words[1]) * PICOFARADS[words[2].upper()]
         if len(words) == 2 and words[0].startswith("*") and words[1] in (instance, wanted):
             index = words[0]
             break
         if line.startswith("*PORTS") or line.startswith("*D_NET"):
             break
+    if unit is None:
+        sys.exit(f"spef_fault: {spef} gives no capacitance unit before its nets")
+    added = pf / unit
     node = f"{index or wanted}:{pin}"
 
     # The net whose connections name that node as its output
@@ -41,10 +50,10 @@ def add_cap(options):
             found = start
             break
     if found is None:
-        sys.exit(f"spef_fault: no net is driven by {options.driver} in {options.spef}")
+        sys.exit(f"spef_fault: no net is driven by {driver} in {spef}")
 
     header = lines[found].split()
-    total = float(header[2]) + options.pf
+    total = float(header[2]) + added
     lines[found] = f"*D_NET {header[1]} {total:g}\n"
     done = False
     for number in range(found + 1, len(lines)):
@@ -52,15 +61,15 @@ def add_cap(options):
         if words[:1] == ["*END"]:
             break
         if len(words) == 3 and words[1] == node and not done:
-            lines[number] = f"{words[0]} {node} {float(words[2]) + options.pf:g}\n"
+            lines[number] = f"{words[0]} {node} {float(words[2]) + added:g}\n"
             done = True
     if not done:
-        sys.exit(f"spef_fault: {node} has no capacitance entry in {options.spef}")
+        sys.exit(f"spef_fault: {node} has no capacitance entry in {spef}")
 
-    os.makedirs(os.path.dirname(options.out) or ".", exist_ok=True)
-    with open(options.out, "w") as out:
-        out.writelines(lines)
-    print(f"spef_fault: {options.pf} pF added at {options.driver} on net {header[1]}, now {total:g} pF")
+    os.makedirs(os.path.dirname(out) or ".", exist_ok=True)
+    with open(out, "w") as target:
+        target.writelines(lines)
+    return header[1], total * unit
 
 
 # ---------------------------------------------------------------------------
@@ -77,7 +86,8 @@ def main():
     cap.add_argument("--pf", type=float, required=True)
 
     options = parser.parse_args()
-    {"add-cap": add_cap}[options.fault](options)
+    net, total = add_cap(options.spef, options.out, options.driver, options.pf)
+    print(f"spef_fault: {options.pf} pF added at {options.driver} on net {net}, now {total:g} pF")
 
 
 if __name__ == "__main__":
