@@ -3,7 +3,7 @@
 # ===========================================================================
 
 POWER_DEF     ?= $(FINAL_DEF)
-POWER_SOURCES ?= signoff/power_sources.toml
+POWER_SOURCES ?= signoff/power_sources$(LAYOUT_SUFFIX).toml
 
 # The sign-off configuration includes the generated file, which is
 # committed and made again whenever the power grid changes

@@ -154,9 +154,10 @@ dict for {kind points} [lsort -stride 2 $kinds] {
   lassign [farthest $registers $points] worst name
   puts $report [format "%-8s %6d %9.1f  %s" $kind [llength $points] [um $worst] $name]
 }
+set worst_register -
 if {[llength $sites]} {
-  lassign [farthest $registers [lmap site $sites { lrange $site 1 2 }]] worst name
-  puts $report [format "%-8s %6d %9.1f  %s" cluster [llength $sites] [um $worst] $name]
+  lassign [farthest $registers [lmap site $sites { lrange $site 1 2 }]] worst worst_register
+  puts $report [format "%-8s %6d %9.1f  %s" cluster [llength $sites] [um $worst] $worst_register]
 }
 puts $report ""
 
@@ -337,7 +338,7 @@ if {![llength $registers]} {
 if {!$spares} {
   lappend misses "spare_cells the layout has no spare cell"
 } elseif {[um $worst] > $reach_limit} {
-  lappend misses [format "spare_reach %s lies %.1f um from the nearest cluster, over %.0f um" $name [um $worst] $reach_limit]
+  lappend misses [format "spare_reach %s lies %.1f um from the nearest cluster, over %.0f um" $worst_register [um $worst] $reach_limit]
 }
 if {[llength $shortfall]} {
   lappend misses [format "spare_access %d of %d unused spare outputs have no free access point" \
