@@ -68,7 +68,7 @@ EQUIV_WORK    ?= build/equiv$(LAYOUT_SUFFIX)
 
 include scripts/spares.mk
 
-.PHONY: all synth floorplan place cts global-route route gds picture early check-floorplan layout-figures equivalence pins-check release-layout route-check signoff ci FORCE
+.PHONY: all synth floorplan place cts global-route route gds picture early check-floorplan layout-figures equivalence pins-check release-layout route-check signoff signoff-compact ci FORCE
 all: place
 
 # A stamp is rewritten only when the content of its inputs changes, so a
@@ -266,19 +266,24 @@ signoff run signoff/$(1).toml --release $(SIGNOFF_FLAGS) --out $(2) || status=1;
 if [ -d $(2)/parasitics ]; then echo "$$def_sum" > $(2)/parasitics/def.sha256; fi
 endef
 
-# Release 3.0: the flow's layout, its feed points and views, the release
+# A layout's release: the flow's layout, its feed points and views, the release
 # runs of both grades, and then the project's own checks. Each step waits
 # for the one before it, also under -j.
-.NOTPARALLEL: signoff
+.NOTPARALLEL: signoff signoff-compact
 
 signoff: place gds power-sources views
 	@status=0; \
-	$(call release_run,$(TOP),$(SIGNOFF_OUT),$(FINAL_DEF)); \
-	$(call release_run,$(TOP)_120,$(SIGNOFF_OUT_120),$(FINAL_DEF)); \
+	$(call release_run,$(LAYOUT_CONFIG),$(SIGNOFF_OUT),$(FINAL_DEF)); \
+	$(call release_run,$(LAYOUT_CONFIG)_120,$(SIGNOFF_OUT_120),$(FINAL_DEF)); \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# The compact derivative's release: its layout, feed points and views, the
+# release runs of its two configurations and the project's checks on it
+signoff-compact:
+	@$(MAKE) --no-print-directory signoff LAYOUT=compact
 
 # ---------------------------------------------------------------------------
 # ECO

@@ -1177,3 +1177,137 @@ registers outside its own gate; the paths into the gate latches keep
 the SRAM read data paths keep +1.37 ns (frame banks) and +0.65 ns (FIFOs);
 ``scan_en`` drives every new test enable and every register stays in the
 chains; and every enable term is reset to 0 or ANDed with ``lane_open``.
+
+11. Review of the compact derivative
+====================================
+
+The compact derivative (release C1.0) lays release 3.1's netlist out in a
+die of 6.6 mm2 or less beside the product's outline. Its plan was reviewed
+from the requirements, the whole plan, the new limits and release 3.1's
+floorplan scripts and records (K1 to K5). The findings are listed below.
+
+.. list-table:: Findings K1 to K5 of the compact derivative's plan
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - Each SRAM has ``clk0``, ``csb0``, ``web0`` and seven ``addr0`` bits
+       on met3 on its west edge, so every gap carries ten wires of the
+       SRAM east of it. A west strip of 150 to 200 um at 6.6 mm2 leaves
+       23 to 40 um per gap, about 180 to 300% of the capacity of the gap
+       between B4 and B5, which already ran at 117% at 60 um.
+     - serious
+     - Release 3.1's crossings were measured gap by gap
+       (``scripts/gap_crossings.tcl``). The first column gap widens to
+       80.26 um, and only the two gaps whose crossings need 16.4 and
+       12.0 um narrow, to 20 um without rows. The banks-in-three-rows
+       arrangement was judged first and overflowed three times as much.
+     - run record outline_compact, and global routing of every candidate
+       before any was routed
+   * - K2
+     - The pin script set every pin to release 2.2's abstract, which puts
+       ``tp_clk`` outside a 3,040 um die. The writer's fence, the trunk's
+       channels and the SRAM rows were literals of the product.
+     - serious
+     - Every input that differs stands in the layout's own files
+       (``flow/layouts``): outline, SRAM places and orientations,
+       blockages, regions, fences, reset place, trunk spines and pin
+       shifts along each edge. The product's values are today's.
+     - ``make release-layout`` in CI (the product's final DEF equals
+       release 3.1's by checksum)
+   * - K3
+     - The derated-insertion fault added 0.26 pF, sized to release 3.1's
+       tree. On a shorter tree it passes the clock report, and the
+       release run's fault check fails.
+     - serious
+     - The faults find their targets by role, and the derated fault's
+       load is solved from each layout's own clock report for 4.375 ns
+       without derate (0.248 pF on the product).
+     - the fault checks of all four release runs
+   * - K4
+     - A second full-size layout in CI about doubles the layout work on
+       the same cores.
+     - minor
+     - The derivative's checks run as a third list at four pinned
+       threads beside the product's. The README gives the measured time.
+     - the README's CI time
+   * - K5
+     - The north channel's fill, the far sink's distance and the spare
+       count were misstated, and a sign-off run at release 3.1's commit
+       fails its lock check once the lock holds the derivative's files.
+     - minor
+     - The plan's text is corrected, the netlist's 154 clusters stand on
+       the derivative's own lattice, and the README says that release 3.1
+       stands on its record.
+     - the spare report on the derivative, and the README
+
+The chosen floorplan was then given to a reviewer who had no part in it,
+with the requirements, the plan, the layout's files and scripts, the
+outline record, release 3.1's measured crossings and the placed and
+globally routed database, before the first routed run. The reviewer
+recomputed the outline, the SRAM places, the gaps against their
+crossings, the channels, the pins, the trunk and the grid (L1 to L4).
+
+.. list-table:: Findings L1 to L4
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - The writer's fence (176.64 to 476.64 by 1,025.44 um up) overlapped
+       the fence of B4's slice (1,024.94 to 1,065.74 um) over 300 x 40 um.
+       The shared box placed at 82% density against 50% elsewhere, in
+       front of 40 of B4's data pins.
+     - minor
+     - The writer's fence starts at 1,066.24 um, and the fence step stops
+       the flow on any two fences that overlap (seen to stop on the old
+       place).
+     - the floorplan stage of every run
+   * - L2
+     - The balance after the tree put the derivative's latest tree at
+       3.998 ns, 0.31 ns after the product's, because the key equation
+       array's gate copy at the east north tap drove 972 registers across
+       640 um and took 1.32 ns below the gate. Five spare flops stood in
+       the west strip beside B0 with no register within 150 um.
+     - minor
+     - The north spine takes four taps (750 um between taps). The spare
+       table was made again from the placement with the derivative's own
+       lattice, and no spare flop stands beside B0 now.
+     - the clock budget record and the clock report of the derivative
+   * - L3
+     - The scan pins stayed at x 327.75 to 356.27 on the south edge, under
+       B8, 172 um from the nearest row, and six ``scan_out`` drivers were
+       pushed into the gap east of B8, 540 to 590 um away.
+     - minor
+     - The south pins move 210 um west, over the clock corner's rows,
+       keeping their order, layer and edge.
+     - the floorplan check's corner reach and the pin check
+   * - L4
+     - The layout file said the 20 um gaps give about six times what their
+       crossings need, where the measured needs (16.4 and 12.0 um) give
+       1.2 and 1.7 times.
+     - minor
+     - The comment gives the measured ratios. On the placed derivative
+       the second gap carries 30 signals and the third 24, against about
+       43 met2 and 18 met4 tracks each.
+     - run record outline_compact
+
+Checked by the same reading and found sound: the die of 6,595,639 um2 at
+1.39994:1, the core of 6.397 mm2 and 68.2% utilization at placement; every
+SRAM flush with the east core edge, with its pins facing a channel and its
+top edge within 0.16 um of the 6.9 um grid; the 20 um gaps without rows;
+the transport pins centred in the south channel's mouth; three taps per
+channel at 951 um (four on the north spine since L2) and about 3.86 mm of
+trunk to the far tap against 4.29 mm on the product; the reset synchronizer within 2,382 um of every
+register; and a grid of 78 met5 straps per supply fed at both ends, whose
+drop per strap stays near release 3.1's. These are placement estimates,
+and the SRAM figures rest on the typical-only view.

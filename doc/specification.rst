@@ -951,6 +951,51 @@ within the span of the south channel, and the clock, reset and scan pins at
 the southwest corner. The written pin order is in the Weathervane-DMX
 integration notes. Signals route on met1 to met5.
 
+6.5 Compact derivative
+----------------------
+
+The compact derivative (release C1.0) lays the same netlist out in a
+smaller die for a chip without room for the full outline. Its die is
+3,038.66 x 2,170.56 um (6.596 mm2, 1.4:1 on whole sites), under the
+6.6 mm2 that its limits allow, with the product's insets, row and site
+grid. The core, 2,999.66 x 2,132.48 um (6.397 mm2), ends at the largest
+whole row under the goal. Release 3.1's placed area of about 4.43 mm2
+fills it to 68.3% at placement. The derivation and the candidates that were
+judged at global routing are in run record outline_compact.
+
+The SRAMs keep the product's three rows of four, rows and orientations,
+flush with the east core edge. The gaps follow release 3.1's measured
+crossings. The first column gap carries the crossings between the channels
+(78% of its met4 tracks between B4 and B5 on release 3.1) and widens to
+80.26 um. The second and third carry at most 16 um of wires and narrow to
+20 um, which is exactly the two keep-outs, so they hold no rows. The north
+row stands 4.82 um below the core's top edge, which keeps its top edge on
+the 6.9 um grid. The regions are listed below.
+
+.. table:: Regions of the compact derivative
+
+   ============= ============= ===============================================
+   Region        Size (um)     Contents
+   ============= ============= ===============================================
+   north channel 2,853 x 715   slices of B0 to B7, the lane, ``rs_erasure``,
+                               ``rs_scheduler``, parser, deinterleaver,
+                               configuration, reset synchronizer
+   south channel 2,853 x 163   slice of B8, FIFO control, transport port
+   west strip    147 x 2,132   LDPC port, ``clk_core`` mux and the trunk's
+                               roots
+   ============= ============= ===============================================
+
+The south channel narrows to 162.82 um, the nearest width that keeps the
+middle row's top edge on the grid, because the product's held 0.04 mm2 of
+cells in 0.64 mm2 of rows. The writer and the configuration unit move to
+the west end of the north channel. In the west strip their writes to all
+nine banks crossed the strip and overflowed it at global routing. The
+transport pins move 94 um south along the east edge, into the mouth of the
+narrower south channel. Every other pin keeps its place, and every pin its
+edge, layer, shape and order. All of these inputs stand in the layout's
+own files (``flow/layouts/compact.tcl`` and ``compact.mk``) beside the
+product's, and one flow builds both.
+
 7. Clock tree
 =============
 

@@ -44,9 +44,10 @@ utl::info FLW 951 "clk_core root [$root_net getName] has [llength $sinks] sinks"
 # ---------------------------------------------------------------------------
 # Each entry: name, parent (root for the mux), x and y in microns. Three
 # roots stand beside the clock mux, so that it sees no long wire. The north
-# and south spines run along the middle of each channel with one tap about
-# every millimetre, and a trunk cell drives one long wire at most, because
-# at ss a cell loses more time to a second long wire than to a stage.
+# and south spines run along the middle of each channel with taps no
+# further apart than the layout gives, and a trunk cell drives one long
+# wire at most, because at ss a cell loses more time to a second long wire
+# than to a stage.
 lassign [$mux getLocation] mux_x mux_y
 set mux_x [um $mux_x]
 set mux_y [um $mux_y]
@@ -59,9 +60,9 @@ set trunk [list \
   [list tap_west trunk_west $west_x $west_y buffer] \
   [list trunk_north_0 trunk_north $north_x $north_y inverter]]
 set taps {tap_west}
-foreach {channel kind parent y x0 x1} $layout_spines {
+foreach {channel kind parent y x0 x1 longest} $layout_spines {
   set span [expr {$x1 - $x0}]
-  set count [expr {int(ceil($span / 1000.0))}]
+  set count [expr {int(ceil($span / double($longest)))}]
   set pitch [expr {$span / $count}]
   for {set i 0} {$i < $count} {incr i} {
     set x [expr {$x0 + $pitch * ($i + 0.5)}]

@@ -51,6 +51,13 @@ proc fence {name pattern x y width grows {extra {}}} {
   if {$grows eq "south"} {
     set y [expr {$y - $height}]
   }
+  foreach other [$block getRegions] {
+    foreach box [$other getBoundaries] {
+      if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + $height && [$box yMax] > $y} {
+        utl::error FLW 913 "fence $name overlaps fence [$other getName]"
+      }
+    }
+  }
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x $y [expr {$x + $width}] [expr {$y + $height}]
   $region setRegionType EXCLUSIVE

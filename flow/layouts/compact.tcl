@@ -5,8 +5,8 @@
 # The product's three rows of four SRAMs in the compact outline. The first
 # gap widens to 80.26 um, since release 3.1's crossings fill the product's
 # 60.26 um to 78% on met4 between B4 and B5. The other two narrow to 20 um,
-# which leaves no rows between the keep-outs and still about six times
-# what their crossings need. The west strip narrows to 147 um, and the
+# which leaves no rows between the keep-outs and 1.2 and 1.7 times the
+# 16.4 and 12.0 um that their crossings need. The west strip narrows to 147 um, and the
 # south channel to 162.82 um, which widens the north channel to 715.22 um.
 
 # ---------------------------------------------------------------------------
@@ -61,11 +61,11 @@ set layout_regions {
 # Fences
 # ---------------------------------------------------------------------------
 # The writer and configuration unit stand at the west end of the north
-# channel. In the west strip their writes to the banks crossed it north
-# and south and overflowed it at global routing.
+# channel, north of B4's slice. In the west strip their writes to the banks
+# crossed it north and south and overflowed it at global routing.
 set layout_fences {
   ldpc_port      {^u_ldpc_port\.}                       19.32  761.60  60 north
-  writer         {^u_deinterleaver\.|^u_config_regs\.} 176.64 1025.44 300 north
+  writer         {^u_deinterleaver\.|^u_config_regs\.} 176.64 1066.24 300 north
   transport_port {^u_transport_port\.}                2918.98  470.56 100 north
   clock_core     {^u_clock_reset\.u_core_mux\.}         19.32   19.04  30 north
 }
@@ -74,18 +74,22 @@ set layout_reset {1519.38 1370.88}
 # ---------------------------------------------------------------------------
 # Clock trunk
 # ---------------------------------------------------------------------------
+# The north spine takes four taps, because with three the key equation
+# array's gate copy at the east tap drove 972 registers across 640 um, and
+# its tree took 1.32 ns below the gate against 1.0 ns in the budget
 set layout_trunk {
   tap_west      {92.82  816.99}
   trunk_north_0 {92.82 1074.94}
 }
 set layout_spines {
-  south buffer   trunk_south    516.99 166.32 3018.98
-  north inverter trunk_north_0 1372.55 166.32 3018.98
+  south buffer   trunk_south    516.99 166.32 3018.98 1000
+  north inverter trunk_north_0 1372.55 166.32 3018.98  750
 }
 
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 # The transport pins move 94 um south, into the mouth of the narrower
-# south channel
-set layout_pin_shift {west 0 south 0 east -94}
+# south channel, and the scan pins 210 um west, over the clock corner's
+# rows, since B8 now covers their old places
+set layout_pin_shift {west 0 south -210 east -94}

@@ -81,14 +81,15 @@ set layout_reset {1675.32 1523.20}
 # ---------------------------------------------------------------------------
 # The west tap and the first north trunk cell stand in the middle of the
 # west strip. Each spine runs along the middle of its channel with one tap
-# about every millimetre: name, cell kind, parent, y, x from and to (um).
+# about every millimetre: name, cell kind, parent, y, x from and to, and
+# the longest distance between taps (um).
 set layout_trunk {
   tap_west      {218.73  855.07}
   trunk_north_0 {218.73 1151.10}
 }
 set layout_spines {
-  south buffer   trunk_south    555.07 418.14 3331.32
-  north inverter trunk_north_0 1524.56 418.14 3331.32
+  south buffer   trunk_south    555.07 418.14 3331.32 1000
+  north inverter trunk_north_0 1524.56 418.14 3331.32 1000
 }
 
 # ---------------------------------------------------------------------------
