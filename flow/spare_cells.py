@@ -64,11 +64,12 @@ def read_table(path):
 class Area:
     """Samples of the bins that rows reach, with their bins' registers"""
 
-    def __init__(self, bins):
-        # Gaps between SRAMs count only where registers stood in them
+    def __init__(self, bins, every_gap=False):
+        # Gaps between SRAMs count only where registers stood in them,
+        # unless every gap's rows are to be reached
         points, regions, registers = [], [], []
         for item in bins:
-            if item["region"] == "between SRAMs" and not item["registers"]:
+            if item["region"] == "between SRAMs" and not item["registers"] and not every_gap:
                 continue
             x0, y0, x1, y1 = item["rows"]
             for x in numpy.arange(x0 + SAMPLE / 2, x1, SAMPLE):
@@ -118,8 +119,8 @@ def lattice_sites(area, phase_x, phase_y):
     return sites
 
 
-def cluster_sites(bins):
-    area = Area(bins)
+def cluster_sites(bins, every_gap=False):
+    area = Area(bins, every_gap)
 
     # The lattice's offset is the one of sixteen that needs fewest sites
     phases = [(REACH * i / 4, REACH * j / 4) for i in range(4) for j in range(4)]

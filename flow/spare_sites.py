@@ -29,10 +29,12 @@ def main():
     parser.add_argument("--sites", required=True)
     args = parser.parse_args()
 
+    # Every gap that holds rows is reached, because the repair places
+    # cells in a gap that held no register when the table was made
     clusters = netlist_clusters(args.netlist)
     bins = read_table(args.table)
-    area = Area(bins)
-    sites, placed = cluster_sites(bins)
+    area = Area(bins, every_gap=True)
+    sites, placed = cluster_sites(bins, every_gap=True)
     if len(sites) > len(clusters):
         sys.exit(f"spare_sites: the layout needs {len(sites)} clusters to reach every row, "
                  f"and the netlist holds {len(clusters)}")

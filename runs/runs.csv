@@ -34,3 +34,4 @@ int_05,94748,11403,route,0.30,0.00,0,0,0,937499,103223,56.7,signoff_06.rst
 hold_01,94748,11403,route,n/a,n/a,0,0,0,940755,104029,56.7,hold_01_crossing_ff.rst
 gate_01,94611,11506,route,0.29,0.00,0,0,0,n/a,n/a,n/a,layout_02_release_3.1.rst
 gate_02,94611,11506,route,0.29,0.00,0,0,0,945194,104285,56.8,layout_02_release_3.1.rst
+hold_02,94748,11403,route,n/a,n/a,0,0,0,937499,103223,56.7,hold_02_clock_core_ff.rst
