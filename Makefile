@@ -166,13 +166,13 @@ $(FINAL_GDS): $(RESULTS)/6_final.gds flow/gds_pins.py
 # Picture
 # ---------------------------------------------------------------------------
 # The README's copy is reduced to 64 colours
-picture: gds runs/layout.png
+picture: gds runs/layout$(LAYOUT_SUFFIX).png
 
 $(FLOW_WORK)/layout.png: $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS=$(SRAM_LEF) \
 	PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) openroad -gui -exit flow/picture.tcl > $@.log 2>&1 || (tail $@.log; exit 1)
 
-runs/layout.png: $(FLOW_WORK)/layout.png
+runs/layout$(LAYOUT_SUFFIX).png: $(FLOW_WORK)/layout.png
 	convert $< -colors 64 PNG8:$@
 
 # ---------------------------------------------------------------------------
