@@ -35,3 +35,11 @@ hold_01,94748,11403,route,n/a,n/a,0,0,0,940755,104029,56.7,hold_01_crossing_ff.r
 gate_01,94611,11506,route,0.29,0.00,0,0,0,n/a,n/a,n/a,layout_02_release_3.1.rst
 gate_02,94611,11506,route,0.29,0.00,0,0,0,945194,104285,56.8,layout_02_release_3.1.rst
 hold_02,94748,11403,route,n/a,n/a,0,0,0,937499,103223,56.7,hold_02_clock_core_ff.rst
+outline_b,94611,11506,global route,-3.39,-95.37,n/a,6200,n/a,n/a,n/a,n/a,outline_compact.rst
+outline_a,94611,11506,global route,-0.80,-4.40,n/a,1824,n/a,n/a,n/a,n/a,outline_compact.rst
+outline_a1,94611,11506,global route,0.00,0.00,n/a,755,n/a,n/a,n/a,n/a,outline_compact.rst
+outline_a2,94611,11506,global route,0.00,0.00,n/a,3496,n/a,n/a,n/a,n/a,outline_compact.rst
+outline_a3,94611,11506,global route,0.00,0.00,n/a,326,n/a,n/a,n/a,n/a,outline_compact.rst
+outline_a4,94611,11506,global route,0.00,0.00,n/a,556,n/a,n/a,n/a,n/a,outline_compact.rst
+compact_01,94611,11506,route,0.08,0.00,0,0,0,n/a,n/a,n/a,layout_03_compact.rst
+compact_02,94611,11506,route,0.37,0.00,0,0,0,n/a,n/a,69.0,layout_03_compact.rst
