@@ -529,3 +529,53 @@ layout (run record signoff_07). The static IR drop of release 3.1 is
 lane. The SRAMs have a typical-only timing view, so their timing, their
 power and the IR drop stay estimates. Release 3.0 and earlier remain
 signed off under their own notes.
+
+10. Compact derivative
+======================
+
+Release C1.0 is the same block in a smaller outline for a chip without
+room for the full one: the netlist, function, SRAMs, speed grades, pins,
+pin order and hand-off views of release 3.1, laid out again. It has its
+own sign-off configurations (``signoff/weathervane_dmx_compact.toml`` at
+108 MHz and ``signoff/weathervane_dmx_compact_120.toml`` at 120 MHz), with
+the same constraints as the product's grades, and its own views in
+``views/compact``. ``make signoff-compact`` builds and judges it.
+
+10.1 Abstract
+-------------
+
+The derivative's abstract differs from the product's in its size and in
+the places of its east and south pins, as given below. Every pin keeps its
+edge, layer, shape, direction and its place in the pin order of section
+2.2, and ``make pins-check LAYOUT=compact`` holds the built views to
+release 3.1's.
+
+.. table:: Abstract of the compact derivative
+
+   ==================== ================================= =================================
+   Item                 Product (release 3.1)             Compact derivative (C1.0)
+   ==================== ================================= =================================
+   die                  3,351.0 x 2,393.6 um, 8.021 mm2   3,038.66 x 2,170.56 um, 6.596 mm2
+   core                 3,312.00 x 2,355.52 um            2,999.66 x 2,132.48 um
+   clock, reset, test   west edge, 73.78 to 79.22 um      the same
+   pins
+   LDPC pins            west edge, 760.58 to 778.26 um    the same
+   scan pins            south edge, 327.75 to 356.27 um   south edge, 117.75 to 146.27 um
+   transport pins       east edge, 598.74 to 624.58 um    east edge, 504.74 to 530.58 um
+   met5 straps          86 VDD and 87 VSS, 0 to 3,351.0   78 VDD and 78 VSS, 0 to 3,038.66
+                        um                                um
+   ==================== ================================= =================================
+
+Positions are pin centres along the edge from its south or west end. The
+south pins moved west, because the B8 SRAM covers their old places in the
+smaller outline, and the transport pins moved south, into the mouth of the
+narrower south channel.
+
+10.2 Feed points
+----------------
+
+The met5 straps run the whole width of the die, as on the product, and
+the chip joins each at both ends: 156 points per supply, VDD straps from
+y = 46.24 to 2,140.64 um and VSS straps from 32.64 to 2,127.04 um, at
+x = 0.8 and 3,037.86 um. ``make power-sources LAYOUT=compact`` writes them
+into ``signoff/power_sources_compact.toml`` from the final DEF.

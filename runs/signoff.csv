@@ -31,6 +31,38 @@ weathervane_dmx_120,setup_slack_ns,0.288688
 weathervane_dmx_120,synth_cells,94611
 weathervane_dmx_120,timed_endpoints,48115
 weathervane_dmx_120,wire_length_um,5.07351e+06
+weathervane_dmx_compact,bench_decode_cycles,18239
+weathervane_dmx_compact,bench_ready_low_cycles,18302
+weathervane_dmx_compact,bench_row_cycles,244
+weathervane_dmx_compact,cell_area_um2,952958
+weathervane_dmx_compact,core_area_um2,6.39671e+06
+weathervane_dmx_compact,die_area_um2,6.59559e+06
+weathervane_dmx_compact,excepted_endpoints,4
+weathervane_dmx_compact,exceptions,9
+weathervane_dmx_compact,hold_slack_ns,0.060772
+weathervane_dmx_compact,max_delays_ns,49.259
+weathervane_dmx_compact,period_ns,9.259
+weathervane_dmx_compact,power_mw,127.241
+weathervane_dmx_compact,setup_slack_ns,1.27127
+weathervane_dmx_compact,synth_cells,94611
+weathervane_dmx_compact,timed_endpoints,48121
+weathervane_dmx_compact,wire_length_um,5.01881e+06
+weathervane_dmx_compact_120,bench_decode_cycles,18239
+weathervane_dmx_compact_120,bench_ready_low_cycles,18302
+weathervane_dmx_compact_120,bench_row_cycles,244
+weathervane_dmx_compact_120,cell_area_um2,952958
+weathervane_dmx_compact_120,core_area_um2,6.39671e+06
+weathervane_dmx_compact_120,die_area_um2,6.59559e+06
+weathervane_dmx_compact_120,excepted_endpoints,4
+weathervane_dmx_compact_120,exceptions,9
+weathervane_dmx_compact_120,hold_slack_ns,0.060772
+weathervane_dmx_compact_120,max_delays_ns,48.333
+weathervane_dmx_compact_120,period_ns,8.333
+weathervane_dmx_compact_120,power_mw,141.489
+weathervane_dmx_compact_120,setup_slack_ns,0.373269
+weathervane_dmx_compact_120,synth_cells,94611
+weathervane_dmx_compact_120,timed_endpoints,48121
+weathervane_dmx_compact_120,wire_length_um,5.01881e+06
 weathervane_dmx_eco,bench_decode_cycles,18239
 weathervane_dmx_eco,bench_ready_low_cycles,18302
 weathervane_dmx_eco,bench_row_cycles,244
