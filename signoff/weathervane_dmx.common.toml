@@ -115,11 +115,13 @@ release = true
 # drives, become the weakest of their kind. A weak inverter on one leaf
 # moved that leaf by 0.2 ns alone on release 3.0. On the product the root
 # is one inverter, and the crossing skew at ss becomes 0.95 ns, 0.25 ns
-# over the limit.
+# over the limit. On the compact derivative the same swap gave 0.50 ns, so
+# a load at the gate's output, sized from the layout's own exit report,
+# takes the skew to 0.85 ns wherever the swap alone falls short.
 [[fault]]
 name    = "crossing_pair_apart"
-build   = "python3 tests/faults/layout_fault.py --def $flow/6_final.def swap-tree-root --source u_clock_reset.u_div2_gate.u_cell/GCLK --buffer-master sky130_fd_sc_hd__clkbuf_1 --inverter-master sky130_fd_sc_hd__clkinv_1"
-command = "mkdir -p build/fault/parasitics && cp $views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef && cp $views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && make exit-report LAYOUT=$layout SIGNOFF_OUT=build/fault"
+build   = "python3 tests/faults/layout_fault.py --def $flow/6_final.def swap-tree-root --source u_clock_reset.u_div2_gate.u_cell/GCLK --buffer-master sky130_fd_sc_hd__clkbuf_1 --inverter-master sky130_fd_sc_hd__clkinv_1 && mkdir -p build/fault/parasitics && python3 tests/faults/crossing_cap.py --layout $layout --def $flow/6_final.def --spef $views/weathervane_dmx_ss_100C_1v60.spef --out build/fault/parasitics/ss_100C_1v60.spef --work build/fault/crossing_cap --source u_clock_reset.u_div2_gate.u_cell/GCLK"
+command = "mkdir -p build/fault/parasitics && cp $views/weathervane_dmx_ff_n40C_1v95.spef build/fault/parasitics/ff_n40C_1v95.spef && { [ -f build/fault/parasitics/ss_100C_1v60.spef ] || cp $views/weathervane_dmx_ss_100C_1v60.spef build/fault/parasitics/ss_100C_1v60.spef; } && make exit-report LAYOUT=$layout SIGNOFF_OUT=build/fault"
 says    = "MISS crossing_skew_clk_core_clk_div2"
 needs   = ["$flow/results/sky130hd/weathervane_dmx/base/6_final.odb", "$flow/6_final.def",
            "$views/weathervane_dmx_ss_100C_1v60.spef", "$views/weathervane_dmx_ff_n40C_1v95.spef"]
