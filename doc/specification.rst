@@ -991,8 +991,10 @@ cells in 0.64 mm2 of rows. The writer and the configuration unit move to
 the west end of the north channel. In the west strip their writes to all
 nine banks crossed the strip and overflowed it at global routing. The
 transport pins move 94 um south along the east edge, into the mouth of the
-narrower south channel. Every other pin keeps its place, and every pin its
-edge, layer, shape and order. All of these inputs stand in the layout's
+narrower south channel, and the scan pins 210 um west along the south
+edge, over the clock corner's rows, since B8 covers their old places.
+Every other pin keeps its place, and every pin its edge, layer, shape and
+order. All of these inputs stand in the layout's
 own files (``flow/layouts/compact.tcl`` and ``compact.mk``) beside the
 product's, and one flow builds both.
 
@@ -1173,6 +1175,32 @@ pins is given below for each grade, against a ``clk_core`` high phase of
 Release 3.0's layout int_05 had ``clk_core`` at 3.284 to 3.522 ns at ss
 (3.698 ns derated), skew of 0.238 ns and crossing pairs within 0.221 ns
 (run record signoff_06).
+
+The compact derivative's arrivals on its release layout (run compact_02)
+are given below in the same way. Its trunk and taps are laid out anew on
+its own channels by the same scripts, with four taps on the north spine
+(section 6.5), and its stages are traced in run record
+layout_03_compact.
+
+.. table:: Clock arrival, compact derivative (run compact_02)
+
+   ================================ ============== =========== ============== ==========
+   Point                            ss (ns)        ss, derated ff (ns)        Limit (ns)
+   ================================ ============== =========== ============== ==========
+   ``clk_core`` registers and SRAMs 3.346 to 3.595 3.775       1.228 to 1.375 4.5
+   ``clk_div2`` registers           3.290 to 3.297 3.462       1.206 to 1.211 5.0
+   ``clk_div4`` registers           3.331 to 3.337 3.504       1.227 to 1.231 5.0
+   ``ldpc_clk`` pin                 3.580          3.759       1.320          5.0
+   ``tp_clk`` pin                   3.692          3.877       1.362          5.0
+   ================================ ============== =========== ============== ==========
+
+On run compact_02, skew within ``clk_core`` is 0.249 ns at ss and
+0.146 ns at ff, and within ``scan_clk`` in shift, with the forwarded
+pins, 0.403 ns at ss. Crossing flop pairs lie within 0.243 ns at ss, from
+the reset synchronizer in the middle of the north channel to the LDPC
+port's registers. The high time at the forwarded clock pins is 4.92 ns at
+ss and 4.69 to 4.72 ns at ff at 108 MHz, and 4.46 and 4.23 to 4.25 ns at
+120 MHz.
 
 Figures that involve an SRAM clock pin rest on its typical-only view.
 
@@ -1732,7 +1760,12 @@ section 10.3 run with their real clock gates, the lane's stages behind the
 phase gates, and each of their runs is repeated with ``scan_en`` at 1,
 which opens every gate, and must print the same. Each gate is also forced
 open and held closed in a broken run, which its design assertion or the
-testbench's data checks must catch (run record verification_07).
+testbench's data checks must catch (run record verification_07). A closed
+run of the RS folder offers loads to the lane's four gates with
+``lane_open`` low, at the lane's ports where they can be offered (the read
+returns) and to each stage as a unit for the rest, and every gate must
+stay closed with no gated edge and no register changed. With
+``lane_open`` held high, or no load offered, it fails.
 
 12.3 Protocol models
 --------------------
