@@ -1227,7 +1227,11 @@ floorplan scripts and records (K1 to K5). The findings are listed below.
      - serious
      - The faults find their targets by role, and the derated fault's
        load is solved from each layout's own clock report for 4.375 ns
-       without derate (0.248 pF on the product).
+       without derate (0.248 pF on the product, 0.271 pF on the
+       derivative). The crossing fault's swap of the ``clk_div2`` root
+       gave only 0.50 ns on the derivative, so a load at the gate's
+       output is solved from its exit report for 0.85 ns, and none is
+       added on the product, where the swap gives 0.95 ns.
      - the fault checks of all four release runs
    * - K4
      - A second full-size layout in CI about doubles the layout work on
