@@ -20,7 +20,7 @@ power-sources: $(POWER_DEF) scripts/power_sources.py
 # grade's limits file, whose [power] table holds the SRAM model.
 CHECK_DIR      ?= build/checks
 POWER_GRADE    ?= 108
-POWER_CONFIG    = $(TOP)$(if $(filter 120,$(POWER_GRADE)),_120)
+POWER_CONFIG    = $(LAYOUT_CONFIG)$(if $(filter 120,$(POWER_GRADE)),_120)
 POWER_LIMITS   ?= signoff/$(POWER_CONFIG).limits.toml
 POWER_CORNER   := tt_025C_1v80
 POWER_LAYOUT   ?= $(FINAL_DEF)
