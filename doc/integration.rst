@@ -528,7 +528,8 @@ layout (run record signoff_07). The static IR drop of release 3.1 is
 0.35% at 108 MHz and 0.39% at 120 MHz (section 6). The RTL holds one RS
 lane. The SRAMs have a typical-only timing view, so their timing, their
 power and the IR drop stay estimates. Release 3.0 and earlier remain
-signed off under their own notes.
+signed off under their own notes. The compact derivative C1.0 is signed
+off in its own outline (section 10).
 
 10. Compact derivative
 ======================
@@ -579,3 +580,59 @@ the chip joins each at both ends: 156 points per supply, VDD straps from
 y = 46.24 to 2,140.64 um and VSS straps from 32.64 to 2,127.04 um, at
 x = 0.8 and 3,037.86 um. ``make power-sources LAYOUT=compact`` writes them
 into ``signoff/power_sources_compact.toml`` from the final DEF.
+
+10.3 Static drop and clocks
+---------------------------
+
+The derivative keeps the product's grid, layers and pitch on its own
+outline, with fewer and shorter straps for the same current, and its
+drops stay well under the 2% at which the grid would be widened. They
+were measured by its release runs (run record signoff_08) at the power of
+each grade's workload run on its layout compact_02, and are given below.
+
+.. table:: Static IR drop, compact derivative, both ends of each strap
+
+   ========= ============== ================= ================= ==========
+   Grade     Power          VDD               VSS               Run
+   ========= ============== ================= ================= ==========
+   108 MHz   127.2 mW       5.35 mV (0.30%)   5.39 mV (0.30%)   compact_02
+   120 MHz   141.5 mW       5.95 mV (0.33%)   5.99 mV (0.33%)   compact_02
+   ========= ============== ================= ================= ==========
+
+Its clock arrivals are given in the Weathervane-DMX design specification,
+section 7.6. The latest ``clk_core`` register lies at 3.595 ns at ss
+(3.775 ns with the late derate), the forwarded pins at 3.877 ns derated at
+most, and crossing pairs within 0.243 ns. The exit-criteria slack of each
+ordered pair of functional clocks in func mode is given below, from the
+derivative's exit reports at both grades on its release runs' parasitics.
+
+.. table:: Exit-criteria slack, compact derivative (run compact_02)
+
+   ============ ============ ================ ============ ==========
+   Launch       Capture      Setup at ss,     Setup at ss, Hold at ff
+                             108 MHz (ns)     120 MHz (ns) (ns)
+   ============ ============ ================ ============ ==========
+   ``clk_core`` ``clk_core`` 1.270 (estimate) 0.372        0.061
+   ``clk_core`` ``clk_div2`` 2.760            1.890        0.298
+   ``clk_core`` ``clk_div4`` 2.674            1.859        0.337
+   ``clk_div2`` ``clk_core`` 2.169            1.271        0.318
+   ``clk_div2`` ``clk_div2`` 13.618           11.822       0.222
+   ``clk_div2`` ``ldpc_clk`` 7.300            5.504        0.515
+   ``clk_div4`` ``clk_core`` 2.781            1.883        0.290
+   ``clk_div4`` ``clk_div4`` 30.740           27.147       0.280
+   ``clk_div4`` ``tp_clk``   18.453           14.860       0.501
+   ``ldpc_clk`` ``clk_div2`` 6.359            4.563        1.232
+   ``tp_clk``   ``clk_div4`` 16.655           13.062       0.455
+   ============ ============ ================ ============ ==========
+
+10.4 Status
+-----------
+
+The derivative is signed off as release C1.0, the layout compact_02 built
+at commit 364247f, in both speed grades. Both release runs of the sign-off
+command, from a clean clone with the lock compared, end in SIGNOFF PASS
+with the die area goal met (6,595,594 against 6,600,000 um2) and the
+workload power goals met (127.2 against 170.0 mW and 141.5 against
+189.0 mW), and the project's checks pass on the same layout (run record
+signoff_08). Release 3.1 stays the product's signed-off layout, and the
+same RTL, netlist and function stand behind both.

@@ -32,17 +32,17 @@ each layer's tracks.
 
 .. table:: Gap crossings of release 3.1 (run gate_02)
 
-   ============== ======= ======= ======= ======= ======= ===============
-   Region         Through Clock   met2    met4    Cells   Width needed
-                  signals nets    use     use     (um2)   (um)
-   ============== ======= ======= ======= ======= ======= ===============
-   B4 to B5       125     6       73.7%   77.6%   440     56.0
-   B5 to B6       16      0       8.3%    23.9%   54      16.4
-   B6 to B7       9       0       6.0%    17.9%   46      12.0
-   north row gaps 0       0       5 to 8% 4 to 8% 38-86   5.2 or less
-   south row gaps 0       0       4 to 11% 6 to 8% 38-56  5.2 or less
-   strip, B4 band 88      108     39.9%   43.8%   33,929  148 of rows
-   ============== ======= ======= ======= ======= ======= ===============
+   ============== ======= ===== ======== ======= ======== ============
+   Region         Through Clock met2     met4    Cells    Width needed
+                  signals nets  use      use     (um2)    (um)
+   ============== ======= ===== ======== ======= ======== ============
+   B4 to B5       125     6     73.7%    77.6%   440      56.0
+   B5 to B6       16      0     8.3%     23.9%   54       16.4
+   B6 to B7       9       0     6.0%     17.9%   46       12.0
+   north row gaps 0       0     5 to 8%  4 to 8% 38 to 86 5.2 or less
+   south row gaps 0       0     4 to 11% 6 to 8% 38 to 56 5.2 or less
+   strip, B4 band 88      108   39.9%    43.8%   33,929   148 of rows
+   ============== ======= ===== ======== ======= ======== ============
 
 The width needed is the routing width that carries the gap's signals on
 the busier of met2 and met4 with today's share of strap tracks. At its

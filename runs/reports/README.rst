@@ -81,3 +81,10 @@ of clocks and the skew on crossing flop pairs for each clock pair. The
 clock reports give insertion, the forwarded clock pins with their high
 time, skew within each domain, crossing skew and clock slew. Shift mode
 reads the same constraints in both grades. Every report ends in PASS.
+
+The folder ``compact`` holds the same reports of the compact derivative
+C1.0 (run compact_02), in subfolders of the same names, made by ``make
+signoff-compact`` in the clean clone of run record signoff_08, with the
+parasitics of its second 108 MHz release run and each grade's own run's
+activity for the power breakdowns. Its load shares equal those in
+``power``, since the RTL's workload run is the same.
