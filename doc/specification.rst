@@ -1227,6 +1227,12 @@ a worst drop of 0.48% on VDD and 0.46% on VSS at 108 MHz, and 0.53% and
 0.51% at 120 MHz (run record signoff_03). Every drop is an estimate, because the SRAM power rests on
 their typical view (Weathervane-DMX integration notes, section 6).
 
+The compact derivative keeps the same grid, layers and pitch on its own
+outline, with 78 met5 straps per supply fed at both ends (312 points).
+Its release runs measured a worst drop of 0.30% at 108 MHz and 0.33% at
+120 MHz on both rails (run record signoff_08), well under the 2% at which
+the grid would have been widened.
+
 9. Timing budgets
 =================
 
