@@ -325,7 +325,13 @@ eco: $(ECO_INPUT) $(SRAM_LIB) flow/eco.tcl
 # before the rule below.
 include tests/tests.mk
 CI_LAYOUT_TARGETS  += route-check release-layout early check-floorplan equivalence spare-report
-CI_COMPACT_TARGETS += route-check early check-floorplan equiv-layout spare-report
+
+# The compact layout goes through global routing alone in CI, with its
+# early run on the placed layout. Through detailed routing CI took 36
+# minutes from empty, but its two routing and slack checks beside the
+# product's two ran the machine out of memory and killed one of the
+# product's. Its detailed routing and checks stand in make signoff-compact.
+CI_COMPACT_TARGETS += global-route early check-floorplan equiv-layout
 SIGNOFF_CHECKS    += check-floorplan pins-check spare-report
 
 include eco/eco.mk
