@@ -1238,7 +1238,10 @@ floorplan scripts and records (K1 to K5). The findings are listed below.
        the same cores.
      - minor
      - The derivative's checks run as a third list at four pinned
-       threads beside the product's. The README gives the measured time.
+       threads beside the product's. Through detailed routing CI took
+       36 minutes, but four routing checks at once ran out of memory, so
+       CI takes the derivative through global routing with its early run.
+       The README gives the measured time.
      - the README's CI time
    * - K5
      - The north channel's fill, the far sink's distance and the spare
