@@ -219,7 +219,9 @@ A byte is transferred on a rising edge of ``ldpc_clk`` at which
 ``ldpc_valid`` and ``ldpc_ready`` are both 1. ``ldpc_ready`` is a register
 output and does not depend on ``ldpc_valid`` in the same cycle. The source
 may hold ``ldpc_valid`` low for any number of cycles. The block takes one
-byte per ``ldpc_clk`` cycle when nothing downstream waits.
+byte per ``ldpc_clk`` cycle when nothing downstream waits, except that
+``ldpc_ready`` can fall for one cycle within the two bytes after a frame
+start packet.
 
 Each transferred byte carries ``ldpc_ptype``, ``ldpc_erasure`` and
 ``ldpc_block_end``. A data byte has ``ldpc_ptype`` = 0. A configuration
