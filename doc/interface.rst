@@ -454,9 +454,11 @@ different types may interleave at unit boundaries only: once a unit starts,
 the port sends only that unit's bytes until its last byte has left. When the
 port is free it starts the next unit from the FIFOs whose next unit has its
 first word stored, in round robin order of the types 0, 1 and 2, starting
-after the type it served last. A unit starts as soon as its header word is
-stored, so a unit longer than its FIFO streams through it, and the port
-lowers ``tp_valid`` while the FIFO is empty.
+after the type it served last. The port is free once the last byte of its
+unit is in its two output registers, up to two bytes before that byte leaves.
+A unit starts as soon as its header word is stored, so a unit longer than its
+FIFO streams through it, and the port lowers ``tp_valid`` while the FIFO is
+empty.
 
 Status units travel in the data FIFO (F2), so their order among data units
 is fixed, and free among the other types.
