@@ -466,11 +466,12 @@ is fixed, and free among the other types.
 8.3 Unit FIFO words
 -------------------
 
-Each unit FIFO is a 512 x 32 memory, 2,048 bytes. A unit is stored as a
-header word and then its bytes, four to a word, first byte in bits 7:0. The
-last word is filled with zeros. The header word holds the unit length in bits
-15:0, the type in bits 17:16 and the service number in bits 23:18, with bits
-31:24 at 0.
+Each unit FIFO is a 512 x 32 memory, 2,048 bytes. Besides its 512 words, a
+FIFO holds two words in registers, and the port takes a unit's header word out
+of the FIFO when it starts the unit. A unit is stored as a header word and
+then its bytes, four to a word, first byte in bits 7:0. The last word is
+filled with zeros. The header word holds the unit length in bits 15:0, the
+type in bits 17:16 and the service number in bits 23:18, with bits 31:24 at 0.
 
 8.4 Status unit
 ---------------
