@@ -493,7 +493,7 @@ and 8 bytes through F2, also when the frame header was invalid.
    4, 5   decode cycles (byte 4 most significant): ``clk_core`` cycles from the end of the frame's
           fill to the end of its decode, saturating at 65,535
    6, 7   (byte 6 most significant) longest interval in ``clk_core`` cycles between two consecutive
-          row completions of one lane in the frame, saturating at 65,535
+          row completions of one lane in the frame, saturating at 65,535, 0 when no lane finishes two rows
    ====== ===================================================================
 
 The k code is that of the frame's own descriptor, which the writer latched
