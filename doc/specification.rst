@@ -764,13 +764,13 @@ keeps its cycle count.
 
 ``rs_scheduler`` starts its cycle count on ``decode_start`` and begins
 dispatching when the locator is ready. For k = 240 it pulses ``decode_done``
-at once with zero counts. Otherwise it hands row r to lane r mod
-``RS_LANES`` by a valid and ready pair, one row at a time, and counts the
-failed and the corrected rows as lanes report them. With ``decode_done`` it
-holds, until the next ``decode_start``, the counts, the decode cycles
-(``decode_start`` to ``decode_done``) and the row interval (the longest gap
-between two consecutive row completions of one lane), each saturating at
-16 bits. These reach the status unit.
+with zero row counts once the locator is ready. Otherwise it hands row r to
+lane r mod ``RS_LANES`` by a valid and ready pair, one row at a time, and
+counts the failed and the corrected rows as lanes report them. With
+``decode_done`` it holds, until the next ``decode_start``, the counts, the
+decode cycles (``decode_start`` to ``decode_done``) and the row interval (the
+longest gap between two consecutive row completions of one lane), each
+saturating at 16 bits. These reach the status unit.
 
 5.9 Parser and unit FIFOs
 -------------------------
