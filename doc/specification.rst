@@ -1659,8 +1659,9 @@ rec108 and rec120.
    Line                          How the testbench obtains it                              Measured Limit
    ============================= ========================================================= ======== ========
    ``FIGURE ready_low_cycles N`` counts the ``clk_core`` cycles with ``ldpc_ready`` low in 18,302   20,000
-                                 each frame interval (from one frame's first data byte to
-                                 the next), and prints the largest over the run
+                                 each frame interval (from the transfer of one frame's
+                                 first data byte at the LDPC port to the next), and prints
+                                 the largest over the run
    ``FIGURE row_cycles N``       reads bytes 6 and 7 of each status unit (the longest gap  244      256
                                  between two row completions of one lane), and prints the
                                  largest over the run
